@@ -1,0 +1,147 @@
+dmfb interface
+==============
+
+This is what the block shows at its ports and registers. Behaviour behind it
+is in :doc:`spec`. Every input is sampled at a rising edge of its clock, and
+every output comes from a flip-flop on that clock.
+
+Ports
+-----
+
+============================ ===== ======= ========== =================================================
+port                         dir   width   clock      meaning
+============================ ===== ======= ========== =================================================
+``clk``                      in    1                  core clock, 1.0 GHz
+``axi_clk``                  in    1                  AXI clock, 500 MHz, rising with every second ``clk`` edge
+``rst_n``                    in    1       (async)    core reset, active low, at least 16 ``clk`` cycles
+``axi_rst_n``                in    1       (async)    AXI reset, active low, at least 8 ``axi_clk`` cycles
+``scan_en``                  in    1       (static)   scan shift enable; 0 in functional mode
+``scan_in``                  in    16      ``clk``    scan chain inputs
+``scan_out``                 out   16      ``clk``    scan chain outputs
+``in_valid``                 in    1       ``clk``    client word valid
+``in_ready``                 out   1       ``clk``    block takes the word at this edge
+``in_data``                  in    256     ``clk``    client bits, ``in_data[0]`` first
+``lbl_valid``                out   1       ``clk``    label beat valid
+``lbl_sof``                  out   1       ``clk``    beat with the start of a subframe's header
+``lbl_dist``                 out   1       ``clk``    distribution of the blocks that start in the beat (1 = B)
+``lbl_data``                 out   256     ``clk``    128 amplitude labels, lane ``l`` on bits ``2l+1:2l``
+``lbl_ubit``                 out   64      ``clk``    the beat's unshaped bits, ``U`` of them from bit 0
+``sgn_valid``                in    1       ``clk``    sign word valid
+``sgn_data``                 in    128     ``clk``    one sign per lane, 1 = negative
+``frm_strobe``               in    1       ``clk``    one-cycle pulse at every frame start
+``s_axi_aw*``                in/out        ``axi_clk`` write address: ``awvalid``, ``awready``, ``awaddr[11:0]``
+``s_axi_w*``                 in/out        ``axi_clk`` write data: ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``
+``s_axi_b*``                 in/out        ``axi_clk`` write response: ``bvalid``, ``bready``, ``bresp[1:0]``
+``s_axi_ar*``                in/out        ``axi_clk`` read address: ``arvalid``, ``arready``, ``araddr[11:0]``
+``s_axi_r*``                 in/out        ``axi_clk`` read data: ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+============================ ===== ======= ========== =================================================
+
+The DAC front-end macro sits inside the block, so its ``code[1023:0]`` and
+``clk`` pins are not ports of ``dmfb``.
+
+Client input
+------------
+
+A word transfers at an edge where ``in_valid`` and ``in_ready`` are both high.
+``in_ready`` does not depend on ``in_valid`` in the same cycle. The client
+may hold ``in_valid`` high with the same word until it is taken. Bit 0 of
+each word precedes bit 255, and words are used in the order taken.
+
+Labels and signs
+----------------
+
+A label beat is launched at edge ``t`` with ``lbl_valid`` high. Its sign word
+must be presented so that it is sampled at edge ``t + 48``, with
+``sgn_valid`` high, and with the ``U`` unshaped bits of the beat on the
+beat's lowest-numbered ``U`` data lanes. There is no back-pressure on either
+port. During framing ``lbl_valid`` is high on every cycle, and it is high for
+one more cycle after the last cycle of framing.
+
+Example: the first beat of a framing run is launched at edge ``s + 8`` after
+the strobe edge ``s``. Its lanes 0 to 63 hold the first halves of the even
+group's blocks; lanes 0 to 7 are the header and carry zero labels. Lanes 64 to
+127 are zero, because the odd group has not started. Its signs are sampled at
+``s + 56``, and its codes leave the code register at ``s + 58``.
+
+AXI4-Lite
+---------
+
+The slave has one write slot and one read slot. ``awready`` and ``wready``
+are high while the write slot is free, and each channel is taken on its own
+handshake; the write is made once both have arrived. ``arready`` is high
+while the read slot is free. ``bresp`` and ``rresp`` are OKAY (00) or SLVERR
+(10). Addresses are byte addresses of 32-bit registers; ``awaddr[1:0]`` and
+``araddr[1:0]`` are ignored. Write strobes apply per byte, except on
+``TBL_DATA``, where a write with ``wstrb`` other than ``1111`` gets SLVERR.
+An address with no register gets SLVERR, and a read of it returns zero.
+
+When requests meet:
+
+- A read and a write of one register that the register file sees in the same
+  ``clk`` cycle: the write is applied first, and the read returns the new
+  value. Otherwise the register file serves requests in the order they reach
+  it, one at a time.
+- A write to a table, a frame or distribution register, or the PRBS seed,
+  or a write that sets ``CTRL.enable``, while ``STATUS.idle`` is low: SLVERR,
+  nothing changes. A table read while ``STATUS.idle`` is low: SLVERR, data 0.
+- A write of ``CTRL.enable = 0`` is always accepted. A strobe sampled at the
+  same edge at which the enable write takes effect does not start framing;
+  the first strobe sampled after that edge does.
+- Clearing ``CTRL.enable`` and a strobe at the same edge: framing stops at
+  the end of the subframe as usual; the strobe is checked as any other.
+- A strobe off a frame start while framing: ``STATUS.align_err`` and
+  ``ALIGN_COUNT``, no other effect.
+- ``sgn_valid`` against the record of ``lbl_valid``: see `Status`_.
+- A counter that counts and is cleared by a write at the same edge: the
+  clear wins, and that event is lost.
+- A sticky status bit that is set and cleared by a write at the same edge:
+  it stays set.
+
+Registers
+---------
+
+============ ================ ======= =========================================================
+address      name             access  fields
+============ ================ ======= =========================================================
+0x000        CTRL             RW      [0] enable
+0x004        STATUS           RO/W1C  [0] idle, [1] framing, [2] cfg_err, [3] align_err (W1C),
+                                      [4] sign_err (W1C), [5] underflow (W1C)
+0x008        SUBFRAME         RW*     [11:0] S, cycles per subframe
+0x00C        FRAME            RW*     [11:0] F, subframes per frame; [27:16] NB, subframes of B per frame
+0x010        PILOT            RW*     [9:0] P, pilot spacing in blocks; [17:16] pilot_amp; [21:20] header_amp
+0x014        DIST_A           RW*     [5:0] k; [22:16] U; [26:24] L1
+0x018        DIST_B           RW*     as DIST_A
+0x01C        PRBS_SEED        RW*     [30:0] seed
+0x020        IDLE_CODE        RW      [7:0] code for lanes without a symbol
+0x024        LEVEL_POS        RW      [7:0] amplitude 0, [15:8] 1, [23:16] 2, [31:24] 3, sign 0
+0x028        LEVEL_NEG        RW      as LEVEL_POS, sign 1
+0x030        UNDERFLOW_COUNT  RO/WC   [15:0] underflow cycles, saturating; any write clears
+0x034        ALIGN_COUNT      RO/WC   [15:0] strobes off a frame start, saturating
+0x038        SIGN_COUNT       RO/WC   [15:0] beats where ``sgn_valid`` differed from the record
+0x040        TBL_ADDR         RW      [7:0] entry; [11:8] matcher
+0x044        TBL_DATA         RW*     table entry at TBL_ADDR; each access then adds 1 to the entry field (wraps at 255)
+0x04C        PARAMS           RO      [4:0] MATCHERS
+============ ================ ======= =========================================================
+
+RW* registers can be written only while ``STATUS.idle`` is high (SLVERR
+otherwise). ``TBL_DATA`` reads and writes need ``STATUS.idle`` too, and a
+matcher field at or above ``MATCHERS`` gets SLVERR. A read of ``TBL_DATA``
+returns the entry as it was before the access, and a SLVERR access doesn't
+move ``TBL_ADDR``.
+
+Reset values: ``SUBFRAME`` 64, ``FRAME`` F = 8, NB = 4, ``PILOT`` P = 16,
+pilot_amp 3, header_amp 3, ``DIST_A`` k = 28, U = 32, L1 = 2, ``DIST_B``
+k = 24, U = 64, L1 = 2, ``PRBS_SEED`` 0x7FFFFFFF, ``IDLE_CODE`` 0x80,
+``LEVEL_POS`` 0xF0D0B090, ``LEVEL_NEG`` 0x10305070, all else 0 (``STATUS``
+reads 0x1 when idle). The table contents are undefined after power-up and
+are not changed by a reset.
+
+Status
+------
+
+``STATUS.idle`` is high when ``CTRL.enable`` is clear, framing has stopped and
+every pipeline stage up to the DAC is empty. ``STATUS.framing`` is high from
+the strobe that starts framing until its last cycle. ``STATUS.cfg_err`` holds
+the result of the last enable write (1 = refused). ``STATUS.sign_err`` is set
+on every beat where ``sgn_valid`` differs from the record of ``lbl_valid``
+48 edges earlier. ``STATUS.underflow`` is set by any underflow cycle.

@@ -1,0 +1,443 @@
+dmfb specification
+==================
+
+dmfb turns client bits for one real dimension of a 128-GBd coherent
+transmitter into 128 DAC codes per cycle at 1.0 GHz. Client words arrive on a
+256-bit valid/ready port. A rate controller decides how many bits each cycle
+takes, a gearbox and a crossbar cut them into words, and 16 matchers turn each
+word into sixteen PAM-8 amplitude labels by a two-level table lookup. The
+labels go to the chip's FEC encoder, which returns one sign bit per symbol
+exactly 48 cycles later. The frame builder merges signs and amplitudes, adds
+pilots and a subframe header, maps every symbol to an 8-bit code and drives
+the DAC front-end macro with 1,024 bits per cycle.
+
+The chip has four copies (XI, XQ, YI, YQ), kept in step by a common frame
+strobe. The block is implemented flat in ASAP7 as the level ``dmfb``. Ports
+and registers are in :doc:`interface`; floorplan, power grid and clock trees
+are in :doc:`physical`.
+
+Terms
+-----
+
+Cycles and edges count ``clk``. An *edge* is a rising edge of ``clk``; a
+signal "at edge e" is the value a flip-flop takes at that edge. A *beat* is
+one cycle of the label port. ``M`` is the parameter ``MATCHERS`` (12 to 16,
+even) and ``H = M/2``.
+
+A *symbol* is a 2-bit amplitude label (0 to 3) and a sign bit. Symbol lanes
+0 to 127 are the 128 symbols of a cycle, and matcher ``m`` owns lanes ``8m``
+to ``8m+7``. A *block* is one matcher's output for one word: 16 symbols on 8
+lanes over two beats, symbols 0 to 7 in the first beat and 8 to 15 in the
+second.
+
+Normal operation
+----------------
+
+Software loads the matcher tables and the frame registers while the block is
+idle, then sets ``CTRL.enable``. The registers are checked at that write
+(see `Configuration rules`_). The first ``frm_strobe`` after enable starts
+framing, and from then on the block takes client bits, emits one label beat
+per cycle and, 48 cycles later, one code word per cycle. Clearing
+``CTRL.enable`` stops framing at the end of the current subframe. When the
+pipeline has drained, ``STATUS.idle`` rises and the DAC gets the idle code on
+every lane.
+
+Frame structure
+---------------
+
+A subframe is ``S`` cycles (even, 32 to 2,048) and a frame is ``F``
+subframes (1 to 4,095). Within a subframe the cycles are numbered
+``t = 0 .. S-1``. The matchers form two groups. Matchers 0 to ``H-1`` (the
+even group) start their blocks on even ``t`` and matchers ``H`` to ``M-1``
+(the odd group) on odd ``t``. So every cycle starts exactly ``H`` blocks, all
+in one subframe and one distribution, and a subframe has ``S x H`` blocks.
+
+Blocks are numbered within the subframe as ``b = t x H + j``, where ``j`` is
+the slot within the group (matcher ``j`` or ``H+j``). Each block is one of:
+
+======== ===================================================== ==========================
+kind     rule                                                  content
+======== ===================================================== ==========================
+header   ``b = 0`` (matcher 0, ``t = 0``)                      header bits as signs, header amplitude
+pilot    ``P != 0`` and ``b >= 1`` and ``b mod P = 0``        PRBS signs, pilot amplitude
+data     every other block                                     one word of ``k`` client bits
+======== ===================================================== ==========================
+
+``P`` is the pilot spacing (0 for no pilots, else 8 to 1,023). With
+``P >= 8`` any 8 consecutive blocks hold at most one pilot. Lanes of
+matchers that the build leaves out (``M < 16``) carry pilot symbols whenever
+framing is on.
+
+Distributions and mix
+~~~~~~~~~~~~~~~~~~~~~
+
+Two distributions, A and B, are programmed. Each has a word length ``k``
+(8 to 32), a count of unshaped bits ``U`` (0 to 64) and a level-1 width
+``L1`` (1 to 7). Every subframe uses one of them. The choice is made by an
+accumulator that adds ``NB`` (0 to ``F``) once per subframe, modulo ``F``,
+and picks B on a wrap:
+
+.. code-block:: text
+
+   at subframe index i = 0:    acc = 0
+   every subframe:             if acc + NB >= F:  dist = B, acc = acc + NB - F
+                               else:              dist = A, acc = acc + NB
+
+The accumulator restarts at every frame start, so a frame holds exactly
+``NB`` subframes of B, spread evenly, and every copy of the block follows the
+same sequence in every frame. With ``F = 8`` and ``NB = 4`` the sequence is
+A B A B A B A B. The programmed mix is therefore exact per frame, at a
+resolution of ``1/F``.
+
+Rate
+~~~~
+
+In each cycle the rate controller takes
+
+.. code-block:: text
+
+   count = W x k + U
+
+bits from the input buffer, where ``W`` is the number of data blocks among
+the ``H`` blocks that start in the cycle, and ``k`` and ``U`` belong to the
+subframe's distribution. Data block number ``d`` of the cycle (counting only
+data blocks, in slot order) takes bits ``d x k`` to ``d x k + k - 1`` of the
+cycle's bits, and the unshaped bits are bits ``W x k`` to ``W x k + U - 1``.
+The first bit of the client stream is ``in_data[0]`` of the first accepted
+word.
+
+Because the input brings at most 256 bits per cycle and the 1,024-bit buffer
+can't bank a subframe's deficit, each distribution must keep
+``H x k + U <= 256``. So ``count <= 256`` in every cycle, and any entropy
+between two valid distributions can still be reached by the mix. For
+example, with ``H = 8``, A at ``k = 28, U = 32`` and B at ``k = 24, U = 64``
+both take exactly 256 bits in a cycle without pilots or header.
+
+Underflow
+~~~~~~~~~
+
+When the buffer holds fewer than ``count`` bits, the cycle takes nothing:
+its data blocks get an all-zero word, its unshaped bits are zero, the read
+pointer stays, ``UNDERFLOW_COUNT`` counts the cycle and ``STATUS.underflow``
+is set. The header of the next subframe carries the flag. Underflow cycles
+still produce label beats and codes, so the frame timing never slips.
+
+Two-level lookup
+----------------
+
+Each matcher has its own 256 x 32 table, which holds both distributions.
+Address bit 7 selects the distribution (0 for A, 1 for B). For a word ``w``
+of ``k`` bits (``w[0]`` is the first client bit; bits at and above ``k`` are
+zero) and the distribution's ``L1``:
+
+.. code-block:: text
+
+   level-1 address   a1 = {dist, w[L1-1:0] zero-extended to 7 bits}
+   level-1 entry     base = e1[6:0], n2 = e1[10:8]        (other bits unused)
+   level-2 address   a2 = {dist, (base + w[L1+n2-1:L1]) mod 128}
+   level-2 entry     e2: label i = e2[2i+1:2i], i = 0..15
+   remaining bits    r = w >> (L1 + n2)
+   mask              mask[2q]   = r[q]        for q = 0..15
+                     mask[2q+1] = r[16+q]     for q = 0..15
+   labels            e2 ^ mask
+
+So the remaining bits flip amplitude bit 0 of symbols 0 to 15 in turn, then
+amplitude bit 1. For example, with ``L1 = 2``, ``n2 = 2`` and ``k = 28``,
+bits 0 and 1 pick one of four level-1 entries, bits 2 and 3 pick one of four
+level-2 entries below that entry's base, and the other 24 bits flip bit 0 of
+all 16 labels and bit 1 of labels 0 to 7.
+
+Valid tables
+~~~~~~~~~~~~
+
+The lookup must be reversible, or client bits are lost. For each
+distribution, take every level-1 index ``a`` (``0 .. 2^L1 - 1``) and every
+level-2 offset ``v`` (``0 .. 2^n2(a) - 1``). A table is valid when:
+
+- ``L1 + n2(a) <= k`` for every ``a``;
+- any two distinct pairs ``(a, v)`` and ``(a', v')`` reach level-2 entries
+  that differ in at least one bit that neither pair's mask can flip. Pair
+  ``(a, v)`` flips the first ``k - L1 - n2(a)`` positions of the order
+  bit 0 of labels 0 to 15, then bit 1 of labels 0 to 15.
+
+A receiver then finds the unique ``(a, v)`` whose entry agrees with the
+received labels outside the flipped positions, and reads the remaining bits
+back from the flips. The reference model decodes every data block this way
+and compares the result with the client bits. The block does not check table
+contents.
+
+Label port
+----------
+
+A beat carries the first halves of the blocks that start in its cycle and the
+second halves of the blocks that started one cycle earlier. Lane ``l`` of
+``lbl_data`` is ``lbl_data[2l+1:2l]``. Lanes of header, pilot and absent
+blocks are zero. ``lbl_ubit[U-1:0]`` carries the cycle's unshaped bits (the
+rest zero), ``lbl_dist`` the distribution of the blocks that start in the
+beat, and ``lbl_sof`` marks the beat in which a subframe's header starts
+(``t = 0``). ``lbl_valid`` is high on every beat that carries any block half.
+Every label output is zero when ``lbl_valid`` is low.
+
+Returned signs
+~~~~~~~~~~~~~~
+
+The encoder returns one sign word per valid beat: the signs of the beat
+launched at edge ``t`` are sampled at edge ``t + 48``, with ``sgn_valid``
+high. The encoder treats the unshaped bits as systematic bits and returns
+them, in order, on the lowest-numbered ``U`` data lanes of the beat (lanes of
+header, pilot and absent blocks skipped). The block takes the sign of every
+data lane from ``sgn_data`` and ignores the sign bits of all other lanes.
+
+A beat always holds at least ``U`` data lanes. Its 16 block halves come from
+at most 16 consecutive blocks, of which at most two are pilots (``P >= 8``)
+and one is the header, so at least 13 of 16 halves (104 lanes) are data with
+``M = 16``, and at least 9 halves (72 lanes) with ``M = 12``. Both exceed the
+largest ``U`` of 64, so no check at enable is needed for this.
+
+The frame builder keeps a 48-deep record of ``lbl_valid``. When ``sgn_valid``
+differs from the record at the sampling edge, ``STATUS.sign_err`` and
+``SIGN_COUNT`` are set. If the record expects signs that did not come, the
+beat's data lanes get the idle code. Signs that nobody expects are ignored
+apart from the error.
+
+DAC codes
+---------
+
+The frame builder gives each lane of a beat a symbol:
+
+=========== ==================================== ===========================
+lane holds  sign                                 amplitude
+=========== ==================================== ===========================
+data        ``sgn_data[lane]``                   the label
+header      header bit ``h[i]`` for symbol ``i`` ``PILOT.header_amp``
+pilot       PRBS bit of the lane                 ``PILOT.pilot_amp``
+nothing     (idle code)                          (idle code)
+=========== ==================================== ===========================
+
+and maps it to a code through the level table, ``code = LEVEL[4 x sign +
+amplitude]``, where sign 1 is the negative level. Lanes that hold no block,
+and every lane before framing starts and after it stops, get
+``IDLE_CODE``. Lane ``l`` drives ``code[8l+7:8l]`` of the macro.
+
+The 16 header bits are ``h[0] = dist`` (1 for B), ``h[1]`` = an underflow in
+the previous subframe of this framing run, ``h[13:2]`` = the subframe index
+within the frame, and ``h[15:14] = 01``.
+
+The pilot signs come from PRBS31 (``x^31 + x^28 + 1``). The sequence is
+``p[n] = seed[n]`` for ``n < 31`` and ``p[n] = p[n-31] ^ p[n-28]`` after.
+In the beat ``d`` beats after a subframe's first beat (``d = 0`` on the beat
+with ``lbl_sof``), lane ``l`` gets ``p[128d + l]``. The sequence restarts
+from the seed at every subframe.
+
+Frame strobe
+------------
+
+``frm_strobe`` is a one-cycle pulse at every frame start, common to the four
+copies. A strobe sampled at edge ``s`` while the block is armed (enabled,
+configuration accepted, not framing) starts framing: the first beat, with
+``lbl_sof`` and subframe index 0, is launched at edge ``s + 8``, and its codes
+reach the macro's pins from edge ``s + 58``. Later strobes must be sampled at
+``s + n x F x S``. A strobe sampled at any other edge while framing sets
+``STATUS.align_err`` and counts in ``ALIGN_COUNT``, and is otherwise ignored.
+A missing strobe is not flagged, and framing goes on by its own count.
+
+Because the subframe index and the mix accumulator restart at every frame
+start, a copy that was reset and enabled again joins the others at the next
+strobe and from then on sends exactly what a copy that was never reset
+sends, given the same client bits.
+
+Stop and idle
+-------------
+
+Clearing ``CTRL.enable`` ends framing after the last cycle of the current
+subframe, so the encoder always gets whole subframes. The pipeline then
+drains for 64 cycles (the longest path, from the rate controller to the code
+register, is 56), and ``STATUS.idle`` rises. ``STATUS.idle`` is high exactly
+when enable is clear and every stage up to the DAC is empty. The input
+buffer keeps its bits and its read position across a stop.
+
+Configuration rules
+-------------------
+
+Writing 1 to ``CTRL.enable`` checks the registers. The block starts waiting
+for a strobe only if all of these hold, and otherwise sets
+``STATUS.cfg_err`` and leaves ``CTRL.enable`` clear:
+
+- ``S`` even, ``32 <= S <= 2048``; ``1 <= F <= 4095``; ``NB <= F``;
+- ``P = 0`` or ``8 <= P <= 1023``;
+- for A and B: ``8 <= k <= 32``, ``U <= 64``, ``1 <= L1 <= 7`` and
+  ``H x k + U <= 256``;
+- the PRBS seed is not zero.
+
+The frame and distribution registers, the PRBS seed and the tables can be
+written only while ``STATUS.idle`` is high, and enable can be set only then.
+Any other write to them gets SLVERR and changes nothing, so a running
+configuration can't pass through an invalid state between two writes. The
+level table and the idle code can be written at any time and take effect on
+the next code.
+
+Input buffer
+------------
+
+The input register takes ``in_data`` at an edge where ``in_valid`` and
+``in_ready`` are both high, and writes it into the 1,024-bit circular buffer
+at the next edge. The buffer has four 256-bit slots. ``in_ready`` comes from
+a flip-flop and is set at an edge when the buffer, after that edge, has room
+for the word in the input register and one more word:
+
+.. code-block:: text
+
+   in_ready' = occupancy' + 256 x accepted' + 256 <= 1024
+
+where primes are the values after the edge and ``accepted'`` is the
+handshake at that edge. The buffer therefore never overflows, and a client
+that is always valid fills it to 1,024 bits before framing and keeps it at or
+above 512 bits while the block takes 256 bits a cycle, so it never
+underflows. The buffer fills while the block is disabled.
+
+Pipeline
+--------
+
+=================== ==================== ==========================================
+edge                unit                 action for the cycle's blocks
+=================== ==================== ==========================================
+``s``               input flop           ``frm_strobe`` sampled
+``s+1+j``           rate controller      count and block kinds of cycle ``j``
+``s+2+j``           rate, gearbox        read pointer advances, 256 bits registered
+``s+3+j``           crossbar             words and unshaped bits registered
+``s+4+j``           matcher              word registered at the matcher
+``s+5+j``           matcher              level-1 entry read
+``s+6+j``           matcher              level-2 entry read
+``s+7+j``           matcher              labels registered
+``s+8+j``           label register       beat launched (first halves)
+``s+9+j``           staging SRAM         label word written, bank ``j mod 2``
+``s+56+j``          sign register        signs sampled
+``s+56+j``          staging SRAM         label word read
+``s+57+j``          symbol register      sign, amplitude and kind merged
+``s+58+j``          code register        codes at the macro's pins
+=================== ==================== ==========================================
+
+The staging SRAMs are banked by beat parity. The label word of beat ``t`` is
+written at ``t + 1`` into bank ``t mod 2`` and read at ``t + 48``. The
+distance is odd, so a bank is never written and read at one edge. Each bank
+has 64 entries, addressed by ``(t / 2) mod 64``.
+
+Each matcher reads its table once every cycle: level 1 in the first cycle of
+a block and level 2 in the second. This is why table access from software is
+allowed only while idle.
+
+Resets
+------
+
+Both resets are active low, asserted and released synchronously. Each reset
+port feeds a two-flop synchronizer on its own clock, and every flip-flop
+uses a synchronous reset from it. ASAP7 has no scan flip-flop with an
+asynchronous reset, and a reset that falls at an arbitrary time would make
+flip-flops that feed running neighbours metastable.
+
+Reset is entered in two steps, so that no port accepts a transfer while the
+logic behind it is in reset. "In reset" counts from the second step.
+
+==================== =============================== =========================
+step                 core reset (``rst_n``)          AXI reset (``axi_rst_n``)
+==================== =============================== =========================
+first reset edge     ``in_ready`` and ``lbl_valid``  ``awready``, ``wready``,
+                     fall                            ``arready``, ``bvalid``,
+                                                     ``rvalid`` fall
+one edge later       datapath, input buffer and      the rest of the AXI slave
+                     frame builder reset; codes
+                     go to the reset idle code 0x80
+two edges later      register file reset             (nothing)
+==================== =============================== =========================
+
+The AXI slave's ready outputs are low while any step of a core reset is
+active, and they also fall at the first AXI edge of a core reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset returns the datapath and the registers to their defaults,
+empties the input buffer and sends the idle code to the DAC. The AXI slave
+keeps running. A request that it accepted and that is still unanswered when
+it sees the core reset gets SLVERR from the AXI slave itself. Such a write
+may or may not have reached the register file before its reset, which makes
+no difference once the reset has acted. So every accepted request gets
+exactly one response, and none is lost. Signs that
+come back after a core reset for labels sent before it are ignored, because
+the record of ``lbl_valid`` is cleared.
+
+AXI reset alone
+~~~~~~~~~~~~~~~
+
+An AXI reset returns the AXI slave to idle and drops any response in flight.
+The registers and the datapath keep running. A write that was accepted before
+the first reset edge is still applied; only its response is lost.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for at least 16 ``clk`` cycles and ``axi_rst_n`` for
+at least 8 ``axi_clk`` cycles (16 ``clk`` cycles). The longest chain that a
+core reset must clear is the synchronizer (2 cycles), the two-step entry
+(2 cycles), and one AXI edge to answer a pending request (2 cycles), which is
+6 cycles; the AXI reset needs its synchronizer (2 AXI cycles) and one step
+(1 AXI cycle). The stated lengths leave margin for an asynchronous assertion
+that just misses a sampling edge.
+
+Clocks
+------
+
+``clk`` is 1.0 GHz. ``axi_clk`` is 500 MHz, divided from ``clk`` outside the
+block, with its rising edges on every second ``clk`` edge. The two clocks are
+synchronous, so every path between them is an ordinary single-cycle path and
+needs no synchronizer. The request and response flags between the AXI slave
+(on ``axi_clk``) and the register file (on ``clk``) are levels held until the
+other side answers, so they work at either phase of ``clk`` against
+``axi_clk``.
+
+Scan
+----
+
+Full scan with 16 balanced chains (``scan_in[15:0]``, ``scan_out[15:0]``,
+``scan_en``), stitched by placement. Chains keep the clock domains apart, or
+cross them through a lockup latch, and no chain ends on a synchronizer's
+first stage. Clock gates are ICG cells behind the ``clock_gate`` wrapper,
+with their test enable on ``scan_en``. The RTL ties ``scan_out`` low;
+the chains are added after placement.
+
+Units
+-----
+
+=============== ==============================================================
+module          job
+=============== ==============================================================
+dmfb            top: units, macros, reset steps
+dmfb_inbuf      input register, 1,024-bit circular buffer, occupancy, ``in_ready``
+dmfb_rate       frame position, mix, block kinds, count, read pointer, underflow, strobe check, idle
+dmfb_gearbox    rotates the buffer by the read pointer and registers 256 bits
+dmfb_xbar       cuts the 256 bits into ``H`` words and the unshaped bits
+dmfb_matcher    one matcher: word register, two-level lookup, label register
+dmfb_label      lane-ordered label beat, port outputs, beat record for the frame builder
+dmfb_stage      two staging SRAM banks
+dmfb_frame      sign check and merge, header and PRBS, level table, code register
+dmfb_axi        AXI4-Lite slave on ``axi_clk``
+dmfb_regs       register file, configuration check, indirect table access
+sram_256x32     wrapper of ``fakeram7_256x32``
+sram_64x256     wrapper of ``fakeram7_64x256``
+clock_gate      wrapper of the ICG cell
+reset_sync      two-flop reset synchronizer
+=============== ==============================================================
+
+The kit's 256 x 32 model ORs a write into the old contents, and the 64 x 256
+ships none, so the project has its own model of each with a plain write, used
+in every simulation. The kit's SRAM views are typical only. Sign-off derates
+them by 10%, and our SDC derates them further at the slow and fast corners by
+the kit's cell delay ratio between that corner and typical. Figures that rest
+on these views are estimates.
+
+Sizes
+-----
+
+The matcher count was fixed at the trial synthesis (see :doc:`physical` and
+the runs table). Lookup tables take 16 x 256 x 32 bits in SRAM, and the label
+wait takes two 64 x 256 SRAMs, 128 beats deep, of which 48 are used.
