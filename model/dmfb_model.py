@@ -93,6 +93,21 @@ def config_ok(cfg):
     return cfg.prbs_seed & 0x7FFFFFFF != 0
 
 
+def mix_step(acc, mix_b, frame_subs):
+    """Distribution of the next subframe (1 = B) and the new accumulator."""
+    if acc + mix_b >= frame_subs:
+        return 1, acc + mix_b - frame_subs
+    return 0, acc + mix_b
+
+
+def mix_sequence(mix_b, frame_subs):
+    acc, out = 0, []
+    for _ in range(frame_subs):
+        dist, acc = mix_step(acc, mix_b, frame_subs)
+        out.append(dist)
+    return out
+
+
 # lookup and its inverse
 
 def flip_mask(rest):
@@ -253,10 +268,7 @@ def simulate(cfg, tables, client_words, valid, edges, stop_after_subframe=None,
             if t == 0:
                 if i == 0:
                     acc = 0
-                if acc + cfg.mix_b >= cfg.frame_subs:
-                    sub_dist, acc = 1, acc + cfg.mix_b - cfg.frame_subs
-                else:
-                    sub_dist, acc = 0, acc + cfg.mix_b
+                sub_dist, acc = mix_step(acc, cfg.mix_b, cfg.frame_subs)
             d = cfg.dist(sub_dist)
             kinds = []
             for slot in range(h):

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. A second set of cases came from a later reading of the plan and the
+requirements. Each row gives the failing case, its severity, what changed
+and the test or run that covers it. Run names are the testbench's
+``+test=`` runs unless a row says otherwise.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The kit's 256 x 32 SRAM model ORs a write into the old contents, so a
+       table loaded over unknown or old contents reads back wrong, and the
+       64 x 256 ships no model.
+     - serious
+     - Own models of both SRAMs with a plain write, used in every simulation.
+     - ``tables``: a load over random contents and a rewrite with fewer ones,
+       read back through AXI and compared with what was written.
+   * - R2
+     - A distribution above 256 bits a cycle underflows whatever the mix,
+       because the buffer can't bank a subframe's deficit.
+     - serious
+     - ``H x k + U <= 256`` for each distribution, checked at enable;
+       refused settings set ``cfg_err`` and framing doesn't start.
+     - ``config`` (257 bits refused); ``workload`` runs both distributions
+       at exactly 256 bits with no underflow.
+   * - R3
+     - A port accepted a transfer in the cycle its logic entered reset.
+     - serious
+     - Two-step reset entry: ready and valid outputs fall at the first reset
+       edge, the logic behind them one edge later, the register file two.
+     - ``reset_sweep``: each reset asserted in every cycle of an input
+       handshake, an AXI write and an AXI read; ``core_reset`` and
+       ``axi_reset``: an access in the first cycle after each reset.
+   * - R4
+     - An asynchronously asserted reset fed synchronous-reset flip-flops
+       that drive running neighbours.
+     - serious
+     - Both resets asserted and released through two-flop synchronizers;
+       the reset tree is timed as an ordinary path.
+     - ``reset_sweep``; the synchronizers are listed as reset crossings in
+       the sign-off configuration.
+   * - R5
+     - A copy reset and enabled again restarts its subframe count and mix,
+       and falls out of step with the others unseen.
+     - serious
+     - A frame is ``F`` subframes, ``frm_strobe`` marks every frame start,
+       the subframe index and mix accumulator restart there, and an off-frame
+       strobe sets ``align_err``.
+     - ``core_reset``: after a reset in mid-traffic and a new enable, the
+       output from the next strobe equals the model's for a copy never reset.
+   * - R6
+     - The DAC capture point can't sit inside the register window at SS and
+       FF at once if its 80 ps latency is constant.
+     - serious
+     - 80 ps is the SS figure; the TT and FF views scale it by the kit's
+       buffer delay ratio. The capture point is judged at SS and reported at
+       TT and FF.
+     - The clock report of the first routed run (not run yet).
+   * - R7
+     - The staging banks need an odd write-to-read distance.
+     - minor
+     - The sign edge is stated exactly (``t + 48``); the write at ``t + 1``
+       and the read at ``t + 48`` are 47 edges apart.
+     - ``workload`` and every vector run (labels and codes edge by edge).
+   * - R8
+     - ``sgn_valid`` was never checked.
+     - minor
+     - 48-deep record of ``lbl_valid``, sticky error and counter, idle code
+       on data lanes of a beat whose signs are missing.
+     - ``signdrop``.
+   * - R9
+     - "Stopped" didn't mean that the pipeline was empty.
+     - minor
+     - Table access only while ``STATUS.idle``, which needs enable clear and
+       every stage empty; SLVERR otherwise.
+     - ``tables``, ``config``.
+   * - R10
+     - A 10% derate understates the typical-only SRAM views at SS.
+     - minor
+     - The SDC derates them further by the kit's corner ratio; figures that
+       rest on them are estimates.
+     - Timing runs; see :doc:`physical`.
+   * - R11
+     - 1,025 pins on a 100 um face, with M5 pins hard to reach.
+     - minor
+     - Explicit pin layers and pitch in the macro's LEF; a trial route of the
+       face.
+     - The trial route recorded in :doc:`physical`.
+   * - R12
+     - The label register can't sit at its pins, and the sign path's stage
+       count was unclear.
+     - minor
+     - Label register just south of the north SRAM row, in a budget of about
+       370 ps; sign, symbol and code registers, three of five stages.
+     - Placement timing of the label outputs; the pipeline table in
+       :doc:`spec`.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - "The remaining word bits are applied to the labels" was undefined, and
+       a natural reading (swapping labels) can map two words to the same
+       amplitudes, losing client bits while model and RTL agree.
+     - serious
+     - The lookup is defined bit by bit: remaining bits flip amplitude bits
+       in a fixed order. Valid tables and the inverse are specified.
+     - The model decodes every data block of every vector case back to its
+       word; the vector runs compare the RTL with the model.
+   * - C2
+     - Unshaped bits returned on header or pilot lanes are ignored by the
+       frame builder and lost.
+     - serious
+     - The encoder returns them on the beat's lowest-numbered ``U`` data
+       lanes, skipping header, pilot and absent lanes. Every beat has at
+       least 72 data lanes, so no setting can leave fewer than ``U``.
+     - Model test of the encoder placement; ``workload`` with ``U`` = 32
+       and 64.
+   * - C3
+     - Frame and distribution registers written while running can pass
+       through an invalid setting between two writes (``k = 32, U = 64``).
+     - serious
+     - Frame, distribution and PRBS registers are writable only while idle;
+       SLVERR otherwise.
+     - ``config``.
+   * - C4
+     - A core reset between two ``axi_clk`` edges loses a request accepted at
+       the next AXI edge, and the master waits for ever.
+     - serious
+     - The AXI slave answers every request left unanswered by a core reset
+       with SLVERR.
+     - ``core_reset`` and ``reset_sweep`` at both clock phases.
+   * - C5
+     - With the accumulator restarted at every frame, a fraction that isn't
+       a multiple of ``1/F`` is never reached (0.1 at ``F = 8`` never picks
+       B).
+     - serious
+     - The mix is programmed as ``NB`` subframes of B per frame, placed by
+       an accumulator modulo ``F``. Each frame then holds exactly ``NB``, and
+       the restart that keeps copies in step (R5) stays.
+     - Model test of the mix for every ``NB`` at several ``F``;
+       ``workload`` (A and B alternate).
