@@ -431,13 +431,26 @@ reset_sync      two-flop reset synchronizer
 The kit's 256 x 32 model ORs a write into the old contents, and the 64 x 256
 ships none, so the project has its own model of each with a plain write, used
 in every simulation. The kit's SRAM views are typical only. Sign-off derates
-them by 10%, and our SDC derates them further at the slow and fast corners by
-the kit's cell delay ratio between that corner and typical. Figures that rest
-on these views are estimates.
+them by 10% each way, and our SDC adds the kit's own cell delay ratio on the
+pessimistic side of each corner: late delays times 1.42 at SS and early
+delays times 0.74 at FF, both measured from the kit's RVT Liberty. Figures
+that rest on these views are estimates.
+
+Port drive and load
+-------------------
+
+The neighbours' drivers and loads are not given by the requirements, so we
+assume the ones a block in the same kit would present. Every input is driven
+by ``BUFx4_ASAP7_75t_L`` and the clock ports by ``BUFx8_ASAP7_75t_L``. Every
+output drives 4 fF, about 50 um of wire and one gate input on the neighbour's
+side. In shift mode every scan port has 3.3 ns each way of the 10 ns period.
 
 Sizes
 -----
 
-The matcher count was fixed at the trial synthesis (see :doc:`physical` and
-the runs table). Lookup tables take 16 x 256 x 32 bits in SRAM, and the label
-wait takes two 64 x 256 SRAMs, 128 beats deep, of which 48 are used.
+``MATCHERS`` is 16. The trial synthesis gave 33,370 cells with 16 matchers and
+30,645 with 12, about 740 cells a matcher, so even the largest setting is
+below the planned 50,000 cells and comes nearest it. The same run gave 7,492
+flip-flops and 4,895 um2 of cells, beside 11,730 um2 of macros by their LEF
+outlines. Lookup tables take 16 x 256 x 32 bits in SRAM, and the label wait
+takes two 64 x 256 SRAMs, 128 beats deep, of which 48 are used.

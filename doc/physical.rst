@@ -1,0 +1,564 @@
+dmfb physical design
+====================
+
+dmfb is laid out flat in ASAP7 as one rectangle, with the data flowing from
+west to east. Client words enter on the west edge, the matchers read their
+tables in two SRAM rows along the north and south edges, the labels leave on
+the north edge, and the codes leave the frame builder through the DAC front-
+end macro on the east edge. The clocks enter next to the middle of the south
+edge. This page gives the floorplan, the power grid and the clocking plan with
+the figures behind them, the DAC front-end's views, and the results of the
+placed runs. The flow scripts are in ``flow/``, and the tools that run them
+are named in ``tools/README.rst``.
+
+Floorplan
+---------
+
+From west to east the core holds these columns:
+
+================== ============================================================
+column             contents
+================== ============================================================
+west band          input register, circular buffer and gearbox behind the
+                   ``in_*`` pins, faced by the pins of matchers 0 and 8
+table SRAMs        matchers 0 to 7 along the north edge, 8 to 15 along the
+                   south edge, in pairs with a routing channel between each
+                   two, and the middle band between the rows
+open area          east of the last pair, faced by the pins of matchers 7 and
+                   15, with the AXI slave and register file at the south edge
+staging SRAMs      both banks stacked in the north-east corner, pins east
+frame builder      sign, symbol and code registers, with the code register in
+                   columns just west of the DAC's halo
+DAC front-end      centred on the east edge, flush with it
+================== ============================================================
+
+The middle band between the two SRAM rows holds the crossbar, the rate
+control, the label register just south of the north row, and the logic of
+the matchers, near the mouths of the channels that their SRAM pins face.
+
+In each SRAM row the memories stand in pairs, back to back. The even matcher
+of a pair keeps the kit's orientation (pins west) and the odd one is mirrored
+about its vertical axis (pins east), so each channel between two pairs is
+faced by two pin edges. The mirror keeps the pins on the same M4 tracks,
+because the pins do not move in y. The staging SRAMs are mirrored too, so
+that their pins face the frame builder.
+
+The channels between pairs are routing channels only. They have no rows, and
+a placement blockage covers each one from the core edge to the SRAMs' inner
+edge plus the halo, so the SRAM nets leave a channel at its mouth on M5 and
+the cells they reach sit in the middle band. The first and last pin edges of
+a row face the west band and the open area instead, which do have rows.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - instances
+     - master
+     - size (um)
+     - orientation
+     - halo (um)
+   * - ``gen_matcher[M].u_matcher.u_table.u_ram``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - R0 for even M, MY for odd M
+     - 2
+   * - ``u_stage.u_bank0.u_ram``, ``u_stage.u_bank1.u_ram``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - MY
+     - 2
+   * - ``u_dac``
+     - ``dac_frontend``
+     - 30.0 x 100.0
+     - R0
+     - 4
+
+The floorplan script finds the macros by master and reads the matcher number
+from the instance name, so it doesn't depend on the exact hierarchy that
+synthesis leaves. Every macro is placed on the 48 nm grid of M4 and M5, which
+puts its pins on tracks.
+
+Outline
+~~~~~~~
+
+The outline is sized for a starting utilization of 46%, counted as the cells
+from synthesis plus the macros over the core, at an aspect ratio (width over
+height) of 1.0 to 1.3. ``flow/floorplan.tcl`` works it out from the netlist
+and the macro masters and writes it to ``reports/floorplan.rpt``.
+
+The target core is ``(cells + macros) / 0.46``. The width must then hold the
+columns above:
+
+.. code-block:: text
+
+   width >= west band + 3 x pair pitch + pair + open area + staging + frame column + DAC
+
+   pair         =  8.496 + 8.36 = 16.856 um        two SRAMs 0.1 um or more apart, on the 48 nm grid
+   channel      >= 2 x 75 x 0.048 / 0.8 = 9.0 um   one M5 track for each pin of two SRAM faces,
+                                                   with a fifth of the tracks spare
+   pair pitch   =  25.872 um                       pair and channel, up to the 48 nm grid, so the
+                                                   channel is 9.016 um
+   west band    >= 14.5 + 2 = 16.5 um              rows of 14.5 um beside one SRAM halo
+   open area    >= 14.5 + 2 x 2 = 18.5 um          rows between two SRAM halos
+   frame column =  14.5 + 2 + 4 = 20.5 um          rows between the staging halo and the DAC halo
+
+   width        >= 16.51 + 77.62 + 16.86 + 18.5 + 33.25 + 20.5 + 30.0 = 213.23 um
+
+A row piece under 14 um next to a macro gets no tap, so every column that
+keeps rows gets at least 14.5 um of them. The channels keep none, and their
+width comes from the pins instead. Each table SRAM has 75 signal pins on one
+face, all on M4, and a channel takes the pins of two faces out to its mouth on
+vertical M5 tracks at 48 nm.
+
+The script starts from a width of ``sqrt(1.2 x core)`` and takes the arranged
+width where that is larger, rounded up to 0.432 um (eight sites). The height
+is ``core / width`` rounded to the 2.16 um row grid. The run stops with an
+error, rather than grow the core, when the aspect leaves 1.0 to 1.3 or the
+height can't hold the DAC with its halos (108 um). Whatever width the
+rounding leaves goes half to the west band and half to the open area.
+
+For the current netlist (4,895 um2 of cells and 11,730 um2 of macros) the
+target core is 36,142 um2. ``sqrt(1.2 x 36,142)`` is 208.3 um, so the
+arrangement sets the width at 213.41 um, and the height comes out at
+168.48 um, which leaves a middle band of 80.5 um between the halos of the two
+SRAM rows. The core is then 35,955 um2 with an aspect of 1.267 and a starting
+utilization of 0.462. The aspect limit of 1.3 would allow up to 216.8 um, so
+the arrangement has about 3.4 um to spare.
+
+====================== ==================== ====================
+item                   earlier outline      current outline
+====================== ==================== ====================
+core (um)              244.08 x 187.92      213.41 x 168.48
+core area (um2)        45,870               35,955
+aspect                 1.299                1.267
+starting utilization   0.362                0.462
+channel (um)           18.58, with rows     9.016, no rows
+row pieces             2,369                1,319
+tap cells              1,675                1,181
+====================== ==================== ====================
+
+The earlier outline kept 14.5 um of rows in every channel, which took
+five channel widths of 18.6 um and left the starting utilization at 36%.
+
+Rows, taps and pins
+~~~~~~~~~~~~~~~~~~~
+
+Rows are cut 2 um around every macro, and the DAC's wider halo is kept by a
+placement blockage over the 2 um ring beyond that. Row pieces under 14 um are
+dropped when the rows are cut, which removes the rows from the channels. The
+pieces that remain are 14.47 um or longer, because the site grid can take up
+to one 54 nm site off each end of a 14.5 um piece. Tap cells stand every
+25 um in each row, against the kit's limit of 30 um, and also close every row
+end.
+
+============ ====================================================== =========
+edge         ports                                                   layer
+============ ====================================================== =========
+west         ``in_valid``, ``in_ready``, ``in_data``                 M4
+north, west  ``lbl_*``                                               M5
+north, east  ``sgn_*``                                               M5
+south, mid   ``clk``, ``axi_clk``                                    M5
+south, east  ``s_axi_*``, ``frm_strobe``, resets, ``scan_*``         M5
+============ ====================================================== =========
+
+The clocks enter on a 4 um stretch of the south edge that starts at the halo
+of the last south pair, 6 um east of the middle of the die, so that they
+don't come in under an SRAM or in a channel. The other south pins take the
+edge east of that stretch. The labels reach their pins over the north SRAM row
+on M5 to M7, since the SRAMs block only M1 to M4.
+
+Power grid
+----------
+
+Signals use M1 to M7. The supply takes the M1 and M2 rails of the rows and the
+M8 and M9 straps above them.
+
+======== ============================== ========= =============== ====================================
+layer    role                           width     pitch           joins
+======== ============================== ========= =============== ====================================
+M1, M2   rails along the rows           0.018     0.27 (rows)     each other, and M9 by via stacks
+M9       block supply pins, full height 1.0       4.32 per net    the rails, and M8 over macros
+M8       over macros only               1.6       5.4 per net     M9, SRAM M5 straps, DAC M7 straps
+M5       over each SRAM                 0.12      2.0 per net     the SRAM's M4 supply bars
+======== ============================== ========= =============== ====================================
+
+M8 runs over the macros only. M8 is horizontal like the rails, so a strap over
+the rows would lie on top of the rails it runs along and cut every stack
+from them to M9, and the grid builder then reports those rails as unconnected. Over the
+rows the stacks therefore go straight from M9 to M2. Each stack keeps two cut
+columns, so that it blocks only a few tracks on M3 to M7, and the cuts stand
+0.114 um apart, the pitch at which V6 and V8 meet the layout deck's spacing.
+
+Each SRAM has its own small grid: M5 straps over the array, 1.5 um clear of
+its pin edge, cross the M4 supply bars and rise to M8 straps that reach the
+nearest M9 straps. The grid keeps to the SRAM's outline. When the grids of a
+back-to-back pair overlapped, each cut the other's M8 straps short of M9. The
+DAC's grid is M8 alone, crossing its ten M7 straps. It stops 0.5 um short of
+the row cut, so that the first rail beside the macro keeps its stacks.
+
+Drop
+~~~~
+
+The limits are 3% of 0.70 V per rail (21 mV) and 2% at the DAC's supply pins
+(14 mV). For the analysis each table SRAM draws 3 mW, each staging SRAM
+10 mW and the DAC 35 mW.
+
+The DAC is the largest single load, 50 mA on each net. The M9 straps cross it
+at 4.32 um per net, so seven of each net reach M8 over its 30 um width, and 18
+M8 straps of each net cross its five M7 straps. That gives about 120 arrays of
+V8 (about 110 cuts each) and 90 arrays of V7 (about 55 cuts each) per net, so
+the vias add well under 1 mV. The M8 runs from an M9 crossing to an M7 strap
+are at most about 2 um, or a little over one square at 0.4 ohm a square, and
+carry under 1 mA each, so the DAC sees about a millivolt in all.
+
+In the rows the rails are fed every 4.32 um per net. The pitch was set by the
+ends of rows beside a macro and by the shortest row pieces, about 14.5 um
+long, in the west band, the open area and the frame column. At 8.64 um some of
+those pieces had a single stack of one net in the middle, and at 6.48 um a row
+that ended at the staging SRAMs' halo ran 6 um past its last stack. The M9
+straps are 1.0 um wide, because long M9 wires of 1.0 um and more need 1.0 um
+of spacing.
+
+``make ir`` analyses the placed design at TT with these macro powers, fed
+along the M9 pins, and writes the worst drop by kind of load to
+``reports/ir.rpt``. The result is under `Results`_.
+
+Clocking plan
+-------------
+
+=========== ======= =========== =============================================
+clock       period  enters      loads
+=========== ======= =========== =============================================
+``clk``     1.0 ns  south, mid  datapath, SRAMs, frame builder, DAC ``clk``
+``axi_clk`` 2.0 ns  south, mid  AXI slave
+=========== ======= =========== =============================================
+
+The two clocks are synchronous and in phase, so each gets its own tree from
+its pin near the middle of the south edge and the two are balanced against
+each other. The SDC carries 30 ps of setup and 8 ps of hold uncertainty and 5%
+derates on cells and nets.
+
+The tree is built in a later step. These are the points it must meet:
+
+- The DAC captures its codes 80 ps after its ``clk`` pin at SS (56.9 ps at TT
+  and 42.2 ps at FF). Its Liberty gives that latency as a clock-tree-path
+  arc, which the tree builder takes as the insertion delay of the pin, so the
+  DAC's pin is tapped that much ahead of the code register and the capture
+  lines up with the register's own clock. Because the latency scales with the
+  kit's buffer delay, the tree and the macro keep in step at every corner.
+  The code register's hold into the macro is then about the register's
+  clock-to-output less 20 ps, which is tight at FF: we check it at each
+  corner once the tree is built.
+- The table and staging SRAMs need about 50 ps of hold at every corner. Their
+  clock pins are taken off the macro tree and hung on the register tree, so
+  that they aren't clocked far ahead of their flops.
+- ``scan_en`` drives every scan flop and the clock gates' test enables. It is
+  held constant in functional mode. The placement repair already gives it a
+  buffer tree, with at most 64 scan flops on a leaf, and the shift mode times
+  it at 10 ns.
+- The clock gates are ICG cells from the RTL. Branches behind them are
+  balanced against the free branches of the tree.
+
+DAC front-end views
+-------------------
+
+The macro is a black box, and its views are written by
+``views/gen_dac_views.py`` (``make views``). ``make check-views`` builds them
+again and compares, then runs the latency check below at all three corners.
+
+LEF
+~~~
+
+The macro is 30 um wide and 100 um high, with all 1,025 signal pins on its
+west face. Each pin has a slot of two M4 tracks (96 nm), which puts the 1,025
+slots over 98.4 um of the face. Slots alternate between M4 and M5:
+
+- An M4 pin is a 96 nm bar along its track, from the face inwards.
+- An M5 pin is a 96 nm stub on the first M5 track inside the face, centred on
+  the free M4 track between two M4 pins, so the router can reach it from that
+  M4 track at the face, or from M6 above.
+
+``code[0]`` to ``code[511]`` fill the lower half, ``clk`` has the middle slot
+and ``code[512]`` to ``code[1023]`` the upper half. The obstructions cover M1
+to M3 completely and M4 to M6 from 0.3 um inside the face, which leaves the
+pin strip open. VDD and VSS are five M7 straps each, 0.544 um wide (the
+widest that M7 allows) and 100 um long, which the block's M8 straps reach by
+vias.
+
+Liberty
+~~~~~~~
+
+The setup and hold times on ``code`` against ``clk`` are 30 ps and 20 ps at
+every corner, counted from the internal capture point. The internal clock
+latency is 80 ps at SS and scales at TT and FF by the kit's buffer delay ratio
+to SS: the mean ratio over every delay table entry of the twelve RVT ``BUFx``
+cells.
+
+====== ============= ============ ================= ================
+corner buffer ratio  latency (ps) setup at pin (ps) hold at pin (ps)
+====== ============= ============ ================= ================
+SS     1.000         80.0         -50.0             100.0
+TT     0.711         56.9         -26.9             76.9
+FF     0.527         42.2         -12.2             62.2
+====== ============= ============ ================= ================
+
+OpenSTA and the layout tool's timer take no account of clock-tree-path arcs in
+setup and hold checks, and a first run with the arcs alone captured at the pin
+arrival. So the setup and hold tables hold the values at the pin,
+``30 - latency`` and ``20 + latency``, while the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs keep the latency for the tree builder and for
+latency reports. ``views/check_dac_timing.tcl`` times one flop into
+``code[0]`` in OpenSTA and finds, at each corner, a setup slack of exactly
+``period + latency - 30 - arrival`` and a hold slack of
+``arrival - latency - 20``.
+
+The views carry no supply current. The DAC's 50 mA from VDD (35 mW at TT) is
+given to the drop analysis as macro power, and a leakage figure in the
+Liberty would count it twice.
+
+Trial route
+~~~~~~~~~~~
+
+Before the LEF was frozen, ``make dac-trial`` routed its face in a scratch
+design in ``build/dac-trial``: the macro on the east edge of a 64.8 x 110.2 um
+die with the same grid as the block, and a chain of 1,024 flops whose outputs
+drive the ``code`` pins, with ``clk`` on the macro's clock pin. It was placed
+and routed on M2 to M7.
+
+================ ======
+item             result
+================ ======
+pins reached     1,025 of 1,025
+open wiring      0
+DRC markers      0
+================ ======
+
+The flops settled in a band about 5 um wide along the halo. Of the 8.4 mm of
+wire, 3.7 mm went on M2, 3.5 mm on M4, 0.8 mm on M3 and 0.4 mm on M5 to M7.
+
+Scan
+----
+
+Scan is full, with 16 chains. After the power grid, ``flow/scan_swap.tcl``
+turns every ``DFFHQN`` and ``DFFLQN`` into the ``SDFH`` or ``SDFL`` of the
+same drive and threshold flavour. All of them have ``QN``, so the data
+polarity stays. The scan flop has two more pins than the plain one, so each is
+made anew under its old name, with ``SE`` on ``scan_en`` and ``SI`` on its own
+``D``: until the chains are stitched after a first placement, both modes load
+the same value. The stage reports every swap and every register left without
+scan in ``reports/scan_swap.rpt``.
+
+Placement
+---------
+
+Placement runs at the SS corner with the functional SDC. Global placement is
+timing-driven at a target density of 0.65, well above the average, to keep
+related cells together. The detailed placement stage then puts a buffer on each
+port, repairs design rules and setup, legalizes and improves the placement.
+Each stage writes its figures to ``reports/STAGE.rpt`` and its worst paths to
+``reports/STAGE_paths.rpt``.
+
+``scripts/check_floorplan.py`` (``make check-floorplan``) holds the placed DEF
+to the targets of this page:
+
+- the core aspect within 1.0 to 1.3, and the starting utilization within
+  0.46 +/- 0.01, counted from the floorplan stage's DEF (``1_floorplan.def``)
+  without tap cells, as ``reports/floorplan.rpt`` gives it
+- the placed utilization at most 0.10 above the target
+- the macro count, the halos, and no cell inside a halo or a placement blockage
+- no row piece under 14 um
+- SRAM and DAC orientation, and in front of each table SRAM's pins at least
+  one M5 track for each pin of two SRAM faces (7.2 um)
+- pin sides, signal and supply layers, and scan flops with ``SE`` on
+  ``scan_en``
+
+``make test-check-floorplan`` runs it on a bad case, which must miss the
+outline, utilization, rows, orientation, pins, halo, keep-out and scan items.
+
+Results
+-------
+
+The figures below are from the placement of the full netlist
+(``build/synth/dmfb.v``, sha256 ``beb99bff0c6c...``: 33,389 cells, of which
+7,492 are registers), at SS with the functional SDC and ideal clocks, in the
+outline above (213.41 x 168.48 um).
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - cells
+     - cell area (um2)
+     - utilization
+     - SLVT share
+   * - floorplan (no wires)
+     - 85.9
+     - 0
+     - -34.5
+     - 33,370
+     - 4,895
+     - 0.465
+     - 1.0%
+   * - scan swap (no wires)
+     - 65.6
+     - 0
+     - -32.7
+     - 33,370
+     - 5,441
+     - 0.481
+     - 1.0%
+   * - global placement
+     - 98.0
+     - 0
+     - -27.9
+     - 35,553
+     - 5,660
+     - 0.487
+     - 0.9%
+   * - detailed placement
+     - 81.3
+     - 0
+     - -28.0
+     - 36,479
+     - 5,736
+     - 0.489
+     - 3.2%
+
+Utilization here counts cells, taps and macros over the core, so it reads
+0.465 at the floorplan against the starting 0.462 without taps. The scan swap
+added 546 um2 (11% of the cell area) for 7,492 flops, all of which became
+scan flops. The SLVT share at the end is mostly the 815 port buffers, which
+are SLVT. With no setup violation to mend, the setup repair left them as
+they were.
+
+.. list-table:: Earlier and current outline, same netlist
+   :header-rows: 1
+
+   * - item
+     - earlier (244.08 x 187.92 um)
+     - current (213.41 x 168.48 um)
+   * - setup WNS at global placement (ps)
+     - 28.7
+     - 98.0
+   * - setup WNS at detailed placement (ps)
+     - 84.9
+     - 81.3
+   * - hold WNS at detailed placement (ps)
+     - -28.3
+     - -28.0
+   * - utilization after placement
+     - 0.384
+     - 0.489
+   * - busiest 1% of the die, placer's route estimate
+     - 1.17
+     - 1.16
+   * - busiest 5%, horizontal and vertical
+     - 0.91, 0.86
+     - 0.95, 0.89
+   * - cell density at the DAC face
+     - 0.56
+     - 0.55
+
+Every setup path meets with 81 ps or more. The latest ones are:
+
+.. list-table:: Latest setup paths
+   :header-rows: 1
+
+   * - path
+     - slack
+     - why it is long
+   * - ``u_label.lbl_data`` to ``lbl_data[147]``, ``[148]``, ``[149]``
+     - 81 to 87 ps
+     - one net reaches the port on the west half of the north edge and the
+       staging SRAMs' ``wd_in`` on their east face, about 80 um apart
+   * - table SRAM ``rd_out`` to its own ``addr_in`` (matchers 2, 12, 15)
+     - 98 to 108 ps
+     - SRAM read (derated 1.56 times) and the level-2 address add
+   * - ``u_rate.rptr`` to ``u_gearbox.gb_data``
+     - 121 ps
+     - rotate by the read pointer
+
+Hold fails only into the DAC's ``code`` pins, by up to 28 ps. With ideal
+clocks the pin-referred hold of 100 ps at SS is met only by a code register
+whose clock-to-output exceeds it. The tree meets it by tapping the DAC's
+clock pin ahead, as the clocking plan says. The repair still added 8 hold
+buffers there, which the tree step can take out again.
+
+In the picture (``make picture``, ``build/flow/placed.png``) the input
+buffer and the gearbox fill the west end of the middle band behind the
+``in_*`` pins, the crossbar and the matchers' logic fill the band west of the
+staging SRAMs, the label register lies just south of the north row, and the
+code register stands in columns along the DAC's halo, with the rest of the
+frame builder between it and the staging SRAMs. The AXI slave and register
+file sit at the south edge just east of the south SRAM row, next to the clock
+pins. The channels stay empty, as they must.
+
+The logic of the north matchers sits 13 to 20 um south of its channel mouth,
+but the placer pulls that of the south matchers up toward the crossbar and
+the label register, 17 to 48 um north of theirs, and leaves the south half
+of the band nearly empty. The parts of the west band beside the SRAM rows
+and the south-east corner below the staging SRAMs are nearly empty too.
+Nothing is crowded at the channel mouths. The densities below are cell area
+over row area in each window of the placed DEF, and a mouth's window spans
+the channel and 5 um on either side:
+
+.. list-table:: Cell density over the rows, detailed placement
+   :header-rows: 1
+
+   * - area
+     - density
+   * - 10 um south of each north channel mouth
+     - 0.43, 0.58, 0.35
+   * - 10 um north of each south channel mouth
+     - 0.00
+   * - frame column at the DAC face (16.6 x 108 um)
+     - 0.55
+   * - middle band west of the staging SRAMs
+     - 0.35
+   * - the whole core
+     - 0.27
+
+The densest 10 um squares, in the middle band and the frame column, reach
+0.76 against the placer's target of 0.65. The SRAM nets of the south matchers
+are the longer for their distance, which shows in matchers 12 and 15 among
+the latest paths, but nothing fails, so we have set no placement region for
+them. A global route of the placed design on M2 to M7, run outside the flow,
+ended without overflow. Its tightest spot is at the staging SRAMs' pin face,
+at 115% of what detailed routing can fill, as it was in the earlier outline.
+
+``make check-floorplan`` passes all 48 items on the placed design.
+
+.. list-table:: Static drop at TT, default activity, ideal clocks
+   :header-rows: 1
+
+   * - load
+     - VDD (mV)
+     - VSS (mV)
+     - limit
+   * - cells
+     - 3.7 (0.53%)
+     - 3.2 (0.45%)
+     - 21 mV (3%)
+   * - table SRAMs
+     - 1.3
+     - 1.1
+     - 21 mV (3%)
+   * - staging SRAMs
+     - 0.9
+     - 0.6
+     - 21 mV (3%)
+   * - DAC front-end
+     - 1.0 (0.14%)
+     - 0.5
+     - 14 mV (2%)
+
+The analysis drew 109 mW, 103 mW of it in the macros. The cells' share will
+grow with the clock tree and the workload's activity. Before the tree, one
+clock gate drives each gated net alone. With every net forced to an activity
+of 0.1, the gate of ``u_frame.u_line_gate`` (625 flops) is a point load at a
+row end beside the staging SRAMs, and its rail drops 12.5 mV (1.8%, against
+3.0% in the earlier outline). We repeat the analysis with the tree and
+the workload's activity before the grid is frozen.

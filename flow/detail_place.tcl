@@ -1,0 +1,19 @@
+# Port buffers, design-rule and setup repair, detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+read_stage 4_gplace
+load_timing
+estimate_parasitics -placement
+
+buffer_ports
+repair_design
+repair_timing -setup
+
+detailed_placement
+improve_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+write_stage_report detail_place
+save_stage 5_dplace

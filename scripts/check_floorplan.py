@@ -1,0 +1,470 @@
+#!/usr/bin/env python3
+"""Hold a placed dmfb DEF and the layout settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Pin sides by prefix: side, and the stretch of that edge as shares of its length
+PIN_SIDES = [
+    ("in_", "W", 0.0, 1.0),
+    ("lbl_", "N", 0.0, 0.5),
+    ("sgn_", "N", 0.5, 1.0),
+    ("s_axi_", "S", 0.0, 1.0),
+    ("frm_strobe", "S", 0.0, 1.0),
+    ("scan_", "S", 0.0, 1.0),
+    ("rst_n", "S", 0.0, 1.0),
+    ("axi_rst_n", "S", 0.0, 1.0),
+    ("clk", "S", 0.45, 0.55),
+    ("axi_clk", "S", 0.45, 0.55),
+]
+
+TABLE_RAM = "fakeram7_256x32"
+STAGE_RAM = "fakeram7_64x256"
+DAC = "dac_frontend"
+SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
+SUPPLY_LAYER = "M9"
+
+# Starting utilization (synthesis cells and macros over the core) and core aspect (width over height)
+UTILIZATION_TARGET = 0.46
+UTILIZATION_TOLERANCE = 0.01
+ASPECT_RANGE = (1.0, 1.3)
+
+# Placement adds taps, port buffers and repairs to the floorplan's cells.
+UTILIZATION_GROWTH = 0.10
+
+# Row pieces under this length beside a macro get no taps.
+TAP_ROW_MIN = 14.0
+
+# Vertical layer that carries the SRAM pins out of a channel, one track a pin
+CHANNEL_LAYER = "M5"
+
+# Side that a macro's west-edge pins face in each DEF orientation
+FACING = {"N": "W", "FS": "W", "FN": "E", "S": "E"}
+
+
+class Unreadable(Exception):
+    pass
+
+
+def tcl_setting(path, name):
+    match = re.search(rf"^\s*set\s+{name}\s+([-\d.]+)", path.read_text(), re.M)
+    if not match:
+        raise Unreadable(f"no 'set {name}' in {path}")
+    return float(match.group(1))
+
+
+def read_lef(paths):
+    """Routing pitches, macro sizes and, for blocks, the bounding box of their signal pins."""
+    macros = {}
+    pitches = {}
+    site_height = None
+    for path in paths:
+        text = Path(path).read_text()
+        for layer in re.finditer(r"^LAYER\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            pitch = re.search(r"^\s*PITCH\s+([\d.]+)", layer.group(2), re.M)
+            if pitch:
+                pitches[layer.group(1)] = float(pitch.group(1))
+        for site in re.finditer(r"^SITE\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", site.group(2))
+            if size and site.group(1) == "asap7sc7p5t":
+                site_height = float(size.group(2))
+        for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            name, body = macro.group(1), macro.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+(?:\s+\w+)?)\s*;", body)
+            if not size or not kind:
+                raise Unreadable(f"macro {name} in {path} has no SIZE or CLASS")
+            pins = []
+            signal_pins = 0
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.M | re.S):
+                if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+                    continue
+                signal_pins += 1
+                for rect in re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2)):
+                    pins.append(tuple(float(value) for value in rect.groups()))
+            macros[name] = {
+                "width": float(size.group(1)),
+                "height": float(size.group(2)),
+                "class": kind.group(1),
+                "pins": pins,
+                "signal_pins": signal_pins,
+            }
+    if site_height is None:
+        raise Unreadable("no asap7sc7p5t site in the LEF files")
+    return macros, pitches, site_height
+
+
+def statements(section):
+    return [item.strip() for item in re.split(r";\s*\n", section) if item.strip().startswith("-")]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise Unreadable(f"{path}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design = {
+        "die": tuple(int(value) / scale for value in die.groups()),
+        "rows": [],
+        "components": {},
+        "pins": {},
+        "nets": {},
+        "wire_layers": set(),
+        "supply_layers": set(),
+        "blockages": [],
+    }
+    for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                           text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
+        design["rows"].append((x / scale, y / scale, (x + count_x * step_x) / scale))
+
+    def section(name):
+        match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
+        if not match:
+            raise Unreadable(f"{path}: no {name} section")
+        return match.group(1)
+
+    for item in statements(section("COMPONENTS")):
+        match = re.match(r"-\s+(\S+)\s+(\S+)", item)
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", item)
+        if not match or not (place or re.search(r"\+\s+UNPLACED|^-\s+\S+\s+\S+\s*$", item)):
+            raise Unreadable(f"{path}: can't read component '{item[:80]}'")
+        halo = re.search(r"\+\s+HALO\s+(?:SOFT\s+)?(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", item)
+        design["components"][match.group(1)] = {
+            "master": match.group(2),
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": tuple(int(value) / scale for value in halo.groups()) if halo else None,
+        }
+    for item in statements(section("PINS")):
+        name = re.match(r"-\s+(\S+)", item).group(1)
+        layers = re.findall(r"\+\s+LAYER\s+(\w+)", item)
+        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        design["pins"][name] = {
+            "layers": layers,
+            "x": int(place.group(1)) / scale if place else None,
+            "y": int(place.group(2)) / scale if place else None,
+        }
+    for item in statements(section("NETS")):
+        name = re.match(r"-\s+(\S+)", item).group(1)
+        design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item.split("+")[0])
+        design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", item))
+    blockages = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END\s+BLOCKAGES", text, re.M | re.S)
+    if blockages:
+        # soft and partial blockages let cells in
+        for item in statements(blockages.group(1)):
+            if not re.match(r"-\s+PLACEMENT\b", item) or re.search(r"\+\s+(SOFT|PARTIAL)", item):
+                continue
+            for rect in re.finditer(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
+                design["blockages"].append(tuple(int(value) / scale for value in rect.groups()))
+    special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END\s+SPECIALNETS", text, re.M | re.S)
+    if special:
+        design["supply_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", special.group(1)))
+    return design
+
+
+def footprint(component, macros):
+    """Placed box of a component, um."""
+    master = macros.get(component["master"])
+    if master is None:
+        raise Unreadable(f"no LEF for {component['master']}")
+    if component["x"] is None:
+        raise Unreadable(f"a {component['master']} is not placed")
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def pin_edge(component, macros):
+    """Edge of the die that a macro's signal pins face once placed: W, E, N or S."""
+    master = macros[component["master"]]
+    pins = master["pins"]
+    if not pins:
+        raise Unreadable(f"{component['master']} has no signal pins in its LEF")
+    if max(rect[2] for rect in pins) < master["width"] / 2:
+        edge = "W"
+    elif min(rect[0] for rect in pins) > master["width"] / 2:
+        edge = "E"
+    else:
+        raise Unreadable(f"{component['master']}: pins are not on one vertical edge")
+    facing = FACING.get(component["orient"])
+    if facing is None:
+        raise Unreadable(f"unexpected orientation {component['orient']}")
+    return edge if facing == "W" else {"W": "E", "E": "W"}[edge]
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+        self.items = 0
+
+    def item(self, name, ok, detail):
+        self.items += 1
+        if not ok:
+            self.misses += 1
+        print(f"{'PASS' if ok else 'MISS'}  {name:<12} {detail}")
+
+
+def core_box(design, row_height):
+    """Core as the bounding box of every row piece, um."""
+    rows = design["rows"]
+    if not rows:
+        raise Unreadable("no rows")
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + row_height)
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def starting_utilization(design, macros, row_height):
+    """Synthesis cells and macros over the core, from the floorplan stage, before taps and scan."""
+    used = 0.0
+    for component in design["components"].values():
+        master = macros.get(component["master"])
+        if master is None:
+            raise Unreadable(f"no LEF for {component['master']}")
+        if master["class"] == "CORE WELLTAP" or master["class"].startswith("ENDCAP"):
+            continue
+        used += master["width"] * master["height"]
+    return used / area(core_box(design, row_height))
+
+
+def check(def_path, floorplan_path, flow_dir):
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+    lef_files = [platform / "asap7_tech_1x_201209.lef"]
+    lef_files += [platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
+    lef_files += [platform / f"{TABLE_RAM}.lef", platform / f"{STAGE_RAM}.lef", ROOT / "views/dac_frontend.lef"]
+    macros, pitches, row_height = read_lef(lef_files)
+    if CHANNEL_LAYER not in pitches:
+        raise Unreadable(f"no pitch for {CHANNEL_LAYER} in the technology LEF")
+
+    common = flow_dir / "common.tcl"
+    ram_halo = tcl_setting(common, "ram_halo")
+    dac_halo = tcl_setting(common, "dac_halo")
+    layers = re.search(r"set_routing_layers\s+-signal\s+(M\d+)-(M\d+)", common.read_text())
+    if not layers:
+        raise Unreadable(f"no set_routing_layers -signal in {common}")
+
+    design = read_def(def_path)
+    report = Report()
+    components = design["components"]
+    die = design["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    core = core_box(design, row_height)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+
+    # Outline and utilization
+    aspect = core_width / core_height
+    report.item("outline", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
+                f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f} "
+                f"({ASPECT_RANGE[0]} to {ASPECT_RANGE[1]})")
+    floorplan = design if Path(floorplan_path).resolve() == Path(def_path).resolve() else read_def(floorplan_path)
+    starting = starting_utilization(floorplan, macros, row_height)
+    report.item("utilization", abs(starting - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE + 1e-9,
+                f"{starting:.3f} at the floorplan ({Path(floorplan_path).name}), "
+                f"want {UTILIZATION_TARGET} +/- {UTILIZATION_TOLERANCE}")
+    used = sum(area(footprint(component, macros)) for component in components.values())
+    placed = used / area(core)
+    limit = UTILIZATION_TARGET + UTILIZATION_GROWTH
+    report.item("placed", placed <= limit,
+                f"{placed:.3f} of the core after placement, at most {limit:.2f} (target plus growth)")
+
+    # Macros
+    by_master = defaultdict(list)
+    for name, component in components.items():
+        if component["master"] in (TABLE_RAM, STAGE_RAM, DAC):
+            by_master[component["master"]].append(name)
+    counts = (len(by_master[TABLE_RAM]), len(by_master[STAGE_RAM]), len(by_master[DAC]))
+    report.item("macros", counts == (16, 2, 1), f"{counts[0]} table SRAMs, {counts[1]} staging, {counts[2]} DAC")
+
+    # Halos, blockages and keep-outs
+    keep_outs = []
+    for master, margin in ((TABLE_RAM, ram_halo), (STAGE_RAM, ram_halo), (DAC, dac_halo)):
+        for name in sorted(by_master[master]):
+            component = components[name]
+            halo = component["halo"]
+            ok = halo is not None and min(halo) >= margin - 1e-6
+            report.item("halo", ok, f"{name}: {halo if halo else 'none'}, at least {margin} um")
+            box = footprint(component, macros)
+            keep_outs.append((f"the halo of {name}", (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)))
+    for box in design["blockages"]:
+        keep_outs.append((f"the blockage at ({box[0]:.2f}, {box[1]:.2f})", box))
+    intruders = []
+    for name, component in components.items():
+        if macros[component["master"]]["class"].startswith("BLOCK"):
+            continue
+        box = footprint(component, macros)
+        for zone_name, zone in keep_outs:
+            if overlaps(box, zone):
+                intruders.append(f"{name} in {zone_name}")
+    report.item("keep-out", not intruders,
+                f"{len(intruders)} cells inside macro halos or {len(design['blockages'])} placement blockages"
+                + (f", first {intruders[0]}" if intruders else ""))
+
+    # Rows
+    short = [row for row in design["rows"] if row[2] - row[0] < TAP_ROW_MIN - 1e-6]
+    report.item("rows", not short,
+                f"{len(design['rows'])} row pieces, {len(short)} under {TAP_ROW_MIN} um"
+                + (f" (first at {short[0][0]:.2f}, {short[0][1]:.2f}, {short[0][2] - short[0][0]:.2f} um)"
+                   if short else ""))
+
+    # Orientation: SRAM pins face a channel or rows, the DAC's face the frame builder. In front of
+    # each table SRAM there must be one vertical track for every pin of two SRAM faces.
+    macro_boxes = {name: footprint(components[name], macros) for names in by_master.values() for name in names}
+    channel = 2 * macros[TABLE_RAM]["signal_pins"] * pitches[CHANNEL_LAYER]
+    for name in sorted(by_master[TABLE_RAM]):
+        component = components[name]
+        matcher = re.search(r"gen_matcher\\?\[(\d+)\\?\]", name)
+        if not matcher:
+            raise Unreadable(f"can't read the matcher number of {name}")
+        matcher = int(matcher.group(1))
+        box = macro_boxes[name]
+        want_edge = "W" if matcher % 2 == 0 else "E"
+        edge = pin_edge(component, macros)
+        north = box[3] > (core[1] + core[3]) / 2
+        want_north = matcher < 8
+        room = free_room(box, edge, macro_boxes, name, core)
+        ok = edge == want_edge and north == want_north and room >= channel - 0.005
+        report.item("orientation", ok, f"{name} {component['orient']}: pins {edge} (want {want_edge}), "
+                    f"{'north' if north else 'south'} row, {room:.2f} um free before the pins "
+                    f"(at least {channel:.2f})")
+    for name in sorted(by_master[STAGE_RAM]):
+        edge = pin_edge(components[name], macros)
+        report.item("orientation", edge == "E", f"{name} {components[name]['orient']}: pins {edge} (want E)")
+    for name in by_master[DAC]:
+        box = macro_boxes[name]
+        edge = pin_edge(components[name], macros)
+        centred = abs((box[1] + box[3]) / 2 - (core[1] + core[3]) / 2) <= 1.0
+        flush = abs(box[2] - core[2]) <= 0.1
+        report.item("orientation", edge == "W" and centred and flush,
+                    f"{name} {components[name]['orient']}: pins {edge} (want W), "
+                    f"{'centred' if centred else 'off centre'}, {'flush with' if flush else 'away from'} the east edge")
+
+    # Pins by side
+    misplaced = []
+    for port, pin in design["pins"].items():
+        if port in ("VDD", "VSS"):
+            continue
+        rule = next((rule for rule in PIN_SIDES if port == rule[0] or
+                     (rule[0].endswith("_") and port.startswith(rule[0]))), None)
+        if rule is None:
+            misplaced.append(f"{port} (no rule)")
+            continue
+        if pin["x"] is None:
+            misplaced.append(f"{port} (not placed)")
+            continue
+        _, side, start, end = rule
+        sides = {"W": abs(pin["x"] - die[0]), "E": abs(pin["x"] - die[2]),
+                 "S": abs(pin["y"] - die[1]), "N": abs(pin["y"] - die[3])}
+        actual = min(sides, key=sides.get)
+        along = (pin["x"] - die[0]) / die_width if side in "NS" else (pin["y"] - die[1]) / die_height
+        if actual != side or not start - 1e-3 <= along <= end + 1e-3:
+            misplaced.append(f"{port} on {actual} at {along:.2f}")
+    report.item("pins", not misplaced, f"{len(design['pins'])} pins, {len(misplaced)} off their side"
+                + (f", first {misplaced[0]}" if misplaced else ""))
+
+    # Layers
+    top_signal = int(layers.group(2)[1:])
+    pin_layers = {layer for port, pin in design["pins"].items() if port not in ("VDD", "VSS") for layer in pin["layers"]}
+    supply_pins = {layer for port in ("VDD", "VSS") for layer in design["pins"].get(port, {}).get("layers", [])}
+    report.item("layers", top_signal <= 7 and pin_layers <= SIGNAL_LAYERS and design["wire_layers"] <= SIGNAL_LAYERS,
+                f"signal routing {layers.group(1)}-{layers.group(2)}, pins on {sorted(pin_layers)}, "
+                f"wires on {sorted(design['wire_layers']) or 'none yet'}")
+    report.item("supply", SUPPLY_LAYER in design["supply_layers"] and supply_pins == {SUPPLY_LAYER},
+                f"grid on {sorted(design['supply_layers'])}, supply pins on {sorted(supply_pins) or 'none'}")
+
+    # Scan: every flop is a scan flop whose SE sees scan_en through buffers
+    plain = [name for name, component in components.items()
+             if re.match(r"DFF[HL]QN", component["master"]) or re.match(r"DFF[HL]Qx", component["master"])]
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
+    reached = scan_enable_reach(design["nets"], components)
+    unreached = sorted(scan_flops - reached)
+    report.item("scan", not plain and scan_flops and not unreached,
+                f"{len(scan_flops)} scan flops, {len(plain)} plain flops"
+                + (f" (first {plain[0]})" if plain else "")
+                + f", {len(unreached)} with SE off scan_en" + (f" (first {unreached[0]})" if unreached else ""))
+    return report
+
+
+def free_room(box, edge, macro_boxes, own, core):
+    """Distance in front of a macro's pin edge to the next macro or the core edge, over its height."""
+    room = core[2] - box[2] if edge == "E" else box[0] - core[0]
+    for name, other in macro_boxes.items():
+        if name == own or other[3] <= box[1] or other[1] >= box[3]:
+            continue
+        if edge == "E" and other[0] >= box[2]:
+            room = min(room, other[0] - box[2])
+        if edge == "W" and other[2] <= box[0]:
+            room = min(room, box[0] - other[2])
+    return room
+
+
+def scan_enable_reach(nets, components):
+    """Scan flops whose SE pin is reached from the scan_en port through buffers or inverter pairs."""
+    pins_of = defaultdict(list)
+    net_of = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            pins_of[net].append((instance, pin))
+            net_of[(instance, pin)] = net
+    start = next((net for net, pins in nets.items() if ("PIN", "scan_en") in pins), None)
+    if start is None:
+        return set()
+    reached = set()
+    seen = {(start, 0)}
+    queue = [(start, 0)]
+    while queue:
+        net, inverted = queue.pop()
+        for instance, pin in pins_of[net]:
+            component = components.get(instance)
+            if component is None:
+                continue
+            master = component["master"]
+            if master.startswith("SDF") and pin == "SE" and not inverted:
+                reached.add(instance)
+            elif pin == "A" and (master.startswith("BUF") or master.startswith("INV")):
+                out = net_of.get((instance, "Y"))
+                step = (out, inverted ^ master.startswith("INV"))
+                if out and step not in seen:
+                    seen.add(step)
+                    queue.append(step)
+    return reached
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the starting utilization "
+                        "(default: 1_floorplan.def beside the placed DEF)")
+    parser.add_argument("--flow", default=str(ROOT / "flow"), help="folder of the layout scripts")
+    args = parser.parse_args()
+    floorplan = args.floorplan or str(Path(args.def_file).with_name("1_floorplan.def"))
+
+    # A miss exits 1, anything that can't be read 2.
+    try:
+        report = check(args.def_file, floorplan, Path(args.flow))
+    except (Unreadable, OSError, ValueError, KeyError, AttributeError) as error:
+        print(f"ERROR  can't check {args.def_file}: {error}")
+        return 2
+    print(f"check_floorplan: {report.items} items, {report.misses} missed")
+    return 1 if report.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
