@@ -1,0 +1,22 @@
+// Simulation model of the fakeram7_64x256 macro with a plain write
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] memory [64];
+
+  // A write cycle returns the old contents, and rd_out holds while ce_in is low.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
