@@ -1,0 +1,86 @@
+# Testbench runs in Verilator and Poppy, and the four-state check after reset
+
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+SIM_DIR ?= build/tb
+SIM_POPPY_DIR ?= build/tb-poppy
+SIM_THREADS ?= 2
+SIM_SEED ?= 1
+SIM_PERIOD ?= 1.0
+SIM_TESTS ?= workload tables underflow extremes signdrop mixed core_reset axi_reset reset_sweep enable_strobe config
+
+SIM_MODELS := views/fakeram7_256x32.sv views/fakeram7_64x256.sv views/dac_frontend_model.sv \
+              $(wildcard views/ICG*.sv)
+BENCH_FILES := tb/dmfb_tb.sv
+XCHECK_FILES := tb/dmfb_xcheck_tb.sv
+SIM_FILES = $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
+
+SIM_BINARY := $(SIM_DIR)/obj/Vdmfb_tb
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+                   --x-assign unique --x-initial unique --build-jobs $(SIM_THREADS)
+POPPY_FLAGS := --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+               --cache $(abspath $(SIM_POPPY_DIR))/cache
+
+# A run passes when the bench's last word is BENCH PASS and nothing failed on the way.
+sim_verdict = if grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(1); \
+  then echo "PASS  $(2)"; else echo "FAIL  $(2)  ($(1))"; grep -m 5 '^FAIL' $(1); status=1; fi
+
+.PHONY: sim sim-build sim-poppy sim-xcheck sim-random sim-clean
+
+sim-build: $(SIM_BINARY)
+
+$(SIM_BINARY): $(SIM_FILES) $(DESIGN_JSON)
+	mkdir -p $(SIM_DIR)
+	verilator $(VERILATOR_FLAGS) --top-module dmfb_tb -Mdir $(SIM_DIR)/obj $(SIM_FILES) \
+	  > $(SIM_DIR)/build.log 2>&1 || { tail -30 $(SIM_DIR)/build.log; exit 1; }
+
+sim: $(SIM_BINARY)
+	@status=0; start=$$(date +%s%N); \
+	for test in $(SIM_TESTS); do \
+	  $(SIM_BINARY) +test=$$test +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/$$test.log 2>&1; \
+	  $(call sim_verdict,$(SIM_DIR)/$$test.log,$$test); \
+	done; \
+	grep -h '^FIGURE' $(SIM_DIR)/workload.log 2>/dev/null; \
+	echo "runs took $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	exit $$status
+
+$(SIM_POPPY_DIR)/bench.f: $(SIM_FILES) $(DESIGN_JSON)
+	mkdir -p $(SIM_POPPY_DIR)
+	printf '%s\n' $(SIM_FILES) > $@
+
+$(SIM_POPPY_DIR)/xcheck.f: $(SIM_FILES) $(XCHECK_FILES) $(DESIGN_JSON)
+	mkdir -p $(SIM_POPPY_DIR)
+	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(XCHECK_FILES) > $@
+
+sim-poppy: $(SIM_POPPY_DIR)/bench.f
+	@status=0; \
+	for test in $(SIM_TESTS); do \
+	  poppy sim -f $< --top dmfb_tb --seed $(SIM_SEED) $(POPPY_FLAGS) +test=$$test +period_ns=$(SIM_PERIOD) \
+	    > $(SIM_POPPY_DIR)/$$test.log 2>&1; \
+	  $(call sim_verdict,$(SIM_POPPY_DIR)/$$test.log,$$test); \
+	done; \
+	exit $$status
+
+sim-xcheck: $(SIM_POPPY_DIR)/xcheck.f
+	@status=0; \
+	poppy sim -f $< --top dmfb_xcheck_tb --seed $(SIM_SEED) $(POPPY_FLAGS) +period_ns=$(SIM_PERIOD) \
+	  > $(SIM_POPPY_DIR)/xcheck.log 2>&1; \
+	$(call sim_verdict,$(SIM_POPPY_DIR)/xcheck.log,xcheck); \
+	exit $$status
+
+# Every flop and memory of the design starts from a random value, and the reset sweep begins with the
+# first reset. In Verilator the bench's own variables are drawn too.
+sim-random: $(SIM_BINARY) $(SIM_POPPY_DIR)/bench.f
+	@status=0; \
+	$(SIM_BINARY) +test=reset_sweep +period_ns=$(SIM_PERIOD) +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED) \
+	  > $(SIM_DIR)/reset_sweep_random.log 2>&1; \
+	$(call sim_verdict,$(SIM_DIR)/reset_sweep_random.log,reset_sweep from a random start in Verilator); \
+	poppy sim -f $(SIM_POPPY_DIR)/bench.f --top dmfb_tb --seed $(SIM_SEED) $(POPPY_FLAGS) \
+	  --two-state=random:$(SIM_SEED) --two-state-module dmfb +test=reset_sweep +period_ns=$(SIM_PERIOD) \
+	  > $(SIM_POPPY_DIR)/reset_sweep_random.log 2>&1; \
+	$(call sim_verdict,$(SIM_POPPY_DIR)/reset_sweep_random.log,reset_sweep from a random start in Poppy); \
+	exit $$status
+
+sim-clean:
+	rm -rf $(SIM_DIR)/obj $(SIM_DIR)/*.log $(SIM_POPPY_DIR)
