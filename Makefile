@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/sim.mk
 
 # Layout stages
 # Each stage reads the previous stage's checkpoint. A stage runs again when the sha256 of its
@@ -101,6 +102,28 @@ test-check-floorplan:
 	done; \
 	echo "PASS  the check fails on the bad case"
 
+# Gate checks on the placed design: constraints that match nothing, unconstrained endpoints,
+# illegal macros and unconnected supplies
+.PHONY: gate-checks test-gate-checks
+gate-checks: $(FLOW_BUILD)/5_dplace.odb
+	@$(PNR) flow/gate_checks.tcl > $(FLOW_BUILD)/gate_checks.log 2>&1; status=$$?; \
+	grep -E '^(pass|FAIL) ' $(FLOW_BUILD)/gate_checks.log; \
+	[ $$status -eq 0 ] || { tail -3 $(FLOW_BUILD)/gate_checks.log; exit 1; }
+
+# The same checks on a broken copy must fail on each item that the copy breaks.
+GATE_BAD := build/gate-bad
+test-gate-checks: $(FLOW_BUILD)/5_dplace.odb
+	@rm -rf $(GATE_BAD)
+	@GATE_BAD_DIR=$(GATE_BAD) $(PNR) tests/cases/gate_break.tcl > build/gate_break.log 2>&1 \
+	  || { tail -5 build/gate_break.log; exit 1; }
+	@FLOW_BUILD=$(GATE_BAD) FLOW_SDC=$(GATE_BAD)/bad.sdc $(PNR) flow/gate_checks.tcl > $(GATE_BAD)/gate_checks.log 2>&1; \
+	status=$$?; grep -E '^(pass|FAIL) ' $(GATE_BAD)/gate_checks.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL  the gate checks passed a broken design"; exit 1; fi; \
+	for item in sdc_matches constrained macros supply_pins; do \
+	  grep -q "^FAIL  $$item" $(GATE_BAD)/gate_checks.log || { echo "FAIL  no failure reported for $$item"; exit 1; }; \
+	done; \
+	echo "PASS  the gate checks fail on the broken copy"
+
 flow-clean:
 	rm -rf $(FLOW_BUILD)
 
@@ -141,3 +164,29 @@ dac-trial-run:
 ir: $(FLOW_BUILD)/5_dplace.odb
 	$(call run_stage,flow/ir.tcl,ir)
 	@cat $(FLOW_BUILD)/reports/ir.rpt
+
+# Reference model tests
+.PHONY: test-model
+test-model:
+	python3 -m pytest -q tests
+
+# Sign-off groups that need only the sources: lock, design, the testbench and its mutants
+SIGNOFF_CI_ONLY ?= lock,design,bench,mutants
+.PHONY: signoff-sources
+signoff-sources:
+	signoff run signoff/dmfb.toml -j 8 --only $(SIGNOFF_CI_ONLY) --out build/signoff-sources
+
+# Equivalence of the placed netlist with the RTL
+.PHONY: eqcheck-placed
+eqcheck-placed: $(FLOW_BUILD)/5_dplace.odb
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(FLOW_BUILD)/5_dplace.v EQCHECK_IGNORED=TAPCELL_ASAP7_75t_R
+
+# Constraints and taps on the placed design, in every mode and corner
+.PHONY: signoff-early
+signoff-early: $(FLOW_BUILD)/5_dplace.def
+	signoff run signoff/dmfb.toml -j 8 --early $< --out build/signoff-early
+
+# Continuous integration: everything above, from a clean checkout
+.PHONY: ci
+ci: test-model signoff-sources place gate-checks test-gate-checks check-floorplan test-check-floorplan \
+    check-views eqcheck-placed signoff-early

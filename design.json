@@ -19,24 +19,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "axi_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "dmfb_tb",
-    "files": ["tb/dmfb_tb.sv"],
+    "files": [
+      "tb/dmfb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=tables",
+      "+test=underflow",
+      "+test=extremes",
+      "+test=signdrop",
+      "+test=mixed",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=reset_sweep",
+      "+test=enable_strobe",
+      "+test=config"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/dmfb_model.py",
-  "macros": ["fakeram7_256x32", "fakeram7_64x256", "dac_frontend"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_64x256",
+    "dac_frontend"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_symbols_per_matcher_cycle", "claimed": 8.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_matcher_cycle",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

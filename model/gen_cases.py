@@ -33,10 +33,10 @@ def client_stream(seed, count):
     return [rng.getrandbits(256) for _ in range(count)]
 
 
-def table_writes(cfg, tables):
+def table_writes(cfg, tables, n2=2):
     writes = []
     for m, table in enumerate(tables):
-        for addr in used_entries(cfg):
+        for addr in used_entries(cfg, n2):
             if not writes or writes[-1][2] != (m, addr - 1):
                 writes.append((REG["TBL_ADDR"], (m << 8) | addr, None))
             writes.append((REG["TBL_DATA"], table[addr], (m, addr)))
@@ -62,7 +62,7 @@ def check_bits(cfg, result, client):
 
 
 def write_case(root, name, cfg, tables, client, valid, edges, stop=None,
-               drop_signs=(), window=200):
+               drop_signs=(), window=200, n2=2):
     assert config_ok(cfg), name
     res = simulate(cfg, tables, client, valid, edges, stop_after_subframe=stop,
                    drop_signs=drop_signs)
@@ -71,7 +71,7 @@ def write_case(root, name, cfg, tables, client, valid, edges, stop=None,
     path = os.path.join(root, name)
     os.makedirs(path, exist_ok=True)
 
-    writes = register_writes(cfg) + table_writes(cfg, tables)
+    writes = register_writes(cfg) + table_writes(cfg, tables, n2)
     frame_cycles = cfg.sub_cycles * cfg.frame_subs
 
     def dump(fname, values, digits):
@@ -150,6 +150,17 @@ def main():
     edges = 260
     write_case(root, "signdrop", cfg, tables, client_stream(14, 400), [1] * edges,
                edges, drop_signs=(70, 71, 150))
+
+    # mixed: odd pilot spacing, small U, level-2 widths that differ by entry, own levels
+    cfg = Config(sub_cycles=34, frame_subs=3, mix_b=2, pilot_spacing=11, pilot_amp=1,
+                 header_amp=2, dist_a=Dist(20, 20, 3), dist_b=Dist(30, 13, 1),
+                 prbs_seed=0x5A5A5A5, idle_code=0x33, level_pos=0xF1D2B394,
+                 level_neg=0x15365778)
+    widths = {0: [0, 1, 2, 3, 4, 2, 1, 3], 1: [5, 3]}
+    tables = make_tables(cfg, 21, widths)
+    edges = 420
+    write_case(root, "mixed", cfg, tables, client_stream(15, 600), [1] * edges, edges,
+               window=100, n2=widths)
 
 
 if __name__ == "__main__":
