@@ -17,3 +17,4 @@ global_connect
 estimate_parasitics -placement
 write_stage_report detail_place
 save_stage 5_dplace
+write_verilog $build_dir/5_dplace.v

@@ -1,0 +1,102 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is setup and hold at the
+SS corner with the func SDC, 5% OCV and the specification's uncertainty, with
+ideal clocks before the clock tree. "Stage" is the last stage the run reached.
+A record of each run follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - core (um)
+   * - S1
+     - 3458a2b
+     - synthesis
+     - -206 (estimate)
+     -
+     -
+     -
+     -
+     - 4,895
+     -
+   * - P1
+     - 9d4cdee (first outline)
+     - detailed placement
+     - +84.9
+     - 0
+     - -28.3
+     - not run
+     - not run
+     - 5,707
+     - 244.1 x 187.9
+   * - P2
+     - 9d4cdee
+     - detailed placement
+     - +81.3
+     - 0
+     - -28.0
+     - 0 (trial global route)
+     - not run
+     - 5,736
+     - 213.4 x 168.5
+
+S1: trial synthesis and the matcher count
+-----------------------------------------
+
+Synthesis of the full RTL at the slow corner gave 33,370 cells (macros aside),
+7,492 flip-flops and 4,895 um2 with ``MATCHERS = 16``, and 30,645 cells with
+``MATCHERS = 12``. That is about 740 cells a matcher, so the planned 50,000
+cells can't be reached within the allowed 12 to 16 matchers, and 16, the
+largest, comes nearest. We kept 16 and added no logic for size. The cells by
+module were: frame builder 11,176, crossbar 4,788, gearbox 3,496, input buffer
+2,658, register file 1,748, label 1,581, rate controller 1,137, each matcher
+about 488. The synthesis estimate of -206 ps rests on fan-out wires before
+any buffering; its worst ideal-clock path was the crossbar's word offset into
+its shifters (-111 ps), which placement closed.
+
+P1: first outline
+-----------------
+
+The first floorplan kept 14.5 um of rows in each of the five channels between
+SRAM pairs, because rows under 14 um beside a macro get no taps. The width of
+that arrangement (244 um) and the aspect limit of 1.3 then set a core of
+45,870 um2, a starting utilization of 0.362 against the specification's 0.46.
+Timing met (+84.9 ps at detailed placement), but the picture showed nearly all
+logic in the middle band, the channels empty and the south-east quarter idle.
+
+P2: the 46% outline
+-------------------
+
+We made the channels between pairs 9 um routing channels (two SRAM pin edges
+of 75 pins on the 0.048 um M5 pitch, with a fifth of the tracks spare) under a
+placement blockage, merged the outer channels into the west band and the open
+area, and sized the core from 46%: 213.4 x 168.5 um, aspect 1.27, starting
+utilization 0.462. Setup still meets at both placement stages:
+
+============================ ========= ========= ==========
+stage                        P1 (ps)   P2 (ps)   P2 util.
+============================ ========= ========= ==========
+global placement, setup WNS  +28.7     +98.0     0.487
+detailed placement, WNS      +84.9     +81.3     0.489
+detailed placement, hold     -28.3     -28.0
+============================ ========= ========= ==========
+
+The worst path is now the label output ``lbl_data[147]`` (+81 ps), whose net
+reaches both the port and the staging SRAMs about 80 um apart. The only hold
+misses are into the DAC's ``code`` pins, whose hold at the pin is 100 ps at SS
+(20 ps plus the 80 ps internal latency); they wait for the clock tree, which
+must deliver the DAC's clock early. A one-off global route on M2 to M7 ended
+with no overflow, its tightest spot at the staging SRAMs' pin face. The static
+drop at TT before the tree was 3.7 mV on VDD and 3.2 mV on VSS, and 1.0 mV at
+the DAC's pins; these figures use default activity and must be redone with
+the workload's activity after the tree. Detailed routing was not run.
