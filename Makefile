@@ -170,8 +170,8 @@ ir: $(FLOW_BUILD)/5_dplace.odb
 test-model:
 	python3 -m pytest -q tests
 
-# Sign-off groups that need only the sources: lock, design, the testbench and its mutants
-SIGNOFF_CI_ONLY ?= lock,design,bench,mutants
+# Sign-off groups that need only the sources: lock, design, the testbench, coverage and mutants
+SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 .PHONY: signoff-sources
 signoff-sources:
 	signoff run signoff/dmfb.toml -j 8 --only $(SIGNOFF_CI_ONLY) --out build/signoff-sources

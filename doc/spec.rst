@@ -448,9 +448,9 @@ side. In shift mode every scan port has 3.3 ns each way of the 10 ns period.
 Sizes
 -----
 
-``MATCHERS`` is 16. The trial synthesis gave 33,370 cells with 16 matchers and
-30,645 with 12, about 740 cells a matcher, so even the largest setting is
-below the planned 50,000 cells and comes nearest it. The same run gave 7,492
-flip-flops and 4,895 um2 of cells, beside 11,730 um2 of macros by their LEF
-outlines. Lookup tables take 16 x 256 x 32 bits in SRAM, and the label wait
+``MATCHERS`` is 16. The trial synthesis (run S1) gave 33,370 cells with 16
+matchers and 30,645 with 12, about 740 cells a matcher, so even the largest
+setting is below the planned 50,000 cells and comes nearest it. The committed
+RTL gives 33,113 cells, 7,492 flip-flops and 4,899 um2 of cells (run C1),
+beside 11,730 um2 of macros by their LEF outlines. Lookup tables take 16 x 256 x 32 bits in SRAM, and the label wait
 takes two 64 x 256 SRAMs, 128 beats deep, of which 48 are used.

@@ -49,6 +49,16 @@ A record of each run follows the table.
      - not run
      - 5,736
      - 213.4 x 168.5
+   * - C1
+     - d980df8
+     - detailed placement
+     - +80.8
+     - 0
+     - -28.2
+     - not run
+     - not run
+     - 5,713
+     - 213.4 x 168.5
 
 S1: trial synthesis and the matcher count
 -----------------------------------------
@@ -100,3 +110,16 @@ with no overflow, its tightest spot at the staging SRAMs' pin face. The static
 drop at TT before the tree was 3.7 mV on VDD and 3.2 mV on VSS, and 1.0 mV at
 the DAC's pins; these figures use default activity and must be redone with
 the workload's activity after the tree. Detailed routing was not run.
+
+C1: the first clean checkout
+----------------------------
+
+``make ci`` on a fresh clone of d980df8 rebuilt everything in 2 minutes 47
+seconds. Synthesis of the committed RTL gave 33,113 cells (S1 was an earlier
+state of the AXI slave and register file), and placement gave +31.1 ps at
+global and +80.8 ps at detailed placement, TNS 0, hold -28.2 ps (still only
+into the DAC pins), 35,889 cells, utilization 0.488 and 1.3% SLVT. The gate
+checks, the floorplan check, equivalence of the placed netlist and the early
+sign-off run passed. The worst paths at detailed placement are the table SRAM
+reads into their own level-2 address and the label outputs. The mutant check
+stayed open for the reason in ``tb/pending``.
