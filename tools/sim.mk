@@ -84,3 +84,18 @@ sim-random: $(SIM_BINARY) $(SIM_POPPY_DIR)/bench.f
 
 sim-clean:
 	rm -rf $(SIM_DIR)/obj $(SIM_DIR)/*.log $(SIM_POPPY_DIR)
+
+# The four-state check must fail on a copy of the RTL in which lbl_sof keeps an unknown value.
+XCHECK_BAD_DIR := build/xcheck-bad
+.PHONY: test-xcheck
+test-xcheck: $(SIM_POPPY_DIR)/xcheck.f
+	@rm -rf $(XCHECK_BAD_DIR) && mkdir -p $(XCHECK_BAD_DIR)
+	@cp -r rtl $(XCHECK_BAD_DIR)/rtl
+	@patch -s -p1 -d $(XCHECK_BAD_DIR) < tests/cases/xcheck_unreset_sof.patch
+	@sed 's|^rtl/|$(XCHECK_BAD_DIR)/rtl/|' $< > $(XCHECK_BAD_DIR)/xcheck.f
+	@poppy sim -f $(XCHECK_BAD_DIR)/xcheck.f --top dmfb_xcheck_tb --seed $(SIM_SEED) $(POPPY_FLAGS) \
+	  +period_ns=$(SIM_PERIOD) > $(XCHECK_BAD_DIR)/xcheck.log 2>&1; \
+	if grep -qx 'BENCH PASS' $(XCHECK_BAD_DIR)/xcheck.log; then \
+	  echo "FAIL  the four-state check passed an RTL with an unknown lbl_sof"; exit 1; fi; \
+	grep -q 'unknown control' $(XCHECK_BAD_DIR)/xcheck.log || { echo "FAIL  no unknown control reported"; exit 1; }; \
+	echo "PASS  the four-state check fails on the unreset lbl_sof"
