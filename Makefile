@@ -189,4 +189,4 @@ signoff-early: $(FLOW_BUILD)/5_dplace.def
 # Continuous integration: everything above, from a clean checkout
 .PHONY: ci
 ci: test-model signoff-sources place gate-checks test-gate-checks check-floorplan test-check-floorplan \
-    check-views eqcheck-placed signoff-early
+    check-views eqcheck-placed signoff-early sim-xcheck test-xcheck
