@@ -1,7 +1,7 @@
 # Port buffers, design-rule and setup repair, detailed placement
 
 source [file join [file dirname [info script]] common.tcl]
-read_stage 4_gplace
+read_stage 4_stitch
 load_timing
 estimate_parasitics -placement
 

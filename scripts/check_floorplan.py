@@ -2,6 +2,7 @@
 """Hold a placed dmfb DEF and the layout settings to the floorplan and scan targets."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -43,6 +44,13 @@ TAP_ROW_MIN = 14.0
 
 # Vertical layer that carries the SRAM pins out of a channel, one track a pin
 CHANNEL_LAYER = "M5"
+
+# Scan chains, and the longest mean link of a chain, um. Placed scan flops stand about 2 um apart,
+# so chains stitched by location have links of that order, and chains in any other order have
+# links of tens of um.
+SCAN_CHAINS = 16
+LINK_LIMIT = 5.0
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
 
 # Side that a macro's west-edge pins face in each DEF orientation
 FACING = {"N": "W", "FS": "W", "FN": "E", "S": "E"}
@@ -399,7 +407,187 @@ def check(def_path, floorplan_path, flow_dir):
                 f"{len(scan_flops)} scan flops, {len(plain)} plain flops"
                 + (f" (first {plain[0]})" if plain else "")
                 + f", {len(unreached)} with SE off scan_en" + (f" (first {unreached[0]})" if unreached else ""))
+
+    check_chains(report, design, scan_flops)
     return report
+
+
+def reset_ports():
+    settings = json.loads((ROOT / "design.json").read_text())
+    resets = [settings["reset"]] + settings.get("more_resets", [])
+    return {reset["port"] for reset in resets if reset}
+
+
+class Netlist:
+    """Drivers and loads of the DEF's nets, by instance pin."""
+
+    def __init__(self, design):
+        self.components = design["components"]
+        self.loads = defaultdict(list)
+        self.driver = {}
+        self.net_of = {}
+        for net, pins in design["nets"].items():
+            for instance, pin in pins:
+                self.net_of[(instance, pin)] = net
+                if instance != "PIN" and pin in OUTPUT_PINS:
+                    self.driver[net] = (instance, pin)
+                else:
+                    self.loads[net].append((instance, pin))
+            # a net that no cell drives is an input port's
+            port = next((pin for instance, pin in pins if instance == "PIN"), None)
+            if net not in self.driver and port:
+                self.driver[net] = ("PIN", port)
+
+    def master(self, instance):
+        return self.components[instance]["master"]
+
+    def chain_steps(self, net, seen=None):
+        """Scan inputs, lockup latches and scan outputs that a net reaches through buffers and inverters."""
+        seen = seen if seen is not None else set()
+        if net in seen:
+            return []
+        seen.add(net)
+        steps = []
+        for instance, pin in self.loads.get(net, []):
+            if instance == "PIN":
+                if pin.startswith("scan_out"):
+                    steps.append((instance, pin))
+                continue
+            master = self.master(instance)
+            if master.startswith("SDF") and pin == "SI":
+                steps.append((instance, pin))
+            elif master.startswith("DLL") and pin == "D":
+                steps.append((instance, pin))
+            elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                out = self.net_of.get((instance, "Y"))
+                if out:
+                    steps.extend(self.chain_steps(out, seen))
+        return steps
+
+    def source(self, net, through_gates):
+        """Port behind a net, through buffers, and through clock gates and inverters if asked."""
+        for _ in range(64):
+            driver = self.driver.get(net)
+            if driver is None:
+                return None
+            instance, pin = driver
+            if instance == "PIN":
+                return pin
+            master = self.master(instance)
+            if re.match(r"(BUF|HB)", master) or (through_gates and re.match(r"(INV|CKINV)", master)):
+                net = self.net_of.get((instance, "A"))
+            elif through_gates and master.startswith("ICG"):
+                net = self.net_of.get((instance, "CLK"))
+            else:
+                return None
+            if net is None:
+                return None
+        return None
+
+    def clock_of(self, instance):
+        net = self.net_of.get((instance, "CLK"))
+        return self.source(net, True) if net else None
+
+
+def trace_chain(netlist, start):
+    """Flops and lockup latches from a scan_in net to its scan_out port, with the fault that stopped it."""
+    flops, latches = [], []
+    net = start
+    visited = set()
+    while True:
+        steps = netlist.chain_steps(net)
+        if len(steps) != 1:
+            return flops, latches, None, f"{net} leads to {len(steps)} chain inputs"
+        instance, pin = steps[0]
+        if instance == "PIN":
+            return flops, latches, pin, None
+        if instance in visited:
+            return flops, latches, None, f"{instance} is reached twice"
+        visited.add(instance)
+        if pin == "SI":
+            flops.append(instance)
+            net = netlist.net_of.get((instance, "QN"))
+        else:
+            latches.append((instance, len(flops)))
+            net = netlist.net_of.get((instance, "Q"))
+        if net is None:
+            return flops, latches, None, f"{instance} has no output net"
+
+
+def check_chains(report, design, scan_flops):
+    netlist = Netlist(design)
+    components = design["components"]
+    chains = {}
+    for index in range(SCAN_CHAINS):
+        port = f"scan_in[{index}]"
+        start = next((net for net, pins in design["nets"].items() if ("PIN", port) in pins), None)
+        if start is None:
+            chains[index] = ([], [], None, f"no net on {port}")
+        else:
+            chains[index] = trace_chain(netlist, start)
+
+    # Chains: each scan_in reaches the scan_out of its own number.
+    broken = [f"chain {index}: {fault or f'ends on {end}'}" for index, (_, _, end, fault) in chains.items()
+              if fault or end != f"scan_out[{index}]"]
+    report.item("chains", not broken,
+                f"{SCAN_CHAINS - len(broken)} of {SCAN_CHAINS} chains run from scan_in[n] to scan_out[n]"
+                + (f", first fault {broken[0]}" if broken else ""))
+
+    # Balance and cover
+    lengths = [len(flops) for flops, _, _, _ in chains.values()]
+    report.item("balance", max(lengths) - min(lengths) <= 1,
+                f"{min(lengths)} to {max(lengths)} flops a chain, at most one apart")
+    on_chain = [flop for flops, _, _, _ in chains.values() for flop in flops]
+    missing = sorted(scan_flops - set(on_chain))
+    twice = len(on_chain) - len(set(on_chain))
+    report.item("on-chain", not missing and not twice,
+                f"{len(set(on_chain))} of {len(scan_flops)} scan flops on a chain"
+                + (f", first missing {missing[0]}" if missing else "")
+                + (f", {twice} on two chains" if twice else ""))
+
+    # Stitching by location
+    worst = (0.0, None)
+    for index, (flops, _, _, _) in chains.items():
+        if len(flops) < 2:
+            continue
+        points = [(components[flop]["x"], components[flop]["y"]) for flop in flops]
+        links = [abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:])]
+        mean = sum(links) / len(links)
+        if mean > worst[0]:
+            worst = (mean, index)
+    report.item("stitching", worst[0] <= LINK_LIMIT,
+                f"mean link at most {worst[0]:.2f} um (chain {worst[1]}), limit {LINK_LIMIT} um"
+                if worst[1] is not None else "no chain of two flops or more to measure")
+
+    # Domain crossings: each change of clock goes through a latch that is open while the launching
+    # clock is low, and clocked by it.
+    crossings = 0
+    faults = []
+    for index, (flops, latches, _, _) in chains.items():
+        latch_at = dict((position, latch) for latch, position in latches)
+        for position in range(1, len(flops)):
+            launch, capture = netlist.clock_of(flops[position - 1]), netlist.clock_of(flops[position])
+            latch = latch_at.get(position)
+            if launch is None or capture is None:
+                faults.append(f"chain {index}: no clock found at {flops[position - 1]} or {flops[position]}")
+            elif launch != capture:
+                crossings += 1
+                if latch is None:
+                    faults.append(f"chain {index}: {launch} to {capture} at {flops[position]} without a lockup latch")
+                elif not components[latch]["master"].startswith("DLL") or netlist.clock_of(latch) != launch:
+                    faults.append(f"chain {index}: lockup {latch} is not a low-open latch on {launch}")
+    report.item("lockup", not faults, f"{crossings} clock domain crossings on the chains"
+                + (f", {len(faults)} faults, first {faults[0]}" if faults else ", each through a lockup latch"))
+
+    # Chain ends: no chain ends on a reset synchronizer's first stage, which takes a reset port.
+    resets = reset_ports()
+    first_stages = {flop for flop in scan_flops
+                    if netlist.source(netlist.net_of.get((flop, "D")), False) in resets}
+    enders = [f"chain {index}: {flops[-1]}" for index, (flops, _, _, _) in chains.items()
+              if flops and flops[-1] in first_stages]
+    report.item("chain-ends", not enders,
+                f"{len(first_stages)} synchronizer first stages, {len(enders)} at a chain end"
+                + (f", first {enders[0]}" if enders else ""))
 
 
 def free_room(box, edge, macro_boxes, own, core):
