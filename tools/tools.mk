@@ -69,3 +69,4 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	  -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd -P $(EQCHECK_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h 'Verdict' run.log || tail -5 run.log; exit $$status
+
