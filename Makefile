@@ -23,8 +23,15 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST)
 PDN_INPUTS = flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/1_floorplan.odb
 SCAN_INPUTS = flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_BUILD)/2_pdn.odb
 GLOBAL_PLACE_INPUTS = flow/global_place.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/3_scan.odb
-DETAIL_PLACE_INPUTS = flow/detail_place.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/4_gplace.odb
+STITCH_INPUTS = flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/4_gplace.odb
+DETAIL_PLACE_INPUTS = flow/detail_place.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/4_stitch.odb
 PICTURE_INPUTS = flow/picture.tcl $(FLOW_BUILD)/5_dplace.def
+LATE_COMMON := flow/common.tcl flow/corners.tcl $(DAC_VIEWS) $(SDC_FILES)
+CTS_INPUTS = flow/cts.tcl $(LATE_COMMON) $(FLOW_BUILD)/5_dplace.odb
+GLOBAL_ROUTE_INPUTS = flow/global_route.tcl $(LATE_COMMON) $(FLOW_BUILD)/6_cts.odb
+DETAIL_ROUTE_INPUTS = flow/detail_route.tcl $(LATE_COMMON) $(FLOW_BUILD)/7_groute.odb
+ECO_INPUTS = flow/eco.tcl $(LATE_COMMON) $(FLOW_BUILD)/8_droute.odb
+FINAL_INPUTS = flow/finish.tcl $(LATE_COMMON) $(FLOW_BUILD)/9_eco.odb
 
 # $(call hash_inputs,STAMP,FILES) renews the stamp only when the sums differ.
 define hash_inputs
@@ -40,11 +47,12 @@ define run_stage
 @$(PNR) $(1) > $(FLOW_BUILD)/$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(2).log; exit 1; }
 endef
 
-.PHONY: FORCE floorplan pdn scan place picture check-floorplan test-check-floorplan flow-clean
+.PHONY: FORCE floorplan pdn scan stitch place picture check-floorplan test-check-floorplan test-check-chains flow-clean
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
 scan: $(FLOW_BUILD)/3_scan.odb
+stitch: $(FLOW_BUILD)/4_stitch.odb
 place: $(FLOW_BUILD)/5_dplace.odb
 	@cat $(FLOW_BUILD)/reports/global_place.rpt $(FLOW_BUILD)/reports/detail_place.rpt
 
@@ -68,11 +76,127 @@ $(STAMPS)/global_place.sha256: $(FLOW_BUILD)/3_scan.odb FORCE
 $(FLOW_BUILD)/4_gplace.odb: $(STAMPS)/global_place.sha256
 	$(call run_stage,flow/global_place.tcl,global_place)
 
-$(STAMPS)/detail_place.sha256: $(FLOW_BUILD)/4_gplace.odb FORCE
+$(STAMPS)/scan_stitch.sha256: $(FLOW_BUILD)/4_gplace.odb FORCE
+	$(call hash_inputs,scan_stitch,$(STITCH_INPUTS))
+$(FLOW_BUILD)/4_stitch.odb: $(STAMPS)/scan_stitch.sha256
+	$(call run_stage,flow/scan_stitch.tcl,scan_stitch)
+
+$(STAMPS)/detail_place.sha256: $(FLOW_BUILD)/4_stitch.odb FORCE
 	$(call hash_inputs,detail_place,$(DETAIL_PLACE_INPUTS))
 $(FLOW_BUILD)/5_dplace.odb: $(STAMPS)/detail_place.sha256
 	$(call run_stage,flow/detail_place.tcl,detail_place)
 $(FLOW_BUILD)/5_dplace.def: $(FLOW_BUILD)/5_dplace.odb
+$(FLOW_BUILD)/5_dplace.v: $(FLOW_BUILD)/5_dplace.odb
+
+# Scan shift simulation and equivalence of the layout's netlists, after the flow's folders are set
+include tools/scan_shift.mk
+include tools/equiv.mk
+
+# Clock tree, routing, ECO and the final database
+.PHONY: cts groute droute eco final route
+cts: $(FLOW_BUILD)/6_cts.odb
+groute: $(FLOW_BUILD)/7_groute.odb
+droute: $(FLOW_BUILD)/8_droute.odb
+eco: $(FLOW_BUILD)/9_eco.odb
+final: $(FLOW_BUILD)/10_final.odb
+route: final
+	@cat $(FLOW_BUILD)/reports/cts.rpt $(FLOW_BUILD)/reports/global_route.rpt \
+	  $(FLOW_BUILD)/reports/detail_route.rpt $(FLOW_BUILD)/reports/eco.rpt $(FLOW_BUILD)/reports/final.rpt
+
+$(STAMPS)/cts.sha256: $(FLOW_BUILD)/5_dplace.odb FORCE
+	$(call hash_inputs,cts,$(CTS_INPUTS))
+$(FLOW_BUILD)/6_cts.odb: $(STAMPS)/cts.sha256
+	$(call run_stage,flow/cts.tcl,cts)
+
+$(STAMPS)/global_route.sha256: $(FLOW_BUILD)/6_cts.odb FORCE
+	$(call hash_inputs,global_route,$(GLOBAL_ROUTE_INPUTS))
+$(FLOW_BUILD)/7_groute.odb: $(STAMPS)/global_route.sha256
+	$(call run_stage,flow/global_route.tcl,global_route)
+
+$(STAMPS)/detail_route.sha256: $(FLOW_BUILD)/7_groute.odb FORCE
+	$(call hash_inputs,detail_route,$(DETAIL_ROUTE_INPUTS))
+$(FLOW_BUILD)/8_droute.odb: $(STAMPS)/detail_route.sha256
+	$(call run_stage,flow/detail_route.tcl,detail_route)
+
+$(STAMPS)/eco.sha256: $(FLOW_BUILD)/8_droute.odb FORCE
+	$(call hash_inputs,eco,$(ECO_INPUTS))
+$(FLOW_BUILD)/9_eco.odb: $(STAMPS)/eco.sha256
+	$(call run_stage,flow/eco.tcl,eco)
+
+$(STAMPS)/final.sha256: $(FLOW_BUILD)/9_eco.odb FORCE
+	$(call hash_inputs,final,$(FINAL_INPUTS))
+$(FLOW_BUILD)/10_final.odb: $(STAMPS)/final.sha256
+	$(call run_stage,flow/finish.tcl,finish)
+$(FLOW_BUILD)/10_final.def $(FLOW_BUILD)/10_final.v $(FLOW_BUILD)/10_final.spef: $(FLOW_BUILD)/10_final.odb
+
+# Clock report on the final database: insertion, skew and the DAC capture point at SS, TT and FF
+.PHONY: clock-report
+clock-report: $(FLOW_BUILD)/10_final.spef
+	@CLOCK_STAGE=10_final $(PNR) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report.log 2>&1; status=$$?; \
+	cat $(FLOW_BUILD)/reports/clock_report.rpt 2>/dev/null || tail -20 $(FLOW_BUILD)/clock_report.log; exit $$status
+
+# GDS: the final DEF with the kit's cell layouts
+GDS_DIR ?= build/gds
+GDS_FILE := $(GDS_DIR)/dmfb.gds
+GDS_INPUTS = flow/gds.py views/dac_frontend.lef $(FLOW_BUILD)/10_final.def
+
+.PHONY: gds
+gds: $(GDS_FILE)
+
+$(STAMPS)/gds.sha256: $(FLOW_BUILD)/10_final.def FORCE
+	$(call hash_inputs,gds,$(GDS_INPUTS))
+$(GDS_FILE): $(STAMPS)/gds.sha256
+	@mkdir -p $(GDS_DIR)
+	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/10_final.def $@ > $(GDS_DIR)/gds.log 2>&1 || { tail -20 $(GDS_DIR)/gds.log; exit 1; }
+	@tail -1 $(GDS_DIR)/gds.log
+
+# Whole sign-off: the command on the routed layout, then the project's own checks of what it
+# doesn't measure, and the hand-off views. Every part runs even when an earlier one fails, and the
+# target fails if any did.
+OWN_CHECKS := clock-report check-final scan-shift-final equiv-final check-floorplan sim-xcheck mutants-standin
+.PHONY: signoff signoff-run own-checks check-final test-check-final scan-shift-final
+signoff:
+	@status=0; \
+	for part in signoff-run $(OWN_CHECKS) handoff; do \
+	  echo "== $$part"; $(MAKE) --no-print-directory $$part || { echo "FAIL  $$part"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-run: $(FLOW_BUILD)/10_final.def $(GDS_FILE)
+	signoff run signoff/dmfb.toml -j 8 --out build/signoff $(SIGNOFF_ARGS)
+
+own-checks: $(OWN_CHECKS)
+
+# Hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF (one session each), netlist, SPEF and SDC
+HANDOFF_DIR ?= build/handoff
+.PHONY: handoff
+handoff: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/10_final.spef $(GDS_FILE)
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in SS TT FF; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) SDC_NO_DRIVERS=1 $(PNR) flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(GDS_FILE) $(FLOW_BUILD)/10_final.spef $(HANDOFF_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+
+# SLVT share of the routed cells, and the static drop at the DAC's supply pins from sign-off's drop run
+check-final: $(FLOW_BUILD)/10_final.def
+	python3 scripts/check_final.py --def $< --vdd build/signoff/ir/VDD.voltage.csv --vss build/signoff/ir/VSS.voltage.csv
+
+test-check-final:
+	@python3 scripts/check_final.py --def tests/cases/final_bad/final_bad.def \
+	  --vdd tests/cases/final_bad/VDD.voltage.csv --vss tests/cases/final_bad/VSS.voltage.csv \
+	  > build/check_final_bad.log 2>&1; status=$$?; cat build/check_final_bad.log; \
+	if [ $$status -ne 1 ]; then echo "FAIL  the check returned $$status on the bad case, not 1"; exit 1; fi; \
+	for item in slvt dac_vdd; do \
+	  grep -q "^FAIL  $$item" build/check_final_bad.log || { echo "FAIL  no miss reported for $$item"; exit 1; }; \
+	done; \
+	echo "PASS  the check fails on the bad case"
+
+scan-shift-final: $(FLOW_BUILD)/10_final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$<
+
 
 # Picture
 picture: $(FLOW_BUILD)/placed.png
@@ -83,6 +207,17 @@ $(FLOW_BUILD)/placed.png: $(STAMPS)/picture.sha256
 	PICTURE_DEF=$(FLOW_BUILD)/5_dplace.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+
+# Picture of the routed layout, wires included
+.PHONY: picture-routed
+picture-routed: $(FLOW_BUILD)/routed.png
+
+$(STAMPS)/picture_routed.sha256: $(FLOW_BUILD)/10_final.def FORCE
+	$(call hash_inputs,picture_routed,flow/routed_picture.tcl $(FLOW_BUILD)/10_final.def)
+$(FLOW_BUILD)/routed.png: $(STAMPS)/picture_routed.sha256
+	PICTURE_DEF=$(FLOW_BUILD)/10_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/routed_picture.tcl > $(FLOW_BUILD)/picture_routed.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/picture_routed.log; exit 1; }
 
 # Floorplan check
 check-floorplan: $(FLOW_BUILD)/5_dplace.def
@@ -101,6 +236,19 @@ test-check-floorplan:
 	  grep -q "^MISS  $$item" build/check_floorplan_bad.log || { echo "FAIL  no miss reported for $$item"; exit 1; }; \
 	done; \
 	echo "PASS  the check fails on the bad case"
+
+# The bad chains stand for a stitch gone wrong: two chains of four flops and one, a flop off the
+# chains, a long link, crossings without a lockup latch and a chain that ends on a synchronizer.
+test-check-chains:
+	@mkdir -p build
+	@python3 scripts/check_floorplan.py tests/cases/chains_bad.def --floorplan tests/cases/chains_bad.def \
+	  > build/check_chains_bad.log 2>&1; \
+	status=$$?; grep -E '^MISS  (chains|balance|on-chain|stitching|lockup|chain-ends)' build/check_chains_bad.log; \
+	if [ $$status -ne 1 ]; then echo "FAIL  the check returned $$status on the bad chains, not 1"; exit 1; fi; \
+	for item in chains balance on-chain stitching lockup chain-ends; do \
+	  grep -q "^MISS  $$item" build/check_chains_bad.log || { echo "FAIL  no miss reported for $$item"; exit 1; }; \
+	done; \
+	echo "PASS  the check fails on the bad chains"
 
 # Gate checks on the placed design: constraints that match nothing, unconstrained endpoints,
 # illegal macros and unconnected supplies
@@ -176,10 +324,18 @@ SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 signoff-sources:
 	signoff run signoff/dmfb.toml -j 8 --only $(SIGNOFF_CI_ONLY) --out build/signoff-sources
 
-# Equivalence of the placed netlist with the RTL
-.PHONY: eqcheck-placed
-eqcheck-placed: $(FLOW_BUILD)/5_dplace.odb
-	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(FLOW_BUILD)/5_dplace.v EQCHECK_IGNORED=TAPCELL_ASAP7_75t_R
+# Mutants with the DAC comparisons off
+# The mutated netlist loses the DAC macro, which has inputs only, so every code
+# comparison fails there. These runs keep every other check of the bench. A failed
+# check under its pending row ends as SIGNOFF OPEN with exit 0, so the target also
+# reads the check's own line.
+MUTANT_DESIGN := build/mutants/design.json
+.PHONY: mutants-standin
+mutants-standin:
+	python3 scripts/mutant_standin_design.py --design design.json --out $(MUTANT_DESIGN)
+	set -o pipefail; signoff run signoff/dmfb.toml -D design=$(MUTANT_DESIGN) --only mutants \
+	  --out build/mutants-standin -j 4 | tee build/mutants/signoff.log
+	@grep -q '^PASS  mutants' build/mutants/signoff.log || { echo "FAIL  the mutant check did not pass"; exit 1; }
 
 # Constraints and taps on the placed design, in every mode and corner
 .PHONY: signoff-early
@@ -189,4 +345,5 @@ signoff-early: $(FLOW_BUILD)/5_dplace.def
 # Continuous integration: everything above, from a clean checkout
 .PHONY: ci
 ci: test-model signoff-sources place gate-checks test-gate-checks check-floorplan test-check-floorplan \
-    check-views eqcheck-placed signoff-early sim-xcheck test-xcheck
+    test-check-chains scan-shift test-scan-shift \
+    check-views equiv-placed signoff-early sim-xcheck test-xcheck test-check-final

@@ -32,8 +32,12 @@ set_timing_derate -late [expr {1.10 * $sram_late}] -cell_check $sram_cells
 # The neighbours (client logic, FEC encoder, AXI interconnect and frame strobe source) launch from
 # their own boundary buffers, which we take as a BUFx4, so each input sees the slew of a BUFx4 driving
 # the port buffer and the wire to it. Clock ports come from the last stage of the chip's tree, a BUFx8.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk axi_clk}]
+# The block's timing views are written without them, because the timing model would count the
+# driver's delay into every arc and the chip adds its own.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk axi_clk}]
+}
 
 # Port loads
 # Each output drives the neighbour's port buffer (0.5 to 1 fF for a BUFx2 to BUFx4 input) and about

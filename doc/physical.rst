@@ -259,6 +259,63 @@ The tree is built in a later step. These are the points it must meet:
 - The clock gates are ICG cells from the RTL. Branches behind them are
   balanced against the free branches of the tree.
 
+Clock trees as built
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/cts.tcl`` builds both trees with LVT buffers from ``BUFx4`` to
+``BUFx16f``, with at most 24 flops on a leaf within 40 um. The root buffer of ``clk`` stands near the middle of
+the core, at (117, 72) um, and the port's net runs to it from the south edge.
+The trees are routed on M5 to M7, so until they are routed we estimate them
+with M5's resistance (19 ohm/um) rather than the platform's clock average of
+51 ohm/um.
+
+The points of the plan are met as follows:
+
+- The SRAM clock pins are disconnected before the build. Afterwards each
+  SRAM gets a buffer of its own at its pin, fed from one of the nets just
+  above the three leaf buffers nearest the pin. The script tries each feed
+  with four buffer sizes and keeps the pair that clocks the SRAM 10 ps ahead
+  of the mean register arrival at SS. Each such net takes the trunk rule,
+  because the pin of a north SRAM in a channel is 40 um from the nearest row.
+- The builder reads the DAC's latency arc as insertion delay and gives its
+  ``clk`` pin a tap of its own, about one buffer level ahead of the
+  registers. It gets there only to the step of one buffer, so the script
+  tries the tap buffer in six sizes and three flavours, keeps the one whose
+  capture point lies nearest the mean register arrival at SS, and keeps it
+  out of repair.
+- ``axi_clk`` has 104 flops, so its own tree is two levels deep and reached
+  them about 150 ps before ``clk`` reached its own. A chain of ``BUFx4`` at
+  the ``axi_clk`` port, six of them in the current run, brings its mean
+  arrival to within half a buffer delay of ``clk``'s.
+- Nets that drive only cells of the tree take a rule of double spacing. The
+  plan asked for double width too, but ASAP7's width table on M4 to M7 goes
+  from 0.024 um straight to 0.12 um, so a wire of 0.048 um can't be drawn and
+  the rule keeps the least width.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so that
+the port budgets count from the mean register arrival, and setup and hold are
+repaired at SS and FF in one session. The margins are 40 ps for setup and
+10 ps for hold after the tree, and 20 and 10 ps after global route.
+
+``make clock-report`` (``scripts/clock_report.tcl``) holds the routed trees to
+the plan at all three corners, on the final extracted parasitics. An arrival
+is the mean of the early and the late one with the SDC's derates. Insertion
+is the latest flop's arrival, skew the spread over all flops of the clock,
+and the DAC's capture point (pin arrival plus the latency of its Liberty)
+must lie between the earliest and the latest flop of ``clk``. The limits are
+350 ps of insertion and 80 ps of skew at every corner.
+
+====== ============= ======== ================= ========== ============== ==============
+corner clk insertion clk skew axi_clk insertion DAC pin    capture point  clk flops
+====== ============= ======== ================= ========== ============== ==============
+SS     236.9         60.7     208.4             123.2      203.2          176.2 to 236.9
+TT     173.9         40.8     154.4             91.9       148.8          133.1 to 173.9
+FF     139.0         32.8     123.0             74.7       116.9          106.2 to 139.0
+====== ============= ======== ================= ========== ============== ==============
+
+All figures are in ps. The skew of ``axi_clk`` is 1.4 to 2.1 ps, and its
+mean arrival is within 7 ps of ``clk``'s at every corner.
+
 DAC front-end views
 -------------------
 
@@ -348,6 +405,18 @@ made anew under its old name, with ``SE`` on ``scan_en`` and ``SI`` on its own
 the same value. The stage reports every swap and every register left without
 scan in ``reports/scan_swap.rpt``.
 
+After global placement, ``flow/scan_stitch.tcl`` stitches the 7,492 scan flops
+into 16 chains of 468 or 469 by location, so that the mean link is 1 to 2.7 um.
+The 104 ``axi_clk`` flops lie together on chain 8, which passes into the
+``clk`` flops through one lockup latch (``DLLx1``, resized by repair). The first
+stage of each reset synchronizer is stitched right before its own second
+stage, so no chain ends on one. ``scan_en`` gets its own buffer tree (fan-out
+16 at most, 141 ps of slew at the slowest leaf), whose cells are kept from
+later repair, since repair can't see the slew of a net held by case analysis.
+A shift simulation of the routed netlist loads a pattern through every chain
+and compares it at the outputs (``make scan-shift-final``); it accounts for the
+inversion of the ``QN``-only scan flops.
+
 Placement
 ---------
 
@@ -374,6 +443,47 @@ to the targets of this page:
 
 ``make test-check-floorplan`` runs it on a bad case, which must miss the
 outline, utilization, rows, orientation, pins, halo, keep-out and scan items.
+
+Routing and finishing
+---------------------
+
+The stages after placement read the slow and the fast corner in one session,
+with the fast corner's own Liberty for the DAC and the SRAMs' typical views
+derated by the SDC. ``make final`` runs them in order, and each writes its
+figures at both corners to ``reports/STAGE.rpt``:
+
+============== ================ ==================================================
+stage          checkpoint       work
+============== ================ ==================================================
+cts            ``6_cts``        trees, SRAM and DAC taps, repair
+global_route   ``7_groute``     route on M2 to M7 with 25% of each layer held
+                                back, repair, incremental route, antenna check
+detail_route   ``8_droute``     signal wires on M2 to M7, pins reached on M1,
+                                antenna check, extraction
+eco            ``9_eco``        the last violations on the routed database
+finish         ``10_final``     fill, final checks, netlist, extraction, reports
+============== ================ ==================================================
+
+Global route must end without overflow, or the stage stops. The technology
+LEF has no antenna rules, so both antenna checks are expected to find
+nothing. Extraction uses the platform's rules and reaches the timer through
+a SPEF file; the final stage writes ``10_final.spef``, which the clock report
+reads. M8 and M9 get the extraction rules' resistance (8.4 and 8.9 mohm/um),
+because the platform leaves them at zero.
+
+The ECO stage extracts the routed design and stops there if nothing fails.
+Router markers are mended by routing again, with no change to any cell. A timing or design-rule miss is repaired with every placed cell locked,
+so that only new buffers and resized cells of the same footprint take free
+sites, and only their nets lose their wires and are routed again.
+
+The fill is ``FILLER`` and ``FILLERxp5`` in all three flavours, so every gap
+in the rows is filled as the layout deck wants. Decap cells are left out,
+because they would be placed after routing and their M1 could break spacing
+to the wires. ``make gds`` (``flow/gds.py``) writes ``build/gds/dmfb.gds`` from
+the final DEF with the kit's cell layouts of the three flavours. The SRAMs and
+the DAC front-end have no layout in the kit or the project, so they stay
+empty cells there, which sign-off takes as black boxes with their LEF pins.
+``make picture-routed`` draws ``build/flow/routed.png``.
 
 Results
 -------
@@ -562,3 +672,60 @@ of 0.1, the gate of ``u_frame.u_line_gate`` (625 flops) is a point load at a
 row end beside the staging SRAMs, and its rail drops 12.5 mV (1.8%, against
 3.0% in the earlier outline). We repeat the analysis with the tree and
 the workload's activity before the grid is frozen.
+
+Routed layout
+~~~~~~~~~~~~~
+
+The figures below are from the stitched placement routed by ``make final``,
+timed at each stage with both corners loaded, and then by the whole sign-off
+run on ``10_final.def`` and ``build/gds/dmfb.gds`` with its own extraction.
+
+.. list-table:: Stages after placement
+   :header-rows: 1
+
+   * - stage
+     - setup WNS SS (ps)
+     - hold WNS SS (ps)
+     - hold WNS FF (ps)
+     - cells
+     - parasitics
+   * - clock tree and repair
+     - 8.8
+     - 30.0
+     - 10.0
+     - 38,480
+     - placement estimate
+   * - global route and repair
+     - 69.8
+     - 32.2
+     - 10.0
+     - 39,612
+     - global routes
+   * - detailed route
+     - 69.9
+     - 30.8
+     - 7.1
+     - 39,612
+     - extracted
+   * - sign-off
+     - 76.1
+     - 28.8
+     - 6.0 (TT 12.4)
+     - 39,612
+     - extracted
+
+The tree added 456 buffers to ``clk``, 6 to ``axi_clk``'s chain and 18 for the
+SRAMs. Hold repair added 2,776 buffers, most of them on the input ports: with
+the tree built, an input's zero hold budget counts from the early arrival at
+the reference register and its capture from the late one, so the 5% derates
+leave a register behind a port buffer 30 to 40 ps short at SS. The setup WNS
+after the tree is that of the SRAM's own read-to-address path in matcher 4,
+whose shared end took hold buffers for a shorter path at FF; global route
+recovers it.
+
+Detailed routing ends with no violation, open or antenna fault, on 408.6 mm
+of wire and 485,929 vias: M3 carries 93.6 mm, M5 87.4, M4 76.4, M6 56.7,
+M2 51.0 and M7 43.5. The workload draws 162.1 mW at TT, 153.9 mW of it in
+the macros, and the largest static drop is 8.3 mV (1.19%) on VDD at the DAC.
+In sign-off the clock skew is 50.7 ps, the worst port skew 36.3 ps against
+50 ps and the worst clock slew 29.4 ps against 60 ps at TT.

@@ -51,7 +51,9 @@ foreach master [list $table_ram_master $stage_ram_master] {
   add_pdn_stripe -grid $grid -layer M8 -width $m8_width -pitch $m8_pitch -offset 0.5 \
     -spacing [expr {$m8_pitch / 2 - $m8_width}]
   add_pdn_connect -grid $grid -layers {M4 M5}
-  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch {0.114 0.114}
+  # Four rows of cuts at most, because a stack under the whole 1.536 um M8 strap leaves M6 pads
+  # wider than the deck's 0.64 um maximum (M6.W.2).
+  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 }
 

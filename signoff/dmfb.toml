@@ -1,11 +1,21 @@
 include = "signoff/dmfb.limits.toml"
-design = "design.json"
+design = "$design"
 
 # axi_clk is divided from clk outside the block and rises with every second clk edge.
 related_clocks = [["clk", "axi_clk"]]
 
+[vars]
+design = "design.json"
+
 [files]
 synth = "build/synth/dmfb.v"
+def = "build/flow/10_final.def"
+gds = "build/gds/dmfb.gds"
+
+# Power from the workload run in functional mode, fed over the block's M9 supply pins
+[power]
+mode = "func"
+workload = "test=workload"
 
 # Modes
 [[mode]]
@@ -62,7 +72,7 @@ model = ["views/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added after the floorplan, and scan_out is tied low in the RTL"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement, and scan_out is tied low in the RTL"
 
 # Structure
 [[allow]]
@@ -70,14 +80,13 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32 bits wide at byte addresses, so the two low address bits are ignored"
 
-# Resets
-# The shift entries come first in that mode, where the synchronizer flops are scan cells that take the chain.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flops take their scan inputs, so the reset ports reach no flop"
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from axi_clk to clk, open while axi_clk is low, so that skew between the two trees can't break hold in shift"
 
+# Resets
+# Shift mode only shifts the chains and is not searched for crossings, so only func has entries.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
