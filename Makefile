@@ -162,7 +162,7 @@ signoff:
 	done; \
 	exit $$status
 
-signoff-run: $(FLOW_BUILD)/10_final.def $(GDS_FILE)
+signoff-run: $(FLOW_BUILD)/10_final.def $(GDS_FILE) check-views
 	signoff run signoff/dmfb.toml -j 8 --out build/signoff $(SIGNOFF_ARGS)
 
 own-checks: $(OWN_CHECKS)

@@ -98,3 +98,12 @@ scheme = "reset"
 from = ["axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous AXI reset into its two-flop synchronizer on axi_clk"
+
+# The DAC front-end's views are generated; a fresh build must equal the committed ones.
+[[rebuilt]]
+committed = "views/dac_frontend*.lef"
+built = "build/views/rebuilt/dac_frontend*.lef"
+
+[[rebuilt]]
+committed = "views/dac_frontend_*.lib"
+built = "build/views/rebuilt/dac_frontend_*.lib"
