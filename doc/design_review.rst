@@ -67,7 +67,8 @@ First review
      - 80 ps is the SS figure; the TT and FF views scale it by the kit's
        buffer delay ratio. The capture point is judged at SS and reported at
        TT and FF.
-     - The clock report of the first routed run (not run yet).
+     - The clock report of run S3: capture at 190.6 ps in the register
+       window from 171.9 to 221.5 ps at SS, and inside the window at TT and FF.
    * - R7
      - The staging banks need an odd write-to-read distance.
      - minor

@@ -454,3 +454,8 @@ setting is below the planned 50,000 cells and comes nearest it. The committed
 RTL gives 33,113 cells, 7,492 flip-flops and 4,899 um2 of cells (run C1),
 beside 11,730 um2 of macros by their LEF outlines. Lookup tables take 16 x 256 x 32 bits in SRAM, and the label wait
 takes two 64 x 256 SRAMs, 128 beats deep, of which 48 are used.
+
+The RTL is frozen as committed in 3a162ec. The die is 217.728 x 172.8 um with a
+core of 213.408 x 168.48 um, which 46% starting utilization gives on the
+frozen netlist (46.3%, run C1). Later RTL changes need a reason from a
+report, a review or a failing test.

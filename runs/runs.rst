@@ -3,8 +3,10 @@ Runs
 
 Every run that decided something, newest last. Timing is setup and hold at the
 SS corner with the func SDC, 5% OCV and the specification's uncertainty, with
-ideal clocks before the clock tree. "Stage" is the last stage the run reached.
-A record of each run follows the table.
+ideal clocks before the clock tree; from S2 on it is sign-off's, on extracted
+parasitics at every corner (setup at SS, hold at the worst corner). "Stage"
+is the last stage the run reached, and DRC counts the deck's markers in the
+windows it ran. A record of each run follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +60,26 @@ A record of each run follows the table.
      - not run
      - not run
      - 5,713
+     - 213.4 x 168.5
+   * - S2
+     - before 41b1909
+     - sign-off
+     - +76.1
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 163 (M6.W.2)
+     - 6,064
+     - 213.4 x 168.5
+   * - S3
+     - 41b1909
+     - sign-off
+     - +50.9
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 6,064
      - 213.4 x 168.5
 
 S1: trial synthesis and the matcher count
@@ -123,3 +145,59 @@ checks, the floorplan check, equivalence of the placed netlist and the early
 sign-off run passed. The worst paths at detailed placement are the table SRAM
 reads into their own level-2 address and the label outputs. The mutant check
 stayed open for the reason in ``tb/pending``.
+
+S2: the first routed layout and the first whole sign-off
+--------------------------------------------------------
+
+With the 16 scan chains stitched after global placement, the clock trees,
+global and detailed routing, the ECO stage, fill and the GDS merge ran for the
+first time (about 70 s from placement to the final database), and the whole
+sign-off run took 13 minutes. The flow's own figures were:
+
+=============================== ========= ========= =========
+stage                           setup SS  hold SS   hold FF
+=============================== ========= ========= =========
+clock tree and repair           +8.8      +30.0     +10.0
+global route and repair         +69.8     +32.2     +10.0
+detailed route, extracted       +69.9     +30.8     +7.1
+sign-off                        +76.1     +28.8     +6.0
+=============================== ========= ========= =========
+
+Global route had no overflow, and detailed route left no violation on 409 mm
+of wire. The run ended SIGNOFF FAIL on four items:
+
+- ``drc``: 163 markers of rule M6.W.2 (the largest M6 width is 0.64 um). The
+  via stacks from the SRAM grids' M5 straps to M8 covered the whole 1.536 um
+  M8 strap, so each left an M6 pad 1.536 um tall. We limited those stacks to
+  four rows of cuts, which keeps the pads at 0.396 um.
+- ``crossings``: the shift-mode entry for the reset ports matched nothing,
+  because the shift mode only shifts the chains and is not searched. We
+  removed it.
+- ``rtl``: the check's reading of the RTL drops the DAC instance and
+  everything that feeds only it. This is a fault of the command on this
+  design and stays in ``signoff/pending`` with the equivalence of the routed
+  netlist with the RTL standing in.
+- ``record``: ``runs/signoff.csv`` did not exist yet.
+
+The hold repair added 2,776 buffers, most of them on input ports, where a
+zero hold budget against real clocks and the 5% derates leave the first
+registers 30 to 40 ps short. The tree builder gave the DAC clock pin its own
+early tap from the insertion delay in the macro's Liberty.
+
+S3: the grid fix, and the figures recorded
+------------------------------------------
+
+The flow was run again from synthesis of the committed RTL with the grid fix,
+and sign-off was run whole with ``--record``. Every check passed except the
+two that stand in ``signoff/pending`` with a ``tool:`` reason (``mutants`` and
+``rtl``); ``drc`` and ``record`` failed only because their pending rows had
+nothing left under them, and the rows were then removed. Setup fell from
++76.1 to +50.9 ps at SS, on the same kind of path (a table SRAM's read data
+into its own level-2 address, through the 7-bit add), and hold at FF is
++5.7 ps on a scan input. The clock report gave 221.5 ps of insertion and
+49.6 ps of skew for ``clk`` at SS, and the DAC capture point at 190.6 ps inside
+the register window from 171.9 to 221.5 ps. The static drop was 1.19% on VDD
+and 0.60% on VSS, both worst at the DAC's pins. The deck ran on 80 of the
+die's 396 windows and found no marker beyond the 13 rules that stock blocks
+break too. Excerpts of the report, the worst paths and the clock report are
+in ``runs/S3/``.

@@ -8,52 +8,69 @@ pilots and a subframe header, and drives 128 DAC codes per cycle into the
 converter team's DAC front-end macro. It is one flat level in ASAP7 at
 1.0 GHz, with 16 table SRAMs, 2 staging SRAMs and the DAC macro.
 
-<img src="doc/images/placed.png" width="480" alt="dmfb after detailed placement">
+<img src="doc/images/routed.png" width="480" alt="dmfb after routing">
 
-*After detailed placement (run C1): table SRAM pairs in a north and a south
-row, staging SRAMs north-east, the DAC macro on the east edge. Drawn by
-`flow/picture.tcl`.*
+*Routed layout of run S3, drawn by `flow/routed_picture.tcl`: table SRAM pairs
+in a north and a south row, staging SRAMs north-east, the DAC macro on the
+east edge. The placement alone is in `doc/images/placed.png`.*
 
-**dmfb is not signed off.** The design has been synthesized and placed at full
-size; clock trees, routing and the whole sign-off run are the next milestone.
+**dmfb is not signed off.** The last whole run of the sign-off command
+(S3) passes every check except two that the command can't judge on this
+design, both listed with a `tool:` reason in `signoff/pending` and each
+covered by a smaller check of the project's own (see below). Its verdict is
+therefore SIGNOFF OPEN, not SIGNOFF PASS.
+
+The RTL is frozen as committed in 3a162ec. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from run C1 (commit d980df8, a clean checkout through `make ci`)
-unless the row names another; runs are described in [runs/runs.rst](runs/runs.rst).
-Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
-uncertainty, with ideal clocks, since no clock tree is built yet.
+Figures are from run S3 (the flow and sign-off of commit 41b1909) unless the
+row says otherwise; the runs are described in [runs/runs.rst](runs/runs.rst).
+Timing is sign-off's, on extracted parasitics with 5% OCV and the
+specification's uncertainty, in both modes at SS, TT and FF.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz | WNS +80.8 ps, TNS 0 at detailed placement | met at placement |
-| AXI clock, setup at SS | 500 MHz, synchronous 2:1 | in the same run, worst AXI path +382 ps | met at placement |
-| hold at SS and FF | 8 ps uncertainty | -28.2 ps at SS, only into the DAC `code` pins | open: needs the clock tree |
-| E1: DAC data pins | setup and hold, every mode and corner | setup met; hold as above | open |
-| E2: insertion, skew, DAC capture point | 350 ps, 80 ps, inside the window | not measured (no tree) | open |
-| E2: static IR drop | 3% per rail, 2% at the DAC pins | 0.5% VDD, 0.5% VSS, 0.14% at the DAC (run P2, default activity, estimate) | open |
-| E3: symbols per matcher and cycle | at least 8 | 8.0 (testbench workload run) | met |
-| cells | about 50,000 planned, at most 100,000 | 33,113 after synthesis, 35,889 placed | `MATCHERS` = 16, the largest allowed |
+| core clock, setup | 1.0 GHz at SS | worst slack +50.9 ps (SS), +232 ps (TT), +286 ps (FF) | met |
+| AXI clock | 500 MHz, synchronous 2:1 | timed with the core clock in the same runs | met |
+| hold | 8 ps uncertainty, SS and FF | worst slack +5.7 ps (FF), +20.1 ps (SS) | met |
+| scan shift | 100 MHz, 16 chains | setup +910 ps, hold +5.7 ps; shift simulation of the routed netlist passes | met |
+| E1: DAC data pins | setup and hold, every mode and corner | no slack item fails in func or shift at SS, TT or FF | met |
+| E2: clock insertion | at most 350 ps | clk 221.5 ps, axi_clk 186.4 ps at SS | met |
+| E2: clock skew | at most 80 ps | clk 49.6 ps, axi_clk 2.2 ps at SS | met |
+| E2: DAC capture point | inside the register window | 110.6 + 80 = 190.6 ps in [171.9, 221.5] at SS; also inside at TT and FF | met |
+| E2: static drop per rail | at most 3% | 1.19% on VDD, 0.60% on VSS | met (estimate: SRAM views are typical only) |
+| E2: static drop at the DAC pins | at most 2% | 1.19% on VDD, 0.60% on VSS | met (estimate) |
+| E3: symbols per matcher and cycle | at least 8 | 8.0 in the testbench's workload run | met |
+| cells | about 50,000 planned, at most 100,000 | 33,113 after synthesis, 39,382 placed and routed (fill aside) | `MATCHERS` = 16, the largest allowed |
 | SLVT share | at most 25% of cells | 1.3% | met |
-| outline | rectangle, width/height 1.0 to 1.3 | 213.4 x 168.5 um, 1.267 | met |
+| outline | rectangle, width/height 1.0 to 1.3 | core 213.4 x 168.5 um (1.267), die 217.7 x 172.8 um | met |
 | starting utilization | 46% | 46.3% | met |
-| routing layers | signals M1 to M7, power M8 and M9 | signal routing limited to M2..M7, grid on M8 and M9 | not routed yet |
-| port budgets | west 450/450, north 500 out and 550 in, south 800 and 500 | in the SDC, early sign-off passes | met in the constraints |
-| scan | 16 chains, 100 MHz shift | all 7,492 flops are scan flops; chains not stitched yet | open |
+| routing layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7; grid straps on M8 and M9 | met |
+| routing | no violation | 0 router violations, 0 DRC markers in the windows the deck ran | met (see below) |
+| port budgets | 450 ps west, 500/550 ps north, 800 and 500 ps south | in the SDC against the mean register arrival; port register skew at most 20 ps | met |
+| power | none given | 162 mW at TT over the workload, 154 mW of it the macros' assumed figures | estimate |
 
 ## What is open
 
-- The clock trees, routing, GDS and the whole sign-off run have not been done
-  yet. Hold into the DAC pins, the clock targets and the drop with the
-  workload's activity are measured only after the tree.
-- Scan chains are not stitched, so `scan_in` is unread and `scan_out` is tied
-  low in this netlist.
-- The mutant check of `signoff` can't run on this design. It reads the RTL
-  through Yosys, whose clean-up removes the DAC front-end instance (a black
-  box with inputs only), so every DAC comparison of the testbench fails before
-  any mutant is drawn. This is listed as a `tool:` row in `tb/pending`. No own
-  check stands in for it yet.
-- See `tb/pending` and the closing part of [runs/runs.rst](runs/runs.rst).
+- `dmfb:mutants` (tool): the command's mutant check reads the RTL through
+  Yosys, whose clean-up removes the DAC front-end instance (a black box with
+  inputs only), so every DAC comparison of the testbench fails before any
+  mutant is drawn. `make mutants-standin` stands in: the same check on the
+  same runs with only the DAC comparisons left out. It catches 30 of 30 mutants
+  and 20 of 20 in control logic. Mutants whose effect shows only at the DAC
+  pins would not be caught by it; none was drawn.
+- `dmfb:rtl:macros` (tool): the command's RTL comparison reads the RTL the same
+  way and loses the DAC, the staging SRAMs and every register that feeds only
+  the DAC, so it compares 5,138 of 7,492 registers. `make equiv-final` proves
+  the routed netlist equal to the RTL with the macros compared at their pins,
+  and the command's own equiv check proves the routed netlist equal to the
+  synthesized one.
+- The DRC deck ran on 80 of the die's 396 windows, which the command draws;
+  the other windows were not checked by that run.
+- Drop, power and the SRAM timing rest on the kit's typical-only SRAM views and
+  the macros' assumed power, so those figures are estimates.
 
 ## Using the repository
 
@@ -62,29 +79,40 @@ The test command, which CI runs, is
     make ci
 
 It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`,
-synthesis and the layout flow through detailed placement with its gate checks
-(SDC queries that match nothing, unconstrained endpoints, illegal macros,
-unconnected supplies), the floorplan check and its bad case, the DAC views
-check, equivalence of the placed netlist with the RTL, and
-`signoff run --early` on the placed DEF. It takes about 3 minutes on 8 cores.
+synthesis and the layout flow through detailed placement with scan stitching
+and its gate checks (SDC queries that match nothing, unconstrained endpoints,
+illegal macros, unconnected supplies), the floorplan and scan chain check with
+their bad cases, the scan shift simulation, the DAC views check, equivalence
+of the placed netlist with the RTL, `signoff run --early` on the placed DEF,
+and the four-state check after reset with its bad case. It takes a few
+minutes on 8 cores.
+
+`make signoff` rebuilds everything from a clean checkout to GDS, runs the
+sign-off command and then the project's own checks of what it doesn't
+measure (clock report at three corners, SLVT share and DAC pin drop, scan
+shift of the routed netlist, equivalence of the routed netlist, floorplan
+check, four-state check, mutant stand-in), and writes the hand-off views
+(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) into
+`build/handoff`. It takes about 25 minutes.
 
 The project needs the machine's `signoff` command (the sign-off), the team's
 synthesis, layout, simulation and equivalence tools (named with their versions
-in [tools/README.rst](tools/README.rst)), OpenROAD, Verilator, KLayout, the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3 with
-pytest. `build/` holds every generated file and is not committed.
+and steps in [tools/README.rst](tools/README.rst)), OpenROAD, Verilator, the
+KLayout Python module, the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`, and Python 3 with pytest. `build/` holds every generated file
+and is not committed.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, physical design, design review |
+| `doc/` | specification, interface, physical design, integration notes, design review |
 | `model/` | cycle-level reference model and the vector case generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and the four-state check |
-| `tests/` | model tests, vector cases (generated by `model/gen_cases.py`), bad inputs of the project's own checks |
+| `tests/` | model tests, vector cases (generated by `model/gen_cases.py`), the scan shift bench, bad inputs of the project's own checks |
 | `views/` | DAC macro views (generated by `views/gen_dac_views.py`) and simulation models |
 | `constraints/` | SDC by mode |
 | `flow/` | one layout script per stage |
-| `scripts/` | the floorplan check |
-| `signoff/` | sign-off configuration and the locked limits |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
 | `tools/` | everything that names the team's tools |
-| `runs/` | the runs table and records |
+| `runs/` | the runs table, records and report excerpts |
