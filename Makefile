@@ -135,6 +135,17 @@ clock-report: $(FLOW_BUILD)/10_final.spef
 	@CLOCK_STAGE=10_final $(PNR) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_report.log 2>&1; status=$$?; \
 	cat $(FLOW_BUILD)/reports/clock_report.rpt 2>/dev/null || tail -20 $(FLOW_BUILD)/clock_report.log; exit $$status
 
+# The clock report must fail on the placed database, which has no clock tree yet.
+CLOCK_BAD := build/clock-bad
+.PHONY: test-clock-report
+test-clock-report: $(FLOW_BUILD)/5_dplace.odb
+	@rm -rf $(CLOCK_BAD) && mkdir -p $(CLOCK_BAD) && cp $< $(CLOCK_BAD)/
+	@FLOW_BUILD=$(CLOCK_BAD) CLOCK_STAGE=5_dplace $(PNR) scripts/clock_report.tcl > $(CLOCK_BAD)/clock_report.log 2>&1; \
+	status=$$?; grep -E 'MISS' $(CLOCK_BAD)/reports/clock_report.rpt | head -4; \
+	if [ $$status -eq 0 ]; then echo "FAIL  the clock report passed a database without a tree"; exit 1; fi; \
+	grep -q 'insertion.*MISS' $(CLOCK_BAD)/reports/clock_report.rpt || { echo "FAIL  no insertion miss reported"; exit 1; }; \
+	echo "PASS  the clock report fails without a clock tree"
+
 # GDS: the final DEF with the kit's cell layouts
 GDS_DIR ?= build/gds
 GDS_FILE := $(GDS_DIR)/dmfb.gds
@@ -346,4 +357,4 @@ signoff-early: $(FLOW_BUILD)/5_dplace.def
 .PHONY: ci
 ci: test-model signoff-sources place gate-checks test-gate-checks check-floorplan test-check-floorplan \
     test-check-chains scan-shift test-scan-shift \
-    check-views equiv-placed signoff-early sim-xcheck test-xcheck test-check-final
+    check-views equiv-placed signoff-early sim-xcheck test-xcheck test-check-final test-clock-report
