@@ -81,6 +81,16 @@ windows it ran. A record of each run follows the table.
      - 0
      - 6,064
      - 213.4 x 168.5
+   * - S4
+     - b0d5e43
+     - sign-off
+     - +50.9
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 6,064
+     - 213.4 x 168.5
 
 S1: trial synthesis and the matcher count
 -----------------------------------------
@@ -201,3 +211,26 @@ and 0.60% on VSS, both worst at the DAC's pins. The deck ran on 80 of the
 die's 396 windows and found no marker beyond the 13 rules that stock blocks
 break too. Excerpts of the report, the worst paths and the clock report are
 in ``runs/S3/``.
+
+S4: make signoff from a clean checkout
+--------------------------------------
+
+``make signoff`` on a fresh clone (the content of b0d5e43) rebuilt synthesis,
+the whole layout, the GDS and the hand-off views, and ran the sign-off command
+and the project's own checks, in 16.5 minutes on 8 threads. The sign-off
+figures equal those of S3 to the last digit, so the flow repeats exactly, and
+the record check passed on all 16 recorded figures. The verdict was
+
+.. code-block:: text
+
+   OPEN  mutants      0 of 1 items passed
+   OPEN  rtl          5 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF OPEN dmfb (not signed off): 27 passed; open: mutants, rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with both open items on their ``tool:`` rows. The clock report, the SLVT
+share and DAC pin drop check, the scan shift of the routed netlist, the
+equivalence of the routed netlist with the RTL, the floorplan and chain
+check, the four-state check and the mutant stand-in all passed. This clone
+predates the ``[[rebuilt]]`` entries, which a later run judges.

@@ -14,9 +14,9 @@ converter team's DAC front-end macro. It is one flat level in ASAP7 at
 in a north and a south row, staging SRAMs north-east, the DAC macro on the
 east edge. The placement alone is in `doc/images/placed.png`.*
 
-**dmfb is not signed off.** The last whole run of the sign-off command
-(S3) passes every check except two that the command can't judge on this
-design, both listed with a `tool:` reason in `signoff/pending` and each
+**dmfb is not signed off.** The last whole runs of the sign-off command
+(S3, and S4 from a clean checkout with the same figures) pass every check
+except two that the command can't judge on this design, both listed with a `tool:` reason in `signoff/pending` and each
 covered by a smaller check of the project's own (see below). Its verdict is
 therefore SIGNOFF OPEN, not SIGNOFF PASS.
 
@@ -93,7 +93,7 @@ measure (clock report at three corners, SLVT share and DAC pin drop, scan
 shift of the routed netlist, equivalence of the routed netlist, floorplan
 check, four-state check, mutant stand-in), and writes the hand-off views
 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) into
-`build/handoff`. It takes about 25 minutes.
+`build/handoff`. It took 16.5 minutes on 8 threads (run S4).
 
 The project needs the machine's `signoff` command (the sign-off), the team's
 synthesis, layout, simulation and equivalence tools (named with their versions
