@@ -224,10 +224,10 @@ $(FLOW_BUILD)/placed.png: $(STAMPS)/picture.sha256
 picture-routed: $(FLOW_BUILD)/routed.png
 
 $(STAMPS)/picture_routed.sha256: $(FLOW_BUILD)/10_final.def FORCE
-	$(call hash_inputs,picture_routed,flow/routed_picture.tcl $(FLOW_BUILD)/10_final.def)
+	$(call hash_inputs,picture_routed,flow/picture.tcl $(FLOW_BUILD)/10_final.def)
 $(FLOW_BUILD)/routed.png: $(STAMPS)/picture_routed.sha256
-	PICTURE_DEF=$(FLOW_BUILD)/10_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/routed_picture.tcl > $(FLOW_BUILD)/picture_routed.log 2>&1 \
+	PICTURE_DEF=$(FLOW_BUILD)/10_final.def PICTURE_PNG=$@ PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/picture_routed.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/picture_routed.log; exit 1; }
 
 # Floorplan check

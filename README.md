@@ -10,7 +10,7 @@ converter team's DAC front-end macro. It is one flat level in ASAP7 at
 
 <img src="doc/images/routed.png" width="480" alt="dmfb after routing">
 
-*Routed layout of run S3, drawn by `flow/routed_picture.tcl`: table SRAM pairs
+*Routed layout of run S3, drawn by `flow/picture.tcl`: table SRAM pairs
 in a north and a south row, staging SRAMs north-east, the DAC macro on the
 east edge. The placement alone is in `doc/images/placed.png`.*
 
