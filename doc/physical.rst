@@ -313,8 +313,11 @@ TT     173.9         40.8     154.4             91.9       148.8          133.1 
 FF     139.0         32.8     123.0             74.7       116.9          106.2 to 139.0
 ====== ============= ======== ================= ========== ============== ==============
 
-All figures are in ps. The skew of ``axi_clk`` is 1.4 to 2.1 ps, and its
-mean arrival is within 7 ps of ``clk``'s at every corner.
+All figures are in ps, from run S2. The skew of ``axi_clk`` is 1.4 to 2.1 ps,
+and its mean arrival is within 7 ps of ``clk``'s at every corner. Run S3 gave
+221.5 ps of insertion and 49.6 ps of skew for ``clk`` at SS, with the DAC
+capture point at 190.6 ps in the window from 171.9 to 221.5 ps
+(``runs/S3/clock_report.txt``).
 
 DAC front-end views
 -------------------
@@ -676,9 +679,11 @@ the workload's activity before the grid is frozen.
 Routed layout
 ~~~~~~~~~~~~~
 
-The figures below are from the stitched placement routed by ``make final``,
-timed at each stage with both corners loaded, and then by the whole sign-off
-run on ``10_final.def`` and ``build/gds/dmfb.gds`` with its own extraction.
+The figures below are from run S2, the stitched placement routed by
+``make final``, timed at each stage with both corners loaded, and then by the
+whole sign-off run on ``10_final.def`` and ``build/gds/dmfb.gds`` with its own
+extraction. The later runs S3 and S4, after the grid fix, are in the runs
+table; their sign-off setup slack is +50.9 ps at SS and hold +5.7 ps at FF.
 
 .. list-table:: Stages after placement
    :header-rows: 1
