@@ -357,4 +357,5 @@ signoff-early: $(FLOW_BUILD)/5_dplace.def
 .PHONY: ci
 ci: test-model signoff-sources place gate-checks test-gate-checks check-floorplan test-check-floorplan \
     test-check-chains scan-shift test-scan-shift \
-    check-views equiv-placed signoff-early sim-xcheck test-xcheck test-check-final test-clock-report
+    check-views equiv-placed signoff-early sim-xcheck test-xcheck test-check-final test-clock-report \
+    mutants-standin

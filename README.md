@@ -84,8 +84,9 @@ and its gate checks (SDC queries that match nothing, unconstrained endpoints,
 illegal macros, unconnected supplies), the floorplan and scan chain check with
 their bad cases, the scan shift simulation, the DAC views check, equivalence
 of the placed netlist with the RTL, `signoff run --early` on the placed DEF,
-and the four-state check after reset with its bad case. It takes a few
-minutes on 8 cores.
+the four-state check after reset with its bad case, the bad cases of the
+clock report and of the final checks, and the mutant stand-in. It takes
+about 5 minutes on 8 threads.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 sign-off command and then the project's own checks of what it doesn't
