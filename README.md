@@ -71,6 +71,29 @@ specification's uncertainty, in both modes at SS, TT and FF.
   the other windows were not checked by that run.
 - Drop, power and the SRAM timing rest on the kit's typical-only SRAM views and
   the macros' assumed power, so those figures are estimates.
+- The platform ships no layout of the fakeram SRAMs, and the DAC macro has
+  none, so the GDS holds them as empty cells and sign-off takes them as black
+  boxes by their LEF pins.
+- The clock trunks get double spacing but not double width: ASAP7's width
+  table on M4 to M7 jumps from 0.024 to 0.12 um, and the router tapered a
+  doubled width in a trial.
+
+Weaknesses found along the way and not settled:
+
+- A review of the rate controller's idle flag reasoned that `STATUS.idle`
+  could read 1 for one cycle when framing starts at the same edge as a write
+  that clears `CTRL.enable`. We could not construct that case from the RTL,
+  and no run has shown it; it is not tested directly.
+- With the default draw the mutant stand-in leaves no survivor; other draws
+  (seeds 2 to 4) leave five, of which three only take a reset from a flag
+  whose users are reset anyway or add loads behind a clock gate, and two need
+  timing that the specification does not fix (a register read's exact edge,
+  an address register loaded every cycle).
+- A table access with a matcher index of 16 or more can't be made with 16
+  matchers, so its SLVERR is untested.
+- The setup repair at detailed placement swings by tens of picoseconds with
+  small changes upstream (its area pass is accepted or not); the routed
+  result has stayed above +40 ps.
 
 ## Using the repository
 
