@@ -82,8 +82,10 @@ Weaknesses found along the way and not settled:
 
 - A review of the rate controller's idle flag reasoned that `STATUS.idle`
   could read 1 for one cycle when framing starts at the same edge as a write
-  that clears `CTRL.enable`. We could not construct that case from the RTL,
-  and no run has shown it; it is not tested directly.
+  that clears `CTRL.enable`. A scratch probe of the rate controller alone,
+  clearing the enable at each edge from one before to three after the
+  starting strobe, found no cycle with idle high while framing, but the
+  testbench has no directed run for that exact edge.
 - With the default draw the mutant stand-in leaves no survivor; other draws
   (seeds 2 to 4) leave five, of which three only take a reset from a flag
   whose users are reset anyway or add loads behind a clock gate, and two need
