@@ -450,7 +450,10 @@ Sizes
 
 ``MATCHERS`` is 16. The trial synthesis (run S1) gave 33,370 cells with 16
 matchers and 30,645 with 12, about 740 cells a matcher, so even the largest
-setting is below the planned 50,000 cells and comes nearest it. The committed
+setting is below the planned 50,000 cells and comes nearest it. The planned
+size was therefore corrected after trial synthesis to about 33,000 cells, and
+the ceiling on cells is twice that, 66,000. No logic is added to reach a size.
+The committed
 RTL gives 33,113 cells, 7,492 flip-flops and 4,899 um2 of cells (run C1),
 beside 11,730 um2 of macros by their LEF outlines. Lookup tables take 16 x 256 x 32 bits in SRAM, and the label wait
 takes two 64 x 256 SRAMs, 128 beats deep, of which 48 are used.
