@@ -360,6 +360,7 @@ module dmfb #(
     .ev_sign           (ev_sign)
   );
 
+  (* keep *)
   dac_frontend u_dac (
     .clk  (clk),
     .code (code)
