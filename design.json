@@ -63,7 +63,8 @@
       "+test=axi_reset",
       "+test=reset_sweep",
       "+test=enable_strobe",
-      "+test=config"
+      "+test=config",
+      "+test=idle_edge"
     ],
     "timescale": "1ns/1ps"
   },

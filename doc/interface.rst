@@ -75,6 +75,19 @@ while the read slot is free. ``bresp`` and ``rresp`` are OKAY (00) or SLVERR
 ``TBL_DATA``, where a write with ``wstrb`` other than ``1111`` gets SLVERR.
 An address with no register gets SLVERR, and a read of it returns zero.
 
+Requests pass from the AXI slave to the register file at AXI edges, which are
+also ``clk`` edges. Take ``a`` as the AXI edge at which a read's address is
+taken, or at which the later of a write's address and data is taken:
+
+============================== =================================================
+request                        served at
+============================== =================================================
+write                          takes effect at ``clk`` edge ``a + 1``
+read                           returns the registers as they are after edge ``a``
+read taken at the same edge    returns the registers as they are after edge
+as a write                     ``a + 1``, with the write applied
+============================== =================================================
+
 When requests meet:
 
 - A read and a write of one register that the register file sees in the same
@@ -88,7 +101,10 @@ When requests meet:
   same edge at which the enable write takes effect does not start framing;
   the first strobe sampled after that edge does.
 - Clearing ``CTRL.enable`` and a strobe at the same edge: framing stops at
-  the end of the subframe as usual; the strobe is checked as any other.
+  the end of the subframe as usual; the strobe is checked as any other. On an
+  armed block that is not framing yet, a clear that takes effect at the edge
+  at which the strobe is sampled leaves the block idle, and a clear one edge
+  later lets the strobe start framing, which stops after one subframe.
 - A strobe off a frame start while framing: ``STATUS.align_err`` and
   ``ALIGN_COUNT``, no other effect.
 - ``sgn_valid`` against the record of ``lbl_valid``: see `Status`_.
@@ -145,3 +161,18 @@ the strobe that starts framing until its last cycle. ``STATUS.cfg_err`` holds
 the result of the last enable write (1 = refused). ``STATUS.sign_err`` is set
 on every beat where ``sgn_valid`` differs from the record of ``lbl_valid``
 48 edges earlier. ``STATUS.underflow`` is set by any underflow cycle.
+
+The rate controller's idle and framing flags reach the register file through a
+register, so a read sees them one edge late. Take ``s`` as the edge at which
+the starting strobe is sampled and ``L = s + n x S`` as the edge at which the
+last cycle of an ``n``-subframe run is registered. A read that returns the
+registers after edge ``x`` (see `AXI4-Lite`_) has ``STATUS.framing`` set for
+``s + 2 <= x <= L + 1`` and ``STATUS.idle`` set from ``x = L + 65``, with
+``CTRL.enable`` clear. Setting ``CTRL.enable`` clears ``STATUS.idle`` at once.
+When a write clears ``CTRL.enable`` at edge ``e`` and the pipeline is already
+empty, ``STATUS.idle`` is set from ``x = e + 1``, so a table read taken at the
+same AXI edge as that write gets SLVERR.
+
+For example, with ``S = 32`` and enable cleared in the first subframe, a run
+started by a strobe at ``s = 1000`` reads as framing from ``x = 1002`` to
+``1033`` and as idle from ``x = 1097``.
