@@ -8,7 +8,8 @@ SIM_POPPY_DIR ?= build/tb-poppy
 SIM_THREADS ?= 2
 SIM_SEED ?= 1
 SIM_PERIOD ?= 1.0
-SIM_TESTS ?= workload tables underflow extremes signdrop mixed core_reset axi_reset reset_sweep enable_strobe config
+SIM_TESTS ?= workload tables underflow extremes signdrop mixed core_reset axi_reset reset_sweep enable_strobe config \
+             idle_edge
 
 SIM_MODELS := views/fakeram7_256x32.sv views/fakeram7_64x256.sv views/dac_frontend_model.sv \
               $(wildcard views/ICG*.sv)
@@ -99,3 +100,20 @@ test-xcheck: $(SIM_POPPY_DIR)/xcheck.f
 	  echo "FAIL  the four-state check passed an RTL with an unknown lbl_sof"; exit 1; fi; \
 	grep -q 'unknown control' $(XCHECK_BAD_DIR)/xcheck.log || { echo "FAIL  no unknown control reported"; exit 1; }; \
 	echo "PASS  the four-state check fails on the unreset lbl_sof"
+
+# The idle_edge run must fail on a copy of the RTL whose drain counter is loaded while framing
+# rather than at each advance, which lets STATUS.idle rise for a cycle while framing.
+IDLE_BAD_DIR := build/idle-bad
+.PHONY: test-idle-edge
+test-idle-edge: $(SIM_POPPY_DIR)/bench.f
+	@rm -rf $(IDLE_BAD_DIR) && mkdir -p $(IDLE_BAD_DIR)
+	@cp -r rtl $(IDLE_BAD_DIR)/rtl
+	@patch -s -p1 -d $(IDLE_BAD_DIR) < tests/cases/idle_drain_late.patch
+	@sed 's|^rtl/|$(IDLE_BAD_DIR)/rtl/|' $< > $(IDLE_BAD_DIR)/bench.f
+	@poppy sim -f $(IDLE_BAD_DIR)/bench.f --top dmfb_tb --seed $(SIM_SEED) $(POPPY_FLAGS) \
+	  +test=idle_edge +period_ns=$(SIM_PERIOD) > $(IDLE_BAD_DIR)/idle_edge.log 2>&1; \
+	if grep -qx 'BENCH PASS' $(IDLE_BAD_DIR)/idle_edge.log; then \
+	  echo "FAIL  the idle_edge run passed an RTL whose idle flag rises while framing"; exit 1; fi; \
+	grep -q 'STATUS.idle high while framing' $(IDLE_BAD_DIR)/idle_edge.log || \
+	  { echo "FAIL  no idle miss reported"; exit 1; }; \
+	echo "PASS  the idle_edge run fails on the early idle flag"
