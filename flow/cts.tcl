@@ -31,6 +31,11 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr none
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+# Scan order by leaf
+source [file join [file dirname [info script]] scan_leaf_order.tcl]
+lassign [order_chains_by_leaf $block 16 $report_dir/scan_leaf_order.rpt] changes_before changes_after
+puts "scan links between leaves: $changes_before before, $changes_after after"
 estimate_parasitics -placement
 
 proc pin_center {iterm} {
@@ -78,15 +83,32 @@ foreach inst [$block getInsts] {
 
 # SRAM clock pins onto the tree
 # Each SRAM gets a buffer of its own near its clock pin, fed from the tree above one of the three
-# leaf buffers nearest the pin. The pin of a north SRAM in a channel lies 40 um from the nearest
-# row, so its net takes the trunk rule below. Feed point and buffer size are tried in turn, and
-# we keep the pair that clocks the SRAM closest to sram_lead ahead of the mean register arrival:
-# a little early, because every SRAM input needs 50 ps of hold at each corner.
-set sram_lead 10.0
+# leaf buffers nearest the pin or from one level higher. The pin of a north SRAM in a channel lies
+# 40 um from the nearest row, so its net takes the trunk rule below. Feed point and buffer size
+# are tried in turn, and we keep the pair that clocks the SRAM closest to sram_lead ahead of the
+# earliest register that launches into its inputs. Every SRAM input needs 50 ps of hold at each
+# corner, and the matcher's registers behind their clock gate are clocked about 20 ps ahead of the
+# register mean, so an SRAM aimed at the mean needed a chain of hold buffers on each address bit,
+# on the segment that its own read-to-address path shares. Its reads and the paths into it have
+# over 190 ps of setup slack to give.
+set sram_lead 30.0
 set register_mean [mean_clock_arrival clk SS]
 set sram_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set sram_clock_nets {}
 foreach ram $srams {
+  set ram_name [$ram getName]
+  set launch_arrivals {}
+  foreach start [get_fanin -to [get_pins -quiet [list $ram_name/addr_in* $ram_name/wd_in* $ram_name/we_in* \
+                                                      $ram_name/ce_in* $ram_name/w_mask_in*]] -startpoints_only] {
+    set start_name [get_full_name $start]
+    if {[string match $ram_name/* $start_name] || ![string match */CLK $start_name]} { continue }
+    lappend launch_arrivals [clock_arrival $start_name clk SS]
+  }
+  if {![llength $launch_arrivals]} {
+    error "no register launches into $ram_name"
+  }
+  set sram_aim [expr {[lindex [lsort -real $launch_arrivals] 0] - $sram_lead}]
+
   set pin [$ram findITerm clk]
   lassign [pin_center $pin] x y
   set ranked {}
@@ -97,10 +119,11 @@ foreach ram $srams {
   set feeds {}
   foreach pair [lrange [lsort -real -index 0 $ranked] 0 2] {
     set feed [[[lindex $pair 1] findITerm A] getNet]
-    lappend feeds $feed
-    set above [$feed getFirstOutput]
-    if {$above ne "NULL"} {
-      lappend feeds [[[$above getInst] findITerm A] getNet]
+    for {set level 0} {$level < 2 && $feed ne "NULL"} {incr level} {
+      lappend feeds $feed
+      set above [$feed getFirstOutput]
+      if {$above eq "NULL"} { break }
+      set feed [[[$above getInst] findITerm A] getNet]
     }
   }
   set feeds [lsort -unique $feeds]
@@ -118,7 +141,7 @@ foreach ram $srams {
     foreach master $sram_buffers {
       replace_cell [$buffer getName] $master
       estimate_parasitics -placement
-      set offset [expr {[clock_arrival [$ram getName]/clk clk SS] - $register_mean + $sram_lead}]
+      set offset [expr {[clock_arrival $ram_name/clk clk SS] - $sram_aim}]
       if {abs($offset) < abs($best_offset)} {
         set best_offset $offset
         set choice [list $feed $master]
@@ -129,8 +152,8 @@ foreach ram $srams {
   $buffer_input disconnect
   $buffer_input connect $feed
   replace_cell [$buffer getName] $master
-  puts [format "%s clocked by %s (%s) on %s, %.1f ps from its aim" [$ram getName] [$buffer getName] \
-    $master [$feed getName] $best_offset]
+  puts [format "%s clocked by %s (%s) on %s, aim %.1f ps, %.1f ps from it" $ram_name [$buffer getName] \
+    $master [$feed getName] $sram_aim $best_offset]
   lappend sram_clock_nets [[$pin getNet] getName]
 }
 detailed_placement
@@ -237,13 +260,20 @@ estimate_parasitics -placement
 report_clock_latency -digits 1 > $report_dir/cts_latency_before_repair.rpt
 
 # Repair at both corners
-# Setup repair keeps a margin for routing and leaves the logic as it is, so the equivalence of
-# the netlist stays quick to prove.
-set setup_margin 40
+# Setup repair leaves the logic as it is, so the equivalence of the netlist stays quick to prove.
+# It stops once its margin is reached, and at 40 ps here (20 at global route) the routed design
+# kept whatever the first pass left, +50 to +100 ps. Its aim is therefore set near what it can
+# reach, at a cost of a few percent of SLVT cells. Hold repair may use the kit's delay cells
+# (HB1xp67 to HB4xp67), which the *xp* pattern bars elsewhere, because one of them does the work
+# of a chain of two to four buffers.
+set setup_margin 160
 set hold_margin 10
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
 
 detailed_placement
 check_placement

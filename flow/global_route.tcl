@@ -20,12 +20,16 @@ global_route -congestion_report_file $report_dir/congestion.rpt -critical_nets_p
 # Repair
 # Cells that the repair adds or moves are routed again in one incremental pass.
 estimate_parasitics -global_routing
-set setup_margin 20
+# The margins and the delay cells are as at the clock tree stage.
+set setup_margin 140
 set hold_margin 10
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental
 

@@ -253,7 +253,22 @@ def starting_utilization(design, macros, row_height):
     return used / area(core_box(design, row_height))
 
 
-def check(def_path, floorplan_path, flow_dir):
+def check_scan(report, design, components):
+    # Scan: every flop is a scan flop whose SE sees scan_en through buffers
+    plain = [name for name, component in components.items()
+             if re.match(r"DFF[HL]QN", component["master"]) or re.match(r"DFF[HL]Qx", component["master"])]
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
+    reached = scan_enable_reach(design["nets"], components)
+    unreached = sorted(scan_flops - reached)
+    report.item("scan", not plain and scan_flops and not unreached,
+                f"{len(scan_flops)} scan flops, {len(plain)} plain flops"
+                + (f" (first {plain[0]})" if plain else "")
+                + f", {len(unreached)} with SE off scan_en" + (f" (first {unreached[0]})" if unreached else ""))
+
+    check_chains(report, design, scan_flops)
+
+
+def check(def_path, floorplan_path, flow_dir, chains_only=False):
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
     lef_files = [platform / "asap7_tech_1x_201209.lef"]
     lef_files += [platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
@@ -276,6 +291,12 @@ def check(def_path, floorplan_path, flow_dir):
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     core = core_box(design, row_height)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
+
+    # On the routed design, where the chains were stitched again after the clock tree, only the
+    # scan items are read.
+    if chains_only:
+        check_scan(report, design, components)
+        return report
 
     # Outline and utilization
     aspect = core_width / core_height
@@ -397,18 +418,7 @@ def check(def_path, floorplan_path, flow_dir):
     report.item("supply", SUPPLY_LAYER in design["supply_layers"] and supply_pins == {SUPPLY_LAYER},
                 f"grid on {sorted(design['supply_layers'])}, supply pins on {sorted(supply_pins) or 'none'}")
 
-    # Scan: every flop is a scan flop whose SE sees scan_en through buffers
-    plain = [name for name, component in components.items()
-             if re.match(r"DFF[HL]QN", component["master"]) or re.match(r"DFF[HL]Qx", component["master"])]
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
-    reached = scan_enable_reach(design["nets"], components)
-    unreached = sorted(scan_flops - reached)
-    report.item("scan", not plain and scan_flops and not unreached,
-                f"{len(scan_flops)} scan flops, {len(plain)} plain flops"
-                + (f" (first {plain[0]})" if plain else "")
-                + f", {len(unreached)} with SE off scan_en" + (f" (first {unreached[0]})" if unreached else ""))
-
-    check_chains(report, design, scan_flops)
+    check_scan(report, design, components)
     return report
 
 
@@ -641,12 +651,13 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the starting utilization "
                         "(default: 1_floorplan.def beside the placed DEF)")
     parser.add_argument("--flow", default=str(ROOT / "flow"), help="folder of the layout scripts")
+    parser.add_argument("--chains-only", action="store_true", help="only the scan items, for a routed DEF")
     args = parser.parse_args()
     floorplan = args.floorplan or str(Path(args.def_file).with_name("1_floorplan.def"))
 
     # A miss exits 1, anything that can't be read 2.
     try:
-        report = check(args.def_file, floorplan, Path(args.flow))
+        report = check(args.def_file, floorplan, Path(args.flow), args.chains_only)
     except (Unreadable, OSError, ValueError, KeyError, AttributeError) as error:
         print(f"ERROR  can't check {args.def_file}: {error}")
         return 2

@@ -1,0 +1,279 @@
+# Scan order by clock leaf, once the clock tree is built
+#
+# Chains are stitched by location before the tree exists, so about 3,100 of their 7,500 links
+# joined flops on different leaf buffers, and each such link whose capturing flop is clocked later
+# needed hold buffers in shift mode (1,160 of them in one run, none on a link within one leaf).
+# Here each chain keeps its flops, its start and its lockup latch, but visits its flops leaf by
+# leaf: the leaves in a serpentine of their centres and each leaf's flops in a serpentine of their
+# own. Links then cross leaves only where the chain passes from one leaf to the next.
+
+source [file join [file dirname [info script]] serpentine.tcl]
+
+proc scan_load_of {net} {
+  foreach term [$net getITerms] {
+    set master [[[$term getInst] getMaster] getName]
+    set pin [[$term getMTerm] getName]
+    if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+      return $term
+    }
+  }
+  return NULL
+}
+
+proc scan_output_of {inst} {
+  if {[string match DLL* [[$inst getMaster] getName]]} {
+    return [$inst findITerm Q]
+  }
+  return [$inst findITerm QN]
+}
+
+# Buffers from a net to a port, in order, or nothing if buffers alone don't lead there
+proc port_path {net port} {
+  set path {}
+  for {set depth 0} {$depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return $path
+      }
+    }
+    set next NULL
+    foreach term [$net getITerms] {
+      set buffer [$term getInst]
+      if {[string match BUF* [[$buffer getMaster] getName]] && [[$term getMTerm] getName] eq "A"
+          && [port_reached [[$buffer findITerm Y] getNet] $port 8]} {
+        set next $buffer
+      }
+    }
+    if {$next eq "NULL"} {
+      return {}
+    }
+    lappend path $next
+    set net [[$next findITerm Y] getNet]
+  }
+  return {}
+}
+
+proc port_reached {net port depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach term [$net getITerms] {
+    set buffer [$term getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]] && [[$term getMTerm] getName] eq "A"
+        && [port_reached [[$buffer findITerm Y] getNet] $port [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Elements of a chain in order, from the net on its first scan input to the net into scan_out
+proc trace_chain {block chain} {
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net $port_net
+  set load [scan_load_of $net]
+  for {set depth 0} {$load eq "NULL" && $depth < 8} {incr depth} {
+    foreach term [$net getITerms] {
+      if {[string match BUF* [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq "A"} {
+        set net [[[$term getInst] findITerm Y] getNet]
+        set load [scan_load_of $net]
+        break
+      }
+    }
+  }
+  if {$load eq "NULL"} {
+    error "scan_in\[$chain\] reaches no scan input"
+  }
+  set head $net
+  set elements {}
+  set link_buffers {}
+  while {$load ne "NULL"} {
+    set inst [$load getInst]
+    if {[llength $elements] > 10000} {
+      error "chain $chain does not end"
+    }
+    lappend elements $inst
+    set net [[scan_output_of $inst] getNet]
+    set load [scan_load_of $net]
+
+    # Where repair buffered a link, the link is joined again directly, and a buffer left with no
+    # load is dropped.
+    if {$load eq "NULL"} {
+      foreach term [$net getITerms] {
+        set buffer [$term getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]] && [[$term getMTerm] getName] eq "A"} {
+          set buffered [scan_load_of [[$buffer findITerm Y] getNet]]
+          if {$buffered ne "NULL"} {
+            lappend link_buffers $buffer
+            set load $buffered
+            break
+          }
+        }
+      }
+    }
+  }
+
+  # The chain leaves through buffers to scan_out. Where repair shared the first of them with
+  # functional loads, the chain is joined at the first buffer that feeds the port alone.
+  set path [port_path $net "scan_out\[$chain\]"]
+  if {![llength $path]} {
+    error "chain $chain stops after [llength $elements] flops, at [[lindex $elements end] getName], short of scan_out\[$chain\]"
+  }
+  set out_buffer [lindex $path end]
+  for {set index [expr {[llength $path] - 2}]} {$index >= 0} {incr index -1} {
+    set next_net [[[lindex $path $index] findITerm Y] getNet]
+    if {[llength [$next_net getITerms]] != 2} {
+      break
+    }
+    set out_buffer [lindex $path $index]
+  }
+  return [list $head $elements $out_buffer $link_buffers]
+}
+
+# Reset port behind a data net, through buffers
+proc reset_port_behind {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] in {rst_n axi_rst_n} ? [$bterm getName] : ""}]
+    }
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc inst_center {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc link_length {first second} {
+  lassign [inst_center $first] x0 y0
+  lassign [inst_center $second] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+proc order_chains_by_leaf {block chain_count report_file} {
+  set out [open $report_file w]
+  puts $out [format "%5s %6s %7s %7s %9s %9s" chain flops leaves_before leaves_after wire_before wire_after]
+  set totals {0 0}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [trace_chain $block $chain] head elements out_buffer link_buffers
+
+    # The part up to the lockup latch (another domain's flops) keeps its order.
+    set fixed {}
+    set free $elements
+    for {set index 0} {$index < [llength $elements]} {incr index} {
+      if {[string match DLL* [[[lindex $elements $index] getMaster] getName]]} {
+        set fixed [lrange $elements 0 $index]
+        set free [lrange $elements $index+1 end]
+      }
+    }
+
+    # A reset synchronizer's first stage stays right before its second stage, as stitched, so
+    # that its output feeds that stage alone.
+    set atoms {}
+    for {set index 0} {$index < [llength $free]} {incr index} {
+      set inst [lindex $free $index]
+      set members [list $inst]
+      if {[reset_port_behind [[$inst findITerm D] getNet]] ne ""} {
+        if {$index + 1 >= [llength $free]} {
+          error "chain $chain ends on the synchronizer stage [$inst getName]"
+        }
+        lappend members [lindex $free [incr index]]
+      }
+      lappend atoms $members
+    }
+
+    set leaves [dict create]
+    foreach members $atoms {
+      set leaf [[[[lindex $members 0] findITerm CLK] getNet] getName]
+      lassign [inst_center [lindex $members 0]] x y
+      dict lappend leaves $leaf [list $x $y [llength $members] $members]
+    }
+    set groups {}
+    dict for {leaf units} $leaves {
+      set order [serpentine $units]
+      set xs [lmap unit $units {lindex $unit 0}]
+      set ys [lmap unit $units {lindex $unit 1}]
+      lappend groups [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                           [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [llength $order] $order]
+    }
+    set ordered $fixed
+    foreach group [serpentine $groups] {
+      foreach unit [lindex $group 3] {
+        lappend ordered {*}[lindex $unit 3]
+      }
+    }
+    if {[llength $ordered] != [llength $elements]} {
+      error "chain $chain: reordering lost flops"
+    }
+
+    # Restitching
+    set wire_before 0.0
+    set crossings_before 0
+    for {set index 1} {$index < [llength $elements]} {incr index} {
+      set wire_before [expr {$wire_before + [link_length [lindex $elements $index-1] [lindex $elements $index]]}]
+    }
+    set net $head
+    set previous NULL
+    set wire_after 0.0
+    foreach inst $ordered {
+      set pin [expr {[string match DLL* [[$inst getMaster] getName]] ? "D" : "SI"}]
+      set input [$inst findITerm $pin]
+      $input disconnect
+      $input connect $net
+      if {$previous ne "NULL"} {
+        set wire_after [expr {$wire_after + [link_length $previous $inst]}]
+      }
+      set output [scan_output_of $inst]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block scan_link_[$inst getId]]
+        $output connect $net
+      }
+      set previous $inst
+    }
+    set buffer_input [$out_buffer findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $net
+    foreach buffer $link_buffers {
+      set buffer_net [[$buffer findITerm Y] getNet]
+      if {[llength [$buffer_net getITerms]] == 1 && ![llength [$buffer_net getBTerms]]} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+      }
+    }
+
+    # Leaf changes along the chain, before and after
+    set counts {}
+    foreach order [list $elements $ordered] {
+      set changes 0
+      for {set index 1} {$index < [llength $order]} {incr index} {
+        if {[[[lindex $order $index-1] findITerm CLK] getNet] ne [[[lindex $order $index] findITerm CLK] getNet]} {
+          incr changes
+        }
+      }
+      lappend counts $changes
+    }
+    puts $out [format "%5d %6d %7d %7d %9.1f %9.1f" $chain [llength $elements] {*}$counts $wire_before $wire_after]
+    set totals [list [expr {[lindex $totals 0] + [lindex $counts 0]}] [expr {[lindex $totals 1] + [lindex $counts 1]}]]
+  }
+  puts $out [format "leaf changes on the chains: %d before, %d after" {*}$totals]
+  close $out
+  return $totals
+}
