@@ -162,3 +162,62 @@ Second review
        the restart that keeps copies in step (R5) stays.
      - Model test of the mix for every ``NB`` at several ``F``;
        ``workload`` (A and B alternate).
+
+Closure
+-------
+
+These cases came from the first whole sign-off run (S3) and its reports.
+Run names such as S6 or H1 are those of the runs record, Runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The sign-off RTL comparison reads the RTL through Yosys, whose
+       clean-up removes the DAC front-end (a black box with inputs only)
+       and everything that feeds only it, so 5,138 of 7,492 registers were
+       compared.
+     - serious
+     - ``(* keep *)`` on the DAC front-end instance, which that read keeps.
+       Synthesis then takes another course (32,964 cells in place of
+       33,113, the same registers), so the flow was run again.
+     - Run R1: the rtl check passes, 6 of 6 items.
+   * - F2
+     - The mutant run unsets every keep attribute before the same clean-up,
+       so the attribute of F1 does not reach it and every DAC comparison of
+       the testbench fails with no mutant on.
+     - open (tool)
+     - None in the design. The pending row quotes the line of the run's
+       read script that unsets the attribute.
+     - Run M1; ``make mutants-standin`` stands in.
+   * - F3
+     - The 13 worst setup paths (an SRAM's read data into its own address,
+       +50.9 ps) ran through up to five hold buffers placed for the short
+       path from the matcher's index register, on the segment both share.
+       Of 2,782 hold buffers, 1,206 served scan inputs.
+     - moderate
+     - SRAM clocks aimed ahead of their launching registers, chains
+       reordered by clock leaf after the tree, delay cells in hold repair,
+       and setup repair aimed near its reach.
+     - Runs H1 to H7 and S6: 1,070 hold buffers, none of the worst setup
+       paths through an SRAM-input hold buffer.
+   * - F4
+     - The DRC deck ran on 80 of the die's 396 windows, drawn by the
+       command, so most of the die was never checked.
+     - moderate
+     - Four more draws on the same layout.
+     - Runs D1 to D4 with S6's draw (seed 0).
+   * - F5
+     - ``STATUS.idle`` was reasoned to read 1 for one cycle when framing
+       starts at the edge of a write that clears ``CTRL.enable``.
+     - moderate
+     - None needed: the directed run passes on the RTL. The edges of the
+       idle and framing flags are settled in :doc:`interface`, Status.
+     - ``idle_edge``, which fails on a copy of the RTL with the drain
+       counter loaded one edge late (``make test-idle-edge``).

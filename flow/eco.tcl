@@ -18,13 +18,21 @@ proc extract_for_timing {name} {
   read_spef $build_dir/$name.spef
 }
 
+# Hold target
+# Hold repair aims at 10 ps on estimated wires, and extraction leaves the worst ends at about
+# 7.6 ps. Sign-off's own extraction reads about 8% less capacitance, which took the worst input
+# path to 2.7 ps at FF (run S6), while flat timing at the chip can read hold 4 to 6 ps worse than
+# the block alone. The ECO therefore pads every end under 9 ps at either corner.
+set hold_target 9
+
 proc violations {} {
-  global corners
+  global corners hold_target
   set found {}
   foreach corner $corners {
     set scene [sta::find_scene $corner]
     foreach side {max min} {
-      if {[sta::worst_slack_scene $scene $side] < 0} {
+      set target [expr {$side eq "min" ? $hold_target * 1e-12 : 0}]
+      if {[sta::worst_slack_scene $scene $side] < $target} {
         lappend found ${side}_$corner
       }
     }
@@ -49,7 +57,7 @@ if {$markers_before > 0} {
 }
 
 # Timing pass
-# Only for a miss that metal alone can't mend. Every placed cell is locked, so only new buffers
+# For a miss, or a hold under the target, that metal alone can't mend. Every placed cell is locked, so only new buffers
 # and resized cells take free sites, and only their nets are routed again.
 set changed_insts {}
 if {[llength $before]} {
@@ -64,7 +72,10 @@ if {[llength $before]} {
   global_route -start_incremental
   repair_design -match_cell_footprint
   repair_timing -setup -skip_pin_swap -match_cell_footprint
-  repair_timing -hold -hold_margin 5 -match_cell_footprint
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_target -match_cell_footprint
+  set_dont_use $delay_cells
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
