@@ -205,8 +205,8 @@ Run names such as S6 or H1 are those of the runs record, Runs.
      - SRAM clocks aimed ahead of their launching registers, chains
        reordered by clock leaf after the tree, delay cells in hold repair,
        and setup repair aimed near its reach.
-     - Runs H1 to H7 and S6: 1,070 hold buffers, none of the worst setup
-       paths through an SRAM-input hold buffer.
+     - Runs H1 to H7, S6 and S7: 1,573 hold cells after the ECO, and at
+       most one on an SRAM's read-to-address path, now +149.9 ps.
    * - F4
      - The DRC deck ran on 80 of the die's 396 windows, drawn by the
        command, so most of the die was never checked.

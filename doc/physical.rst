@@ -273,10 +273,20 @@ The points of the plan are met as follows:
 
 - The SRAM clock pins are disconnected before the build. Afterwards each
   SRAM gets a buffer of its own at its pin, fed from one of the nets just
-  above the three leaf buffers nearest the pin. The script tries each feed
-  with four buffer sizes and keeps the pair that clocks the SRAM 10 ps ahead
-  of the mean register arrival at SS. Each such net takes the trunk rule,
-  because the pin of a north SRAM in a channel is 40 um from the nearest row.
+  above the three leaf buffers nearest the pin, or one level higher. The
+  script tries each feed with four buffer sizes and keeps the pair that
+  clocks the SRAM 30 ps ahead of the earliest register that launches into
+  its inputs, at SS. For a table SRAM those are the matcher's index and data
+  registers, which sit behind the matcher's clock gate and are clocked about
+  20 ps ahead of the register mean. Aimed at the mean, as up to run S5, an
+  SRAM needed a chain of hold buffers on each address bit, on the segment
+  that its own read-to-address path (the worst setup path) shares. The
+  SRAM's reads and the paths into it have over 190 ps of setup slack to give
+  for the earlier clock. A feed two levels above a leaf was tried and loaded
+  an upper net of the tree with eight SRAM buffers, whose 103 ps of slew
+  delayed every register below it by 20 ps, so one level is the limit. Each
+  such net takes the trunk rule, because the pin of a north SRAM in a
+  channel is 40 um from the nearest row.
 - The builder reads the DAC's latency arc as insertion delay and gives its
   ``clk`` pin a tap of its own, about one buffer level ahead of the
   registers. It gets there only to the step of one buffer, so the script
@@ -294,8 +304,16 @@ The points of the plan are met as follows:
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so that
 the port budgets count from the mean register arrival, and setup and hold are
-repaired at SS and FF in one session. The margins are 40 ps for setup and
-10 ps for hold after the tree, and 20 and 10 ps after global route.
+repaired at SS and FF in one session. The setup repair stops as soon as its
+margin is met, and at margins of 40 and 20 ps (up to run S5) the routed
+design kept whatever its first pass left, +50 to +100 ps. It now aims at
+160 ps after the tree and 140 ps after global route, near what it can reach,
+for about 5% of SLVT cells. Hold is repaired to 10 ps at both stages, and the
+hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
+the platform's ``*xp*`` pattern bars elsewhere: one of them does the work of a
+chain of two to four buffers. The ECO stage then pads every end left under
+9 ps on the extracted wires, because sign-off's extraction reads about 8%
+less capacitance and took the worst input path 5 ps lower (run S6).
 
 ``make clock-report`` (``scripts/clock_report.tcl``) holds the routed trees to
 the plan at all three corners, on the final extracted parasitics. An arrival
@@ -308,16 +326,21 @@ must lie between the earliest and the latest flop of ``clk``. The limits are
 ====== ============= ======== ================= ========== ============== ==============
 corner clk insertion clk skew axi_clk insertion DAC pin    capture point  clk flops
 ====== ============= ======== ================= ========== ============== ==============
-SS     236.9         60.7     208.4             123.2      203.2          176.2 to 236.9
-TT     173.9         40.8     154.4             91.9       148.8          133.1 to 173.9
-FF     139.0         32.8     123.0             74.7       116.9          106.2 to 139.0
+SS     218.6         61.0     213.9             114.8      194.8          157.6 to 218.6
+TT     158.4         39.1     158.8             86.0       142.9          119.3 to 158.4
+FF     128.3         29.8     126.5             70.3       112.5          98.5 to 128.3
 ====== ============= ======== ================= ========== ============== ==============
 
-All figures are in ps, from run S2. The skew of ``axi_clk`` is 1.4 to 2.1 ps,
-and its mean arrival is within 7 ps of ``clk``'s at every corner. Run S3 gave
-221.5 ps of insertion and 49.6 ps of skew for ``clk`` at SS, with the DAC
-capture point at 190.6 ps in the window from 171.9 to 221.5 ps
-(``runs/S3/clock_report.txt``).
+All figures are in ps, from run S7. The skew of ``axi_clk`` is 1.7 ps at
+every corner, and its mean arrival is 16 ps after ``clk``'s at SS and 9 ps at
+FF, because the delay chain at its port is sized at the tree stage against
+the estimate of ``clk``'s mean. The earliest ``clk`` flops, 39 ps ahead of
+the mean at SS, are those behind the matchers' clock gates. Run S3 gave
+221.5 ps of insertion and 49.6 ps of skew for ``clk`` at SS. The skew rose
+with the new SRAM feeds, not with the repair's aim: K1 had 51.2 ps and H5,
+with the feeds and the old margins, 60.3 ps, its earliest flop 13 ps
+earlier. We have not traced which leaves moved, but it stays under the
+80 ps limit.
 
 DAC front-end views
 -------------------
@@ -410,12 +433,23 @@ scan in ``reports/scan_swap.rpt``.
 
 After global placement, ``flow/scan_stitch.tcl`` stitches the 7,492 scan flops
 into 16 chains of 468 or 469 by location, so that the mean link is 1 to 2.7 um.
-The 104 ``axi_clk`` flops lie together on chain 8, which passes into the
+The 104 ``axi_clk`` flops lie together on chain 9, which passes into the
 ``clk`` flops through one lockup latch (``DLLx1``, resized by repair). The first
 stage of each reset synchronizer is stitched right before its own second
 stage, so no chain ends on one. ``scan_en`` gets its own buffer tree (fan-out
 16 at most, 141 ps of slew at the slowest leaf), whose cells are kept from
 later repair, since repair can't see the slew of a net held by case analysis.
+Once the clock tree is built, ``flow/scan_leaf_order.tcl`` orders each chain
+again by clock leaf. Stitched by location alone, about 3,150 of the 7,476
+links joined flops on different leaf buffers, and each such link whose
+capturing flop was clocked later needed hold buffers for shift mode: all
+1,161 scan hold buffers of one run sat on such links, none on a link within
+a leaf. Each chain keeps its flops, its start, its lockup latch and its
+synchronizer pairs, and visits its leaves in a serpentine of their centres,
+each leaf's flops in a serpentine of their own. Links between leaves fall to
+543, the scan hold buffers to about 150, and the mean link grows to at most
+2.7 um. ``make check-chains-final`` runs the chain items of the floorplan
+check on the routed DEF.
 A shift simulation of the routed netlist loads a pattern through every chain
 and compares it at the outputs (``make scan-shift-final``); it accounts for the
 inversion of the ``QN``-only scan flops.
@@ -679,13 +713,13 @@ the workload's activity before the grid is frozen.
 Routed layout
 ~~~~~~~~~~~~~
 
-The figures below are from run S2, the stitched placement routed by
-``make final``, timed at each stage with both corners loaded, and then by the
-whole sign-off run on ``10_final.def`` and ``build/gds/dmfb.gds`` with its own
-extraction. The later runs S3 and S4, after the grid fix, are in the runs
-table; their sign-off setup slack is +50.9 ps at SS and hold +5.7 ps at FF.
+The figures below are from run S7, the flow of eb6bead routed by
+``make final``, timed at each stage with both corners loaded on the flow's
+own parasitics, and then by the whole sign-off run on ``10_final.def`` and
+``build/gds/dmfb.gds`` with sign-off's own extraction. The earlier routed
+runs S2 to S6 are in the runs record.
 
-.. list-table:: Stages after placement
+.. list-table:: Stages after placement, run S7
    :header-rows: 1
 
    * - stage
@@ -695,42 +729,53 @@ table; their sign-off setup slack is +50.9 ps at SS and hold +5.7 ps at FF.
      - cells
      - parasitics
    * - clock tree and repair
-     - 8.8
-     - 30.0
-     - 10.0
-     - 38,480
+     - 21.1
+     - 24.2
+     - 10.1
+     - 37,584
      - placement estimate
    * - global route and repair
-     - 69.8
-     - 32.2
+     - 143.6
+     - 36.0
      - 10.0
-     - 39,612
+     - 38,081
      - global routes
    * - detailed route
-     - 69.9
-     - 30.8
-     - 7.1
-     - 39,612
+     - 149.6
+     - 27.7
+     - 7.6
+     - 38,081
+     - extracted
+   * - ECO, hold padded to 9 ps
+     - 149.6
+     - 36.0
+     - 12.1
+     - 38,584
      - extracted
    * - sign-off
-     - 76.1
-     - 28.8
-     - 6.0 (TT 12.4)
-     - 39,612
+     - 149.9
+     - 35.5
+     - 12.9 (TT 20.8)
+     - 38,584
      - extracted
 
-The tree added 456 buffers to ``clk``, 6 to ``axi_clk``'s chain and 18 for the
-SRAMs. Hold repair added 2,776 buffers, most of them on the input ports: with
-the tree built, an input's zero hold budget counts from the early arrival at
-the reference register and its capture from the late one, so the 5% derates
-leave a register behind a port buffer 30 to 40 ps short at SS. The setup WNS
-after the tree is that of the SRAM's own read-to-address path in matcher 4,
-whose shared end took hold buffers for a shorter path at FF; global route
-recovers it.
+The setup figure after the tree reads low because the repair there judges
+the placement estimate against its aim of 160 ps; the same paths read
++143.6 ps on the global routes. The tree added 443 leaf and trunk buffers
+to ``clk``, 6 to ``axi_clk``'s chain and 18 for the SRAMs. Hold repair and
+the ECO left 1,573 hold cells, by the endpoint each serves: 670 behind input
+ports, 391 between registers, 230 on scan inputs, 223 on DAC ``code`` pins
+and 59 on SRAM inputs. A further 269 port buffers became delay cells. The
+input ports keep the largest share because a zero hold budget counted from
+the early arrival at the reference register meets a capture on the late
+one, so the 5% derates leave a register behind a port buffer 30 to 40 ps
+short at SS. The latest setup paths, an SRAM's read into its own address
+(+149.6 ps on the flow's extraction) and the sign inputs into the frame
+builder (+156.7 ps), pass through one hold cell, or up to three for a sign
+input, against five on S3's worst path.
 
-Detailed routing ends with no violation, open or antenna fault, on 408.6 mm
-of wire and 485,929 vias: M3 carries 93.6 mm, M5 87.4, M4 76.4, M6 56.7,
-M2 51.0 and M7 43.5. The workload draws 162.1 mW at TT, 153.9 mW of it in
+Detailed routing and the ECO end with no violation, open or antenna fault,
+on 405.6 mm of wire. The workload draws 162.0 mW at TT, 153.9 mW of it in
 the macros, and the largest static drop is 8.3 mV (1.19%) on VDD at the DAC.
-In sign-off the clock skew is 50.7 ps, the worst port skew 36.3 ps against
-50 ps and the worst clock slew 29.4 ps against 60 ps at TT.
+In sign-off the clock skew is 33.3 ps, the worst port skew 13.3 ps against
+50 ps and the worst clock slew 30.6 ps against 60 ps at TT.

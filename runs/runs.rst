@@ -91,6 +91,66 @@ windows it ran. A record of each run follows the table.
      - 0
      - 6,064
      - 213.4 x 168.5
+   * - S5
+     - 3496158 with the new limits
+     - sign-off
+     - +50.9
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 6,064
+     - 213.4 x 168.5
+   * - R1
+     - 44f9739
+     - rtl check
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - K1
+     - 44f9739
+     - final (flow figures)
+     - +102.9
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 (router)
+     - 6,050
+     - 213.4 x 168.5
+   * - H1 to H7
+     - scratch copies of the flow on K1's placement
+     - global or detailed route (flow figures)
+     - see the record
+     -
+     -
+     -
+     -
+     -
+     -
+   * - S6
+     - d3688e8
+     - sign-off
+     - +149.9
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 5,897
+     - 213.4 x 168.5
+   * - S7
+     - eb6bead
+     - sign-off
+     - +149.9
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 5,926
+     - 213.4 x 168.5
 
 S1: trial synthesis and the matcher count
 -----------------------------------------
@@ -234,3 +294,191 @@ share and DAC pin drop check, the scan shift of the routed netlist, the
 equivalence of the routed netlist with the RTL, the floorplan and chain
 check, the four-state check and the mutant stand-in all passed. This clone
 predates the ``[[rebuilt]]`` entries, which a later run judges.
+
+S5: the first run on the limits of the RTL freeze
+-------------------------------------------------
+
+With the locked limits of the RTL freeze (a ceiling of 66,000 cells and a
+die area goal of at most 37,624 um2), ``make signoff`` of 3496158 repeated
+S3 to the last digit: setup +50.9 ps at SS, hold +5.7 ps at FF, 39,382
+placed cells, 162.0 mW at TT. Both goals passed (die 37,623 um2). It is the
+"before" of the hold work below.
+
+R1 and M1: the keep attribute on the DAC front-end
+--------------------------------------------------
+
+The rtl check reads the RTL with Yosys and, in its read script, unsets only
+``keep_hierarchy`` before ``opt_clean``. With ``(* keep *)`` on ``u_dac``
+(44f9739) the DAC instance survives that read, and ``signoff run --only rtl``
+on the routed layout of K1 gave
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 51 s
+           note: nothing fails under the pending row dmfb:rtl:macros in signoff 1.6d: remove the row if its fault is mended
+
+so the row was removed. The mutant run's read script (M1, ``--only mutants``
+on the same RTL) begins with
+
+.. code-block:: text
+
+   setattr -unset keep_hierarchy -unset keep
+   setattr -mod -unset keep_hierarchy -unset keep
+
+and its bench run with no mutant still fails at the first reset, because
+the DAC codes are gone. That row stays, reworded.
+
+Synthesis does not give the same netlist with the attribute. With the same
+Liberty, SDC and thread count, the copy of the RTL without the attribute
+gave 33,113 cells, and the one with it 32,964, with the same 7,492
+registers: the synthesis search takes another course (its latest path
+moves from ``u_rate.rc_word_offset`` to ``u_rate.rptr``), and the mapped
+logic differs by a few hundred cells of the AO and OA families. The flow was
+therefore run again from synthesis (K1).
+
+K1: the new netlist through the old flow
+----------------------------------------
+
+The flow of 44f9739 on the new netlist ended at +102.9 ps at SS on its own
+extraction, on the read pointer's paths into the gearbox, with 2,561 hold
+buffers and hold +4.6 ps at FF. The jump from S3's +50.9 ps is the setup
+repair's variance: at margins of 40 and 20 ps it stopped as soon as these
+were reached, wherever the first pass had left the worst path.
+
+H1 to H7: hold buffers by class
+-------------------------------
+
+``scripts/hold_classes.tcl`` takes each buffer that hold repair added and
+classes it by the endpoint of the worst hold path through it at FF:
+
+============== ======================================================
+class          endpoint
+============== ======================================================
+input port     a register behind an input port (min budget 0 against
+               the mean register arrival)
+SRAM pin       an SRAM input (50 ps of hold at every corner, FF early
+               derate on the launch)
+DAC pin        a DAC ``code`` pin
+scan input     a scan flop's ``SI`` (the shift path, timed in both modes)
+register       any other register
+============== ======================================================
+
+On S5 the 2,782 buffers were 1,206 on scan inputs, 855 on input ports,
+355 register to register, 311 on SRAM inputs and 55 on DAC pins. The 13
+worst setup paths were all an SRAM's read data into its own address, and
+the worst (matcher 5, +50.9 ps in sign-off) passed through five SRAM-input
+hold buffers, 160 ps at SS, placed after the ``OA332`` where the read path
+joins the short path from ``level1_index``. That short path had +53 ps of
+hold after routing: the SRAM was clocked 16 ps after the index register at
+FF, which sits behind the matcher's clock gate about 20 ps ahead of the
+register mean at which the SRAM was aimed.
+
+A probe of the chains on K1 found every scan hold buffer on a link between
+two clock leaves: 1,161 buffers on 3,140 such links, none on the 4,310 links
+within a leaf.
+
+Each idea was judged at global route on K1's placement (flow figures;
+hold buffers counted at global route, where later stages add none):
+
+===== ================================================== ======== ========== =========== ============
+run   change                                             hold     setup SS   setup SS    cells
+                                                         buffers  global     detailed
+                                                                  route (ps) route (ps)
+===== ================================================== ======== ========== =========== ============
+K1    none                                               2,561    +96.9      +102.9      39,339
+H1    SRAM clock aimed 30 ps ahead of its earliest       2,852    +90.6                  39,644
+      launching register, fed up to two levels above
+      a leaf
+H2    H1 without hold repair at the tree stage           2,937    +96.7                  39,727
+H3    H1 with the HB delay cells in hold repair          2,581    +106.0                 39,374
+H4    SRAM feeds one level above a leaf, chains          1,385    +82.6      +92.7       38,159
+      reordered by clock leaf after the tree
+H5    H4 with the delay cells                            1,122    +79.3      +87.3       37,898
+H6    H5 with setup margins of 100 and 80 ps             1,069    +110.7     +124.0      37,971
+H7    H5 with setup margins of 160 and 140 ps            1,070    +143.6     +149.6      38,081
+===== ================================================== ======== ========== =========== ============
+
+H1 cut the SRAM class from 178 to 30 but loaded the tree net two levels up,
+``clkbuf_2_0__f_clk``, with eight SRAM buffers: its slew rose to 103 ps and
+every register below it was clocked 20 ps later, which cost the read
+pointer's paths that much. Feeds are therefore limited to one level above a
+leaf (H4). Leaving hold to global route (H2) only added buffers, so the
+tree stage keeps its hold repair. The chain order by leaf cut links between
+leaves from 3,159 to 543 and the scan class from 1,309 to 140 to 152. The
+delay cells took the input-port class from 816 to 516, and 269 input buffers
+became delay cells on top. Setup then sat at +80 to +90 ps, on the read
+pointer's paths again, and the repair only moved it when its margin
+asked for more (H6, H7), at 2.9% and 5.6% SLVT.
+
+H7 became the flow (d3688e8). By class, on the final databases:
+
+=================== ======= ======= ======= =======
+class               S5      K1      S6      S7
+=================== ======= ======= ======= =======
+scan input          1,206   1,156   145     230
+input port          855     841     446     670
+register            355     323     360     391
+SRAM pin            311     178     56      59
+DAC pin             55      63      63      223
+total               2,782   2,561   1,070   1,573
+=================== ======= ======= ======= =======
+
+S7 adds the ECO's padding of hold ends under 9 ps (see S6).
+
+S6: sign-off of the hold work
+-----------------------------
+
+The whole sign-off run on d3688e8's layout passed every check but two: the
+mutants row (tool) and ``record``, whose recorded setup slack and cell
+area the run moved by more than 2%:
+
+.. code-block:: text
+
+   fail cell_area_um2: 5896.9, recorded as 6064 (within 121)
+   fail setup_slack_ns: 0.14988, recorded as 0.050852 (within 0.02)
+   SIGNOFF FAIL dmfb (not signed off): 28 passed; failed: record; open: mutants
+
+Setup was +149.9 ps at SS, but hold fell to +2.7 ps at FF, on
+``scan_in[11]`` into the first flop of its chain. Hold repair aims at 10 ps
+on estimated wires, the flow's extraction left the worst end at 7.6 ps, and
+sign-off's own extraction reads about 8% less capacitance. Flat timing at
+the chip level can read hold 4 to 6 ps worse than the block alone, so the
+ECO stage now pads every end under 9 ps on the flow's extraction (eb6bead).
+On S6's routed database that added 503 delay cells and buffers with every
+placed cell locked, routed 1,006 nets again with no marker, and raised hold
+at FF to +12.1 ps on the flow's extraction with setup unchanged. A hold
+margin of 15 ps in the earlier repairs (a scratch run on H7) gave only
++8.5 ps there, so the padding was put in the ECO. The clock report, the
+SLVT and DAC drop check, the scan shift of the routed netlist, the
+equivalence with the RTL, the floorplan and chain checks, the four-state
+check and the mutant stand-in all passed on S6.
+
+S7: sign-off with the hold padding
+----------------------------------
+
+The whole sign-off run on eb6bead's layout passed every check but
+``mutants`` (tool) and ``record`` (the moved figures, as in S6). Setup is
+unchanged at +149.9 ps at SS, and hold is +12.9 ps at FF, +20.8 ps at TT
+and +35.5 ps at SS:
+
+=============================== ========= ========= ========= =========
+figure                          S5        K1        S6        S7
+=============================== ========= ========= ========= =========
+hold cells                      2,782     2,561     1,070     1,573
+placed cells (fill aside)       39,382    39,339    38,081    38,584
+cell area (um2)                 6,064     6,050     5,897     5,926
+SLVT share                      1.3%      0.6%      5.6%      5.5%
+setup WNS at SS (ps)            +50.9     +102.9    +149.9    +149.9
+hold WNS at SS (ps)             +20.1     (flow)    +14.9     +35.5
+hold WNS at FF (ps)             +5.7      +4.6      +2.7      +12.9
+power at TT (mW)                162.0               161.95    161.96
+=============================== ========= ========= ========= =========
+
+K1's figures are the flow's own, as no whole sign-off ran on it. The ECO's
+503 cells went mostly to DAC ``code`` pins (160) and input ports (224),
+whose ends sat between 7.6 and 9 ps on the flow's extraction. The project's
+own checks (clock report, SLVT and DAC drop, scan shift of the routed
+netlist, equivalence with the RTL, floorplan and chain checks, four-state
+check, mutant stand-in) and ``make handoff`` with its bad cases passed on
+the same layout. The hand-off SDCs read back with no unmatched object and
+no ignored command, and their worst slacks lie within 2.4 ps of sign-off's.
