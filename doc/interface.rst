@@ -8,33 +8,33 @@ every output comes from a flip-flop on that clock.
 Ports
 -----
 
-============================ ===== ======= ========== =================================================
-port                         dir   width   clock      meaning
-============================ ===== ======= ========== =================================================
-``clk``                      in    1                  core clock, 1.0 GHz
-``axi_clk``                  in    1                  AXI clock, 500 MHz, rising with every second ``clk`` edge
-``rst_n``                    in    1       (async)    core reset, active low, at least 16 ``clk`` cycles
-``axi_rst_n``                in    1       (async)    AXI reset, active low, at least 8 ``axi_clk`` cycles
-``scan_en``                  in    1       (static)   scan shift enable; 0 in functional mode
-``scan_in``                  in    16      ``clk``    scan chain inputs
-``scan_out``                 out   16      ``clk``    scan chain outputs
-``in_valid``                 in    1       ``clk``    client word valid
-``in_ready``                 out   1       ``clk``    block takes the word at this edge
-``in_data``                  in    256     ``clk``    client bits, ``in_data[0]`` first
-``lbl_valid``                out   1       ``clk``    label beat valid
-``lbl_sof``                  out   1       ``clk``    beat with the start of a subframe's header
-``lbl_dist``                 out   1       ``clk``    distribution of the blocks that start in the beat (1 = B)
-``lbl_data``                 out   256     ``clk``    128 amplitude labels, lane ``l`` on bits ``2l+1:2l``
-``lbl_ubit``                 out   64      ``clk``    the beat's unshaped bits, ``U`` of them from bit 0
-``sgn_valid``                in    1       ``clk``    sign word valid
-``sgn_data``                 in    128     ``clk``    one sign per lane, 1 = negative
-``frm_strobe``               in    1       ``clk``    one-cycle pulse at every frame start
-``s_axi_aw*``                in/out        ``axi_clk`` write address: ``awvalid``, ``awready``, ``awaddr[11:0]``
-``s_axi_w*``                 in/out        ``axi_clk`` write data: ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``
-``s_axi_b*``                 in/out        ``axi_clk`` write response: ``bvalid``, ``bready``, ``bresp[1:0]``
-``s_axi_ar*``                in/out        ``axi_clk`` read address: ``arvalid``, ``arready``, ``araddr[11:0]``
-``s_axi_r*``                 in/out        ``axi_clk`` read data: ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
-============================ ===== ======= ========== =================================================
+============== ===== ===== =========== ===================================================================
+port           dir   width clock       meaning
+============== ===== ===== =========== ===================================================================
+``clk``        in    1                 core clock, 1.0 GHz
+``axi_clk``    in    1                 AXI clock, 500 MHz, rising with every second ``clk`` edge
+``rst_n``      in    1     (async)     core reset, active low, at least 16 ``clk`` cycles
+``axi_rst_n``  in    1     (async)     AXI reset, active low, at least 8 ``axi_clk`` cycles
+``scan_en``    in    1     (static)    scan shift enable; 0 in functional mode
+``scan_in``    in    16    ``clk``     scan chain inputs
+``scan_out``   out   16    ``clk``     scan chain outputs
+``in_valid``   in    1     ``clk``     client word valid
+``in_ready``   out   1     ``clk``     block takes the word at this edge
+``in_data``    in    256   ``clk``     client bits, ``in_data[0]`` first
+``lbl_valid``  out   1     ``clk``     label beat valid
+``lbl_sof``    out   1     ``clk``     beat with the start of a subframe's header
+``lbl_dist``   out   1     ``clk``     distribution of the blocks that start in the beat (1 = B)
+``lbl_data``   out   256   ``clk``     128 amplitude labels, lane ``l`` on bits ``2l+1:2l``
+``lbl_ubit``   out   64    ``clk``     the beat's unshaped bits, ``U`` of them from bit 0
+``sgn_valid``  in    1     ``clk``     sign word valid
+``sgn_data``   in    128   ``clk``     one sign per lane, 1 = negative
+``frm_strobe`` in    1     ``clk``     one-cycle pulse at every frame start
+``s_axi_aw*``  in/ou       ``axi_clk`` write address: ``awvalid``, ``awready``, ``awaddr[11:0]``
+``s_axi_w*``   in/ou       ``axi_clk`` write data: ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``
+``s_axi_b*``   in/ou       ``axi_clk`` write response: ``bvalid``, ``bready``, ``bresp[1:0]``
+``s_axi_ar*``  in/ou       ``axi_clk`` read address: ``arvalid``, ``arready``, ``araddr[11:0]``
+``s_axi_r*``   in/ou       ``axi_clk`` read data: ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``
+============== ===== ===== =========== ===================================================================
 
 The DAC front-end macro sits inside the block, so its ``code[1023:0]`` and
 ``clk`` pins are not ports of ``dmfb``.

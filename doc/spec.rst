@@ -55,13 +55,13 @@ in one subframe and one distribution, and a subframe has ``S x H`` blocks.
 Blocks are numbered within the subframe as ``b = t x H + j``, where ``j`` is
 the slot within the group (matcher ``j`` or ``H+j``). Each block is one of:
 
-======== ===================================================== ==========================
+======== ===================================================== ======================================
 kind     rule                                                  content
-======== ===================================================== ==========================
+======== ===================================================== ======================================
 header   ``b = 0`` (matcher 0, ``t = 0``)                      header bits as signs, header amplitude
-pilot    ``P != 0`` and ``b >= 1`` and ``b mod P = 0``        PRBS signs, pilot amplitude
+pilot    ``P != 0`` and ``b >= 1`` and ``b mod P = 0``         PRBS signs, pilot amplitude
 data     every other block                                     one word of ``k`` client bits
-======== ===================================================== ==========================
+======== ===================================================== ======================================
 
 ``P`` is the pilot spacing (0 for no pilots, else 8 to 1,023). With
 ``P >= 8`` any 8 consecutive blocks hold at most one pilot. Lanes of

@@ -151,6 +151,16 @@ windows it ran. A record of each run follows the table.
      - 0
      - 5,926
      - 213.4 x 168.5
+   * - D1 to D4
+     - eb6bead (S7's layout)
+     - DRC draws, seeds 1 to 4
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 S1: trial synthesis and the matcher count
 -----------------------------------------
@@ -482,3 +492,59 @@ netlist, equivalence with the RTL, floorplan and chain checks, four-state
 check, mutant stand-in) and ``make handoff`` with its bad cases passed on
 the same layout. The hand-off SDCs read back with no unmatched object and
 no ignored command, and their worst slacks lie within 2.4 ps of sign-off's.
+
+D1 to D4: DRC on more of the die
+--------------------------------
+
+Sign-off's deck runs on 80 of the die's 396 windows, which the command
+draws. On the routed layout of S7, ``signoff run --only drc --seed N`` was run
+for N = 1 to 4, each into its own folder. Each draw took 13 to 20 minutes on
+two or three threads. ``scripts/drc_windows.py`` names each window by the
+cell of a 22 x 18 grid that holds its centre (``runs/S7/drc_windows.txt``
+lists them):
+
+===== ======= ================ ============
+draw  windows new windows      union
+===== ======= ================ ============
+S7    80      80               80
+D1    80      41               121
+D2    80      25               146
+D3    80      18               164
+D4    80      9                173
+===== ======= ================ ============
+
+Together the five draws checked 173 windows, 43.7% of the die. The draws
+overlap more and more, so further seeds add little, and 223 windows stay
+unchecked. Every draw passed, with no marker outside the rules that stock
+blocks break too, which the check counts but does not judge:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 80 of the die's 396 windows; --seed draws others
+           note: 62388 markers lie in 14 rules that stock blocks break too, and are not judged
+
+==================== ======== ======== ======== ======== ========
+rule                 S7       D1       D2       D3       D4
+==================== ======== ======== ======== ======== ========
+V5.M6.AUX.2          15,045   15,277   14,986   15,047   16,004
+V7.M8.AUX.2          12,020   11,880   11,859   12,290   12,044
+M8.W.2               10,811   10,404   11,192   10,904   11,427
+V2.M3.AUX.2          10,621   10,279   11,171   10,744   11,357
+M1.S.2               3,695    3,345    3,583    3,770    3,770
+LIG.S.4-5            3,664    3,335    3,566    3,783    3,744
+M4.S.5               1,800    2,054    2,016    1,772    1,972
+V4.M5.AUX.2          1,911    2,109    1,460    1,407    1,449
+M5.S.5               448      466      393      558      491
+V0.S.1               35       43       30       49       38
+LIG.LISD.S.7         24       36       24       44       36
+M4.S.3               35       16       23       25       31
+GATE.S.1             0        88       0        0        11
+M4.S.4               12       9        10       12       14
+total                60,121   59,341   60,313   60,405   62,388
+==================== ======== ======== ======== ======== ========
+
+``GATE.S.1`` shows only in D1 and D4 (99 markers). The check counts it
+among the stock rules, so it was not judged, and we did not trace those
+markers further. No marker outside the stock rules was found, so nothing
+was left to fix in the flow.

@@ -10,65 +10,84 @@ converter team's DAC front-end macro. It is one flat level in ASAP7 at
 
 <img src="doc/images/routed.png" width="480" alt="dmfb after routing">
 
-*Routed layout of run S3, drawn by `flow/picture.tcl`: table SRAM pairs
+*Routed layout of run S7, drawn by `flow/picture.tcl`: table SRAM pairs
 in a north and a south row, staging SRAMs north-east, the DAC macro on the
 east edge. The placement alone is in `doc/images/placed.png`.*
 
-**dmfb is not signed off.** The last whole runs of the sign-off command
-(S3, and S4 from a clean checkout with the same figures) pass every check
-except two that the command can't judge on this design, both listed with a `tool:` reason in `signoff/pending` and each
-covered by a smaller check of the project's own (see below). Its verdict is
-therefore SIGNOFF OPEN, not SIGNOFF PASS.
+**dmfb is not signed off.** The last whole sign-off run, S7, passes every
+check of the sign-off command but two: `mutants`, which the command can't
+judge on this design and which stands in `signoff/pending` with a `tool:`
+reason, and `record`, because its figures moved from those recorded in
+`runs/signoff.csv` and are recorded by the release run. Every target below is
+met.
 
-The RTL is frozen as committed in 3a162ec. Later RTL changes need a reason
-from a report, a review or a failing test.
+The RTL is frozen as committed in 3a162ec, with one later change: the keep
+attribute on the DAC front-end instance (44f9739), made for the sign-off RTL
+comparison. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
-Figures are from run S3 (the flow and sign-off of commit 41b1909) unless the
-row says otherwise; the runs are described in [runs/runs.rst](runs/runs.rst).
-Timing is sign-off's, on extracted parasitics with 5% OCV and the
-specification's uncertainty, in both modes at SS, TT and FF.
+Figures are from run S7 (the sign-off of commit eb6bead's layout, and the
+project's own checks of the same layout) unless the row says otherwise; the
+runs are described in [runs/runs.rst](runs/runs.rst). Timing is sign-off's, on
+extracted parasitics with 5% OCV and the specification's uncertainty, in
+both modes at SS, TT and FF.
 
-| target | limit | measured | status |
+| target | limit | measured (run S7) | status |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS | worst slack +50.9 ps (SS), +232 ps (TT), +286 ps (FF) | met |
+| core clock, setup | 1.0 GHz at SS | worst slack +149.9 ps (SS), +255.6 ps (TT), +293.8 ps (FF) | met |
 | AXI clock | 500 MHz, synchronous 2:1 | timed with the core clock in the same runs | met |
-| hold | 8 ps uncertainty, SS and FF | worst slack +5.7 ps (FF), +20.1 ps (SS) | met |
-| scan shift | 100 MHz, 16 chains | setup +910 ps, hold +5.7 ps; shift simulation of the routed netlist passes | met |
+| hold | 8 ps uncertainty, SS and FF | worst slack +12.9 ps (FF), +20.8 ps (TT), +35.5 ps (SS) | met |
+| scan shift | 100 MHz, 16 chains | setup +935.0 ps, hold +12.9 ps; shift simulation of the routed netlist passes | met |
 | E1: DAC data pins | setup and hold, every mode and corner | no slack item fails in func or shift at SS, TT or FF | met |
-| E2: clock insertion | at most 350 ps | clk 221.5 ps, axi_clk 186.4 ps at SS | met |
-| E2: clock skew | at most 80 ps | clk 49.6 ps, axi_clk 2.2 ps at SS | met |
-| E2: DAC capture point | inside the register window | 110.6 + 80 = 190.6 ps in [171.9, 221.5] at SS; also inside at TT and FF | met |
+| E2: clock insertion | at most 350 ps | clk 218.6 ps, axi_clk 213.9 ps at SS (clock report) | met |
+| E2: clock skew | at most 80 ps | clk 61.0 ps, axi_clk 1.7 ps at SS (clock report); 33.3 ps in sign-off | met |
+| E2: DAC capture point | inside the register window | 114.8 + 80 = 194.8 ps in [157.6, 218.6] at SS; also inside at TT and FF | met |
 | E2: static drop per rail | at most 3% | 1.19% on VDD, 0.60% on VSS | met (estimate: SRAM views are typical only) |
 | E2: static drop at the DAC pins | at most 2% | 1.19% on VDD, 0.60% on VSS | met (estimate) |
 | E3: symbols per matcher and cycle | at least 8 | 8.0 in the testbench's workload run | met |
-| cells | about 33,000 (corrected from 50,000 after trial synthesis), at most 66,000 | 33,113 after synthesis, 39,382 placed and routed (fill aside) | met (`MATCHERS` = 16, the largest allowed; no logic added to reach a size) |
-| SLVT share | at most 25% of cells | 1.3% | met |
-| outline | rectangle, width/height 1.0 to 1.3 | core 213.4 x 168.5 um (1.267), die 217.7 x 172.8 um | met |
-| starting utilization | 46% | 46.3% | met |
+| cells | about 33,000 (corrected from 50,000 after trial synthesis), at most 66,000 | 32,964 after synthesis, 38,584 placed and routed (fill aside) | met (`MATCHERS` = 16, the largest allowed; no logic added to reach a size) |
+| die area | at most 37,624 um2 (the frozen outline) | 37,623 um2, die 217.728 x 172.8 um | met |
+| SLVT share | at most 25% of cells | 5.5% | met |
+| outline | rectangle, width/height 1.0 to 1.3 | core 213.4 x 168.5 um (1.267) | met |
+| starting utilization | 46% | 46.2% | met |
 | routing layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7; grid straps on M8 and M9 | met |
-| routing | no violation | 0 router violations, 0 DRC markers in the windows the deck ran | met (see below) |
-| port budgets | 450 ps west, 500/550 ps north, 800 and 500 ps south | in the SDC against the mean register arrival; port register skew at most 20 ps | met |
-| power | none given | 162 mW at TT over the workload, 154 mW of it the macros' assumed figures | estimate |
+| routing | no violation | 0 router violations; 0 DRC markers beyond the rules that stock blocks break too, in the 80 windows of each of five draws, 173 of the die's 396 windows together (runs S7 and D1 to D4) | met where checked |
+| port budgets | 450 ps west, 500/550 ps north, 800 and 500 ps south | in the SDC against the mean register arrival; port register skew 13.3 ps | met |
+| power | none given | 162.0 mW at TT over the workload, 153.9 mW of it the macros' assumed figures | estimate |
 
-## What is open
+Against run S3, the first whole sign-off, setup at SS went from +50.9 to
++149.9 ps and hold at FF from +5.7 to +12.9 ps, with 1,573 hold buffers in
+place of 2,782 and 38,584 placed cells in place of 39,382. Power at TT is
+162.0 mW in both. How the hold buffers were taken off the setup paths is in
+the runs record (H1 to H7, S6) and in the physical design notes (Clock trees
+as built, Scan).
+
+## What is closed and what is open
+
+Closed in this release: the sign-off RTL comparison (the keep attribute,
+run R1), the setup margin given away to hold buffers (runs H1 to H7 and S6),
+the directed check of `STATUS.idle` at the start and drain edges (testbench
+run `idle_edge`, which passes), the mutant survivors of the other draws
+(answered by a test or shown equivalent, below), DRC on more of the die
+(draws D1 to D4), and the hand-off views with standalone constraints
+(`make handoff`).
+
+Open:
 
 - `dmfb:mutants` (tool): the command's mutant check reads the RTL through
-  Yosys, whose clean-up removes the DAC front-end instance (a black box with
-  inputs only), so every DAC comparison of the testbench fails before any
-  mutant is drawn. `make mutants-standin` stands in: the same check on the
-  same runs with only the DAC comparisons left out. It catches 30 of 30 mutants
-  and 20 of 20 in control logic. Mutants whose effect shows only at the DAC
-  pins would not be caught by it; none was drawn.
-- `dmfb:rtl:macros` (tool): the command's RTL comparison reads the RTL the same
-  way and loses the DAC, the staging SRAMs and every register that feeds only
-  the DAC, so it compares 5,138 of 7,492 registers. `make equiv-final` proves
-  the routed netlist equal to the RTL with the macros compared at their pins,
-  and the command's own equiv check proves the routed netlist equal to the
-  synthesized one.
-- The DRC deck ran on 80 of the die's 396 windows, which the command draws;
-  the other windows were not checked by that run.
+  Yosys with every keep attribute unset (its read script runs
+  `setattr -unset keep_hierarchy -unset keep` and the same with `-mod`), so
+  the keep attribute that mends the RTL comparison doesn't reach it, Yosys's
+  clean-up removes the DAC front-end instance (a black box with inputs only),
+  and every DAC comparison of the testbench fails before any mutant is
+  drawn. `make mutants-standin` stands in: the same check on the same runs
+  with only the DAC comparisons left out. It catches 30 of 30 mutants and
+  20 of 20 in control logic on the default draw. Mutants whose effect shows
+  only at the DAC pins would not be caught by it; none was drawn.
+- The DRC deck ran on 173 of the die's 396 windows over the five
+  draws; the other windows are unchecked.
 - Drop, power and the SRAM timing rest on the kit's typical-only SRAM views and
   the macros' assumed power, so those figures are estimates.
 - The platform ships no layout of the fakeram SRAMs, and the DAC macro has
@@ -80,22 +99,22 @@ specification's uncertainty, in both modes at SS, TT and FF.
 
 Weaknesses found along the way and not settled:
 
-- A review of the rate controller's idle flag reasoned that `STATUS.idle`
-  could read 1 for one cycle when framing starts at the same edge as a write
-  that clears `CTRL.enable`. A scratch probe of the rate controller alone,
-  clearing the enable at each edge from one before to three after the
-  starting strobe, found no cycle with idle high while framing, but the
-  testbench has no directed run for that exact edge.
-- With the default draw the mutant stand-in leaves no survivor; other draws
-  (seeds 2 to 4) leave five, of which three only take a reset from a flag
-  whose users are reset anyway or add loads behind a clock gate, and two need
-  timing that the specification does not fix (a register read's exact edge,
-  an address register loaded every cycle).
+- With seeds 2 and 4 the mutant stand-in leaves three survivors, each shown
+  equivalent under the specification's input rules and not by a proof: two
+  take away the reset of a flag (`rc_valid`, `lookup_valid`) whose input is
+  held by the reset itself, so they differ only at the first edge of a reset
+  that lasts at least 16 cycles, and one reloads the AXI read address at
+  every edge, which differs only after the address has been used. A fourth
+  survivor (a refused table read reloaded every cycle) is caught by
+  `idle_edge`. Seeds 0 and 3 leave none.
 - A table access with a matcher index of 16 or more can't be made with 16
   matchers, so its SLVERR is untested.
-- The setup repair at detailed placement swings by tens of picoseconds with
-  small changes upstream (its area pass is accepted or not); the routed
-  result has stayed above +40 ps.
+- The setup repair swings by tens of picoseconds with small changes
+  upstream: the keep attribute alone moved the routed result from +50.9 to
+  +102.9 ps before its aim was raised.
+- Sign-off's extraction reads about 8% less capacitance than the flow's, so
+  the flow's hold figures are a few picoseconds optimistic; the ECO pads hold
+  to 9 ps on the flow's extraction to cover it.
 
 ## Using the repository
 
@@ -109,17 +128,26 @@ and its gate checks (SDC queries that match nothing, unconstrained endpoints,
 illegal macros, unconnected supplies), the floorplan and scan chain check with
 their bad cases, the scan shift simulation, the DAC views check, equivalence
 of the placed netlist with the RTL, `signoff run --early` on the placed DEF,
-the four-state check after reset with its bad case, the bad cases of the
-clock report and of the final checks, and the mutant stand-in. It takes
-about 5 minutes on 8 threads.
+the four-state check after reset and the `idle_edge` run with their bad
+cases, the bad cases of the clock report, the final checks and the hand-off
+read-backs, and the mutant stand-in. It took 3 minutes 45 seconds on 8 threads
+from a clean clone of 6395112.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 sign-off command and then the project's own checks of what it doesn't
 measure (clock report at three corners, SLVT share and DAC pin drop, scan
 shift of the routed netlist, equivalence of the routed netlist, floorplan
-check, four-state check, mutant stand-in), and writes the hand-off views
-(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) into
-`build/handoff`. It took 16.5 minutes on 8 threads (run S4).
+check and chain check of the routed DEF, four-state check, mutant
+stand-in), writes the hand-off views into `build/handoff` and reads each of
+them back, and runs the hand-off bad cases that need the routed database.
+`make signoff SIGNOFF_ARGS=--record` also records the figures in
+`runs/signoff.csv`. Run S4 took 16.5 minutes on 8 threads.
+
+`make handoff` writes the GDS, the LEF abstract, Liberty at SS, TT and FF,
+the netlist, SPEF, a standalone SDC of each mode at each corner, the
+macros' views and models, and `HANDOFF.rst`, which says where each file came
+from. The integration notes tell the chip team how to place and time four
+copies.
 
 The project needs the machine's `signoff` command (the sign-off), the team's
 synthesis, layout, simulation and equivalence tools (named with their versions
