@@ -194,8 +194,9 @@ Run names such as S6 or H1 are those of the runs record, Runs.
        the testbench fails with no mutant on.
      - open (tool)
      - None in the design. The pending row quotes the line of the run's
-       read script that unsets the attribute.
-     - Run M1; ``make mutants-standin`` stands in.
+       read script that unsets the attribute. A wrapper module listed under
+       ``[[mutants.keep]]`` is removed by the same clean-up.
+     - Runs M1 and M2; ``make mutants-standin`` stands in.
    * - F3
      - The 13 worst setup paths (an SRAM's read data into its own address,
        +50.9 ps) ran through up to five hold buffers placed for the short

@@ -1,80 +1,517 @@
 dmfb integration notes
 ======================
 
-The chip holds four copies of dmfb, one for each real dimension (XI, XQ, YI,
-YQ). Each copy is a hard block with its own DAC front-end macro inside, so the
-chip connects only its ports: clocks, resets, scan, the client input on the
-west edge, labels and signs on the north edge, and AXI4-Lite and the frame
-strobe on the south edge. The ports and registers are in :doc:`interface`.
+dmfb is a hard block of 217.728 x 172.8 um that turns client bits for one real
+dimension into 128 DAC codes per cycle at 1.0 GHz. The chip places four
+copies, one each for XI, XQ, YI and YQ. Each copy contains its own 16 table
+SRAMs, 2 staging SRAMs and DAC front-end macro, so the chip connects only the
+ports below. The ports and registers are described in :doc:`interface` and
+the layout in :doc:`physical`.
+
+Figures marked run S7 come from the sign-off run S7 and from the clock report,
+the chain check, the DAC drop check, the shift simulation and the hand-off
+read-back of the same routed layout. Run names are those of the runs record.
 
 Clocks
 ------
 
-``clk`` (1.0 GHz) and ``axi_clk`` (500 MHz) must come from one source, with
-every rising edge of ``axi_clk`` on a rising edge of ``clk``. The block's own
-trees start at its clock pins near the middle of the south edge. Its neighbours'
-I/O budgets assume the block's insertion delay of at most 350 ps, so the chip
-balances the four copies and the neighbours to that insertion. The block's
-timing views carry its real insertion, which is what the chip tree builder
-should balance against.
+``clk`` (1.0 GHz) and ``axi_clk`` (500 MHz) enter on the south edge, about
+10 um east of its middle, and each has its own tree inside the block. The
+arrivals below are taken at the register clock pins and measured from the
+block's clock pin, as the mean of the early and the late arrival with the
+SDC's derates. Insertion is the latest register, and the limits are 350 ps of
+insertion and 80 ps of skew at each corner.
 
-Resets
-------
+====== ======== ===== ========= ===== ======= ========= ===== ====================
+corner ``clk``                        ``axi_clk``                 DAC capture point
+------ ------------------------------ ----------------------- --------------------
+\      earliest mean  insertion skew  mean    insertion skew  pin + latency
+====== ======== ===== ========= ===== ======= ========= ===== ====================
+SS     157.6    196.9 218.6     61.0  212.9   213.9     1.7   114.8 + 80.0 = 194.8
+TT     119.3    145.2 158.4     39.1  157.9   158.8     1.7   86.0 + 56.9 = 142.9
+FF     98.5     116.8 128.3     29.8  125.5   126.5     1.7   70.3 + 42.2 = 112.5
+====== ======== ===== ========= ===== ======= ========= ===== ====================
 
-``rst_n`` and ``axi_rst_n`` may be asserted and released at any time; each has
-its own two-flop synchronizer inside the block. Hold ``rst_n`` low for at least
-16 ``clk`` cycles and ``axi_rst_n`` for at least 8 ``axi_clk`` cycles. Either
-reset can be used alone: a core reset keeps the AXI slave answering, and an AXI
-reset keeps the datapath running (see :doc:`spec`, Resets).
+All figures are in ps, from run S7. The DAC front-end captures its codes a
+fixed latency after its own clock pin (80 ps at SS, 56.9 ps at TT and 42.2 ps
+at FF, as its Liberty gives it). The tree taps the macro's pin ahead of the
+registers, so that the capture point falls inside the window of the ``clk``
+registers, 2.1 ps ahead of their mean at SS and 4.3 ps at FF. This is
+internal to the block and asks nothing of the chip.
+
+Balancing the neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the block's mean register arrival, not from its
+clock pin. The chip's tree must therefore reach each copy's clock pins that
+much ahead of the neighbours' registers, so that the neighbours launch and
+capture at the same time as the block's average register. Give the tree
+builder these insertion delays for the two pins:
+
+====== ============ ================
+corner ``clk`` (ps) ``axi_clk`` (ps)
+====== ============ ================
+SS     198.4        213.2
+TT     146.5        158.1
+FF     118.0        125.6
+====== ============ ================
+
+These are the reference arrivals that sign-off used for the port budgets in
+run S7, taken at the register nearest the mean. They lie within 1.5 ps of the
+clock report's means. Balance to them rather than to the clock-tree-path arcs
+of the block's Liberty, because any offset from the mean comes straight off
+the port budgets.
+
+``axi_clk`` is ``clk`` divided by two outside the block, in phase with it, so
+that every rising edge of ``axi_clk`` lies on a rising edge of ``clk``. The
+block times every path between the two clocks as a single-cycle path from
+coincident edges at its two pins, so the divider's output must be balanced to
+the ``clk`` pin of the same copy. The block's figures don't cover an offset
+between the two pins. Inside the block, ``axi_clk`` reaches its registers
+8.7 to 16.0 ps after the ``clk`` mean (run S7), which the block's own timing
+includes.
+
+Ports
+-----
+
+Positions are pin centres in um from the lower-left corner of the die
+(run S7). The pins are placed on M4 on the west edge and on M5 on the north
+and south edges. The east edge has no pins, because the DAC front-end is
+flush with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 18 7 10 17
+
+   * - ports
+     - edge
+     - position (um)
+     - layer
+     - clock
+     - budget (ps)
+   * - ``in_valid``, ``in_data[255:0]``
+     - west
+     - y 61.9 to 108.7
+     - M4
+     - ``clk``
+     - in 450
+   * - ``in_ready``
+     - west
+     - y 70.6
+     - M4
+     - ``clk``
+     - out 450
+   * - ``lbl_valid``, ``lbl_sof``, ``lbl_dist``, ``lbl_data[255:0]``,
+       ``lbl_ubit[63:0]``
+     - north
+     - x 30.4 to 108.8
+     - M5
+     - ``clk``
+     - out 500
+   * - ``sgn_valid``, ``sgn_data[127:0]``
+     - north
+     - x 138.7 to 170.6
+     - M5
+     - ``clk``
+     - in 550
+   * - ``clk``, ``axi_clk``
+     - south
+     - x 119.05, 119.15
+     - M5
+     -
+     -
+   * - ``scan_out[15:0]``
+     - south
+     - x 119.2 to 120.7
+     - M5
+     - ``clk``
+     - out 500
+   * - ``scan_en``
+     - south
+     - x 120.8
+     - M5
+     - (static)
+     - none
+   * - ``frm_strobe``
+     - south
+     - x 125.6
+     - M5
+     - ``clk``
+     - in 500
+   * - ``rst_n``, ``axi_rst_n``
+     - south
+     - x 126.3, 132.5
+     - M5
+     - (async)
+     - none
+   * - ``s_axi_*``
+     - south
+     - x 123.3 to 215.3
+     - M5
+     - ``axi_clk``
+     - in 800, out 800
+   * - ``scan_in[15:0]``
+     - south
+     - x 215.4 to 216.9
+     - M5
+     - ``clk``
+     - in 500
+   * - ``VDD``, ``VSS``
+     - top
+     - whole block
+     - M9
+     -
+     -
+
+An input budget is the time that the neighbour takes from its clock edge to
+the pin, and an output budget is the time that the neighbour needs from the
+pin to its capturing edge. Both count from the reference arrival of the
+port's clock in the table above (``axi_clk`` for the AXI ports, ``clk`` for
+the rest). Every minimum budget is 0. The block meets hold with an input
+that changes at the reference edge itself, and its outputs change no earlier
+than the reference edge plus the figure at the outputs under `Hold margin`_.
+The scan budgets apply in functional mode. Shift mode has
+its own, given under `Scan`_.
+
+The budgets assume that a ``BUFx4_ASAP7_75t_L`` drives each input and a
+``BUFx8_ASAP7_75t_L`` each clock pin, and that each output drives 4 fF. A
+weaker driver or a heavier load must come out of the neighbour's share.
+
+Hold margin
+~~~~~~~~~~~
+
+The worst hold slack in sign-off, with the minimum budgets of 0 against the
+reference arrival, is:
+
+====== ======= ================================== ========= ========= =========
+corner worst   path                               at the    inside    at the
+                                                  inputs    the block outputs
+====== ======= ================================== ========= ========= =========
+SS     35.5    scan link from ``u_rate.rptr[6]``  39.3      35.5      130.6
+               to ``u_rate.rptr[4]``
+TT     20.8    ``s_axi_wdata[3]`` into            20.8      22.3      85.3
+               ``u_axi.wr_data[3]``
+FF     12.9    same as at TT                      12.9      13.6      59.2
+====== ======= ================================== ========= ========= =========
+
+All figures are in ps, from run S7, functional mode. Shift mode gives the
+same figures. "At the inputs" covers the paths from an input port, "inside
+the block" those that start and end at a register or macro of the block, and
+"at the outputs" those that end at an output port. The worst path inside the
+block is a scan link at every corner, at FF from ``u_regs.cfg_level_neg[0]``
+to ``u_regs.cfg_idle_code[1]``. The DAC's ``code`` pins keep at least
+16.0 ps at FF.
+
+A flat timing of the chip, with the block's netlist and parasitics in place of
+its Liberty, can read hold inside a block 4 to 6 ps worse than the block's own
+run. That range is an estimate and was not measured on this block. Every end
+keeps at least 12.9 ps at every corner in run S7, more than twice the 6 ps
+that a flat run may lose. The thinnest inputs at FF are ``s_axi_wdata[3]``
+(12.9 ps) and ``s_axi_araddr[10]`` and ``s_axi_araddr[8]`` (14.7 ps each),
+and ``scan_in[11]`` keeps 18.0 ps. The chip therefore needs to add no minimum
+delay on any input. The hand-off views read 12.6 ps at FF, on the layout
+tool's extraction (see `Hand-off views`_).
+
+Labels, signs and the encoder
+-----------------------------
+
+The FEC encoder takes one label beat per cycle from each copy and returns its
+sign word so that it is sampled exactly 48 edges after the beat was launched,
+with ``sgn_valid`` high. It must be programmed with the same frame parameters
+as the copy (``S``, ``F``, ``NB``, ``P`` and the two distributions' ``k`` and
+``U``), align on ``lbl_sof`` and take each subframe's distribution from
+``lbl_dist``. It returns the beat's ``U`` unshaped bits on the beat's
+lowest-numbered ``U`` data lanes, skipping header and pilot lanes. When
+``sgn_valid`` doesn't match ``lbl_valid`` 48 edges earlier, the copy counts a
+sign error, and a beat whose signs are missing gets the idle code on its data
+lanes.
 
 Frame strobe
 ------------
 
-``frm_strobe`` is a one-cycle pulse at every frame start. The four copies must
-see it at the same ``clk`` edge, because each copy starts framing a fixed
-8 edges after the strobe and keeps its frames aligned to it. A copy that is
-reset and enabled again rejoins at the next strobe.
+``frm_strobe`` is a one-cycle pulse at every frame start, every ``F x S``
+cycles. The four copies must sample it at the same ``clk`` edge. A copy that
+samples the strobe at edge ``s`` launches its first label beat at edge
+``s + 8`` and drives its first codes to the DAC pins from edge ``s + 58``, and
+its frames then stay aligned to the strobe. The strobe should therefore come
+from one register, with the four copies' ``clk`` pins balanced as under
+`Clocks`_ and the 500 ps budget met at each copy.
 
-Encoder
--------
+A strobe sampled off a frame start while framing sets ``STATUS.align_err`` and
+is otherwise ignored. A missing strobe is not flagged, and the copy goes on by
+its own count.
 
-The FEC encoder takes one label beat per cycle from each copy and returns its
-sign word so that it is sampled exactly 48 edges after the beat was launched.
-It must be programmed with the same frame parameters as the copy (``S``,
-``F``, ``NB``, ``P`` and the two distributions' ``k`` and ``U``), aligns on
-``lbl_sof``, and learns each subframe's distribution from ``lbl_dist``. It
-returns the beat's ``U`` unshaped bits on the beat's lowest-numbered ``U``
-data lanes, skipping header and pilot lanes. ``sgn_valid`` must follow
-``lbl_valid`` 48 edges later, or the copy counts an error and sends the idle
-code on the data lanes of that beat.
+Resets
+------
 
-The label pins lie over the north SRAM row and leave 500 ps of the cycle to
-the encoder; the sign pins leave it 550 ps. Place the encoder so that these
-budgets hold (it sits mid-die, north of the four copies).
+Each clock domain has its own reset, and each can be used alone. Either may be
+asserted and released at any time, because each port feeds a two-flop
+synchronizer on its own clock.
+
+============= ================ ======================= ========================= ====================
+reset         synchronizer     minimum low             resets                    keeps running
+============= ================ ======================= ========================= ====================
+``rst_n``     on ``clk``       16 ``clk`` cycles       datapath, input buffer,   AXI slave
+                                                       frame builder, registers
+``axi_rst_n`` on ``axi_clk``   8 ``axi_clk`` cycles    AXI slave                 registers, datapath,
+                                                                                 framing
+============= ================ ======================= ========================= ====================
+
+After a core reset the registers hold their reset values, ``STATUS`` reads
+0x1 (idle) and the DAC gets the reset idle code 0x80. The tables keep their
+contents, which are undefined after power-up. The AXI slave holds its ready
+outputs low while any step of the core reset is active, so a new request
+waits, and the first one taken after that is answered normally. A request
+that was taken and still unanswered when the core reset arrived gets SLVERR.
+Framing can start again once software has written the registers and tables it
+needs and set ``CTRL.enable``. The first strobe sampled after the edge at
+which that write takes effect starts framing, and from then on the copy sends
+what a copy that was never reset sends.
+
+An AXI reset drops any response in flight and returns the slave to idle,
+while the registers and framing carry on. A write taken before the reset is
+still applied, and only its response is lost, so the AXI master side should
+be reset with the same signal. The first request after the release is
+answered normally.
+
+Run S7 passed the testbench runs ``core_reset``, ``axi_reset`` and
+``reset_sweep`` on the RTL and on the routed netlist.
 
 Power
 -----
 
-The block's supply pins are its M9 straps, VDD and VSS, over the whole block.
-The chip grid connects to them from above. The specification allows 3% of the
-supply as static drop on each rail, counted from the bumps to the cells, so
-the chip's grid and the block's own grid share it. The block's own drop is
-given in the README's results table; the chip may use the rest. The DAC macro
-draws 50 mA through the block's grid and must see at most 2% at its own supply
-pins.
+The block's supply pins are its M9 straps, and the chip grid connects to them
+from above. The abstract obstructs M1 to M8 over the whole block and holds
+nothing on M9 but these straps, so no chip wiring crosses the block.
+
+============= ======================================= ========== ============
+layer         role                                    width (um) pitch (um)
+============= ======================================= ========== ============
+M9            ``VDD`` and ``VSS`` pins, 49 vertical   1.0        4.32 per net
+              straps of each over the core height
+              (y 2.1 to 170.7), ``VSS`` at
+              x = 4.16 + 4.32 n, ``VDD`` at
+              x = 6.32 + 4.32 n
+M8            over the macros only                    1.6        5.4 per net
+M5            over each SRAM, to its M4 supply bars   0.12       2.0 per net
+M1, M2        rails along the rows                    0.018      0.27
+============= ======================================= ========== ============
+
+The specification allows 3% of the 0.70 V supply as static drop on each rail
+and 2% at the DAC front-end's supply pins, both counted from the bumps. The
+block's own share is its drop from ideal supplies at its M9 pins, at TT over
+the testbench workload:
+
+====== ==================== ======================== ===================
+rail   block's worst drop   chip's share of 3%       chip's share of 2%
+                                                     above the DAC
+====== ==================== ======================== ===================
+VDD    8.33 mV (1.19%)      12.67 mV (1.81%)         5.67 mV (0.81%)
+VSS    4.17 mV (0.60%)      16.83 mV (2.40%)         9.83 mV (1.40%)
+====== ==================== ======================== ===================
+
+The drops are from run S7 (sign-off's ``ir_drop_pct`` is 1.19). The worst
+point of both rails lies at the DAC front-end, and the project's DAC pin check
+reads the same 8.33 mV (1.19%) on ``VDD`` and 4.17 mV (0.60%) on ``VSS``
+there, against 2%. The 2% is therefore the tighter limit for the chip, over
+the macro at x 185.6 to 215.6 um and y 36.4 to 136.4 um.
+
+The macros are taken to draw 3 mW for each table SRAM, 10 mW for each staging
+SRAM and 35 mW for the DAC front-end (50 mA at 0.70 V), 103 mW in all. The
+block draws 162.0 mW at TT over the workload (run S7):
+
+============================== ==========
+part                           power (mW)
+============================== ==========
+clock tree                     2.3
+registers                      4.2
+logic                          1.5
+macros                         153.9
+total                          162.0
+============================== ==========
+
+Sign-off adds the assumed figures to the power that the macros' Liberty
+gives, so the macro figure holds both. The assumed part is 103.0 mW. The
+kit's typical SRAM Liberty gives the other 50.9 mW, 2.82 mW for each table
+SRAM and 2.85 mW for each staging SRAM (run S7). Nearly all of it is the
+energy of the SRAM's clock pin, which toggles every cycle whether the SRAM is
+enabled or not (2.69 mW each), and the rest is 0.13 mW of leakage each and
+a little switching. The DAC front-end's Liberty gives no power. Each SRAM is
+therefore counted at its assumed figure plus its Liberty figure, and if the
+assumed figures were meant as the SRAMs' whole draw, the macro figure is up
+to 50.9 mW high. The activity comes from a simulation without cell delays,
+so glitch power is left out. The power is an estimate, like the drop that
+rests on it.
 
 Scan
 ----
 
-There are 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at
-100 MHz with ``scan_en`` high. ``scan_en`` must be low in functional mode; it
-is also the test enable of the clock gates.
+The block has 16 chains from ``scan_in[n]`` to ``scan_out[n]``, with every one
+of its 7,492 flops on a chain. All scan ports are on the south edge on M5.
+``scan_in[15:0]`` sits at the south-east corner, and ``scan_out[15:0]`` and
+``scan_en`` sit next to the clock pins.
+
+=============================== ================ =============================
+chains                          flops            clock
+=============================== ================ =============================
+0 to 3                          469 each         ``clk``
+4 to 8, 10 to 15                468 each         ``clk``
+9                               468              104 ``axi_clk`` flops first,
+                                                 then ``clk`` through one
+                                                 lockup latch
+=============================== ================ =============================
+
+The lengths are from the chain check of the routed layout of run S7. The first
+stage of each reset synchronizer is stitched just before its second stage, so
+no chain ends on one.
+
+Shift runs at 100 MHz with ``scan_en`` high. Both clock pins must then carry
+the same shift clock in phase, so the divider that makes ``axi_clk`` must be
+bypassed. Every data port gets 3.3 ns each way of the 10 ns period, against
+the same references as in functional mode. Run S7 met shift timing with
++935 ps of setup at SS (the 1 ns bound on ``rst_n``, which applies in both
+modes) and +12.9 ps of hold at FF (``s_axi_wdata[3]``, as in functional
+mode), and a shift simulation of its routed netlist passed 938 shifts on every
+chain. ``scan_en`` must be low in functional mode. It is also the test enable
+of the clock gates, and it has its own tree of 551 buffers (9 levels, fan-out
+16 at most, 7,556 pins, in the routed netlist of run S7). The slew at its
+slowest pin was estimated at 163.5 ps when the chains of this layout were
+stitched. A timer session outside sign-off, on the hand-off netlist and SPEF
+of run S7, reads 168.2 ps at SS.
+
+The chains were stitched by location after global placement and reordered by clock
+leaf after the clock tree, so their order is only in the routed netlist of the
+hand-off. The pattern tool must take it from there. The scan flops have only
+``QN`` outputs, so a bit can be inverted from one link to the next.
+
+Known risks
+-----------
+
+These are the known risks of the specification and how the design handles
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - risk
+     - how the design handles it
+     - shown by
+   * - 1,024 code bits converge on one 100 um face of the DAC front-end, while
+       the sign bits cross from the north edge.
+     - The macro is centred on the east edge and flush with it, and its 1,025
+       pins sit in 96 nm slots that alternate between M4 and M5. The code
+       register stands in columns along the macro's halo. Most of the sign
+       register lies in the north-east corner below the sign pins, and the
+       symbol and code registers carry the signs south along the frame column
+       to the face (run S7).
+     - ``make dac-trial`` reached all 1,025 pins with no DRC marker. Run S7
+       routed with no violation or open, with the ``code`` pins at +718.1 ps
+       setup (SS) and +16.0 ps hold (FF), and ``sgn_data`` into the sign
+       register at +170.0 ps (SS).
+   * - The crossbar feeds 16 SRAMs, which pull its cells apart.
+     - The table SRAMs stand back to back in pairs along the north and south
+       edges, with 9 um routing channels between pairs that hold no cells, so
+       each SRAM's nets leave on M5 at the channel mouth. The crossbar and the
+       matchers' logic fill the middle band between the rows. The crossbar
+       registers its words and each matcher registers its word again, so the
+       spread gets a cycle of its own.
+     - Run S7: crossbar to matcher +328.4 ps (SS). The worst setup path of
+       the block is an SRAM's read data into its own level-2 address,
+       +149.9 ps (SS, matcher 5).
+   * - The pointer update is fixed to one cycle and steers every select of the
+       gearbox.
+     - The rate controller registers the count, the read pointer advances at
+       the next edge, and the gearbox registers its 256 bits at that same edge.
+       The pointer, the circular buffer and the gearbox lie together in the
+       west band behind the ``in_*`` pins.
+     - Run S7: ``u_rate.rptr`` to ``u_gearbox.gb_data`` +217.1 ps (SS), the
+       worst path from the pointer.
+   * - The encoder fixes the 48-cycle return, and the signs at the north pins
+       must reach the macro pins within 5 cycles.
+     - The labels wait 48 cycles in the two staging SRAMs, banked by beat
+       parity, and a 48-deep record of ``lbl_valid`` checks ``sgn_valid``.
+       The signs take 3 stages: sampled at ``t + 48`` for the beat launched at
+       ``t``, merged in the symbol register at ``t + 49``, and on the macro
+       pins from the code register at ``t + 50``, for the DAC to capture at the
+       next edge (:doc:`spec`, Pipeline).
+     - Run S7: the testbench runs, among them ``workload`` and ``signdrop``,
+       pass on the RTL and on the routed netlist. The DAC capture point lies
+       inside the register window at SS, TT and FF.
 
 Hand-off views
 --------------
 
-``make`` builds the GDS, the block's LEF abstract and Liberty for SS, TT and
-FF, the netlist, the SPEF and the SDC of each mode into ``build/handoff``, from
-a clean checkout. The DAC macro's own LEF, Liberty and model are in
-``views/``. The Liberty files are written one corner a session, from an SDC
-without the driving cells, so that the fast view keeps fast delays.
+``make handoff`` writes the views of the routed layout into
+``build/handoff``. The views of run S7's layout were written from its final
+database at commit eb6bead, while the work tree held uncommitted changes, as
+``HANDOFF.rst`` records (dmfb hand-off, Origin).
+
+==================================================== ====================================================
+file                                                 contents
+==================================================== ====================================================
+``dmfb.gds``                                         layout, with the SRAMs and the DAC as empty cells
+``dmfb.lef``                                         abstract, M1 to M8 obstructed, ``VDD`` and ``VSS``
+                                                     pins on M9
+``dmfb_SS.lib``, ``dmfb_TT.lib``, ``dmfb_FF.lib``    timing model of each corner, functional mode,
+                                                     without port drivers
+``dmfb.v``                                           routed netlist without fill, tap and decap cells
+``dmfb_SS.spef``, ``dmfb_TT.spef``, ``dmfb_FF.spef`` parasitics, one extraction under each corner's name
+``dmfb_func_SS.sdc`` to ``dmfb_func_FF.sdc``         standalone constraints, functional mode
+``dmfb_shift_SS.sdc`` to ``dmfb_shift_FF.sdc``       standalone constraints, shift mode
+``dac_frontend.lef``, ``dac_frontend_*.lib``         the DAC front-end's abstract and timing
+``dac_frontend_model.sv``                            the DAC front-end's behavioural model
+``fakeram7_256x32.sv``, ``fakeram7_64x256.sv``       the project's simulation models of the kit's SRAMs
+``HANDOFF.rst``                                      origin, checksums, estimates and read-back results
+``logs``                                             the sessions that wrote the views and read them back
+==================================================== ====================================================
+
+Each SDC stands alone, one for each mode and corner, with every port reference
+resolved to a number at its corner, so it needs none of the project's scripts.
+Each is read back in a fresh timer session with only the netlist, the SPEF of
+its corner and the Liberty files, and any object that matches nothing or any
+command that the timer ignores fails the target. The LEF, Liberty and netlist
+are read back in fresh sessions too, and the GDS in a layout viewer. The SRAMs'
+LEF and Liberty come from the ASAP7 platform and are not copied, and the GDS
+layouts of the three macros must be merged at the chip.
+
+Every read-back of run S7's views passed. The SDCs matched every object, no
+command was ignored, and their worst slacks lie within 2.4 ps of sign-off's
+(``HANDOFF.rst``, dmfb hand-off, Read-back):
+
+===================== ========= ========= ========= =========
+SDC                   setup (ps)          hold (ps)
+--------------------- ------------------- -------------------
+\                     read-back sign-off  read-back sign-off
+===================== ========= ========= ========= =========
+``dmfb_func_SS.sdc``  150.9     149.9     36.0      35.5
+``dmfb_func_TT.sdc``  257.8     255.6     20.6      20.8
+``dmfb_func_FF.sdc``  293.6     293.8     12.6      12.9
+``dmfb_shift_SS.sdc`` 932.6     935.0     36.0      35.5
+``dmfb_shift_TT.sdc`` 956.2     957.6     20.6      20.8
+``dmfb_shift_FF.sdc`` 965.5     966.4     12.6      12.9
+===================== ========= ========= ========= =========
+
+The read-back uses the layout tool's extraction, which the SPEF files hold.
+Sign-off extracts the layout again with its own extractor, so its figures
+differ a little.
+
+These figures are estimates:
+
+- SRAM timing. The kit's SRAM views are typical only, so the SS and FF
+  figures come from derates in the SDC (late paths x 1.562 at SS, early paths
+  x 0.666 at FF).
+- Macro power, as given under `Power`_. The DAC front-end's Liberty has no
+  power data, and the block's Liberty has none either. The drop and power
+  figures rest on these numbers.
+- Parasitics at SS and FF. ASAP7's extraction rules have one corner, so the
+  three SPEF files hold the same extraction.
+- Output slack in the standalone SDCs. It reads lower than in the block's own
+  runs, because the timer no longer credits the clock path that the launching
+  register shares with the reference register. On run S7's layout the largest
+  loss is 28.7 ps at SS, 16.5 ps at TT and 16.8 ps at FF, and the inputs keep
+  their slack.
+
+Run S7 checked the layout rules on 80 of the die's 396 windows only, and its
+connectivity check traced metal to the cells' pins without a device
+extraction, because the kit has no LVS deck.

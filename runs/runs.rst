@@ -111,6 +111,16 @@ windows it ran. A record of each run follows the table.
      -
      -
      -
+   * - M1, M2
+     - 44f9739, and a scratch copy with a wrapper
+     - mutants check
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - K1
      - 44f9739
      - final (flow figures)
@@ -314,8 +324,8 @@ S3 to the last digit: setup +50.9 ps at SS, hold +5.7 ps at FF, 39,382
 placed cells, 162.0 mW at TT. Both goals passed (die 37,623 um2). It is the
 "before" of the hold work below.
 
-R1 and M1: the keep attribute on the DAC front-end
---------------------------------------------------
+R1, M1 and M2: the keep attribute on the DAC front-end
+------------------------------------------------------
 
 The rtl check reads the RTL with Yosys and, in its read script, unsets only
 ``keep_hierarchy`` before ``opt_clean``. With ``(* keep *)`` on ``u_dac``
@@ -336,7 +346,20 @@ on the same RTL) begins with
    setattr -mod -unset keep_hierarchy -unset keep
 
 and its bench run with no mutant still fails at the first reset, because
-the DAC codes are gone. That row stays, reworded.
+the DAC codes are gone. A second attempt (M2), on a scratch copy of the
+project, put the DAC instance inside a wrapper module ``dmfb_dac`` and listed
+that module under ``[[mutants.keep]]``, which the command simulates as
+written. The clean-up removed the wrapper's instance too, since it has no
+outputs either:
+
+.. code-block:: text
+
+   OPEN  mutants      0 of 2 items passed, 26 s
+           fail keep/dmfb_dac: the design has 0 instances of this module
+
+Neither the RTL nor the configuration can keep a sink-only macro in that
+read, so the row stays, reworded with both attempts, and the wrapper was
+not taken into the project.
 
 Synthesis does not give the same netlist with the attribute. With the same
 Liberty, SDC and thread count, the copy of the RTL without the attribute

@@ -194,8 +194,10 @@ def main():
             f"SDC (late paths x{sram_derate(handoff, 'SS', 'late')} at SS, early paths "
             f"x{sram_derate(handoff, 'FF', 'early')} at FF), not from views of those corners."),
         *bullet(
-            "Macro power is as the macros' views give it. The DAC front-end's Liberty gives no leakage and "
-            "the kit's SRAM Liberty its typical figures. The block's Liberty holds no power data."),
+            "Macro power is assumed. Sign-off's power and drop analyses count 3 mW for each table SRAM, "
+            "10 mW for each staging SRAM and 35 mW for the DAC front-end, on top of what the kit's "
+            "typical-only SRAM Liberty gives (mostly the clock pin). The DAC front-end's Liberty gives no "
+            "power. The block's Liberty holds no power data."),
         *bullet("The block's Liberty models the functional mode (scan enable low), without port drivers."),
         *bullet(
             "An output budget in the SDC no longer gets the timer's credit for the clock path that the "

@@ -55,7 +55,7 @@ both modes at SS, TT and FF.
 | routing layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7; grid straps on M8 and M9 | met |
 | routing | no violation | 0 router violations; 0 DRC markers beyond the rules that stock blocks break too, in the 80 windows of each of five draws, 173 of the die's 396 windows together (runs S7 and D1 to D4) | met where checked |
 | port budgets | 450 ps west, 500/550 ps north, 800 and 500 ps south | in the SDC against the mean register arrival; port register skew 13.3 ps | met |
-| power | none given | 162.0 mW at TT over the workload, 153.9 mW of it the macros' assumed figures | estimate |
+| power | none given | 162.0 mW at TT over the workload, 153.9 mW of it in the macros (103 mW assumed, 50.9 mW from the SRAMs' typical views) | estimate |
 
 Against run S3, the first whole sign-off, setup at SS went from +50.9 to
 +149.9 ps and hold at FF from +5.7 to +12.9 ps, with 1,573 hold buffers in
@@ -82,7 +82,8 @@ Open:
   the keep attribute that mends the RTL comparison doesn't reach it, Yosys's
   clean-up removes the DAC front-end instance (a black box with inputs only),
   and every DAC comparison of the testbench fails before any mutant is
-  drawn. `make mutants-standin` stands in: the same check on the same runs
+  drawn. A wrapper module listed under `[[mutants.keep]]` was tried too and
+  is removed the same way (runs M1 and M2). `make mutants-standin` stands in: the same check on the same runs
   with only the DAC comparisons left out. It catches 30 of 30 mutants and
   20 of 20 in control logic on the default draw. Mutants whose effect shows
   only at the DAC pins would not be caught by it; none was drawn.
