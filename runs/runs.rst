@@ -171,6 +171,16 @@ windows it ran. A record of each run follows the table.
      - 0
      -
      -
+   * - S8
+     - a95e44e (release 1.0)
+     - sign-off, clean checkout, recorded
+     - +149.9
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 5,926
+     - 213.4 x 168.5
 
 S1: trial synthesis and the matcher count
 -----------------------------------------
@@ -571,3 +581,48 @@ total                60,121   59,341   60,313   60,405   62,388
 among the stock rules, so it was not judged, and we did not trace those
 markers further. No marker outside the stock rules was found, so nothing
 was left to fix in the flow.
+
+S8: release 1.0
+---------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of a95e44e rebuilt
+synthesis, the whole layout, the GDS and the hand-off views, ran the
+sign-off command and the project's own checks, and exited 0 in 17 minutes
+on 8 threads. Its sign-off figures equal those of S7 in every one of the 89
+that the report holds but the simulator's own run time, so the flow repeats
+exactly from a clean checkout. The verdict was
+
+.. code-block:: text
+
+   OPEN  mutants      0 of 1 items passed
+   PASS  drc          3 of 3 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN dmfb (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+
+with ``mutants`` on its ``tool:`` row. The recorded figures are committed in
+``runs/signoff.csv``. The clock report, the SLVT and DAC drop check, the
+scan shift of the routed netlist, the equivalence with the RTL, the
+floorplan and chain checks, the four-state check and the mutant stand-in
+passed, as did ``make handoff`` with every read-back and the hand-off bad
+cases on the routed database. The hand-off note says that the work tree was
+modified, because ``--record`` had rewritten ``runs/signoff.csv`` earlier in
+the same run; that file was the only change. Excerpts of the report, the
+worst setup and hold paths, the clock report and the hand-off read-back are
+in ``runs/S8/``.
+
+Then ``signoff run signoff/dmfb.toml --release`` ran on the same clean
+checkout, with the release bars, in which nothing may be open:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed
+           error run: with no mutant on, run test=workload of dmfb_tb does not pass on the RTL as Yosys reads it
+   PASS  record       16 of 16 items passed
+   SIGNOFF FAIL dmfb (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+Under the release bars the pending row does not count, so the mutant
+check's known failure fails the run, and ``record`` now passes on the
+figures that S8 wrote (16 of 16). Every other check passed as in S8. The
+release is therefore made with the mutants row open, for the reason in
+``signoff/pending``, and ``make mutants-standin`` (30 of 30, 20 of 20 in
+S8) standing in. The run took 11 minutes 47 seconds.

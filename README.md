@@ -10,16 +10,17 @@ converter team's DAC front-end macro. It is one flat level in ASAP7 at
 
 <img src="doc/images/routed.png" width="480" alt="dmfb after routing">
 
-*Routed layout of run S7, drawn by `flow/picture.tcl`: table SRAM pairs
+*Routed layout of release 1.0 (runs S7 and S8), drawn by `flow/picture.tcl`: table SRAM pairs
 in a north and a south row, staging SRAMs north-east, the DAC macro on the
 east edge. The placement alone is in `doc/images/placed.png`.*
 
-**dmfb is not signed off.** The last whole sign-off run, S7, passes every
-check of the sign-off command but two: `mutants`, which the command can't
-judge on this design and which stands in `signoff/pending` with a `tool:`
-reason, and `record`, because its figures moved from those recorded in
-`runs/signoff.csv` and are recorded by the release run. Every target below is
-met.
+**Release 1.0 is commit a95e44e. dmfb is not signed off.** The release run
+S8, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
+commit, passes every check of the sign-off command but one, `mutants`, which
+the command can't judge on this design and which stands in
+`signoff/pending` with a `tool:` reason. Its verdict is therefore SIGNOFF
+OPEN, not SIGNOFF PASS, and `signoff run --release`, in which nothing may stay open, ends SIGNOFF FAIL on that check alone (29 passed, record included). Every
+target below is met.
 
 The RTL is frozen as committed in 3a162ec, with one later change: the keep
 attribute on the DAC front-end instance (44f9739), made for the sign-off RTL
@@ -28,13 +29,15 @@ failing test.
 
 ## Targets and results
 
-Figures are from run S7 (the sign-off of commit eb6bead's layout, and the
-project's own checks of the same layout) unless the row says otherwise; the
-runs are described in [runs/runs.rst](runs/runs.rst). Timing is sign-off's, on
+Figures are from run S8, the release run on commit a95e44e (the sign-off
+command and the project's own checks of the same layout), unless the row
+says otherwise. S8 repeated run S7, the last whole sign-off before the
+release, in every figure. The runs are described in
+[runs/runs.rst](runs/runs.rst). Timing is sign-off's, on
 extracted parasitics with 5% OCV and the specification's uncertainty, in
 both modes at SS, TT and FF.
 
-| target | limit | measured (run S7) | status |
+| target | limit | measured (run S8) | status |
 |---|---|---|---|
 | core clock, setup | 1.0 GHz at SS | worst slack +149.9 ps (SS), +255.6 ps (TT), +293.8 ps (FF) | met |
 | AXI clock | 500 MHz, synchronous 2:1 | timed with the core clock in the same runs | met |
@@ -53,7 +56,7 @@ both modes at SS, TT and FF.
 | outline | rectangle, width/height 1.0 to 1.3 | core 213.4 x 168.5 um (1.267) | met |
 | starting utilization | 46% | 46.2% | met |
 | routing layers | signals M1 to M7, power M8 and M9 | signal wires on M2 to M7; grid straps on M8 and M9 | met |
-| routing | no violation | 0 router violations; 0 DRC markers beyond the rules that stock blocks break too, in the 80 windows of each of five draws, 173 of the die's 396 windows together (runs S7 and D1 to D4) | met where checked |
+| routing | no violation | 0 router violations; 0 DRC markers beyond the rules that stock blocks break too, in the 80 windows of each of five draws, 173 of the die's 396 windows together (runs S7, identical to S8, and D1 to D4) | met where checked |
 | port budgets | 450 ps west, 500/550 ps north, 800 and 500 ps south | in the SDC against the mean register arrival; port register skew 13.3 ps | met |
 | power | none given | 162.0 mW at TT over the workload, 153.9 mW of it in the macros (103 mW assumed, 50.9 mW from the SRAMs' typical views) | estimate |
 
@@ -142,7 +145,7 @@ check and chain check of the routed DEF, four-state check, mutant
 stand-in), writes the hand-off views into `build/handoff` and reads each of
 them back, and runs the hand-off bad cases that need the routed database.
 `make signoff SIGNOFF_ARGS=--record` also records the figures in
-`runs/signoff.csv`. Run S4 took 16.5 minutes on 8 threads.
+`runs/signoff.csv`. It took 17 minutes on 8 threads (run S8).
 
 `make handoff` writes the GDS, the LEF abstract, Liberty at SS, TT and FF,
 the netlist, SPEF, a standalone SDC of each mode at each corner, the
