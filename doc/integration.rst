@@ -10,7 +10,9 @@ the layout in :doc:`physical`.
 
 Figures marked run S7 come from the sign-off run S7 and from the clock report,
 the chain check, the DAC drop check, the shift simulation and the hand-off
-read-back of the same routed layout. Run names are those of the runs record.
+read-back of the same routed layout, which is that of release 1.0. Run names
+are those of the runs record. Release 1.1 adds one register, described under
+`Release 1.1`_.
 
 Clocks
 ------
@@ -515,3 +517,81 @@ These figures are estimates:
 Run S7 checked the layout rules on 80 of the die's 396 windows only, and its
 connectivity check traced metal to the cells' pins without a device
 extraction, because the kit has no LVS deck.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one register to release 1.0, so that the DAC front-end can be
+brought up with a tone at half the symbol rate before any traffic runs. It is
+made as an ECO on the routed 1.0 layout, which keeps the ports, pins, outline
+and placement of release 1.0, so the chip's floorplan and its wiring to the
+block stay as they are. The figures in the sections above are those of release
+1.0.
+
+======= ============ ========================== ===================================== =====
+address name         access                     fields                                reset
+======= ============ ========================== ===================================== =====
+0x02C   ``IDLE_ODD`` RW, at any time, like      [7:0] code, [8] enable, other bits    0
+                     ``IDLE_CODE``              read 0
+======= ============ ========================== ===================================== =====
+
+While ``IDLE_ODD.enable`` is set, every odd lane (1, 3, ..., 127) that would
+otherwise get ``IDLE_CODE`` gets ``IDLE_ODD.code``. Even lanes and lanes that
+carry a symbol don't change. The exact rules and timing are in
+:doc:`interface`, Odd-lane idle code.
+
+Half-rate tone
+~~~~~~~~~~~~~~
+
+The block must not be framing, so that every lane carries an idle code. This
+holds after a core reset, or once ``CTRL.enable`` is clear and ``STATUS.idle``
+is high. We then write the even lanes' code to ``IDLE_CODE`` and the odd
+lanes' code, with bit 8 set, to ``IDLE_ODD``. For a full-scale tone:
+
+- write 0xFF to ``IDLE_CODE`` (0x020)
+- write 0x100 to ``IDLE_ODD`` (0x02C)
+
+The macro then gets 0xFF on the even lanes and 0x00 on the odd lanes. The two
+codes alternate from symbol to symbol, which is a tone at half the symbol
+rate, 64 GHz at 128 GBd. Each write reaches the macro's pins two ``clk``
+edges after the AXI edge at which it is taken. The writes are served one at a
+time, so between them every lane carries the new ``IDLE_CODE``. Each of the
+four copies is set up on its own.
+
+To end the tone, write 0 to ``IDLE_ODD`` and set ``IDLE_CODE`` back, for
+example to its reset value 0x80. Clear ``IDLE_ODD.enable`` before framing
+starts. During framing it still acts on the odd lanes that get the idle code,
+which are the lanes without a block in the first and the last beat of each
+run and the data lanes of a beat whose signs are missing.
+
+Resets and release 1.0 drivers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears ``IDLE_ODD`` with the other registers, so the tone stops
+and every lane gets the reset idle code 0x80. Software must write both
+registers again after it. An AXI reset alone leaves ``IDLE_CODE`` and
+``IDLE_ODD`` as they are, and the tone goes on. A write of either that was
+taken before the AXI reset is still applied, as under `Resets`_.
+
+In release 1.0, 0x02C has no register and every access to it gets SLVERR. In
+release 1.1 it is accepted. A driver written for release 1.0 that never
+touches 0x02C sees no change, but one that writes there by mistake turns the
+tone on. A write of 0xFFFFFFFF, for example, sets ``enable`` and a code of
+0xFF, and the odd idle lanes then carry 0xFF. ``PARAMS`` is the same in both
+releases, so a driver that must know the release can read 0x02C, which gets
+SLVERR in release 1.0 and OKAY in release 1.1.
+
+Layout
+~~~~~~
+
+The ECO adds nine flip-flops, their write decode and read-back, one 2:1
+multiplexer per code bit, and buffers that carry the odd lanes' idle code to
+the 64 odd lanes of the code register beside the DAC front-end. The new
+flip-flops are clocked from an ungated leaf of the ``clk`` tree. The paths
+from them to the code register are timed as ordinary single-cycle paths, with
+no exception. Release 1.1 must meet the same limits as release 1.0.
+
+The nine flip-flops join the scan chains, one to a chain, so that the chains
+stay within one flop of each other. The chain lengths and scan order of
+release 1.1 therefore differ from those under `Scan`_, and the pattern tool
+must take them from the routed netlist of release 1.1.

@@ -3,7 +3,9 @@ dmfb interface
 
 This is what the block shows at its ports and registers. Behaviour behind it
 is in :doc:`spec`. Every input is sampled at a rising edge of its clock, and
-every output comes from a flip-flop on that clock.
+every output comes from a flip-flop on that clock. Releases 1.0 and 1.1 have
+the same ports. Release 1.1 adds the register ``IDLE_ODD``, and every passage
+that holds for one release only names it.
 
 Ports
 -----
@@ -73,7 +75,10 @@ while the read slot is free. ``bresp`` and ``rresp`` are OKAY (00) or SLVERR
 (10). Addresses are byte addresses of 32-bit registers; ``awaddr[1:0]`` and
 ``araddr[1:0]`` are ignored. Write strobes apply per byte, except on
 ``TBL_DATA``, where a write with ``wstrb`` other than ``1111`` gets SLVERR.
-An address with no register gets SLVERR, and a read of it returns zero.
+An address with no register gets SLVERR, and a read of it returns zero. In
+release 1.0 this includes 0x02C. In release 1.1 that address holds
+``IDLE_ODD``, and reads and writes of it are accepted like those of any other
+register (see `Odd-lane idle code`_).
 
 Requests pass from the AXI slave to the register file at AXI edges, which are
 also ``clk`` edges. Take ``a`` as the AXI edge at which a read's address is
@@ -93,7 +98,12 @@ When requests meet:
 - A read and a write of one register that the register file sees in the same
   ``clk`` cycle: the write is applied first, and the read returns the new
   value. Otherwise the register file serves requests in the order they reach
-  it, one at a time.
+  it, one at a time. This holds for ``IDLE_ODD`` in release 1.1 as for every
+  other register.
+- Writes of ``IDLE_CODE`` and ``IDLE_ODD`` (release 1.1) are served one at a
+  time like any two writes, so they never take effect at the same edge.
+  Until the second one takes effect, the codes are made from the new value of
+  the register written first and the old value of the other.
 - A write to a table, a frame or distribution register, or the PRBS seed,
   or a write that sets ``CTRL.enable``, while ``STATUS.idle`` is low: SLVERR,
   nothing changes. A table read while ``STATUS.idle`` is low: SLVERR, data 0.
@@ -131,6 +141,7 @@ address      name             access  fields
 0x020        IDLE_CODE        RW      [7:0] code for lanes without a symbol
 0x024        LEVEL_POS        RW      [7:0] amplitude 0, [15:8] 1, [23:16] 2, [31:24] 3, sign 0
 0x028        LEVEL_NEG        RW      as LEVEL_POS, sign 1
+0x02C        IDLE_ODD         RW      [7:0] code for odd lanes, [8] enable (release 1.1 only)
 0x030        UNDERFLOW_COUNT  RO/WC   [15:0] underflow cycles, saturating; any write clears
 0x034        ALIGN_COUNT      RO/WC   [15:0] strobes off a frame start, saturating
 0x038        SIGN_COUNT       RO/WC   [15:0] beats where ``sgn_valid`` differed from the record
@@ -149,8 +160,44 @@ Reset values: ``SUBFRAME`` 64, ``FRAME`` F = 8, NB = 4, ``PILOT`` P = 16,
 pilot_amp 3, header_amp 3, ``DIST_A`` k = 28, U = 32, L1 = 2, ``DIST_B``
 k = 24, U = 64, L1 = 2, ``PRBS_SEED`` 0x7FFFFFFF, ``IDLE_CODE`` 0x80,
 ``LEVEL_POS`` 0xF0D0B090, ``LEVEL_NEG`` 0x10305070, all else 0 (``STATUS``
-reads 0x1 when idle). The table contents are undefined after power-up and
-are not changed by a reset.
+reads 0x1 when idle, and ``IDLE_ODD`` of release 1.1 reads 0). The table
+contents are undefined after power-up and are not changed by a reset.
+
+Odd-lane idle code
+------------------
+
+Release 1.1 adds ``IDLE_ODD``, so that the odd lanes can be given an idle code
+of their own. While ``IDLE_ODD.enable`` is set, every odd lane (1, 3, ..., 127)
+that release 1.0 gives ``IDLE_CODE`` gets ``IDLE_ODD.code`` instead. Release
+1.0 gives ``IDLE_CODE`` to every lane before framing starts and after it
+stops, to the lanes that hold no block in the first and the last beat of a
+run, and to the data lanes of a beat whose signs are missing (:doc:`spec`, DAC
+codes). Even lanes, and lanes that carry a data, pilot or header symbol, get
+what release 1.0 gives them, and so does every lane while ``enable`` is clear. Software that never writes 0x02C
+therefore sees the codes of release 1.0.
+
+``IDLE_ODD`` can be written at any time, like ``IDLE_CODE``. A write of either
+takes effect at ``clk`` edge ``a + 1`` (see `AXI4-Lite`_), and the code
+register drives codes made with the new value on the DAC front-end's pins from
+edge ``a + 2``. The code is in byte 0 and ``enable`` in byte 1, so each follows
+its own write strobe (``wstrb[0]`` and ``wstrb[1]``). Bits 31 to 9 are ignored
+on a write and read as 0.
+
+For example, with the block idle and ``IDLE_CODE`` at its reset value 0x80, a
+write of 0x140 to ``IDLE_ODD`` gives lane 0 the code 0x80, lane 1 the code
+0x40, lane 2 0x80 and so on, from edge ``a + 2``. A write of 0x040 with
+``enable`` clear changes the stored code but no lane.
+
+A core reset returns ``IDLE_ODD`` to 0 with the rest of the register file
+(:doc:`spec`, Resets), so every lane gets 0x80 again. An AXI reset alone
+leaves it, like every other register. ``PARAMS`` is the same in both releases.
+A driver that needs to know the release can read 0x02C, which gets SLVERR in
+release 1.0 and OKAY in release 1.1.
+
+A write to 0x02C got SLVERR and changed nothing in release 1.0. In release 1.1
+it is accepted, so a driver written for release 1.0 that writes 0x02C by
+mistake turns the odd-lane code on. A write of 0xFFFFFFFF, for example, sets
+``enable`` and a code of 0xFF.
 
 Status
 ------

@@ -14,7 +14,9 @@ the DAC front-end macro with 1,024 bits per cycle.
 The chip has four copies (XI, XQ, YI, YQ), kept in step by a common frame
 strobe. The block is implemented flat in ASAP7 as the level ``dmfb``. Ports
 and registers are in :doc:`interface`; floorplan, power grid and clock trees
-are in :doc:`physical`.
+are in :doc:`physical`. Release 1.1 adds one register to release 1.0 (see
+`Release 1.1`_). Everything here holds for both releases except the passages
+marked as release 1.1.
 
 Terms
 -----
@@ -219,6 +221,25 @@ amplitude]``, where sign 1 is the negative level. Lanes that hold no block,
 and every lane before framing starts and after it stops, get
 ``IDLE_CODE``. Lane ``l`` drives ``code[8l+7:8l]`` of the macro.
 
+During a run, the lanes that hold no block are those of the odd group in the
+first beat, whose blocks have not started, and those of the even group in the
+last beat, whose blocks have ended. With ``M = 16`` these are lanes 64 to 127
+and lanes 0 to 63. The data lanes of a beat whose signs are missing get
+``IDLE_CODE`` too (see `Returned signs`_).
+
+Odd-lane idle code (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the register ``IDLE_ODD`` (code and enable), so that the DAC
+front-end can be given a tone at half the symbol rate before any traffic
+runs. In release 1.0 such a tone needs framing and tables, because every lane
+without a symbol gets the one ``IDLE_CODE``. While ``IDLE_ODD.enable`` is set,
+every odd lane (1, 3, ..., 127) that would get ``IDLE_CODE`` by the rules above
+gets ``IDLE_ODD.code`` instead. Even lanes and lanes with a data, pilot or
+header symbol are as in release 1.0, and so is every lane while ``enable`` is
+clear. With framing off, the even lanes then carry ``IDLE_CODE`` and the odd
+lanes ``IDLE_ODD.code``, so the two codes alternate from symbol to symbol.
+
 The 16 header bits are ``h[0] = dist`` (1 for B), ``h[1]`` = an underflow in
 the previous subframe of this framing run, ``h[13:2]`` = the subframe index
 within the frame, and ``h[15:14] = 01``.
@@ -274,7 +295,11 @@ written only while ``STATUS.idle`` is high, and enable can be set only then.
 Any other write to them gets SLVERR and changes nothing, so a running
 configuration can't pass through an invalid state between two writes. The
 level table and the idle code can be written at any time and take effect on
-the next code.
+the next code. ``IDLE_ODD`` of release 1.1 can be written at any time too, and
+a write of it takes effect at the same edge as a write of ``IDLE_CODE`` would.
+In every case the code register drives the new code on the macro's pins one
+edge after the write takes effect, at edge ``a + 2`` in the terms of
+:doc:`interface`, AXI4-Lite.
 
 Input buffer
 ------------
@@ -347,7 +372,8 @@ first reset edge     ``in_ready`` and ``lbl_valid``  ``awready``, ``wready``,
 one edge later       datapath, input buffer and      the rest of the AXI slave
                      frame builder reset; codes
                      go to the reset idle code 0x80
-two edges later      register file reset             (nothing)
+two edges later      register file reset, including  (nothing)
+                     ``IDLE_ODD`` in release 1.1
 ==================== =============================== =========================
 
 The AXI slave's ready outputs are low while any step of a core reset is
@@ -357,21 +383,23 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset returns the datapath and the registers to their defaults,
-empties the input buffer and sends the idle code to the DAC. The AXI slave
-keeps running. A request that it accepted and that is still unanswered when
-it sees the core reset gets SLVERR from the AXI slave itself. Such a write
-may or may not have reached the register file before its reset, which makes
-no difference once the reset has acted. So every accepted request gets
-exactly one response, and none is lost. Signs that
-come back after a core reset for labels sent before it are ignored, because
-the record of ``lbl_valid`` is cleared.
+empties the input buffer and sends the idle code to the DAC. In release 1.1
+the registers include ``IDLE_ODD``, so an odd-lane code is turned off and
+every lane gets 0x80. The AXI slave keeps running. A request that it accepted
+and that is still unanswered when it sees the core reset gets SLVERR from the
+AXI slave itself. Such a write may or may not have reached the register file
+before its reset, which makes no difference once the reset has acted. So
+every accepted request gets exactly one response, and none is lost. Signs
+that come back after a core reset for labels sent before it are ignored,
+because the record of ``lbl_valid`` is cleared.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
 
 An AXI reset returns the AXI slave to idle and drops any response in flight.
-The registers and the datapath keep running. A write that was accepted before
-the first reset edge is still applied; only its response is lost.
+The registers and the datapath keep running, and in release 1.1 an odd-lane
+code set in ``IDLE_ODD`` stays on. A write that was accepted before the first
+reset edge is still applied; only its response is lost.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -462,3 +490,33 @@ The RTL is frozen as committed in 3a162ec. The die is 217.728 x 172.8 um with a
 core of 213.408 x 168.48 um, which 46% starting utilization gives on the
 frozen netlist (46.3%, run C1). Later RTL changes need a reason from a
 report, a review or a failing test.
+
+Release 1.1
+-----------
+
+Release 1.0 is commit a95e44e. Release 1.1 changes its function by one
+register, ``IDLE_ODD`` at 0x02C, for the converter team's bring-up of the DAC
+front-end (see `Odd-lane idle code (release 1.1)`_). Its fields, timing and
+resets are in :doc:`interface`, Odd-lane idle code. Software that never
+touches 0x02C, as software written for release 1.0 shouldn't, sees no change.
+An access to 0x02C, which got SLVERR in release 1.0, is accepted in release
+1.1, so a 1.0 driver that writes there by mistake turns the odd-lane code on.
+
+The change is made as an ECO on the routed 1.0 layout. The 1.0 RTL, scripts
+and database stay as they are and still rebuild release 1.0, and the 1.1
+changes to the RTL, model, testbench and vector cases are a patch that the
+build applies to a copy. The ECO adds nine flip-flops, their write decode and
+read-back, one 2:1 multiplexer per code bit in front of the code register, and
+the buffers that carry the odd lanes' idle code to the 64 odd lanes. The
+multiplexers pass ``IDLE_ODD.code`` while ``enable`` is set and ``IDLE_CODE``
+otherwise.
+
+The nine flip-flops are clocked by the ungated ``clk``, not by the register
+file's configuration clock gate, and the ECO takes their clock from an ungated
+leaf of the ``clk`` tree. A leaf behind one of the frame builder's clock gates
+is shut in reset and while idle, so a register there would miss its reset.
+The code is static while it is used, but the paths from ``IDLE_ODD`` to the
+code register are still timed as ordinary single-cycle paths, with no
+exception.
+
+The figures under `Sizes`_ are those of release 1.0.
