@@ -93,7 +93,8 @@ proc complement_of {name} {
 }
 
 # New cells and nets
-# Every new object is named tone_*, and each net whose pins change is kept for routing.
+# Every new object is named tone_*, a net with _net after the name of its driver, and each net
+# whose pins change is kept for routing.
 set new_cells {}
 set targets [dict create]
 set touched [dict create]
@@ -107,9 +108,9 @@ proc touch {net} {
 
 proc new_net {name} {
   global block
-  set net [odb::dbNet_create $block tone_$name]
+  set net [odb::dbNet_create $block tone_${name}_net]
   if {$net eq "NULL"} {
-    error "net tone_$name exists already"
+    error "net tone_${name}_net exists already"
   }
   touch $net
   return $net
@@ -223,10 +224,15 @@ add_cell AND2x2 write_go [list A $wr_pend B [complement_of u_regs.wr_done]] $wri
 set read_alone [new_net read_alone]
 add_cell NOR2x1 read_alone [list A [complement_of u_axi.rd_pend] B $write_go] $read_alone $regs_place
 
+# The reset reaches every new flop, some of them 80 um away, so it gets a buffer of its own.
+set regs_run [new_net regs_run]
+add_cell BUFx4 regs_run [list A [complement_of regs_rst]] $regs_run $regs_place
+
 set write_hit [and_tree write_hit [concat $hit(wr) [list $write_go]] $regs_place]
 set read_hit [and_tree read_hit [concat $hit(rd) [list $read_alone [complement_of u_regs.rd_done] \
-  [complement_of u_regs.table_wait] [complement_of u_regs.table_capture] [complement_of regs_rst]]] $regs_place]
+  [complement_of u_regs.table_wait] [complement_of u_regs.table_capture] $regs_run]] $regs_place]
 set write_hit_n [inverter write_hit_n $write_hit $regs_place]
+
 set read_hit_n [inverter read_hit_n $read_hit $regs_place]
 
 # Byte enables: bits 7:0 take strobe 0 and bit 8 takes strobe 1.
@@ -417,7 +423,7 @@ foreach name $new_registers {
   set hold [new_net ${short}_hold]
   add_cell AOI22x1 ${short}_hold [list A1 $write_byte($byte) A2 [complement_of u_axi.wr_data\[$data_bit\]] \
     B1 $write_byte_n($byte) B2 $value_n] $hold $place
-  add_cell AND2x2 ${short}_d [list A $hold B [complement_of regs_rst]] $next_d $place
+  add_cell AND2x2 ${short}_d [list A $hold B $regs_run] $next_d $place
 
   # The value leaves the flop through an inverter beside it, because the read-back and the
   # lane multiplexers can lie 100 um away.

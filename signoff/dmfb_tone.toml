@@ -24,7 +24,7 @@ reason = "release 1.1 is an ECO on the routed 1.0 layout, which has gone to the 
 # ECO budget, from the ECO script's own count on the routed 1.0 database
 [[goal]]
 figure = "cells_added"
-max = 136
+max = 137
 
 [[goal]]
 figure = "cells_removed"
