@@ -165,12 +165,16 @@ $(GDS_FILE): $(STAMPS)/gds.sha256
 # Whole sign-off: the command on the routed layout, then the project's own checks of what it
 # doesn't measure, and the hand-off views. Every part runs even when an earlier one fails, and the
 # target fails if any did.
+# Release 1.1 follows, from the ECO on the 1.0 database, with its own checks and views.
 OWN_CHECKS := clock-report check-final scan-shift-final equiv-final check-floorplan check-chains-final sim-xcheck \
               mutants-standin
+OWN_CHECKS_TONE := clock-report-tone check-final-tone scan-shift-tone equiv-tone check-floorplan-tone \
+                   check-chains-tone sim-tone sim-xcheck-tone test-tone-swap mutants-standin-tone
 .PHONY: signoff signoff-run own-checks check-final test-check-final scan-shift-final
 signoff:
 	@status=0; \
-	for part in signoff-run $(OWN_CHECKS) handoff test-handoff-routed; do \
+	for part in signoff-run $(OWN_CHECKS) handoff-1.0 test-handoff-routed signoff-tone-run $(OWN_CHECKS_TONE) \
+	  handoff-tone; do \
 	  echo "== $$part"; $(MAKE) --no-print-directory $$part || { echo "FAIL  $$part"; status=1; }; \
 	done; \
 	exit $$status
@@ -193,8 +197,10 @@ HANDOFF_KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 HANDOFF_MACRO_VIEWS := $(DAC_VIEWS) views/dac_frontend_model.sv views/fakeram7_256x32.sv views/fakeram7_64x256.sv
 SIGNOFF_REPORT ?= build/signoff/report.json
 
-.PHONY: handoff test-handoff-sdc test-handoff-views test-handoff-routed
-handoff: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/10_final.spef $(GDS_FILE)
+.PHONY: handoff handoff-1.0 test-handoff-sdc test-handoff-views test-handoff-routed
+handoff: handoff-1.0 handoff-tone
+
+handoff-1.0: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/10_final.spef $(GDS_FILE)
 	$(eval HANDOFF_COMMIT := $(shell git rev-parse HEAD))
 	$(eval HANDOFF_TREE := $(if $(shell git status --porcelain),modified,clean))
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_LOGS)
@@ -477,18 +483,72 @@ SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 signoff-sources:
 	signoff run signoff/dmfb.toml -j 8 --only $(SIGNOFF_CI_ONLY) --out build/signoff-sources
 
-# Mutants with the DAC comparisons off
-# The mutated netlist loses the DAC macro, which has inputs only, so every code
-# comparison fails there. These runs keep every other check of the bench. A failed
-# check under its pending row ends as SIGNOFF OPEN with exit 0, so the target also
-# reads the check's own line.
+# Mutant stand-in on the observation copy
+# The mutant check reads the RTL through Yosys with every keep attribute unset, and its clean-up
+# removes the DAC macro, which has inputs only, with every cell that feeds only the macro. In the
+# observation copy (scripts/mutant_obs_design.py, under $(STANDIN_DIR)/obs) the code bus also leaves
+# dmfb through the port obs_code, so those cells stay and can be drawn, and every bench run gets
+# +dac_obs_code, which makes each DAC comparison on that port at the macro's capture edge. The
+# design and the draw's rules are unchanged; only the port is added in the copy. A failed check under
+# its pending row ends as SIGNOFF OPEN with exit 0, so the target also reads the check's own line.
+# STANDIN_SEED=N draws with --seed N, into a folder of its own.
+STANDIN_DIR ?= build/standin
+STANDIN_SEED ?=
+STANDIN_DESIGN ?= design.json
+STANDIN_CONFIG ?= signoff/dmfb.toml
+STANDIN_OBS := $(STANDIN_DIR)/obs/design.json
+STANDIN_OUT = $(STANDIN_DIR)/mutants$(if $(STANDIN_SEED),-seed$(STANDIN_SEED))
+STANDIN_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(STANDIN_DESIGN))
+.PHONY: mutants-standin mutants-standin-skip
+
+$(STANDIN_OBS): $(STANDIN_DESIGN) $(STANDIN_RTL) $(BENCH_FILES) scripts/mutant_obs_design.py
+	python3 scripts/mutant_obs_design.py --design $(STANDIN_DESIGN) --root . --out $(STANDIN_DIR)/obs
+
+mutants-standin: $(STANDIN_OBS)
+	set -o pipefail; signoff run $(STANDIN_CONFIG) -D design=$(STANDIN_OBS) --only mutants --out $(STANDIN_OUT) -j 4 \
+	  $(if $(STANDIN_SEED),--seed $(STANDIN_SEED)) | tee $(STANDIN_OUT).log
+	@grep -q '^PASS  mutants' $(STANDIN_OUT).log || { echo "FAIL  the mutant check did not pass"; exit 1; }
+
+# The stand-in of release 1.0: the same check with +skip_dac_compare, which leaves the DAC comparisons
+# out. Every cell that feeds only the macro is gone before a mutant is drawn, so none of them can be.
 MUTANT_DESIGN := build/mutants/design.json
-.PHONY: mutants-standin
-mutants-standin:
+mutants-standin-skip:
 	python3 scripts/mutant_standin_design.py --design design.json --out $(MUTANT_DESIGN)
 	set -o pipefail; signoff run signoff/dmfb.toml -D design=$(MUTANT_DESIGN) --only mutants \
 	  --out build/mutants-standin -j 4 | tee build/mutants/signoff.log
 	@grep -q '^PASS  mutants' build/mutants/signoff.log || { echo "FAIL  the mutant check did not pass"; exit 1; }
+
+# The new stand-in must reach what only the DAC sees, and the old one must not: on a copy of the RTL
+# whose level table is indexed with the amplitude bits swapped (tests/cases/standin_level_swap.patch),
+# the mutant check on the observation copy must find its runs failing on a DAC code with no mutant on,
+# in the netlist as Yosys reads it, and the bench runs with +skip_dac_compare must all pass. The old
+# stand-in's runs are judged by the bench check, on the RTL: its own mutant check would first draw
+# every mutant, and its runs leave out every DAC comparison, the only place where the copy differs.
+REACH_DIR := $(STANDIN_DIR)/reach
+.PHONY: test-standin-reach
+test-standin-reach:
+	@rm -rf $(REACH_DIR) && mkdir -p $(REACH_DIR)
+	@cp -r rtl $(REACH_DIR)/rtl
+	@patch -s -p1 -d $(REACH_DIR) < tests/cases/standin_level_swap.patch
+	@python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  assert all(f.startswith("rtl/") for f in d["files"]), "an RTL file outside rtl/"; \
+	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' \
+	  $(REACH_DIR)
+	@python3 scripts/mutant_obs_design.py --design $(REACH_DIR)/design.json --root . --out $(REACH_DIR)/obs
+	@python3 scripts/mutant_standin_design.py --design $(REACH_DIR)/design.json --out $(REACH_DIR)/skip/design.json
+	@signoff run signoff/dmfb.toml -D design=$(REACH_DIR)/obs/design.json --only mutants --out $(REACH_DIR)/new \
+	  -j 4 > $(REACH_DIR)/new.log 2>&1 & \
+	signoff run signoff/dmfb.toml -D design=$(REACH_DIR)/skip/design.json --only bench --out $(REACH_DIR)/old \
+	  -j 4 > $(REACH_DIR)/old.log 2>&1; wait
+	@grep -o 'with no mutant on, run [^ ]* of dmfb_tb does not pass[^;]*' $(REACH_DIR)/new.log | head -1
+	@echo "new stand-in, runs failing with no mutant on: $$(grep -l 'BENCH FAIL' $(REACH_DIR)/new/mutants/bench0/*.log \
+	  2>/dev/null | sed 's|.*/test=||; s|,dac_obs_code.log||' | tr '\n' ' ')"
+	@grep -E '^(PASS|FAIL|ERROR|OPEN) +bench' $(REACH_DIR)/old.log | sed 's/^/old stand-in: /'
+	@grep -q 'with no mutant on, run .* does not pass on the RTL as Yosys reads it: BENCH FAIL.* code register' \
+	  $(REACH_DIR)/new.log || { echo "FAIL  the new stand-in's runs did not fail on a DAC code of the swapped level table"; exit 1; }
+	@grep -q '^PASS  bench' $(REACH_DIR)/old.log \
+	  || { echo "FAIL  the runs with +skip_dac_compare did not all pass on the swapped level table"; exit 1; }
+	@echo "PASS  the new stand-in fails on the swapped level table, the old one passes it"
 
 # Constraints and taps on the placed design, in every mode and corner
 .PHONY: signoff-early
@@ -500,4 +560,105 @@ signoff-early: $(FLOW_BUILD)/5_dplace.def
 ci: test-model signoff-sources place gate-checks test-gate-checks check-floorplan test-check-floorplan \
     test-check-chains scan-shift test-scan-shift \
     check-views equiv-placed signoff-early sim-xcheck test-xcheck test-idle-edge test-check-final test-clock-report \
-    test-handoff-sdc test-handoff-views mutants-standin
+    test-handoff-sdc test-handoff-views mutants-standin test-standin-reach
+
+# Release 1.1
+# The ECO works on copies, so that the 1.0 tree and database stay as they are and rebuild: the 1.0
+# sources with eco/idle_odd.patch applied (build/tone/src), and the routed 1.0 database before fill
+# (build/flow/9_eco.odb), which flow/tone_eco.tcl edits into build/tone/flow/9_eco.odb. The finish
+# stage of 1.0 then runs on it unchanged. Synthesis of the patched copy, its equivalence with the
+# layout and the tone bad case are in tools/tone.mk.
+TONE_DIR := build/tone
+TONE_SRC := $(TONE_DIR)/src
+TONE_DESIGN := $(TONE_SRC)/design.json
+TONE_FLOW := $(TONE_DIR)/flow
+TONE_GDS := $(TONE_DIR)/gds/dmfb.gds
+TONE_NETLIST := $(TONE_DIR)/synth/dmfb.v
+TONE_SIGNOFF := build/signoff-tone
+TONE_SOURCES = eco/idle_odd.patch scripts/tone_copy.py design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py \
+                 tests/*.py tests/cases/*.patch tests/cases/*/*.hex))
+TONE_TESTS := $(SIM_TESTS) tone
+
+.PHONY: tone-src tone tone-eco tone-final signoff-tone-run clock-report-tone check-final-tone scan-shift-tone \
+        check-floorplan-tone check-chains-tone sim-tone sim-xcheck-tone signoff-sources-tone handoff-tone
+
+$(STAMPS)/tone_src.sha256: FORCE
+	$(call hash_inputs,tone_src,$(TONE_SOURCES))
+$(TONE_DESIGN): $(STAMPS)/tone_src.sha256
+	python3 scripts/tone_copy.py --patch eco/idle_odd.patch --out $(TONE_SRC)
+tone-src: $(TONE_DESIGN)
+
+$(STAMPS)/tone_eco.sha256: $(FLOW_BUILD)/9_eco.odb FORCE
+	$(call hash_inputs,tone_eco,flow/tone_eco.tcl $(LATE_COMMON) $(FLOW_BUILD)/9_eco.odb)
+$(TONE_FLOW)/9_eco.odb: $(STAMPS)/tone_eco.sha256
+	@mkdir -p $(TONE_FLOW)
+	@echo "flow/tone_eco.tcl -> $(TONE_FLOW)/tone_eco.log"
+	@FLOW_BUILD=$(TONE_FLOW) TONE_START=$(FLOW_BUILD)/9_eco.odb $(PNR) flow/tone_eco.tcl > $(TONE_FLOW)/tone_eco.log 2>&1 \
+	  || { tail -20 $(TONE_FLOW)/tone_eco.log; exit 1; }
+tone-eco: $(TONE_FLOW)/9_eco.odb
+	@cat $(TONE_FLOW)/reports/tone.rpt
+
+$(STAMPS)/tone_final.sha256: $(TONE_FLOW)/9_eco.odb FORCE
+	$(call hash_inputs,tone_final,flow/finish.tcl $(LATE_COMMON) $(TONE_FLOW)/9_eco.odb)
+$(TONE_FLOW)/10_final.odb: $(STAMPS)/tone_final.sha256
+	@echo "flow/finish.tcl -> $(TONE_FLOW)/finish.log"
+	@FLOW_BUILD=$(TONE_FLOW) $(PNR) flow/finish.tcl > $(TONE_FLOW)/finish.log 2>&1 || { tail -20 $(TONE_FLOW)/finish.log; exit 1; }
+$(TONE_FLOW)/10_final.def $(TONE_FLOW)/10_final.v $(TONE_FLOW)/10_final.spef: $(TONE_FLOW)/10_final.odb
+tone-final: $(TONE_FLOW)/10_final.odb
+
+$(STAMPS)/tone_gds.sha256: $(TONE_FLOW)/10_final.def FORCE
+	$(call hash_inputs,tone_gds,flow/gds.py views/dac_frontend.lef $(TONE_FLOW)/10_final.def)
+$(TONE_GDS): $(STAMPS)/tone_gds.sha256
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) flow/gds.py $(TONE_FLOW)/10_final.def $@ > $(dir $@)/gds.log 2>&1 || { tail -20 $(dir $@)/gds.log; exit 1; }
+	@tail -1 $(dir $@)/gds.log
+
+tone: $(TONE_GDS) $(TONE_NETLIST)
+
+signoff-tone-run: $(TONE_GDS) $(TONE_NETLIST) check-views
+	signoff run signoff/dmfb_tone.toml -j 8 --out $(TONE_SIGNOFF) $(SIGNOFF_ARGS)
+
+signoff-sources-tone: $(TONE_DESIGN)
+	signoff run signoff/dmfb_tone.toml -j 8 --only lock,design,bench --out $(TONE_SIGNOFF)-sources
+
+# Own checks of release 1.1, on the ECO's database and the patched copy
+clock-report-tone: $(TONE_FLOW)/10_final.spef
+	@CLOCK_STAGE=10_final FLOW_BUILD=$(TONE_FLOW) $(PNR) scripts/clock_report.tcl > $(TONE_FLOW)/clock_report.log 2>&1; \
+	status=$$?; cat $(TONE_FLOW)/reports/clock_report.rpt 2>/dev/null || tail -20 $(TONE_FLOW)/clock_report.log; exit $$status
+
+check-final-tone: $(TONE_FLOW)/10_final.def
+	python3 scripts/check_final.py --def $< --vdd $(TONE_SIGNOFF)/ir/VDD.voltage.csv --vss $(TONE_SIGNOFF)/ir/VSS.voltage.csv
+
+scan-shift-tone: $(TONE_FLOW)/10_final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$< SCAN_DIR=$(TONE_DIR)/scan
+
+# The ECO places cells after fill is taken out, so the floorplan check reads the routed database
+# before fill, with the 1.0 floorplan.
+check-floorplan-tone: $(TONE_FLOW)/9_eco.odb
+	python3 scripts/check_floorplan.py $(TONE_FLOW)/9_eco.def --floorplan $(FLOW_BUILD)/1_floorplan.def
+
+check-chains-tone: $(TONE_FLOW)/10_final.def
+	python3 scripts/check_floorplan.py $< --chains-only
+
+sim-tone: $(TONE_DESIGN)
+	$(MAKE) --no-print-directory sim DESIGN_JSON=$(TONE_DESIGN) BENCH_FILES=$(TONE_SRC)/tb/dmfb_tb.sv \
+	  SIM_DIR=$(TONE_DIR)/tb SIM_TESTS="$(TONE_TESTS)"
+
+sim-xcheck-tone: $(TONE_DESIGN)
+	$(MAKE) --no-print-directory sim-xcheck DESIGN_JSON=$(TONE_DESIGN) BENCH_FILES=$(TONE_SRC)/tb/dmfb_tb.sv \
+	  XCHECK_FILES=$(TONE_SRC)/tb/dmfb_xcheck_tb.sv SIM_POPPY_DIR=$(TONE_DIR)/tb-poppy
+
+# Hand-off views of release 1.1, from the ECO's database. The 1.1 files are given as old, so that
+# the 1.0 rules of the inner make never try to rebuild them in the 1.1 folder.
+handoff-tone: $(TONE_FLOW)/10_final.odb $(TONE_FLOW)/10_final.spef $(TONE_GDS)
+	$(MAKE) --no-print-directory handoff-1.0 -o $(TONE_FLOW)/10_final.odb -o $(TONE_FLOW)/10_final.spef \
+	  -o $(TONE_FLOW)/10_final.def -o $(TONE_GDS) FLOW_BUILD=$(TONE_FLOW) GDS_DIR=$(TONE_DIR)/gds \
+	  HANDOFF_DIR=$(TONE_DIR)/handoff SIGNOFF_REPORT=$(TONE_SIGNOFF)/report.json
+
+include tools/tone.mk
+
+# The stand-in on the patched copy, with the tone run as the configuration's extra bench run
+.PHONY: mutants-standin-tone
+mutants-standin-tone: $(TONE_DESIGN)
+	$(MAKE) --no-print-directory mutants-standin STANDIN_DESIGN=$(TONE_DESIGN) STANDIN_CONFIG=signoff/dmfb_tone.toml \
+	  STANDIN_DIR=$(TONE_DIR)/standin BENCH_FILES=$(TONE_SRC)/tb/dmfb_tb.sv
