@@ -560,7 +560,8 @@ signoff-early: $(FLOW_BUILD)/5_dplace.def
 ci: test-model signoff-sources place gate-checks test-gate-checks check-floorplan test-check-floorplan \
     test-check-chains scan-shift test-scan-shift \
     check-views equiv-placed signoff-early sim-xcheck test-xcheck test-idle-edge test-check-final test-clock-report \
-    test-handoff-sdc test-handoff-views mutants-standin test-standin-reach
+    test-handoff-sdc test-handoff-views mutants-standin test-standin-reach \
+    signoff-sources-tone mutants-standin-tone test-tone-swap
 
 # Release 1.1
 # The ECO works on copies, so that the 1.0 tree and database stay as they are and rebuild: the 1.0
@@ -657,8 +658,15 @@ handoff-tone: $(TONE_FLOW)/10_final.odb $(TONE_FLOW)/10_final.spef $(TONE_GDS)
 
 include tools/tone.mk
 
-# The stand-in on the patched copy, with the tone run as the configuration's extra bench run
+# The stand-in on the patched copy. The tone run is the configuration's extra bench run, which the
+# observation copy's design file doesn't reach, so a copy of the configuration gives that run the
+# port's define and plusarg too.
+TONE_STANDIN_CONFIG := $(TONE_DIR)/standin/dmfb_tone.toml
 .PHONY: mutants-standin-tone
 mutants-standin-tone: $(TONE_DESIGN)
-	$(MAKE) --no-print-directory mutants-standin STANDIN_DESIGN=$(TONE_DESIGN) STANDIN_CONFIG=signoff/dmfb_tone.toml \
+	@mkdir -p $(dir $(TONE_STANDIN_CONFIG))
+	@sed -e 's|^plusargs = \["+test=tone"\]$$|plusargs = ["+test=tone +dac_obs_code"]\ndefines = ["DMFB_OBS_CODE"]|' \
+	  -e 's|^include = .*|&\nname = "dmfb_tone"|' signoff/dmfb_tone.toml > $(TONE_STANDIN_CONFIG)
+	@grep -q 'defines = \["DMFB_OBS_CODE"\]' $(TONE_STANDIN_CONFIG) || { echo "FAIL  the tone run's entry was not found"; exit 1; }
+	$(MAKE) --no-print-directory mutants-standin STANDIN_DESIGN=$(TONE_DESIGN) STANDIN_CONFIG=$(TONE_STANDIN_CONFIG) \
 	  STANDIN_DIR=$(TONE_DIR)/standin BENCH_FILES=$(TONE_SRC)/tb/dmfb_tb.sv
