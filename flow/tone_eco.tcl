@@ -235,13 +235,18 @@ set write_hit_n [inverter write_hit_n $write_hit $regs_place]
 
 set read_hit_n [inverter read_hit_n $read_hit $regs_place]
 
-# Byte enables: bits 7:0 take strobe 0 and bit 8 takes strobe 1.
+# Byte enables: bits 7:0 take strobe 0 and bit 8 takes strobe 1. Both senses run to flops up to
+# 80 um away, so each leaves through a BUFx4.
 foreach lane {0 1} {
   set strobe_n [complement_of u_axi.wr_strb\[$lane\]]
+  set gate [new_net write_byte_${lane}_gate]
+  add_cell NOR2x1 write_byte_${lane}_gate [list A $write_hit_n B $strobe_n] $gate $regs_place
   set write_byte($lane) [new_net write_byte_$lane]
-  add_cell NOR2x1 write_byte_$lane [list A $write_hit_n B $strobe_n] $write_byte($lane) $regs_place
+  add_cell BUFx4 write_byte_$lane [list A $gate] $write_byte($lane) $regs_place
+  set gate [new_net write_byte_${lane}_n_gate]
+  add_cell OR2x2 write_byte_${lane}_n_gate [list A $write_hit_n B $strobe_n] $gate $regs_place
   set write_byte_n($lane) [new_net write_byte_${lane}_n]
-  add_cell OR2x2 write_byte_${lane}_n [list A $write_hit_n B $strobe_n] $write_byte_n($lane) $regs_place
+  add_cell BUFx4 write_byte_${lane}_n [list A $gate] $write_byte_n($lane) $regs_place
 }
 
 # Write response: a write to 0x02C is no longer refused.
