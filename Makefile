@@ -576,6 +576,7 @@ TONE_FLOW := $(TONE_DIR)/flow
 TONE_GDS := $(TONE_DIR)/gds/dmfb.gds
 TONE_NETLIST := $(TONE_DIR)/synth/dmfb.v
 TONE_SIGNOFF := build/signoff-tone
+TONE_SIGNOFF_REPORT ?= $(TONE_SIGNOFF)/report.json
 TONE_SOURCES = eco/idle_odd.patch scripts/tone_copy.py design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py \
                  tests/*.py tests/cases/*.patch tests/cases/*/*.hex))
 TONE_TESTS := $(SIM_TESTS) tone
@@ -654,7 +655,7 @@ sim-xcheck-tone: $(TONE_DESIGN)
 handoff-tone: $(TONE_FLOW)/10_final.odb $(TONE_FLOW)/10_final.spef $(TONE_GDS)
 	$(MAKE) --no-print-directory handoff-1.0 -o $(TONE_FLOW)/10_final.odb -o $(TONE_FLOW)/10_final.spef \
 	  -o $(TONE_FLOW)/10_final.def -o $(TONE_GDS) FLOW_BUILD=$(TONE_FLOW) GDS_DIR=$(TONE_DIR)/gds \
-	  HANDOFF_DIR=$(TONE_DIR)/handoff SIGNOFF_REPORT=$(TONE_SIGNOFF)/report.json
+	  HANDOFF_DIR=$(TONE_DIR)/handoff SIGNOFF_REPORT=$(TONE_SIGNOFF_REPORT)
 
 include tools/tone.mk
 

@@ -86,7 +86,11 @@ def signoff_figures(report, layout_def):
         return {}, f"No sign-off report at {report}"
     data = json.loads(report.read_text())
     inputs = data.get("inputs", {})
-    digest = next((value for name, value in inputs.items() if name.endswith(".def")), None)
+    # A frozen configuration also reads its start DEF, so the layout's own entry is taken by name.
+    if layout_def:
+        digest = inputs.get(str(layout_def))
+    else:
+        digest = next((value for name, value in inputs.items() if name.endswith(".def")), None)
     if layout_def and (not layout_def.exists() or digest != sha256(layout_def)):
         return {}, f"The sign-off report at {report} is not of {layout_def}, so its figures are left out"
     return data.get("figures", {}), f"Sign-off's figures are from {report}"
