@@ -222,3 +222,81 @@ Run names such as S6 or H1 are those of the runs record, Runs.
        idle and framing flags are settled in :doc:`interface`, Status.
      - ``idle_edge``, which fails on a copy of the RTL with the drain
        counter loaded one edge late (``make test-idle-edge``).
+
+Release 1.1
+-----------
+
+The release 1.1 plan (the odd-lane idle code as an ECO on the routed 1.0
+database) was reviewed once, against the requirements, the plan and the 1.0
+documents and RTL. The register's behaviour was traced through the 1.0 RTL
+with no fault found. The last row comes from the 1.0 stand-in's reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - 1.0 has 4 chains of 469 flops and 12 of 468, and the chain check and
+       the shift bench allow chains one flop apart. Nine new flops on the
+       nearest chain make it 477 or 478, and on chain 9's ``axi_clk`` run
+       they would need a lockup latch.
+     - serious
+     - One new flop on each of nine of the 468-flop chains, linked just
+       ahead of a flop of its own clock leaf (``flow/tone_eco.tcl``).
+     - Chain check of the 1.1 layout (16 chains, 468 to 469 flops, one
+       crossing through its lockup latch) and the scan shift of the 1.1
+       routed netlist (``make check-chains-tone scan-shift-tone``).
+   * - E2
+     - Sign-off's DRC draws 80 of 396 windows by wiring, and only the seed
+       moves the draw, so the windows that hold the ECO's wires can't be
+       chosen.
+     - serious
+     - The windows crossed by new or rerouted nets are listed after the ECO
+       route, and draws with further seeds are made on the 1.1 layout.
+     - Runs T1 (``runs/T1/drc_windows.txt``); what stays unchecked is in
+       ``signoff/pending`` under ``tone_drc_windows``.
+   * - E3
+     - The nearest ``clk`` leaf can be behind one of the frame builder's
+       clock gates, which are shut in reset and while idle, so the new
+       register would not take its reset. A leaf can also be full.
+     - minor
+     - The ECO script hangs each new flop on an ungated ``clk`` leaf and
+       stops if a clock gate lies on the leaf's path to the port or its
+       sinks would exceed the tree's 24.
+     - The script's own checks in each ECO run; ``tone`` checks the
+       register's reset value after a core reset alone in mid-tone.
+   * - E4
+     - The 1.0 bench writes 0xFFFF_FFFF to 0x02C as an unmapped address and
+       expects SLVERR. On 1.1 that write is accepted and turns the tone on.
+     - minor
+     - :doc:`interface` says that 0x02C takes writes from 1.1. The patched
+       bench drops it from its unmapped list, and ``IDLE_ODD`` joins the
+       reset-value and read-beside-write checks.
+     - ``config`` on the patched copy, which failed on 0x02C before the
+       bench change and passes after it.
+   * - E5
+     - The finished 1.0 layout has no free site, so a [frozen] start at the
+       filled layout would count every filler taken out as a removed cell.
+     - minor
+     - The ECO starts from the routed 1.0 database before fill
+       (``build/flow/9_eco.odb``) and runs the finish stage again.
+     - Sign-off's frozen check of ``dmfb_tone`` against
+       ``build/flow/9_eco.def``: no start cell moved or removed.
+   * - E6
+     - The 1.0 mutant stand-in reads the RTL as the mutant check does, so
+       every cell that feeds only the DAC macro is removed before a mutant
+       is drawn. Of the 30 mutants of the release run one lay in
+       ``dmfb_frame`` and none of the 20 in control logic, and a fault in
+       the level table could never be drawn.
+     - moderate
+     - The stand-in runs on an observation copy whose code bus also leaves
+       ``dmfb`` through a port, and the bench compares the DAC codes on
+       that port (``scripts/mutant_obs_design.py``, ``+dac_obs_code``).
+     - Runs M3 and M4, and ``make test-standin-reach``, which fails the new
+       stand-in's runs on a swapped level table that the old stand-in
+       passes.

@@ -181,6 +181,66 @@ windows it ran. A record of each run follows the table.
      - 0
      - 5,926
      - 213.4 x 168.5
+   * - X1
+     - 8498824 (first form)
+     - ECO and finish on 9_eco of S8
+     - -223.1 (flow)
+     - -82,875
+     - +12.1 (FF, flow)
+     - 0
+     - 0 (router)
+     - 5,940.7
+     - 213.4 x 168.5
+   * - X2
+     - 8498824 (second form)
+     - ECO, finish, equivalence
+     - +137.6 (flow)
+     - 0
+     - +12.1 (FF, flow)
+     - 0
+     - 0 (router)
+     - 5,941.5
+     - 213.4 x 168.5
+   * - X3
+     - 8498824
+     - ECO, finish, sign-off layout checks
+     - passed (figure not kept)
+     - 0
+     - passed (figure not kept)
+     - 0
+     - 0 (router)
+     - 5,941.5 (flow)
+     - 213.4 x 168.5
+   * - X4
+     - 752b624
+     - ECO, finish, sign-off layout checks
+     - +149.9
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0 (router)
+     - 5,941.6
+     - 213.4 x 168.5
+   * - X5
+     - 003b607
+     - ECO, finish, sign-off layout checks
+     - +149.9
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0 (router)
+     - 5,942.0 (flow)
+     - 213.4 x 168.5
+   * - T1
+     - 003b607 (release 1.1 ECO layout)
+     - DRC draws, seeds 0 to 8
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 S1: trial synthesis and the matcher count
 -----------------------------------------
@@ -626,3 +686,219 @@ figures that S8 wrote (16 of 16). Every other check passed as in S8. The
 release is therefore made with the mutants row open, for the reason in
 ``signoff/pending``, and ``make mutants-standin`` (30 of 30, 20 of 20 in
 S8) standing in. The run took 11 minutes 47 seconds.
+
+Release 1.1
+-----------
+
+The ECO runs start from the routed 1.0 database before fill of run S8
+(``build/flow/9_eco.odb``), run ``flow/tone_eco.tcl`` and the 1.0 finish
+stage, and are judged by sign-off's ``dmfb_tone`` configuration with
+``--only`` on the layout and timing checks. The ECO stage itself takes about
+6 seconds on 8 threads and the finish stage 6 more, because only the touched
+nets are routed again.
+
+X1: the multiplexers beside their registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ECO placed each bit's 2:1 multiplexer beside its new register. The
+nine registers sit on nine chains, four of them 50 to 80 um from the register
+file, so the enable flop drove 12 loads spread over the die and the flow read
+-223.1 ps at SS:
+
+.. code-block:: text
+
+   u_regs.cfg_idle_odd_enable/QN   fanout 12   34.3 fF   slew 545.7   296.5 ps
+   tone_idle_odd_enable/Y (INVx1)  fanout 8     7.8 fF   slew 225.7   264.4 ps
+   tone_idle_odd_7_leaf_2/Y (BUFx4)                                   262.6 ps
+   u_frame.code[527]/D   slack -223.1 (VIOLATED)
+
+The multiplexers and their root buffers moved to the centroid of the 64 lane
+gates that each bit feeds, and every new register's value leaves it through
+an INVx3 beside it. Setup went to +137.6 ps on the flow's extraction.
+
+X2: equivalence found the scan link on a port buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed netlist was not equivalent to the patched RTL: "the designs differ
+at lbl_data[171] in frame 6". The script had linked each new flop after its
+chain neighbour by moving the first load of the neighbour's output that leads
+to the next scan input, and for ``u_label.lbl_data[171]`` that load was the
+output port's buffer, which also carries the chain. Each new flop now goes in
+just ahead of its neighbour: it takes over the neighbour's scan input, with
+any hold cells on it, and drives the neighbour's SI itself. Both flops share
+a leaf, so the new link has no skew. The routed netlist was then proved
+equivalent to the patched RTL synthesized again.
+
+X3 and X4: slew on long new nets, and names
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first sign-off of the ECO layout could not read the netlist, because a
+new cell and a new net shared a name (``tone_idle_code_0``), and found the
+reset's complement at 0.328 ns of slew against 0.32 once it reached the nine
+far flops. New nets now end in ``_net``, and the reset reaches the new logic
+through a BUFx4 of its own. X4 then passed size, structure, placement, frozen,
+equivalence, LVS, parasitics, the RTL comparison, slack, corners, grid,
+crossings and macros, and failed electrical on the two byte-enable nets
+(0.41 ns at the far flops' AOI22 inputs). Both senses now leave their gates
+through a BUFx4.
+
+X5: the ECO as released
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO adds 141 cells (9 scan flops, their next-state and read-back logic,
+the decode, 8 multiplexers, 40 buffers for the odd lanes and 8 inverters for
+the one lane gate of each bit that takes the complement), removes and moves
+none, and routes 267 nets again, with no router marker. Sign-off counts 392
+rerouted nets, because the router also reshapes neighbouring wires to make
+room; the goal in ``signoff/dmfb_tone.toml`` allows 400. Equivalence, frozen,
+electrical, parasitics and slack pass, with setup +149.9 ps at SS and hold
++12.9 ps at FF, as in 1.0: the worst paths are 1.0 paths. The new flops hang
+on ungated ``clk`` leaves of 11 to 21 sinks (the tree's limit is 24), one on
+each of chains 4, 5, 8 to 14.
+
+M3 and M4: the stand-in on the observation copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutants-standin`` now runs on a copy of the RTL whose code bus also
+leaves ``dmfb`` through the port ``obs_code``. On 1.0 (M3) the default draw
+caught 29 of 30 at first; the survivor (a pilot amplitude bit stuck at 0 on
+lane 63) and two survivors of seeds 3 and 4 were answered by a new check in
+``enable_strobe`` (framing without sign words, where every code must be a
+pilot or a header and the headers' underflow bit is exact). The figures after
+it:
+
+========= ================ ==================== =====================
+draw      all modules      control logic        in dmfb_frame (all)
+========= ================ ==================== =====================
+default   30 of 30         20 of 20             6
+seed 2    30 of 30         19 of 20             8
+seed 3    30 of 30         20 of 20             4
+seed 4    30 of 30         19 of 20             6
+========= ================ ==================== =====================
+
+The two control survivors (``lookup_valid`` reset, seed 2; ``rd_addr``
+reloaded at every AXI edge, seed 4) are argued equivalent under the
+specification's reset length and request order, and not proved. Over the
+four draws 24 of 120 mutants lie in ``dmfb_frame``, against 1 of 30 for the
+old stand-in's default draw. ``make test-standin-reach`` applies a swapped
+level table: 7 of the new stand-in's 12 runs fail on it with no mutant on,
+and the old stand-in's runs pass.
+
+On the patched copy (M4) the first run failed with no mutant on, because the
+tone run, an extra bench run of ``dmfb_tone``, compared against the DAC
+model, which the mutant read removes. A copy of the configuration now gives
+that run the port's define and plusarg, and the default draw caught 30 of 30
+(6 in ``dmfb_frame``) and 20 of 20 in control logic, with one more mutant
+proved equivalent and replaced. None of that draw fell in the IDLE_ODD
+logic; the ``tone`` run's own bad case (``make test-tone-swap``) covers the
+lane multiplexer.
+
+T1: DRC coverage of the release 1.1 ECO
+----------------------------------------
+
+Release 1.1 adds IDLE_ODD to the routed 1.0 database with ``flow/tone_eco.tcl``.
+On 003b607 the ECO places 141 cells (``tone_*`` and the nine flops
+``u_regs.cfg_idle_odd*``) and routes the 267 nets of
+``build/tone/flow/reports/tone_nets.txt`` again. Sign-off's DRC checks 80
+of the die's 396 windows in each draw, so we measured which windows the ECO
+reaches and how many of them the draws check.
+
+``scripts/eco_windows.py`` reads the routed DEF before fill
+(``build/tone/flow/9_eco.def``) and marks every window of the 22 x 18 grid
+of ``scripts/drc_windows.py`` that a wire, via or patch of a listed net, or
+the outline of a new cell, overlaps. Wires are widened by half the layer's
+width and vias by 50 nm. The 267 nets and 141 cells reach 91 windows
+(``runs/T1/eco_windows.txt`` gives the count of nets and cells in each).
+``scripts/drc_windows.py --eco`` then reports which of those windows each
+draw checked and which are still open.
+
+Comparing the wiring with the start database (``build/flow/9_eco.def``)
+found 125 more nets whose routes changed, among them nine clock leaf nets
+such as ``clknet_leaf_83_clk``. The detailed router moved them while it
+cleared the markers of its first pass, so they are in neither the ECO's
+net list nor its ``nets_rerouted`` count. With them the ECO reaches 112
+windows (``runs/T1/eco_windows_changed.txt``, names in
+``runs/T1/unlisted_nets.txt``).
+
+``signoff run signoff/dmfb_tone.toml --only drc --seed N -j 4`` was run for
+N = 0 to 8, three at a time, each into ``build/tone-drc/seedN``. The ECO
+layout was rebuilt twice while the draws ran, so they checked three builds
+of it:
+
+===== ============ =========================================================
+seeds started      layout
+===== ============ =========================================================
+0-2   15:18        built 15:11 (136 cells, 262 nets)
+3-5   15:33        built between 15:18 and 15:33
+6-8   15:49        003b607, built 15:36 (141 cells, 267 nets)
+===== ============ =========================================================
+
+The two earlier builds differ from 003b607 in 83 and 73 windows, nearly
+all of the ECO's area, so only seeds 6 to 8 count towards its coverage.
+Every draw passed with no marker outside the stock rules. The check's items
+were ``gds/wires``, ``gds/cells`` and ``deck``, and ``drc_violations`` was 0
+each time:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 746 s
+           note: black boxes with no layout, taken as their LEF pins: dac_frontend, fakeram7_256x32, fakeram7_64x256
+           note: the deck ran on 80 of the die's 396 windows; --seed draws others
+           note: 60528 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Here "pass, 0" means the check passed with no marker beyond the stock rules, and
+the new windows of seeds 6 to 8 are counted among those three draws alone.
+
+===== ======= ========== ============ =============== ================= =========
+seed  layout  drc        stock        windows         ECO windows       time
+                         markers      (new)           checked (new)
+===== ======= ========== ============ =============== ================= =========
+0     first   pass, 0    60,528       80 (80)         not counted       747 s
+1     first   pass, 0    59,863       80 (41)         not counted       745 s
+2     first   pass, 0    60,901       80 (25)         not counted       768 s
+3     second  pass, 0    61,182       80 (18)         not counted       825 s
+4     second  pass, 0    62,968       80 (9)          not counted       854 s
+5     second  pass, 0    60,486       80 (10)         not counted       821 s
+6     003b607 pass, 0    60,729       80 (80)         30 (30)           811 s
+7     003b607 pass, 0    61,713       80 (33)         32 (12)           825 s
+8     003b607 pass, 0    63,552       80 (22)         28 (6)            845 s
+===== ======= ========== ============ =============== ================= =========
+
+The time is the wall time of each run with three running together on 15
+cores. ``runs/T1/drc_windows.txt`` lists the windows of seeds 6 to 8,
+``runs/T1/drc_windows_changed.txt`` holds the same against the 112 windows,
+and ``runs/T1/drc_windows_all.txt`` covers all nine draws.
+
+The draw follows the wiring, so seeds 0 to 4 drew exactly the windows of S7
+and D1 to D4, and their stock markers can be compared window for window
+with 1.0. The earlier ECO builds added between 407 and 777 of them in each
+draw, all in rules that the check counts but does not judge. For seed 0,
+whose 1.0 markers are still in ``build/signoff/drc``, all 407 lie in ECO
+windows (``V5.M6.AUX.2`` +295, ``M4.S.5`` +72, ``M5.S.5`` +22, and +3 to
++6 in ``M4.S.3``, ``M4.S.4``, ``LIG.S.4-5`` and ``M1.S.2``):
+
+==== ================== ====================
+seed stock markers, 1.0 stock markers, T1
+==== ================== ====================
+0    60,121 (S7)        60,528
+1    59,341 (D1)        59,863
+2    60,313 (D2)        60,901
+3    60,405 (D3)        61,182 (second build)
+4    62,388 (D4)        62,968 (second build)
+==== ================== ====================
+
+Seeds 6 to 8 checked 48 of the 91 ECO windows on 003b607 (52.7%), and 58 of
+the 112 windows of all changed nets. Together they checked 135 windows of
+the die, and all nine draws 206 (52.0%, against 173 for S7 and D1 to D4).
+The draw leans to densely wired windows, and each seed added fewer ECO
+windows than the one before (30, 12, 6), so more seeds would close the rest
+slowly. These 43 ECO windows are still unchecked on 003b607 and go to
+``signoff/pending`` under ``tone_drc_windows``:
+
+.. code-block:: text
+
+   8,4 8,5 8,6 9,0 9,1 9,2 9,3 9,4 9,5 9,6 10,0 10,4 11,0 11,1 11,2 11,3 11,4 11,5 11,6 11,7 11,8 12,1 12,2 12,3 12,8 12,12 13,2 13,3 13,8 13,9 13,10 13,11 13,12 14,3 14,8 14,9 15,3 15,8 15,9 16,9 16,10 18,10 18,13
+
+Seeds 9 to 11 were not run, because the time for the task ran out. No ECO
+window was checked with the deck outside sign-off's draws.
+

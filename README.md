@@ -86,10 +86,17 @@ Open:
   clean-up removes the DAC front-end instance (a black box with inputs only),
   and every DAC comparison of the testbench fails before any mutant is
   drawn. A wrapper module listed under `[[mutants.keep]]` was tried too and
-  is removed the same way (runs M1 and M2). `make mutants-standin` stands in: the same check on the same runs
-  with only the DAC comparisons left out. It catches 30 of 30 mutants and
-  20 of 20 in control logic on the default draw. Mutants whose effect shows
-  only at the DAC pins would not be caught by it; none was drawn.
+  is removed the same way (runs M1 and M2). `make mutants-standin` stands in.
+  In 1.0 it ran with the DAC comparisons left out, on the same read that
+  drops the macro, so every cell that feeds only the DAC (level table,
+  pilots, headers, sign merge, idle code) was gone before a mutant was
+  drawn, and no mutant there could be drawn at all. It now runs on an
+  observation copy of the RTL whose code bus also leaves `dmfb` through a
+  port, and the bench makes its DAC comparisons on that port (runs M3 and
+  M4): 30 of 30 mutants (6 of them in `dmfb_frame`) and 20 of 20 in control
+  logic on the default draw, and `make test-standin-reach` shows it catching
+  a swapped level table that the old stand-in passes. The same row stands
+  for release 1.1 (`dmfb_tone:mutants`).
 - The DRC deck ran on 173 of the die's 396 windows over the five
   draws; the other windows are unchecked.
 - Drop, power and the SRAM timing rest on the kit's typical-only SRAM views and
@@ -103,14 +110,17 @@ Open:
 
 Weaknesses found along the way and not settled:
 
-- With seeds 2 and 4 the mutant stand-in leaves three survivors, each shown
-  equivalent under the specification's input rules and not by a proof: two
-  take away the reset of a flag (`rc_valid`, `lookup_valid`) whose input is
-  held by the reset itself, so they differ only at the first edge of a reset
-  that lasts at least 16 cycles, and one reloads the AXI read address at
-  every edge, which differs only after the address has been used. A fourth
-  survivor (a refused table read reloaded every cycle) is caught by
-  `idle_edge`. Seeds 0 and 3 leave none.
+- On seeds 2 and 4 the stand-in leaves two survivors in control logic,
+  each argued equivalent under the specification's input rules and not
+  proved: one takes away the reset of `lookup_valid`, whose input is held by
+  the reset itself, so it differs only at the first edge of a reset that
+  lasts at least 16 cycles, and one reloads the AXI read address at every
+  edge, which differs only after the address has been used. Three other
+  survivors of the new draws are answered by a check in `enable_strobe`
+  (run M3).
+- The control-logic draw seldom lands in `dmfb_frame` (1 of 80 over four
+  draws), and no drawn mutant of 1.1's default draw lies in the IDLE_ODD
+  logic, which the `tone` run and its lane-swap bad case cover instead.
 - A table access with a matcher index of 16 or more can't be made with 16
   matchers, so its SLVERR is untested.
 - The setup repair swings by tens of picoseconds with small changes
