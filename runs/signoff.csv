@@ -13,3 +13,17 @@ dmfb,setup_slack_ns,0.149879
 dmfb,synth_cells,32964
 dmfb,timed_endpoints,35286
 dmfb,wire_length_um,405640
+dmfb_tone,bench_symbols_per_matcher_cycle,8
+dmfb_tone,cell_area_um2,5942.04
+dmfb_tone,core_area_um2,35955
+dmfb_tone,die_area_um2,37623.4
+dmfb_tone,excepted_endpoints,8
+dmfb_tone,exceptions,6
+dmfb_tone,hold_slack_ns,0.012855
+dmfb_tone,max_delays_ns,3
+dmfb_tone,period_ns,1
+dmfb_tone,power_mw,161.979
+dmfb_tone,setup_slack_ns,0.149879
+dmfb_tone,synth_cells,33048
+dmfb_tone,timed_endpoints,35322
+dmfb_tone,wire_length_um,410895
