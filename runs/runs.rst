@@ -241,6 +241,16 @@ windows it ran. A record of each run follows the table.
      - 0
      -
      -
+   * - S9
+     - 003b607 (release 1.1)
+     - sign-off of 1.0 and 1.1, clean checkout, recorded
+     - +149.9 (both)
+     - 0
+     - +12.9 (FF, both)
+     - 0
+     - 0
+     - 5,926 and 5,942
+     - 213.4 x 168.5
 
 S1: trial synthesis and the matcher count
 -----------------------------------------
@@ -902,3 +912,63 @@ slowly. These 43 ECO windows are still unchecked on 003b607 and go to
 Seeds 9 to 11 were not run, because the time for the task ran out. No ECO
 window was checked with the deck outside sign-off's draws.
 
+
+T1, continued: the last three draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seeds 9 to 11 ran on the released layout (003b607) after the figures above,
+each in 745 to 760 s with three at once, and passed with no marker beyond the
+stock rules (59,799 to 61,838 stock markers). Run S9's own draw of dmfb_tone
+(seed 0) ran on a layout whose DEF is identical to 003b607's, so it counts
+too. With seeds 0 and 6 to 11, seven draws on the released layout checked 65
+of the 91 ECO windows, and 194 of the die's 396. Twelve seeds (0 to 11) are
+now spent, the limit set for this check, and the 26 ECO windows still
+unchecked stand in ``signoff/pending`` under ``tone_drc_windows``. They lie
+mostly in columns 8 to 16 of rows 0 to 9, between the register file and the
+DAC face, where the byte-enable, reset and value nets of the new flops run.
+
+S9: both releases from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 003b607 rebuilt
+release 1.0 from synthesis to GDS, ran its sign-off and own checks and its
+hand-off views, then applied the patch, ran the ECO on the rebuilt 1.0
+database, and did the same for release 1.1. It exited 0 in 40 minutes 33
+seconds on 8 threads. The 14 recorded figures of 1.0 equal those of S8, and
+the verdicts were
+
+.. code-block:: text
+
+   SIGNOFF OPEN dmfb (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, levels, faults, record
+   SIGNOFF OPEN dmfb_tone (not signed off): 28 passed; open: mutants; not applicable: lock, antenna, levels, faults, record
+
+with ``mutants`` on its ``tool:`` row in both. ``lock`` was not applicable
+because the clone had no locked limits beside it; ``signoff lock`` in the
+project's own tree passes. Every own check of both releases passed (clock
+report, SLVT and DAC drop, scan shift, equivalence, floorplan and chain
+checks, the four-state check, the stand-in, and for 1.1 the 13 simulator
+runs and the lane-swap bad case), and so did both hand-offs. The 1.1
+hand-off ran before the hand-off check was fixed (2ae97ba), so its summary
+left sign-off's slack out; the read-backs themselves passed. Excerpts are in
+``runs/S9/``.
+
+====================================== ===================== =====================
+figure (run S9)                        1.0 (dmfb)            1.1 (dmfb_tone)
+====================================== ===================== =====================
+setup slack SS / TT / FF (ps)          +149.9 / +255.6 /     +149.9 / +256.1 /
+                                       +293.8                +292.9
+hold slack SS / TT / FF (ps)           +35.5 / +20.8 / +12.9 +35.5 / +20.7 / +12.9
+scan shift setup SS, hold FF (ps)      +935.0, +12.9         +935.6, +12.9
+clk insertion SS (clock report, ps)    218.6                 218.8
+clk skew SS (clock report, ps)         61.0                  61.1
+DAC capture point SS (ps)              194.8 in [157.6,      195.0 in [157.7,
+                                       218.6]                218.8]
+static drop, worst rail and DAC pins   1.19%                 1.19%
+power at TT, workload (mW)             161.96                161.98
+synthesized cells                      32,964                33,048
+placed and routed cells (fill aside)   38,584                38,725
+cells added, removed, moved, resized   (start)               141, 0, 0, 0
+nets rerouted (sign-off's count)       (start)               392
+DRC markers beyond the stock rules     0 in its draw         0 in each of 7 draws
+ECO windows checked                                          65 of 91
+====================================== ===================== =====================

@@ -22,6 +22,33 @@ the command can't judge on this design and which stands in
 OPEN, not SIGNOFF PASS, and `signoff run --release`, in which nothing may stay open, ends SIGNOFF FAIL on that check alone (29 passed, record included). Every
 target below is met.
 
+**Release 1.1 is commit 003b607. It is not signed off either.** It adds
+one register, `IDLE_ODD` at 0x02C, which gives the odd lanes an idle code of
+their own, so that the converter team can drive a tone at half the symbol
+rate without framing (see the interface document, Odd-lane idle code, and
+the integration notes, Release 1.1). It is made as an ECO on the routed 1.0
+database: the 1.0 RTL, scripts and database stay as they are and rebuild,
+the RTL, model, testbench and vector case changes are one patch
+(`eco/idle_odd.patch`) that make applies to a copy, and `flow/tone_eco.tcl`
+edits the routed 1.0 database before fill. Run S9, `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of 003b607, rebuilt 1.0 with
+every recorded figure unchanged and 1.1 on top of it, and gave SIGNOFF OPEN
+for both, on the `mutants` tool row alone. The 1.1 sign-off configuration is
+`signoff/dmfb_tone.toml`, with the same locked limits and a [frozen] table
+against the routed 1.0 layout.
+
+| figure (run S9) | 1.0 (a95e44e layout) | 1.1 (003b607) |
+|---|---|---|
+| setup slack at SS, TT, FF | +149.9, +255.6, +293.8 ps | +149.9, +256.1, +292.9 ps |
+| hold slack at SS, TT, FF | +35.5, +20.8, +12.9 ps | +35.5, +20.7, +12.9 ps |
+| clk insertion and skew at SS | 218.6 ps, 61.0 ps | 218.8 ps, 61.1 ps |
+| DAC capture point at SS | 194.8 ps in [157.6, 218.6] | 195.0 ps in [157.7, 218.8] |
+| static drop, rail and DAC pins | 1.19% | 1.19% |
+| power at TT | 162.0 mW | 162.0 mW |
+| cells placed and routed | 38,584 | 38,725 (141 added, 0 removed, 0 moved) |
+| nets routed again | | 267 by the ECO, 392 changed in sign-off's count |
+| DRC beyond the stock rules | 0 | 0 in 7 draws on the released layout |
+
 The RTL is frozen as committed in 3a162ec, with one later change: the keep
 attribute on the DAC front-end instance (44f9739), made for the sign-off RTL
 comparison. Later RTL changes need a reason from a report, a review or a
@@ -98,7 +125,11 @@ Open:
   a swapped level table that the old stand-in passes. The same row stands
   for release 1.1 (`dmfb_tone:mutants`).
 - The DRC deck ran on 173 of the die's 396 windows over the five
-  draws; the other windows are unchecked.
+  draws of 1.0; the other windows are unchecked. On 1.1, 26 of the 91
+  windows that the ECO's new cells and rerouted nets reach stay unchecked
+  after twelve draws (`tone_drc_windows` in `signoff/pending`, run T1).
+- The ECO's router also reshaped 125 nets that the script did not list
+  (run T1), so sign-off counts 392 rerouted nets against the script's 267.
 - Drop, power and the SRAM timing rest on the kit's typical-only SRAM views and
   the macros' assumed power, so those figures are estimates.
 - The platform ships no layout of the fakeram SRAMs, and the DAC macro has
@@ -144,8 +175,11 @@ their bad cases, the scan shift simulation, the DAC views check, equivalence
 of the placed netlist with the RTL, `signoff run --early` on the placed DEF,
 the four-state check after reset and the `idle_edge` run with their bad
 cases, the bad cases of the clock report, the final checks and the hand-off
-read-backs, and the mutant stand-in. It took 3 minutes 45 seconds on 8 threads
-from a clean clone of 6395112.
+read-backs, and the mutant stand-in with its reach test (a swapped level
+table). For release 1.1 it applies the patch to a copy and runs the 1.1
+configuration's `lock,design,bench`, the stand-in on the patched copy and
+the `tone` run's lane-swap bad case. Before 1.1 it took 3 minutes 45
+seconds on 8 threads from a clean clone of 6395112.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 sign-off command and then the project's own checks of what it doesn't
@@ -154,10 +188,17 @@ shift of the routed netlist, equivalence of the routed netlist, floorplan
 check and chain check of the routed DEF, four-state check, mutant
 stand-in), writes the hand-off views into `build/handoff` and reads each of
 them back, and runs the hand-off bad cases that need the routed database.
+It then does the same for release 1.1 from the ECO (`signoff/dmfb_tone.toml`,
+with the 13 simulator runs of the patched copy and the lane-swap bad case
+among its own checks) and writes its views into `build/tone/handoff`.
 `make signoff SIGNOFF_ARGS=--record` also records the figures in
-`runs/signoff.csv`. It took 17 minutes on 8 threads (run S8).
+`runs/signoff.csv`. It took 40 minutes 33 seconds on 8 threads for both
+releases (run S9). The 1.1 DRC draws beyond sign-off's own are not part of
+it: they are `signoff run signoff/dmfb_tone.toml --only drc --seed N`, one
+folder each, measured by `scripts/drc_windows.py --eco` (run T1).
 
-`make handoff` writes the GDS, the LEF abstract, Liberty at SS, TT and FF,
+`make handoff` writes the views of both releases, 1.0's in `build/handoff`
+and 1.1's from the ECO database in `build/tone/handoff`: the GDS, the LEF abstract, Liberty at SS, TT and FF,
 the netlist, SPEF, a standalone SDC of each mode at each corner, the
 macros' views and models, and `HANDOFF.rst`, which says where each file came
 from. The integration notes tell the chip team how to place and time four
