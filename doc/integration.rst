@@ -589,9 +589,15 @@ multiplexer per code bit, and buffers that carry the odd lanes' idle code to
 the 64 odd lanes of the code register beside the DAC front-end. The new
 flip-flops are clocked from an ungated leaf of the ``clk`` tree. The paths
 from them to the code register are timed as ordinary single-cycle paths, with
-no exception. Release 1.1 must meet the same limits as release 1.0.
+no exception. Release 1.1 meets the same limits as release 1.0 (run S9):
+the ECO adds 141 cells and moves or removes none, setup at SS stays at
++149.9 ps and hold at FF at +12.9 ps, and ``clk`` insertion at SS moves from
+218.6 to 218.8 ps with the DAC capture point at 195.0 ps inside the window
+of 157.7 to 218.8 ps. The ports, pins, outline and every 1.0 cell's place
+are those of release 1.0, so the integration figures above hold for both.
 
 The nine flip-flops join the scan chains, one to a chain, so that the chains
-stay within one flop of each other. The chain lengths and scan order of
+stay within one flop of each other (13 chains of 469 flops and 3 of 468).
+The chain lengths and scan order of
 release 1.1 therefore differ from those under `Scan`_, and the pattern tool
 must take them from the routed netlist of release 1.1.
