@@ -12,7 +12,7 @@ converter team's DAC front-end macro. It is one flat level in ASAP7 at
 
 *Routed layout of release 1.0 (runs S7 and S8), drawn by `flow/picture.tcl`: table SRAM pairs
 in a north and a south row, staging SRAMs north-east, the DAC macro on the
-east edge. The placement alone is in `doc/images/placed.png`.*
+east edge. The placement alone is in `doc/images/placed.png`, and the routed layout of release 1.1, the same layout with the ECO, in `doc/images/routed_1_1.png` (drawn from the layout of 003b607, which run S9 rebuilt).*
 
 **Release 1.0 is commit a95e44e. dmfb is not signed off.** The release run
 S8, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
