@@ -178,8 +178,8 @@ cases, the bad cases of the clock report, the final checks and the hand-off
 read-backs, and the mutant stand-in with its reach test (a swapped level
 table). For release 1.1 it applies the patch to a copy and runs the 1.1
 configuration's `lock,design,bench`, the stand-in on the patched copy and
-the `tone` run's lane-swap bad case. Before 1.1 it took 3 minutes 45
-seconds on 8 threads from a clean clone of 6395112.
+the `tone` run's lane-swap bad case. It took 7 minutes 26 seconds from a
+clean clone of 59e5ea0, run as CI runs it (`.ci/run` with no HOME).
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 sign-off command and then the project's own checks of what it doesn't
