@@ -14,6 +14,18 @@ FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 
+# Settings of a speed grade, empty for releases 1.0 and 1.1, whose scripts then take their own
+# values: a core given as width and height (um), a bound on the starting utilization, and the setup
+# repair margins of the clock tree and global route stages (ps). Those given count into every
+# stage's input sums.
+FLOW_CORE ?=
+FLOW_UTILIZATION_MAX ?=
+FLOW_CTS_SETUP_MARGIN ?=
+FLOW_GROUTE_SETUP_MARGIN ?=
+export FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN
+FLOW_SETTINGS := $(strip $(foreach name,FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN,\
+                   $(if $($(name)),$(name)=$(subst $(space),_,$(strip $($(name)))))))
+
 STAMPS := $(FLOW_BUILD)/stamps
 SDC_FILES := $(FLOW_SDC) constraints/common.sdc
 DAC_VIEWS := views/dac_frontend.lef views/dac_frontend_SS.lib views/dac_frontend_TT.lib views/dac_frontend_FF.lib
@@ -36,7 +48,7 @@ FINAL_INPUTS = flow/finish.tcl $(LATE_COMMON) $(FLOW_BUILD)/9_eco.odb
 # $(call hash_inputs,STAMP,FILES) renews the stamp only when the sums differ.
 define hash_inputs
 @mkdir -p $(STAMPS)
-@sha256sum $(2) > $(STAMPS)/$(1).new
+@{ sha256sum $(2); $(if $(FLOW_SETTINGS),echo "settings $(FLOW_SETTINGS)";) } > $(STAMPS)/$(1).new
 @if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha256; then rm $(STAMPS)/$(1).new; \
   else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha256; fi
 endef
@@ -671,3 +683,134 @@ mutants-standin-tone: $(TONE_DESIGN)
 	@grep -q 'defines = \["DMFB_OBS_CODE"\]' $(TONE_STANDIN_CONFIG) || { echo "FAIL  the tone run's entry was not found"; exit 1; }
 	$(MAKE) --no-print-directory mutants-standin STANDIN_DESIGN=$(TONE_DESIGN) STANDIN_CONFIG=$(TONE_STANDIN_CONFIG) \
 	  STANDIN_DIR=$(TONE_DIR)/standin BENCH_FILES=$(TONE_SRC)/tb/dmfb_tb.sv
+
+# Release 2.0: the 1.2 GHz grade
+# A new implementation of release 1.1's function at 0.833 ns, in a build folder of its own: the
+# 1.0 sources with eco/idle_odd.patch and then each of FAST_PATCHES applied (build/fast/src, whose
+# design file gives the grade's periods), synthesized, placed and routed again by the same stage
+# scripts with the grade's constraints (constraints/fast) and settings. The 1.0 and 1.1 folders,
+# scripts and settings are untouched by it. Every stage of the grade is the 1.0 target run by an
+# inner make with the grade's folders.
+FAST_DIR := build/fast
+FAST_SRC := $(FAST_DIR)/src
+FAST_DESIGN := $(FAST_SRC)/design.json
+FAST_FLOW := $(FAST_DIR)/flow
+FAST_NETLIST = $(FAST_DIR)/synth/dmfb.v
+FAST_CONSTRAINTS := constraints/fast
+FAST_PATCHES :=
+FAST_SOURCES = $(TONE_SOURCES) scripts/fast_copy.py $(FAST_PATCHES)
+# The grade's settings (physical design notes, section "Release 2.0"): the 1.0 core as given, its
+# starting utilization at most 47%, and the setup repair margins of 1.0 scaled to 0.833 ns.
+FAST_CORE := 213.408 168.48
+FAST_SETTINGS = FLOW_CORE="$(FAST_CORE)" FLOW_UTILIZATION_MAX=0.47 FLOW_CTS_SETUP_MARGIN=133 FLOW_GROUTE_SETUP_MARGIN=117
+FAST_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(FAST_DESIGN) SYNTH_DIR=$(FAST_DIR)/synth \
+  SYNTH_SDC=$(FAST_CONSTRAINTS)/func.sdc FLOW_BUILD=$(FAST_FLOW) FLOW_NETLIST=$(FAST_NETLIST) \
+  FLOW_SDC=$(FAST_CONSTRAINTS)/func.sdc $(FAST_SETTINGS) EQCHECK_DIR=$(FAST_DIR)/eqcheck SCAN_DIR=$(FAST_DIR)/scan \
+  GDS_DIR=$(FAST_DIR)/gds BENCH_FILES=$(FAST_SRC)/tb/dmfb_tb.sv SIM_PERIOD=0.833
+
+.PHONY: fast-src fast-synth fast-place fast-route fast
+
+$(STAMPS)/fast_src.sha256: FORCE
+	$(call hash_inputs,fast_src,$(FAST_SOURCES))
+$(FAST_DESIGN): $(STAMPS)/fast_src.sha256
+	python3 scripts/fast_copy.py --patch eco/idle_odd.patch $(addprefix --then ,$(FAST_PATCHES)) --out $(FAST_SRC)
+fast-src: $(FAST_DESIGN)
+
+fast-synth: $(FAST_DESIGN)
+	$(FAST_MAKE) synth
+fast-place: $(FAST_DESIGN)
+	$(FAST_MAKE) place
+fast-route: $(FAST_DESIGN)
+	$(FAST_MAKE) route
+fast: $(FAST_DESIGN)
+	$(FAST_MAKE) gds synth
+
+.PHONY: signoff-fast-run signoff-sources-fast signoff-early-fast gate-checks-fast equiv-placed-fast equiv-fast \
+        check-floorplan-fast check-floorplan-fast-placed check-chains-fast clock-report-fast check-final-fast \
+        scan-shift-fast scan-shift-fast-placed sim-fast sim-xcheck-fast mutants-standin-fast \
+        test-check-floorplan-fast handoff-fast path-groups-fast
+FAST_SIGNOFF := build/signoff-fast
+FAST_SIGNOFF_REPORT ?= $(FAST_SIGNOFF)/report.json
+FAST_TESTS := $(SIM_TESTS) tone
+
+signoff-fast-run: $(FAST_DESIGN) check-views
+	$(FAST_MAKE) gds synth
+	signoff run signoff/dmfb_fast.toml -j 8 --out $(FAST_SIGNOFF) $(SIGNOFF_ARGS)
+
+signoff-sources-fast: $(FAST_DESIGN)
+	signoff run signoff/dmfb_fast.toml -j 8 --only lock,design,bench --out $(FAST_SIGNOFF)-sources
+
+# Constraints and taps of the grade on its placed design
+signoff-early-fast: $(FAST_DESIGN)
+	$(FAST_MAKE) place
+	signoff run signoff/dmfb_fast.toml -j 8 --early $(FAST_FLOW)/5_dplace.def --out $(FAST_SIGNOFF)-early
+
+gate-checks-fast: $(FAST_DESIGN)
+	$(FAST_MAKE) gate-checks
+equiv-placed-fast: $(FAST_DESIGN)
+	$(FAST_MAKE) equiv-placed
+equiv-fast: $(FAST_DESIGN)
+	$(FAST_MAKE) equiv-final
+
+# The grade's floorplan is held to the 1.0 core and die, to a starting utilization of at most 47%
+# and to a synthesized cell area of at most 5,169 um2, on the placed design; the routed design is
+# read for the chains, which the tree stage stitches again.
+FAST_FLOORPLAN_ARGS := --core $(FAST_CORE) --utilization-max 0.47 --cell-area-max 5169
+check-floorplan-fast: $(FAST_DESIGN)
+	$(FAST_MAKE) place
+	python3 scripts/check_floorplan.py $(FAST_FLOW)/5_dplace.def --floorplan $(FAST_FLOW)/1_floorplan.def \
+	  $(FAST_FLOORPLAN_ARGS)
+check-chains-fast: $(FAST_DESIGN)
+	$(FAST_MAKE) final
+	python3 scripts/check_floorplan.py $(FAST_FLOW)/10_final.def --chains-only
+
+# The same check must fail on the grade's netlist padded with 400 um2 of unconnected flops, which
+# takes it over the area budget and the utilization ceiling; the floorplan stage must stop on it
+# too, when given the ceiling.
+FAST_BAD := $(FAST_DIR)/floorplan-bad
+test-check-floorplan-fast: $(FAST_DESIGN)
+	$(FAST_MAKE) synth
+	@rm -rf $(FAST_BAD) && mkdir -p $(FAST_BAD)/stop
+	@python3 tests/cases/fast_over_budget/pad_netlist.py $(FAST_NETLIST) $(FAST_BAD)/dmfb.v --area 400
+	@FLOW_BUILD=$(FAST_BAD)/stop FLOW_NETLIST=$(FAST_BAD)/dmfb.v FLOW_CORE="$(FAST_CORE)" FLOW_UTILIZATION_MAX=0.47 \
+	  $(PNR) flow/floorplan.tcl > $(FAST_BAD)/stop/floorplan.log 2>&1; status=$$?; \
+	grep -o 'cells and macros fill .*' $(FAST_BAD)/stop/floorplan.log | head -1; \
+	[ $$status -ne 0 ] && grep -q "over the grade's 0.470" $(FAST_BAD)/stop/floorplan.log \
+	  || { echo "FAIL  the floorplan stage did not stop on the padded netlist"; exit 1; }
+	@FLOW_BUILD=$(FAST_BAD) FLOW_NETLIST=$(FAST_BAD)/dmfb.v FLOW_CORE="$(FAST_CORE)" \
+	  $(PNR) flow/floorplan.tcl > $(FAST_BAD)/floorplan.log 2>&1 || { tail -20 $(FAST_BAD)/floorplan.log; exit 1; }
+	@python3 scripts/check_floorplan.py $(FAST_BAD)/1_floorplan.def --floorplan $(FAST_BAD)/1_floorplan.def \
+	  $(FAST_FLOORPLAN_ARGS) > $(FAST_BAD)/check.log 2>&1; status=$$?; \
+	grep -E '^(PASS|MISS)  (outline|utilization|cell_area)' $(FAST_BAD)/check.log; \
+	if [ $$status -ne 1 ]; then echo "FAIL  the check returned $$status on the padded netlist, not 1"; exit 1; fi; \
+	for item in utilization cell_area; do \
+	  grep -q "^MISS  $$item" $(FAST_BAD)/check.log || { echo "FAIL  no miss reported for $$item"; exit 1; }; \
+	done; \
+	grep -q '^PASS  outline' $(FAST_BAD)/check.log || { echo "FAIL  the outline of the padded floorplan moved"; exit 1; }; \
+	echo "PASS  the grade's floorplan check and stage fail on the netlist over the budget"
+
+# Clock report, SLVT share and DAC pin drop, scan shift and the four-state check of the grade
+clock-report-fast: $(FAST_DESIGN)
+	$(FAST_MAKE) clock-report
+check-final-fast: $(FAST_DESIGN)
+	$(FAST_MAKE) final
+	python3 scripts/check_final.py --def $(FAST_FLOW)/10_final.def --vdd $(FAST_SIGNOFF)/ir/VDD.voltage.csv \
+	  --vss $(FAST_SIGNOFF)/ir/VSS.voltage.csv
+scan-shift-fast: $(FAST_DESIGN)
+	$(FAST_MAKE) scan-shift-final
+scan-shift-fast-placed: $(FAST_DESIGN)
+	$(FAST_MAKE) scan-shift
+
+# Every bench run of 1.1 and the tone run on the grade's copy, at the grade's clock period
+sim-fast: $(FAST_DESIGN)
+	$(FAST_MAKE) sim SIM_DIR=$(FAST_DIR)/tb SIM_TESTS="$(FAST_TESTS)"
+sim-xcheck-fast: $(FAST_DESIGN)
+	$(FAST_MAKE) sim-xcheck XCHECK_FILES=$(FAST_SRC)/tb/dmfb_xcheck_tb.sv SIM_POPPY_DIR=$(FAST_DIR)/tb-poppy
+
+# Worst setup paths at SS by group on a stage of the grade (PATHS_STAGE, 5_dplace by default)
+PATHS_STAGE ?= 5_dplace
+path-groups-fast: $(FAST_DESIGN)
+	@FLOW_BUILD=$(FAST_FLOW) FLOW_SDC=$(FAST_CONSTRAINTS)/func.sdc PATHS_STAGE=$(PATHS_STAGE) \
+	  $(PNR) scripts/path_groups.tcl > $(FAST_FLOW)/path_groups_$(PATHS_STAGE).log 2>&1 \
+	  || { tail -20 $(FAST_FLOW)/path_groups_$(PATHS_STAGE).log; exit 1; }
+	@cat $(FAST_FLOW)/reports/path_groups_$(PATHS_STAGE).rpt

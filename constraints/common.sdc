@@ -48,15 +48,19 @@ set_load 4 [all_outputs]
 # rst_n and axi_rst_n arrive with no timing relation to either clock and feed only the first flop of
 # their two-flop synchronizers. A zero input delay on the capturing clock gives the timer an arrival
 # to start from, and a bound of one period of that clock replaces the setup check, so the
-# synchronizer keeps its full cycle to resolve.
+# synchronizer keeps its full cycle to resolve. The bounds belong to the speed grade: a grade's mode
+# file sets reset_bound_clk and reset_bound_axi (ps) before it sources this file, and releases 1.0
+# and 1.1 keep the defaults of 1,000 and 2,000 ps, one period of each clock at 1.0 GHz.
+if {![info exists reset_bound_clk]} { set reset_bound_clk 1000 }
+if {![info exists reset_bound_axi]} { set reset_bound_axi 2000 }
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
 # Bound on the asynchronous core reset, one clk period.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $reset_bound_clk -from [get_ports rst_n]
 # A hold check means nothing for an asynchronous reset input.
 set_false_path -hold -from [get_ports rst_n]
 # Bound on the asynchronous AXI reset, one axi_clk period.
-set_max_delay -ignore_clock_latency 2000 -from [get_ports axi_rst_n]
+set_max_delay -ignore_clock_latency $reset_bound_axi -from [get_ports axi_rst_n]
 # No hold check on the asynchronous AXI reset input.
 set_false_path -hold -from [get_ports axi_rst_n]
 

@@ -13,6 +13,15 @@ set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$project_dir/constraints/func.sdc"}]
 set top dmfb
 
+# Settings that belong to a speed grade come from the environment, and a stage without them takes
+# release 1.0's value. The Makefile counts each one given into the stage's input sums.
+proc flow_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 # Placement and repair run at the slow corner; a report script may set another first.
 if {![info exists corner]} {
   set corner SS

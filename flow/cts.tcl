@@ -265,8 +265,9 @@ report_clock_latency -digits 1 > $report_dir/cts_latency_before_repair.rpt
 # kept whatever the first pass left, +50 to +100 ps. Its aim is therefore set near what it can
 # reach, at a cost of a few percent of SLVT cells. Hold repair may use the kit's delay cells
 # (HB1xp67 to HB4xp67), which the *xp* pattern bars elsewhere, because one of them does the work
-# of a chain of two to four buffers.
-set setup_margin 160
+# of a chain of two to four buffers. The setup margin is tied to the period, so it is a setting of
+# the speed grade (FLOW_CTS_SETUP_MARGIN, ps), and 160 ps is release 1.0's.
+set setup_margin [flow_setting FLOW_CTS_SETUP_MARGIN 160]
 set hold_margin 10
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design

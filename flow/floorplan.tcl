@@ -85,9 +85,26 @@ set channel [expr {$pair_pitch - $pair_width}]
 
 set arranged_width [expr {$west_min + 3 * $pair_pitch + $pair_width + $east_min \
   + $stage_width + $frame_column + $dac_width}]
-set core_width [expr {max(sqrt($core_target * $aspect_start), $arranged_width)}]
-set core_width [expr {ceil($core_width / $width_step) * $width_step}]
-set core_height [expr {round($core_target / $core_width / $height_step) * $height_step}]
+# A speed grade may take a core as given (FLOW_CORE, width and height in um) instead of deriving
+# it from the cell area, and bound its starting utilization (FLOW_UTILIZATION_MAX): release 2.0 keeps
+# the 1.0 core, so that it drops into a 1.0 slot. The given core must still hold the arrangement.
+set given_core [flow_setting FLOW_CORE {}]
+set utilization_max [flow_setting FLOW_UTILIZATION_MAX {}]
+if {[llength $given_core]} {
+  lassign $given_core core_width core_height
+  if {$core_width < $arranged_width} {
+    error [format "the given core is %.3f um wide, and the arrangement needs %.3f um" $core_width $arranged_width]
+  }
+  set starting [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  if {$utilization_max ne {} && $starting > $utilization_max} {
+    error [format "cells and macros fill %.3f of the given core, over the grade's %.3f (cell area %.1f um2)" \
+      $starting $utilization_max $cell_area]
+  }
+} else {
+  set core_width [expr {max(sqrt($core_target * $aspect_start), $arranged_width)}]
+  set core_width [expr {ceil($core_width / $width_step) * $width_step}]
+  set core_height [expr {round($core_target / $core_width / $height_step) * $height_step}]
+}
 set aspect [expr {$core_width / $core_height}]
 
 # The outline is not grown to make the arrangement fit: a core that misses the aspect range or
@@ -218,8 +235,15 @@ place_pins -hor_layers M4 -ver_layers M5
 set out [open $report_dir/floorplan.rpt w]
 puts $out [format "cell area          %10.1f um2" $cell_area]
 puts $out [format "macro area         %10.1f um2" $macro_area]
-puts $out [format "target utilization %10.2f" $utilization]
-puts $out [format "target core        %10.1f um2" $core_target]
+if {[llength $given_core]} {
+  puts $out [format "given core         %10.3f x %.3f um" {*}$given_core]
+  if {$utilization_max ne {}} {
+    puts $out [format "utilization max    %10.3f" $utilization_max]
+  }
+} else {
+  puts $out [format "target utilization %10.2f" $utilization]
+  puts $out [format "target core        %10.1f um2" $core_target]
+}
 puts $out [format "arranged width     %10.3f um" $arranged_width]
 puts $out [format "least height       %10.3f um" $height_min]
 puts $out [format "core               %10.3f x %.3f um, %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]

@@ -20,8 +20,9 @@ global_route -congestion_report_file $report_dir/congestion.rpt -critical_nets_p
 # Repair
 # Cells that the repair adds or moves are routed again in one incremental pass.
 estimate_parasitics -global_routing
-# The margins and the delay cells are as at the clock tree stage.
-set setup_margin 140
+# The margins and the delay cells are as at the clock tree stage. The setup margin is a setting of
+# the speed grade (FLOW_GROUTE_SETUP_MARGIN, ps), and 140 ps is release 1.0's.
+set setup_margin [flow_setting FLOW_GROUTE_SETUP_MARGIN 140]
 set hold_margin 10
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design

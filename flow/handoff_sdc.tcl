@@ -47,7 +47,7 @@ namespace eval ::handoff {
       return
     }
     set file [file normalize [dict get $site file]]
-    if {[file dirname $file] ne $::handoff::constraint_dir} {
+    if {[file dirname $file] ni $::handoff::constraint_dirs} {
       lappend strays "[lindex $command_words 0] in $file"
       return
     }
@@ -59,6 +59,10 @@ set project_dir [file normalize $project_dir]
 set ::handoff::constraint_dir [file normalize [expr {[info exists ::env(HANDOFF_CONSTRAINTS)] ?
   $::env(HANDOFF_CONSTRAINTS) : "$project_dir/constraints"}]]
 set mode_sdc $::handoff::constraint_dir/$mode.sdc
+# A speed grade's mode files lie in a folder of their own and source the common constraints from
+# the project's constraints folder, so both folders may hold the recorded commands.
+set ::handoff::constraint_dirs [lsort -unique [list $::handoff::constraint_dir \
+  [file normalize $project_dir/constraints]]]
 
 set traced {}
 foreach pattern {set_* create_* group_path unset_* remove_* reset_* delete_* current_design} {

@@ -20,6 +20,14 @@ proc scan_load_of {net} {
   return NULL
 }
 
+# A repeater is a buffer or an inverter on its A pin. Repair may rebuild a port's buffer as a pair
+# of inverters, so the chain is followed through both; a pair keeps the chain's polarity, and the
+# scan shift simulation of the routed netlist would show an odd count.
+proc is_repeater {term} {
+  set master [[[$term getInst] getMaster] getName]
+  return [expr {([string match BUF* $master] || [string match INV* $master]) && [[$term getMTerm] getName] eq "A"}]
+}
+
 proc scan_output_of {inst} {
   if {[string match DLL* [[$inst getMaster] getName]]} {
     return [$inst findITerm Q]
@@ -27,7 +35,7 @@ proc scan_output_of {inst} {
   return [$inst findITerm QN]
 }
 
-# Buffers from a net to a port, in order, or nothing if buffers alone don't lead there
+# Repeaters from a net to a port, in order, or nothing if repeaters alone don't lead there
 proc port_path {net port} {
   set path {}
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -39,8 +47,7 @@ proc port_path {net port} {
     set next NULL
     foreach term [$net getITerms] {
       set buffer [$term getInst]
-      if {[string match BUF* [[$buffer getMaster] getName]] && [[$term getMTerm] getName] eq "A"
-          && [port_reached [[$buffer findITerm Y] getNet] $port 8]} {
+      if {[is_repeater $term] && [port_reached [[$buffer findITerm Y] getNet] $port 8]} {
         set next $buffer
       }
     }
@@ -64,12 +71,39 @@ proc port_reached {net port depth} {
   }
   foreach term [$net getITerms] {
     set buffer [$term getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]] && [[$term getMTerm] getName] eq "A"
-        && [port_reached [[$buffer findITerm Y] getNet] $port [expr {$depth - 1}]]} {
+    if {[is_repeater $term] && [port_reached [[$buffer findITerm Y] getNet] $port [expr {$depth - 1}]]} {
       return 1
     }
   }
   return 0
+}
+
+# The scan input behind a net that has none of its own: behind one buffer, as repair leaves it, or
+# else behind up to four repeaters with an even count of inverters, where repair rebuilt a link
+# through a pair of inverters or through an inverter of the logic. Returns the load, or NULL, and
+# the repeaters passed.
+proc scan_load_behind {net} {
+  set frontier [list [list $net {} 0]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach item $frontier {
+      lassign $item from passed inverted
+      foreach term [$from getITerms] {
+        if {![is_repeater $term]} { continue }
+        set repeater [$term getInst]
+        set odd [expr {$inverted ^ [string match INV* [[$repeater getMaster] getName]]}]
+        set out [[$repeater findITerm Y] getNet]
+        if {$out eq "NULL"} { continue }
+        set found [scan_load_of $out]
+        if {$found ne "NULL" && !$odd} {
+          return [list $found [concat $passed [list $repeater]]]
+        }
+        lappend next [list $out [concat $passed [list $repeater]] $odd]
+      }
+    }
+    set frontier $next
+  }
+  return [list NULL {}]
 }
 
 # Elements of a chain in order, from the net on its first scan input to the net into scan_out
@@ -79,7 +113,7 @@ proc trace_chain {block chain} {
   set load [scan_load_of $net]
   for {set depth 0} {$load eq "NULL" && $depth < 8} {incr depth} {
     foreach term [$net getITerms] {
-      if {[string match BUF* [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq "A"} {
+      if {[is_repeater $term]} {
         set net [[[$term getInst] findITerm Y] getNet]
         set load [scan_load_of $net]
         break
@@ -92,6 +126,7 @@ proc trace_chain {block chain} {
   set head $net
   set elements {}
   set link_buffers {}
+  set deep_links {}
   while {$load ne "NULL"} {
     set inst [$load getInst]
     if {[llength $elements] > 10000} {
@@ -102,7 +137,7 @@ proc trace_chain {block chain} {
     set load [scan_load_of $net]
 
     # Where repair buffered a link, the link is joined again directly, and a buffer left with no
-    # load is dropped.
+    # load is dropped. Deeper links keep their repeaters apart, to be dropped from the far end.
     if {$load eq "NULL"} {
       foreach term [$net getITerms] {
         set buffer [$term getInst]
@@ -114,6 +149,12 @@ proc trace_chain {block chain} {
             break
           }
         }
+      }
+    }
+    if {$load eq "NULL"} {
+      lassign [scan_load_behind $net] load passed
+      if {$load ne "NULL"} {
+        lappend deep_links $passed
       }
     }
   }
@@ -132,7 +173,7 @@ proc trace_chain {block chain} {
     }
     set out_buffer [lindex $path $index]
   }
-  return [list $head $elements $out_buffer $link_buffers]
+  return [list $head $elements $out_buffer $link_buffers $deep_links]
 }
 
 # Reset port behind a data net, through buffers
@@ -172,7 +213,7 @@ proc order_chains_by_leaf {block chain_count report_file} {
   puts $out [format "%5s %6s %7s %7s %9s %9s" chain flops leaves_before leaves_after wire_before wire_after]
   set totals {0 0}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lassign [trace_chain $block $chain] head elements out_buffer link_buffers
+    lassign [trace_chain $block $chain] head elements out_buffer link_buffers deep_links
 
     # The part up to the lockup latch (another domain's flops) keeps its order.
     set fixed {}
@@ -256,6 +297,16 @@ proc order_chains_by_leaf {block chain_count report_file} {
       if {[llength [$buffer_net getITerms]] == 1 && ![llength [$buffer_net getBTerms]]} {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $buffer_net
+      }
+    }
+    foreach passed $deep_links {
+      foreach repeater [lreverse $passed] {
+        set repeater_net [[$repeater findITerm Y] getNet]
+        if {[llength [$repeater_net getITerms]] != 1 || [llength [$repeater_net getBTerms]]} {
+          break
+        }
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $repeater_net
       }
     }
 

@@ -39,6 +39,9 @@ ASPECT_RANGE = (1.0, 1.3)
 # Placement adds taps, port buffers and repairs to the floorplan's cells.
 UTILIZATION_GROWTH = 0.10
 
+# Core margin inside the die on every side, um, as the floorplan script sets it
+CORE_MARGIN = 2.16
+
 # Row pieces under this length beside a macro get no taps.
 TAP_ROW_MIN = 14.0
 
@@ -253,6 +256,20 @@ def starting_utilization(design, macros, row_height):
     return used / area(core_box(design, row_height))
 
 
+def floorplan_cell_area(design, macros):
+    """Synthesis cells alone, from the floorplan stage: no macro, tap or end cap."""
+    used = 0.0
+    for component in design["components"].values():
+        master = macros.get(component["master"])
+        if master is None:
+            raise Unreadable(f"no LEF for {component['master']}")
+        if master["class"].startswith("BLOCK") or master["class"] == "CORE WELLTAP" \
+                or master["class"].startswith("ENDCAP"):
+            continue
+        used += master["width"] * master["height"]
+    return used
+
+
 def check_scan(report, design, components):
     # Scan: every flop is a scan flop whose SE sees scan_en through buffers
     plain = [name for name, component in components.items()
@@ -268,7 +285,8 @@ def check_scan(report, design, components):
     check_chains(report, design, scan_flops)
 
 
-def check(def_path, floorplan_path, flow_dir, chains_only=False):
+def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None, utilization_max=None,
+          cell_area_max=None):
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
     lef_files = [platform / "asap7_tech_1x_201209.lef"]
     lef_files += [platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
@@ -299,18 +317,40 @@ def check(def_path, floorplan_path, flow_dir, chains_only=False):
         return report
 
     # Outline and utilization
+    # A speed grade that keeps a given core (release 2.0 keeps the 1.0 one) is held to that core, to
+    # the die around it, and to a ceiling on its starting utilization, instead of to the target.
     aspect = core_width / core_height
-    report.item("outline", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
-                f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f} "
-                f"({ASPECT_RANGE[0]} to {ASPECT_RANGE[1]})")
+    aspect_ok = ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]
+    if given_core:
+        want_die = (given_core[0] + 2 * CORE_MARGIN, given_core[1] + 2 * CORE_MARGIN)
+        same = (abs(core_width - given_core[0]) < 0.0015 and abs(core_height - given_core[1]) < 0.0015
+                and abs(die_width - want_die[0]) < 0.0015 and abs(die_height - want_die[1]) < 0.0015)
+        report.item("outline", aspect_ok and same,
+                    f"core {core_width:.3f} x {core_height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
+                    f"aspect {aspect:.3f}; want core {given_core[0]:.3f} x {given_core[1]:.3f} um, "
+                    f"die {want_die[0]:.3f} x {want_die[1]:.3f} um")
+    else:
+        report.item("outline", aspect_ok,
+                    f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f} "
+                    f"({ASPECT_RANGE[0]} to {ASPECT_RANGE[1]})")
     floorplan = design if Path(floorplan_path).resolve() == Path(def_path).resolve() else read_def(floorplan_path)
     starting = starting_utilization(floorplan, macros, row_height)
-    report.item("utilization", abs(starting - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE + 1e-9,
-                f"{starting:.3f} at the floorplan ({Path(floorplan_path).name}), "
-                f"want {UTILIZATION_TARGET} +/- {UTILIZATION_TOLERANCE}")
+    if utilization_max is not None:
+        report.item("utilization", starting <= utilization_max + 1e-9,
+                    f"{starting:.3f} at the floorplan ({Path(floorplan_path).name}), want at most {utilization_max}")
+        ceiling = utilization_max
+    if cell_area_max is not None:
+        cells = floorplan_cell_area(floorplan, macros)
+        report.item("cell_area", cells <= cell_area_max + 1e-6,
+                    f"{cells:.1f} um2 of synthesized cells at the floorplan, want at most {cell_area_max:.0f}")
+    else:
+        report.item("utilization", abs(starting - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE + 1e-9,
+                    f"{starting:.3f} at the floorplan ({Path(floorplan_path).name}), "
+                    f"want {UTILIZATION_TARGET} +/- {UTILIZATION_TOLERANCE}")
+        ceiling = UTILIZATION_TARGET
     used = sum(area(footprint(component, macros)) for component in components.values())
     placed = used / area(core)
-    limit = UTILIZATION_TARGET + UTILIZATION_GROWTH
+    limit = ceiling + UTILIZATION_GROWTH
     report.item("placed", placed <= limit,
                 f"{placed:.3f} of the core after placement, at most {limit:.2f} (target plus growth)")
 
@@ -652,12 +692,19 @@ def main():
                         "(default: 1_floorplan.def beside the placed DEF)")
     parser.add_argument("--flow", default=str(ROOT / "flow"), help="folder of the layout scripts")
     parser.add_argument("--chains-only", action="store_true", help="only the scan items, for a routed DEF")
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="a speed grade's given core, um: the core and the die around it must equal it")
+    parser.add_argument("--utilization-max", type=float,
+                        help="a speed grade's ceiling on the starting utilization, in place of the target")
+    parser.add_argument("--cell-area-max", type=float,
+                        help="a speed grade's budget for the synthesized cell area, um2")
     args = parser.parse_args()
     floorplan = args.floorplan or str(Path(args.def_file).with_name("1_floorplan.def"))
 
     # A miss exits 1, anything that can't be read 2.
     try:
-        report = check(args.def_file, floorplan, Path(args.flow), args.chains_only)
+        report = check(args.def_file, floorplan, Path(args.flow), args.chains_only, args.core, args.utilization_max,
+                       args.cell_area_max)
     except (Unreadable, OSError, ValueError, KeyError, AttributeError) as error:
         print(f"ERROR  can't check {args.def_file}: {error}")
         return 2
