@@ -15,15 +15,22 @@ FLOW_SDC ?= constraints/func.sdc
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 
 # Settings of a speed grade, empty for releases 1.0 and 1.1, whose scripts then take their own
-# values: a core given as width and height (um), a bound on the starting utilization, and the setup
-# repair margins of the clock tree and global route stages (ps). Those given count into every
-# stage's input sums.
+# values: a core given as width and height (um), a bound on the starting utilization, the setup
+# repair margins of the clock tree and global route stages (ps), and how far ahead of their
+# earliest launching register the tree stage clocks the SRAMs (ps) and from how many levels of the
+# tree it may feed them, and the setup slack that hold repair must leave (ps). Those given count
+# into every stage's input sums.
 FLOW_CORE ?=
 FLOW_UTILIZATION_MAX ?=
 FLOW_CTS_SETUP_MARGIN ?=
 FLOW_GROUTE_SETUP_MARGIN ?=
-export FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN
-FLOW_SETTINGS := $(strip $(foreach name,FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN,\
+FLOW_SRAM_LEAD ?=
+FLOW_SRAM_FEED_LEVELS ?=
+FLOW_HOLD_SETUP_MARGIN ?=
+export FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN FLOW_SRAM_LEAD FLOW_SRAM_FEED_LEVELS \
+  FLOW_HOLD_SETUP_MARGIN
+FLOW_SETTINGS := $(strip $(foreach name,FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN FLOW_SRAM_LEAD \
+                   FLOW_SRAM_FEED_LEVELS FLOW_HOLD_SETUP_MARGIN,\
                    $(if $($(name)),$(name)=$(subst $(space),_,$(strip $($(name)))))))
 
 STAMPS := $(FLOW_BUILD)/stamps
@@ -177,7 +184,8 @@ $(GDS_FILE): $(STAMPS)/gds.sha256
 # Whole sign-off: the command on the routed layout, then the project's own checks of what it
 # doesn't measure, and the hand-off views. Every part runs even when an earlier one fails, and the
 # target fails if any did.
-# Release 1.1 follows, from the ECO on the 1.0 database, with its own checks and views.
+# Release 1.1 follows, from the ECO on the 1.0 database, with its own checks and views, and then
+# release 2.0, the 1.2 GHz grade, from its own build.
 OWN_CHECKS := clock-report check-final scan-shift-final equiv-final check-floorplan check-chains-final sim-xcheck \
               mutants-standin
 OWN_CHECKS_TONE := clock-report-tone check-final-tone scan-shift-tone equiv-tone check-floorplan-tone \
@@ -186,7 +194,7 @@ OWN_CHECKS_TONE := clock-report-tone check-final-tone scan-shift-tone equiv-tone
 signoff:
 	@status=0; \
 	for part in signoff-run $(OWN_CHECKS) handoff-1.0 test-handoff-routed signoff-tone-run $(OWN_CHECKS_TONE) \
-	  handoff-tone; do \
+	  handoff-tone signoff-fast-run $(OWN_CHECKS_FAST) handoff-fast; do \
 	  echo "== $$part"; $(MAKE) --no-print-directory $$part || { echo "FAIL  $$part"; status=1; }; \
 	done; \
 	exit $$status
@@ -208,15 +216,21 @@ HANDOFF_MODES := func shift
 HANDOFF_KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 HANDOFF_MACRO_VIEWS := $(DAC_VIEWS) views/dac_frontend_model.sv views/fakeram7_256x32.sv views/fakeram7_64x256.sv
 SIGNOFF_REPORT ?= build/signoff/report.json
+# The release that the views are of, its limits (clock and macro power for the note) and the folder
+# of its mode constraints
+HANDOFF_RELEASE ?= 1.0
+HANDOFF_LIMITS ?= signoff/dmfb.limits.toml
+HANDOFF_CONSTRAINTS ?= constraints
 
 .PHONY: handoff handoff-1.0 test-handoff-sdc test-handoff-views test-handoff-routed
-handoff: handoff-1.0 handoff-tone
+handoff: handoff-1.0 handoff-tone handoff-fast
 
 handoff-1.0: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/10_final.spef $(GDS_FILE)
 	$(eval HANDOFF_COMMIT := $(shell git rev-parse HEAD))
 	$(eval HANDOFF_TREE := $(if $(shell git status --porcelain),modified,clean))
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_LOGS)
-	@export HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_TREE=$(HANDOFF_TREE); \
+	@export HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_TREE=$(HANDOFF_TREE) \
+	  HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS); \
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner SDC_NO_DRIVERS=1 $(PNR) flow/handoff.tcl > $(HANDOFF_LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/views_$$corner.log; exit 1; }; \
@@ -252,7 +266,7 @@ handoff-1.0: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/10_final.spef $(GDS_FILE)
 	  --kit-lib-dir $(HANDOFF_KIT_LIBS) --signoff $(SIGNOFF_REPORT) --layout-def $(FLOW_BUILD)/10_final.def || status=1; \
 	python3 scripts/handoff_note.py --dir $(HANDOFF_DIR) --database $(FLOW_BUILD)/10_final.odb \
 	  --spef $(FLOW_BUILD)/10_final.spef --gds $(GDS_FILE) --commit $(HANDOFF_COMMIT) --tree $(HANDOFF_TREE) \
-	  --platform-dir $(FLOW_HOME)/platforms/asap7 || status=1; \
+	  --platform-dir $(FLOW_HOME)/platforms/asap7 --release $(HANDOFF_RELEASE) --limits $(HANDOFF_LIMITS) || status=1; \
 	exit $$status
 
 # The SDC read-back must pass the test case's own constraints, and fail on a port and on a cell that
@@ -573,7 +587,9 @@ ci: test-model signoff-sources place gate-checks test-gate-checks check-floorpla
     test-check-chains scan-shift test-scan-shift \
     check-views equiv-placed signoff-early sim-xcheck test-xcheck test-idle-edge test-check-final test-clock-report \
     test-handoff-sdc test-handoff-views mutants-standin test-standin-reach \
-    signoff-sources-tone mutants-standin-tone test-tone-swap
+    signoff-sources-tone mutants-standin-tone test-tone-swap \
+    signoff-sources-fast fast-place gate-checks-fast check-floorplan-fast test-check-floorplan-fast equiv-placed-fast \
+    signoff-early-fast
 
 # Release 1.1
 # The ECO works on copies, so that the 1.0 tree and database stay as they are and rebuild: the 1.0
@@ -667,7 +683,7 @@ sim-xcheck-tone: $(TONE_DESIGN)
 handoff-tone: $(TONE_FLOW)/10_final.odb $(TONE_FLOW)/10_final.spef $(TONE_GDS)
 	$(MAKE) --no-print-directory handoff-1.0 -o $(TONE_FLOW)/10_final.odb -o $(TONE_FLOW)/10_final.spef \
 	  -o $(TONE_FLOW)/10_final.def -o $(TONE_GDS) FLOW_BUILD=$(TONE_FLOW) GDS_DIR=$(TONE_DIR)/gds \
-	  HANDOFF_DIR=$(TONE_DIR)/handoff SIGNOFF_REPORT=$(TONE_SIGNOFF_REPORT)
+	  HANDOFF_DIR=$(TONE_DIR)/handoff SIGNOFF_REPORT=$(TONE_SIGNOFF_REPORT) HANDOFF_RELEASE=1.1
 
 include tools/tone.mk
 
@@ -700,9 +716,11 @@ FAST_CONSTRAINTS := constraints/fast
 FAST_PATCHES :=
 FAST_SOURCES = $(TONE_SOURCES) scripts/fast_copy.py $(FAST_PATCHES)
 # The grade's settings (physical design notes, section "Release 2.0"): the 1.0 core as given, its
-# starting utilization at most 47%, and the setup repair margins of 1.0 scaled to 0.833 ns.
+# starting utilization at most 47%, the setup repair margins of 1.0 scaled to 0.833 ns, and hold repair
+# that leaves every path 40 ps of setup, so that its delays stay off the SRAM loop.
 FAST_CORE := 213.408 168.48
-FAST_SETTINGS = FLOW_CORE="$(FAST_CORE)" FLOW_UTILIZATION_MAX=0.47 FLOW_CTS_SETUP_MARGIN=133 FLOW_GROUTE_SETUP_MARGIN=117
+FAST_SETTINGS = FLOW_CORE="$(FAST_CORE)" FLOW_UTILIZATION_MAX=0.47 FLOW_CTS_SETUP_MARGIN=133 FLOW_GROUTE_SETUP_MARGIN=117 \
+  FLOW_HOLD_SETUP_MARGIN=40
 FAST_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(FAST_DESIGN) SYNTH_DIR=$(FAST_DIR)/synth \
   SYNTH_SDC=$(FAST_CONSTRAINTS)/func.sdc FLOW_BUILD=$(FAST_FLOW) FLOW_NETLIST=$(FAST_NETLIST) \
   FLOW_SDC=$(FAST_CONSTRAINTS)/func.sdc $(FAST_SETTINGS) EQCHECK_DIR=$(FAST_DIR)/eqcheck SCAN_DIR=$(FAST_DIR)/scan \
@@ -814,3 +832,25 @@ path-groups-fast: $(FAST_DESIGN)
 	  $(PNR) scripts/path_groups.tcl > $(FAST_FLOW)/path_groups_$(PATHS_STAGE).log 2>&1 \
 	  || { tail -20 $(FAST_FLOW)/path_groups_$(PATHS_STAGE).log; exit 1; }
 	@cat $(FAST_FLOW)/reports/path_groups_$(PATHS_STAGE).rpt
+
+# Hand-off views of release 2.0, from the grade's routed database, with its own constraints and limits
+handoff-fast: $(FAST_DESIGN)
+	$(FAST_MAKE) final gds
+	$(FAST_MAKE) handoff-1.0 -o $(FAST_FLOW)/10_final.odb -o $(FAST_FLOW)/10_final.spef -o $(FAST_FLOW)/10_final.def \
+	  -o $(FAST_DIR)/gds/dmfb.gds HANDOFF_DIR=$(FAST_DIR)/handoff SIGNOFF_REPORT=$(FAST_SIGNOFF_REPORT) \
+	  HANDOFF_RELEASE=2.0 HANDOFF_LIMITS=signoff/dmfb_fast.limits.toml HANDOFF_CONSTRAINTS=$(FAST_CONSTRAINTS)
+
+# Own checks of release 2.0 in make signoff
+OWN_CHECKS_FAST := clock-report-fast check-final-fast scan-shift-fast equiv-fast check-floorplan-fast check-chains-fast \
+                   sim-fast sim-xcheck-fast mutants-standin-fast
+
+# The stand-in on the grade's copy, as for release 1.1: a copy of the configuration gives the tone
+# run, its extra bench run, the observation port's define and plusarg too.
+FAST_STANDIN_CONFIG := $(FAST_DIR)/standin/dmfb_fast.toml
+mutants-standin-fast: $(FAST_DESIGN)
+	@mkdir -p $(dir $(FAST_STANDIN_CONFIG))
+	@sed -e 's|^plusargs = \["+test=tone"\]$$|plusargs = ["+test=tone +dac_obs_code"]\ndefines = ["DMFB_OBS_CODE"]|' \
+	  -e 's|^include = .*|&\nname = "dmfb_fast"|' signoff/dmfb_fast.toml > $(FAST_STANDIN_CONFIG)
+	@grep -q 'defines = \["DMFB_OBS_CODE"\]' $(FAST_STANDIN_CONFIG) || { echo "FAIL  the tone run's entry was not found"; exit 1; }
+	$(MAKE) --no-print-directory mutants-standin STANDIN_DESIGN=$(FAST_DESIGN) STANDIN_CONFIG=$(FAST_STANDIN_CONFIG) \
+	  STANDIN_DIR=$(FAST_DIR)/standin BENCH_FILES=$(FAST_SRC)/tb/dmfb_tb.sv

@@ -90,8 +90,13 @@ foreach inst [$block getInsts] {
 # corner, and the matcher's registers behind their clock gate are clocked about 20 ps ahead of the
 # register mean, so an SRAM aimed at the mean needed a chain of hold buffers on each address bit,
 # on the segment that its own read-to-address path shares. Its reads and the paths into it have
-# over 190 ps of setup slack to give.
-set sram_lead 30.0
+# over 190 ps of setup slack to give. The lead is a setting of the speed grade (FLOW_SRAM_LEAD,
+# ps), and 30 ps is release 1.0's.
+set sram_lead [flow_setting FLOW_SRAM_LEAD 30.0]
+# Feeds are taken from the leaf's own input net and the levels above it, up to feed_levels nets in
+# all (FLOW_SRAM_FEED_LEVELS, a setting of the speed grade; release 1.0 takes 2). A higher feed
+# clocks the SRAM earlier, where the leaves near it come too late for the lead.
+set feed_levels [flow_setting FLOW_SRAM_FEED_LEVELS 2]
 set register_mean [mean_clock_arrival clk SS]
 set sram_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set sram_clock_nets {}
@@ -119,7 +124,7 @@ foreach ram $srams {
   set feeds {}
   foreach pair [lrange [lsort -real -index 0 $ranked] 0 2] {
     set feed [[[lindex $pair 1] findITerm A] getNet]
-    for {set level 0} {$level < 2 && $feed ne "NULL"} {incr level} {
+    for {set level 0} {$level < $feed_levels && $feed ne "NULL"} {incr level} {
       lappend feeds $feed
       set above [$feed getFirstOutput]
       if {$above eq "NULL"} { break }
@@ -273,7 +278,11 @@ set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
+# A speed grade may bound the setup slack that hold repair leaves (FLOW_HOLD_SETUP_MARGIN, ps), so
+# that a delay goes on a branch with setup slack to give rather than on a segment that a tight path
+# shares; release 1.0 gives none.
+set hold_setup_margin [flow_setting FLOW_HOLD_SETUP_MARGIN {}]
+repair_timing -hold -hold_margin $hold_margin {*}[expr {$hold_setup_margin ne {} ? [list -setup_margin $hold_setup_margin] : {}}]
 set_dont_use $delay_cells
 
 detailed_placement

@@ -29,7 +29,11 @@ repair_design
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
+# A speed grade may bound the setup slack that hold repair leaves (FLOW_HOLD_SETUP_MARGIN, ps), so
+# that a delay goes on a branch with setup slack to give rather than on a segment that a tight path
+# shares; release 1.0 gives none.
+set hold_setup_margin [flow_setting FLOW_HOLD_SETUP_MARGIN {}]
+repair_timing -hold -hold_margin $hold_margin {*}[expr {$hold_setup_margin ne {} ? [list -setup_margin $hold_setup_margin] : {}}]
 set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental
