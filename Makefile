@@ -18,8 +18,9 @@ export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 # values: a core given as width and height (um), a bound on the starting utilization, the setup
 # repair margins of the clock tree and global route stages (ps), and how far ahead of their
 # earliest launching register the tree stage clocks the SRAMs (ps) and from how many levels of the
-# tree it may feed them, and the setup slack that hold repair must leave (ps). Those given count
-# into every stage's input sums.
+# tree it may feed them, the setup slack that hold repair must leave (ps), and a floorplan DEF to
+# copy the pins from. Those given count into every stage's input sums, and the pin DEF's content
+# into the floorplan's.
 FLOW_CORE ?=
 FLOW_UTILIZATION_MAX ?=
 FLOW_CTS_SETUP_MARGIN ?=
@@ -27,10 +28,11 @@ FLOW_GROUTE_SETUP_MARGIN ?=
 FLOW_SRAM_LEAD ?=
 FLOW_SRAM_FEED_LEVELS ?=
 FLOW_HOLD_SETUP_MARGIN ?=
+FLOW_PINS_FROM ?=
 export FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN FLOW_SRAM_LEAD FLOW_SRAM_FEED_LEVELS \
-  FLOW_HOLD_SETUP_MARGIN
+  FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM
 FLOW_SETTINGS := $(strip $(foreach name,FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN FLOW_SRAM_LEAD \
-                   FLOW_SRAM_FEED_LEVELS FLOW_HOLD_SETUP_MARGIN,\
+                   FLOW_SRAM_FEED_LEVELS FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM,\
                    $(if $($(name)),$(name)=$(subst $(space),_,$(strip $($(name)))))))
 
 STAMPS := $(FLOW_BUILD)/stamps
@@ -38,15 +40,15 @@ SDC_FILES := $(FLOW_SDC) constraints/common.sdc
 DAC_VIEWS := views/dac_frontend.lef views/dac_frontend_SS.lib views/dac_frontend_TT.lib views/dac_frontend_FF.lib
 FLOW_COMMON := flow/common.tcl views/dac_frontend.lef views/dac_frontend_SS.lib
 
-FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST)
+FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_PINS_FROM)
 PDN_INPUTS = flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/1_floorplan.odb
 SCAN_INPUTS = flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_BUILD)/2_pdn.odb
 GLOBAL_PLACE_INPUTS = flow/global_place.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/3_scan.odb
-STITCH_INPUTS = flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/4_gplace.odb
+STITCH_INPUTS = flow/scan_stitch.tcl flow/serpentine.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/4_gplace.odb
 DETAIL_PLACE_INPUTS = flow/detail_place.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/4_stitch.odb
 PICTURE_INPUTS = flow/picture.tcl $(FLOW_BUILD)/5_dplace.def
 LATE_COMMON := flow/common.tcl flow/corners.tcl $(DAC_VIEWS) $(SDC_FILES)
-CTS_INPUTS = flow/cts.tcl $(LATE_COMMON) $(FLOW_BUILD)/5_dplace.odb
+CTS_INPUTS = flow/cts.tcl flow/scan_leaf_order.tcl flow/serpentine.tcl $(LATE_COMMON) $(FLOW_BUILD)/5_dplace.odb
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl $(LATE_COMMON) $(FLOW_BUILD)/6_cts.odb
 DETAIL_ROUTE_INPUTS = flow/detail_route.tcl $(LATE_COMMON) $(FLOW_BUILD)/7_groute.odb
 ECO_INPUTS = flow/eco.tcl $(LATE_COMMON) $(FLOW_BUILD)/8_droute.odb
@@ -80,6 +82,7 @@ $(STAMPS)/floorplan.sha256: $(FLOW_NETLIST) FORCE
 	$(call hash_inputs,floorplan,$(FLOORPLAN_INPUTS))
 $(FLOW_BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sha256
 	$(call run_stage,flow/floorplan.tcl,floorplan)
+$(FLOW_BUILD)/1_floorplan.def: $(FLOW_BUILD)/1_floorplan.odb
 
 $(STAMPS)/pdn.sha256: $(FLOW_BUILD)/1_floorplan.odb FORCE
 	$(call hash_inputs,pdn,$(PDN_INPUTS))
@@ -716,11 +719,13 @@ FAST_CONSTRAINTS := constraints/fast
 FAST_PATCHES :=
 FAST_SOURCES = $(TONE_SOURCES) scripts/fast_copy.py $(FAST_PATCHES)
 # The grade's settings (physical design notes, section "Release 2.0"): the 1.0 core as given, its
-# starting utilization at most 47%, the setup repair margins of 1.0 scaled to 0.833 ns, and hold repair
-# that leaves every path 40 ps of setup, so that its delays stay off the SRAM loop.
+# starting utilization at most 47%, the setup repair margins of 1.0 scaled to 0.833 ns, hold repair
+# that leaves every path 40 ps of setup, so that its delays stay off the SRAM loop, and the pins of
+# the 1.0 floorplan, so that the grade drops into a 1.0 slot with the chip's wiring unchanged.
 FAST_CORE := 213.408 168.48
+FAST_PINS := $(FLOW_BUILD)/1_floorplan.def
 FAST_SETTINGS = FLOW_CORE="$(FAST_CORE)" FLOW_UTILIZATION_MAX=0.47 FLOW_CTS_SETUP_MARGIN=133 FLOW_GROUTE_SETUP_MARGIN=117 \
-  FLOW_HOLD_SETUP_MARGIN=40
+  FLOW_HOLD_SETUP_MARGIN=40 FLOW_PINS_FROM=$(FAST_PINS)
 FAST_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(FAST_DESIGN) SYNTH_DIR=$(FAST_DIR)/synth \
   SYNTH_SDC=$(FAST_CONSTRAINTS)/func.sdc FLOW_BUILD=$(FAST_FLOW) FLOW_NETLIST=$(FAST_NETLIST) \
   FLOW_SDC=$(FAST_CONSTRAINTS)/func.sdc $(FAST_SETTINGS) EQCHECK_DIR=$(FAST_DIR)/eqcheck SCAN_DIR=$(FAST_DIR)/scan \
@@ -736,11 +741,11 @@ fast-src: $(FAST_DESIGN)
 
 fast-synth: $(FAST_DESIGN)
 	$(FAST_MAKE) synth
-fast-place: $(FAST_DESIGN)
+fast-place: $(FAST_DESIGN) $(FAST_PINS)
 	$(FAST_MAKE) place
-fast-route: $(FAST_DESIGN)
+fast-route: $(FAST_DESIGN) $(FAST_PINS)
 	$(FAST_MAKE) route
-fast: $(FAST_DESIGN)
+fast: $(FAST_DESIGN) $(FAST_PINS)
 	$(FAST_MAKE) gds synth
 
 .PHONY: signoff-fast-run signoff-sources-fast signoff-early-fast gate-checks-fast equiv-placed-fast equiv-fast \
@@ -751,7 +756,7 @@ FAST_SIGNOFF := build/signoff-fast
 FAST_SIGNOFF_REPORT ?= $(FAST_SIGNOFF)/report.json
 FAST_TESTS := $(SIM_TESTS) tone
 
-signoff-fast-run: $(FAST_DESIGN) check-views
+signoff-fast-run: $(FAST_DESIGN) $(FAST_PINS) check-views
 	$(FAST_MAKE) gds synth
 	signoff run signoff/dmfb_fast.toml -j 8 --out $(FAST_SIGNOFF) $(SIGNOFF_ARGS)
 
@@ -759,35 +764,36 @@ signoff-sources-fast: $(FAST_DESIGN)
 	signoff run signoff/dmfb_fast.toml -j 8 --only lock,design,bench --out $(FAST_SIGNOFF)-sources
 
 # Constraints and taps of the grade on its placed design
-signoff-early-fast: $(FAST_DESIGN)
+signoff-early-fast: $(FAST_DESIGN) $(FAST_PINS)
 	$(FAST_MAKE) place
 	signoff run signoff/dmfb_fast.toml -j 8 --early $(FAST_FLOW)/5_dplace.def --out $(FAST_SIGNOFF)-early
 
-gate-checks-fast: $(FAST_DESIGN)
+gate-checks-fast: $(FAST_DESIGN) $(FAST_PINS)
 	$(FAST_MAKE) gate-checks
-equiv-placed-fast: $(FAST_DESIGN)
+equiv-placed-fast: $(FAST_DESIGN) $(FAST_PINS)
 	$(FAST_MAKE) equiv-placed
-equiv-fast: $(FAST_DESIGN)
+equiv-fast: $(FAST_DESIGN) $(FAST_PINS)
 	$(FAST_MAKE) equiv-final
 
 # The grade's floorplan is held to the 1.0 core and die, to a starting utilization of at most 47%
 # and to a synthesized cell area of at most 5,169 um2, on the placed design; the routed design is
 # read for the chains, which the tree stage stitches again.
 FAST_FLOORPLAN_ARGS := --core $(FAST_CORE) --utilization-max 0.47 --cell-area-max 5169
-check-floorplan-fast: $(FAST_DESIGN)
+check-floorplan-fast: $(FAST_DESIGN) $(FAST_PINS)
 	$(FAST_MAKE) place
 	python3 scripts/check_floorplan.py $(FAST_FLOW)/5_dplace.def --floorplan $(FAST_FLOW)/1_floorplan.def \
 	  $(FAST_FLOORPLAN_ARGS)
-check-chains-fast: $(FAST_DESIGN)
+check-chains-fast: $(FAST_DESIGN) $(FAST_PINS)
 	$(FAST_MAKE) final
 	python3 scripts/check_floorplan.py $(FAST_FLOW)/10_final.def --chains-only
 
 # The same check must fail on the grade's netlist padded with 400 um2 of unconnected flops, which
-# takes it over the area budget and the utilization ceiling; the floorplan stage must stop on it
-# too, when given the ceiling.
+# takes it over the area budget and the utilization ceiling, and the floorplan stage must stop on
+# it when given the ceiling. The padded cells are never placed, so the check reads the padded
+# floorplan as the starting point of the grade's own placed design.
 FAST_BAD := $(FAST_DIR)/floorplan-bad
-test-check-floorplan-fast: $(FAST_DESIGN)
-	$(FAST_MAKE) synth
+test-check-floorplan-fast: $(FAST_DESIGN) $(FAST_PINS)
+	$(FAST_MAKE) place
 	@rm -rf $(FAST_BAD) && mkdir -p $(FAST_BAD)/stop
 	@python3 tests/cases/fast_over_budget/pad_netlist.py $(FAST_NETLIST) $(FAST_BAD)/dmfb.v --area 400
 	@FLOW_BUILD=$(FAST_BAD)/stop FLOW_NETLIST=$(FAST_BAD)/dmfb.v FLOW_CORE="$(FAST_CORE)" FLOW_UTILIZATION_MAX=0.47 \
@@ -797,7 +803,7 @@ test-check-floorplan-fast: $(FAST_DESIGN)
 	  || { echo "FAIL  the floorplan stage did not stop on the padded netlist"; exit 1; }
 	@FLOW_BUILD=$(FAST_BAD) FLOW_NETLIST=$(FAST_BAD)/dmfb.v FLOW_CORE="$(FAST_CORE)" \
 	  $(PNR) flow/floorplan.tcl > $(FAST_BAD)/floorplan.log 2>&1 || { tail -20 $(FAST_BAD)/floorplan.log; exit 1; }
-	@python3 scripts/check_floorplan.py $(FAST_BAD)/1_floorplan.def --floorplan $(FAST_BAD)/1_floorplan.def \
+	@python3 scripts/check_floorplan.py $(FAST_FLOW)/5_dplace.def --floorplan $(FAST_BAD)/1_floorplan.def \
 	  $(FAST_FLOORPLAN_ARGS) > $(FAST_BAD)/check.log 2>&1; status=$$?; \
 	grep -E '^(PASS|MISS)  (outline|utilization|cell_area)' $(FAST_BAD)/check.log; \
 	if [ $$status -ne 1 ]; then echo "FAIL  the check returned $$status on the padded netlist, not 1"; exit 1; fi; \
@@ -808,15 +814,15 @@ test-check-floorplan-fast: $(FAST_DESIGN)
 	echo "PASS  the grade's floorplan check and stage fail on the netlist over the budget"
 
 # Clock report, SLVT share and DAC pin drop, scan shift and the four-state check of the grade
-clock-report-fast: $(FAST_DESIGN)
+clock-report-fast: $(FAST_DESIGN) $(FAST_PINS)
 	$(FAST_MAKE) clock-report
-check-final-fast: $(FAST_DESIGN)
+check-final-fast: $(FAST_DESIGN) $(FAST_PINS)
 	$(FAST_MAKE) final
 	python3 scripts/check_final.py --def $(FAST_FLOW)/10_final.def --vdd $(FAST_SIGNOFF)/ir/VDD.voltage.csv \
 	  --vss $(FAST_SIGNOFF)/ir/VSS.voltage.csv
-scan-shift-fast: $(FAST_DESIGN)
+scan-shift-fast: $(FAST_DESIGN) $(FAST_PINS)
 	$(FAST_MAKE) scan-shift-final
-scan-shift-fast-placed: $(FAST_DESIGN)
+scan-shift-fast-placed: $(FAST_DESIGN) $(FAST_PINS)
 	$(FAST_MAKE) scan-shift
 
 # Every bench run of 1.1 and the tone run on the grade's copy, at the grade's clock period
@@ -834,7 +840,7 @@ path-groups-fast: $(FAST_DESIGN)
 	@cat $(FAST_FLOW)/reports/path_groups_$(PATHS_STAGE).rpt
 
 # Hand-off views of release 2.0, from the grade's routed database, with its own constraints and limits
-handoff-fast: $(FAST_DESIGN)
+handoff-fast: $(FAST_DESIGN) $(FAST_PINS)
 	$(FAST_MAKE) final gds
 	$(FAST_MAKE) handoff-1.0 -o $(FAST_FLOW)/10_final.odb -o $(FAST_FLOW)/10_final.spef -o $(FAST_FLOW)/10_final.def \
 	  -o $(FAST_DIR)/gds/dmfb.gds HANDOFF_DIR=$(FAST_DIR)/handoff SIGNOFF_REPORT=$(FAST_SIGNOFF_REPORT) \

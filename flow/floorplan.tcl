@@ -222,14 +222,42 @@ set die_width [expr {$core_x1 + $core_margin}]
 set middle [expr {$die_width / 2}]
 set south_x0 [expr {$pairs_x1 + $ram_halo}]
 set clock_span 4.0
-set_io_pin_constraint -pin_names [get_ports {in_valid in_ready in_data[*]}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {lbl_*}] -region top:0-$middle
-set_io_pin_constraint -pin_names [get_ports {sgn_*}] -region top:$middle-$die_width
-set_io_pin_constraint -pin_names [get_ports {clk axi_clk}] \
-  -region bottom:$south_x0-[expr {$south_x0 + $clock_span}]
-set_io_pin_constraint -pin_names [get_ports {s_axi_* frm_strobe rst_n axi_rst_n scan_*}] \
-  -region bottom:[expr {$south_x0 + $clock_span}]-$die_width
-place_pins -hor_layers M4 -ver_layers M5
+# A speed grade that drops into a slot of an earlier release may copy that release's pins from its
+# floorplan DEF (FLOW_PINS_FROM), so that the chip's wiring to the block stays as it is.
+set pins_from [flow_setting FLOW_PINS_FROM {}]
+if {$pins_from eq {}} {
+  set_io_pin_constraint -pin_names [get_ports {in_valid in_ready in_data[*]}] -region left:*
+  set_io_pin_constraint -pin_names [get_ports {lbl_*}] -region top:0-$middle
+  set_io_pin_constraint -pin_names [get_ports {sgn_*}] -region top:$middle-$die_width
+  set_io_pin_constraint -pin_names [get_ports {clk axi_clk}] \
+    -region bottom:$south_x0-[expr {$south_x0 + $clock_span}]
+  set_io_pin_constraint -pin_names [get_ports {s_axi_* frm_strobe rst_n axi_rst_n scan_*}] \
+    -region bottom:[expr {$south_x0 + $clock_span}]-$die_width
+  place_pins -hor_layers M4 -ver_layers M5
+} else {
+  set pin_file [open $pins_from]
+  set text [read $pin_file]
+  close $pin_file
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> pin_dbu]
+      || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_section]} {
+    error "$pins_from has no units or no PINS section"
+  }
+  set copied 0
+  foreach {-> name layer x0 y0 x1 y1 x y} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+      $pin_section] {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "$pins_from places $name, which the netlist has no port for"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x + ($x0 + $x1) / 2.0) / $pin_dbu}] [expr {($y + ($y0 + $y1) / 2.0) / $pin_dbu}]] \
+      -pin_size [list [expr {double($x1 - $x0) / $pin_dbu}] [expr {double($y1 - $y0) / $pin_dbu}]]
+    incr copied
+  }
+  if {$copied != [llength [$block getBTerms]]} {
+    error "$pins_from places $copied pins, and the netlist has [llength [$block getBTerms]] ports"
+  }
+}
 
 # Report
 set out [open $report_dir/floorplan.rpt w]

@@ -111,9 +111,11 @@ proc trace_chain {block chain} {
   set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set net $port_net
   set load [scan_load_of $net]
+  set inverters 0
   for {set depth 0} {$load eq "NULL" && $depth < 8} {incr depth} {
     foreach term [$net getITerms] {
       if {[is_repeater $term]} {
+        incr inverters [string match INV* [[[$term getInst] getMaster] getName]]
         set net [[[$term getInst] findITerm Y] getNet]
         set load [scan_load_of $net]
         break
@@ -122,6 +124,9 @@ proc trace_chain {block chain} {
   }
   if {$load eq "NULL"} {
     error "scan_in\[$chain\] reaches no scan input"
+  }
+  if {$inverters % 2} {
+    error "scan_in\[$chain\] reaches its first scan input through $inverters inverters"
   }
   set head $net
   set elements {}
@@ -165,15 +170,36 @@ proc trace_chain {block chain} {
   if {![llength $path]} {
     error "chain $chain stops after [llength $elements] flops, at [[lindex $elements end] getName], short of scan_out\[$chain\]"
   }
-  set out_buffer [lindex $path end]
+  set join [expr {[llength $path] - 1}]
   for {set index [expr {[llength $path] - 2}]} {$index >= 0} {incr index -1} {
     set next_net [[[lindex $path $index] findITerm Y] getNet]
     if {[llength [$next_net getITerms]] != 2} {
       break
     }
-    set out_buffer [lindex $path $index]
+    set join $index
   }
-  return [list $head $elements $out_buffer $link_buffers $deep_links]
+
+  # The join must leave an even count of inverters ahead of the port, or the chain would come out
+  # inverted. Where repair split a pair of inverters across a net of the logic, the chain joins
+  # past the second one, which is dropped.
+  set inverters 0
+  foreach repeater [lrange $path $join end] {
+    incr inverters [string match INV* [[$repeater getMaster] getName]]
+  }
+  set dropped {}
+  while {$inverters % 2} {
+    set repeater [lindex $path $join]
+    if {[string match INV* [[$repeater getMaster] getName]]} {
+      incr inverters -1
+    }
+    lappend dropped $repeater
+    incr join
+    if {$join >= [llength $path]} {
+      error "chain $chain can't reach scan_out\[$chain\] through an even count of inverters"
+    }
+  }
+  set out_buffer [lindex $path $join]
+  return [list $head $elements $out_buffer $link_buffers $deep_links $dropped]
 }
 
 # Reset port behind a data net, through buffers
@@ -213,7 +239,7 @@ proc order_chains_by_leaf {block chain_count report_file} {
   puts $out [format "%5s %6s %7s %7s %9s %9s" chain flops leaves_before leaves_after wire_before wire_after]
   set totals {0 0}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lassign [trace_chain $block $chain] head elements out_buffer link_buffers deep_links
+    lassign [trace_chain $block $chain] head elements out_buffer link_buffers deep_links dropped
 
     # The part up to the lockup latch (another domain's flops) keeps its order.
     set fixed {}
@@ -297,6 +323,13 @@ proc order_chains_by_leaf {block chain_count report_file} {
       if {[llength [$buffer_net getITerms]] == 1 && ![llength [$buffer_net getBTerms]]} {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $buffer_net
+      }
+    }
+    foreach repeater [lreverse $dropped] {
+      set repeater_net [[$repeater findITerm Y] getNet]
+      if {[llength [$repeater_net getITerms]] == 1 && ![llength [$repeater_net getBTerms]]} {
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $repeater_net
       }
     }
     foreach passed $deep_links {
