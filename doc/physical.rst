@@ -779,3 +779,199 @@ on 405.6 mm of wire. The workload draws 162.0 mW at TT, 153.9 mW of it in
 the macros, and the largest static drop is 8.3 mV (1.19%) on VDD at the DAC.
 In sign-off the clock skew is 33.3 ps, the worst port skew 13.3 ps against
 50 ps and the worst clock slew 30.6 ps against 60 ps at TT.
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is release 1.1's function at 0.833 ns, placed and routed again
+by the same stage scripts in ``build/fast``. The make targets of the grade
+(``make fast``, ``fast-place`` and the rest) copy the 1.0 sources with the
+1.1 patch into ``build/fast/src`` and run the 1.0 targets with the grade's
+folders, its constraints (``constraints/fast``) and its settings. Where a
+script held a figure tied to the period, that figure is now a setting whose
+default is release 1.0's value, so 1.0 and 1.1 rebuild byte for byte (every
+stage DEF, the final SPEF and both GDS equal run S9's). The grade's values
+and their reasons:
+
+.. list-table:: Settings of the grade
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - setting
+     - 1.0 and 1.1
+     - 2.0
+     - reason
+   * - reset bounds (``reset_bound_clk``, ``reset_bound_axi`` in the mode
+       files)
+     - 1,000 and 2,000 ps
+     - 833 and 1,666 ps
+     - One period of each clock, so that the first synchronizer flop keeps a
+       whole cycle to resolve.
+   * - setup margin at the tree stage (``FLOW_CTS_SETUP_MARGIN``)
+     - 160 ps
+     - 133 ps
+     - 1.0's aim scaled to the period. The repair stops once it reaches the
+       aim, and 160 ps would leave the SRAM loop nothing it could reach.
+   * - setup margin at global route (``FLOW_GROUTE_SETUP_MARGIN``)
+     - 140 ps
+     - 117 ps
+     - As above.
+   * - core (``FLOW_CORE``) and its utilization ceiling
+       (``FLOW_UTILIZATION_MAX``)
+     - derived from the cell area at 46%
+     - 213.408 x 168.48 um, at most 47%
+     - The grade keeps the 1.0 slot. Derived from its own cell area, the core
+       would have grown by a row.
+   * - pins (``FLOW_PINS_FROM``)
+     - placed by the floorplan
+     - copied from the 1.0 floorplan
+     - Every pin of the grade sits where 1.0's does, on the same layer, so the
+       chip's wiring to the slot stays as it is.
+   * - setup slack that hold repair leaves (``FLOW_HOLD_SETUP_MARGIN``)
+     - none
+     - 40 ps
+     - Keeps the hold delays off the table SRAM loop (below).
+
+The exceptions of 1.0 all hold at 0.833 ns. The scan enable is held by case
+analysis in each mode, which doesn't depend on the period. The reset inputs
+keep their hold false paths, because a hold check means nothing for an
+asynchronous input, and their setup checks are replaced by the bounds above.
+``clk`` and ``axi_clk`` stay related with coincident edges, since the
+divider is still 2:1, so every path between them is a single-cycle path of
+833 ps. Sign-off counts six exceptions on eight endpoints in the grade, as
+in 1.0.
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+Synthesis at 0.833 ns gives 32,187 cells and 4,867.8 um2 (1.1 at 1.0 ns:
+33,048 cells and 4,897.8 um2), so the starting utilization is 46.2% and
+the area budget of 5,169 um2 is kept with room. At placement (run F1) every
+group of paths meets the new period with ideal clocks:
+
+.. list-table:: Worst setup slack at SS by group (``scripts/path_groups.tcl``)
+   :header-rows: 1
+
+   * - group
+     - 1.0 released, 1.000 ns (ps)
+     - 2.0 placed, run F1 (ps)
+     - 2.0 routed, run F5 (ps)
+   * - table SRAM read into its own address
+     - +149.6
+     - +43.0
+     - +59.7
+   * - staging SRAM inputs
+     - +381.9
+     - +209.9
+     - +125.3
+   * - read pointer into the gearbox
+     - +208.6
+     - +78.4
+     - +124.1
+   * - sign inputs
+     - +163.9
+     - +164.9
+     - +77.9
+   * - client inputs
+     - +206.6
+     - +93.2
+     - +98.6
+   * - ``in_ready`` output
+     - +288.3
+     - +158.2
+     - +185.2
+   * - label outputs
+     - +162.9
+     - +48.7
+     - +111.9
+   * - frame strobe
+     - +252.1
+     - +232.4
+     - +128.7
+   * - AXI inputs
+     - +783.1
+     - +551.0
+     - +529.2
+   * - AXI outputs
+     - +960.3
+     - +716.6
+     - +716.3
+
+The 1.0 figures are from the released layout with its own extraction, F1's
+from the placement estimate and F5's from the grade's routed layout, each
+read by the same script. The first full run (F2) ended at +20.5 ps on the
+SRAM loop. Its SRAM read passes an OR3, an AND3, five full adders and an
+OA332 in SLVT (284 ps), which is the adder that synthesis built for the new
+period. After them the tree stage's hold repair had put a 51 ps delay cell
+(HB1xp67) on the segment from the address multiplexer to the SRAM pin, which
+the loop shares with the address register paths that need the hold. Those
+register paths had 164 ps of setup to give, and the delay cell was left over
+from the tree stage's estimate: on the routed layout the pin still had 36 ps
+of hold without it.
+
+Clocking the SRAMs earlier did not cure it. The tree stage aims each SRAM
+30 ps ahead of its earliest launching register, but several SRAMs couldn't
+reach their aim from the two levels of the tree that their feed may come
+from. With feeds from four levels every SRAM reached its aim, and with a lead
+of 45 or 60 ps the loop still ended at +20 to +25 ps, with more hold cells on
+the SRAM outputs' paths. Bounding the setup slack that hold repair may leave
+did cure it. With 40 ps the repair put the delays on the register branches
+instead, the loop lost its delay cell and the routed worst path rose to
++64 ps (70 and 100 ps gave +62 and +59 ps, run F3). The pointer update stays
+in one cycle, and no RTL change was needed.
+
+Two more faults showed on the way. The grade's placement repair rebuilt some
+scan port buffers and scan links as inverter pairs, one inverter of which
+can be an inverter of the logic. The tree stage's scan reorder now follows
+chains through them, joins each chain past the second inverter of a split
+pair, and stops on an odd count behind ``scan_in``. Before the fix, five
+chains came out inverted and the shift simulation of the routed netlist
+failed on them (run F3). The tree and stitch stages also now count the
+scripts that they source into their input sums.
+
+Routed grade
+~~~~~~~~~~~~
+
+.. list-table:: Stages after placement, run F5
+   :header-rows: 1
+
+   * - stage
+     - setup WNS SS (ps)
+     - hold WNS SS (ps)
+     - hold WNS FF (ps)
+     - cells
+   * - clock tree and repair
+     - 42.0
+     - 29.8
+     - 10.1
+     - 36,858
+   * - global route and repair
+     - 59.6
+     - 25.6
+     - 10.3
+     - 37,763
+   * - detailed route
+     - 59.7
+     - 2.3
+     - 1.4
+     - 37,763
+   * - ECO, hold padded to 9 ps
+     - 59.7
+     - 30.0
+     - 11.7
+     - 37,984
+   * - sign-off
+     - 60.7
+     - 29.6
+     - 11.5 (TT 17.6)
+     - 37,984
+
+The grade holds 1,647 hold cells (1.0: 1,573): 738 behind input ports, 411
+between registers, 246 on scan inputs, 151 on SRAM inputs and 101 on DAC
+``code`` pins. 229 of them lie on paths with under 150 ps of setup at SS,
+none on the SRAM loop. The SLVT share is 8.6% (1.0: 5.5%). The trees have
+214.3 ps of insertion and 57.4 ps of skew on ``clk`` at SS, and the DAC
+captures at 198.6 ps, inside the register window of 156.9 to 214.3 ps. The
+workload draws 194.0 mW at TT, 184.1 mW of it in the macros with their
+scaled power, and the largest static drop is 10.0 mV (1.43%) on VDD at the
+DAC, against 2%.

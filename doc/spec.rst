@@ -15,8 +15,9 @@ The chip has four copies (XI, XQ, YI, YQ), kept in step by a common frame
 strobe. The block is implemented flat in ASAP7 as the level ``dmfb``. Ports
 and registers are in :doc:`interface`; floorplan, power grid and clock trees
 are in :doc:`physical`. Release 1.1 adds one register to release 1.0 (see
-`Release 1.1`_). Everything here holds for both releases except the passages
-marked as release 1.1.
+`Release 1.1`_), and release 2.0 is release 1.1's function at 1.2 GHz in the
+1.0 outline (see `Release 2.0: the 1.2 GHz grade`_). Everything here holds
+for every release except the passages marked as release 1.1 or 2.0.
 
 Terms
 -----
@@ -520,3 +521,66 @@ code register are still timed as ordinary single-cycle paths, with no
 exception.
 
 The figures under `Sizes`_ are those of release 1.0.
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+The chip team's next part runs the DSP at 153.6 GBd, which with 128 symbols
+per cycle needs dmfb at 1.2 GHz. The part keeps the four copies in the same
+slots, so release 2.0 keeps the 1.0 outline (die 217.728 x 172.8 um, core
+213.408 x 168.48 um), the port sides and the order of the interfaces along
+each edge. Its function is that of release 1.1, the 1.0 RTL with the
+``IDLE_ODD`` patch, and the testbench, its vector cases and the patch are the
+same files. It is a new implementation, not an ECO: the patched sources are
+synthesized, placed and routed again at the new clock in a build folder of
+their own, and releases 1.0 and 1.1 stay as they are and still rebuild.
+
+The neighbours are hardened at the same grade and keep the same share of the
+cycle, so every port budget keeps its share of the period.
+
+====================================== ===================== ======================================
+target                                 1.0 and 1.1           2.0
+====================================== ===================== ======================================
+core clock ``clk``                     1.0 GHz (1.000 ns)    1.2 GHz (0.833 ns)
+AXI clock ``axi_clk``, synchronous 2:1 500 MHz (2.000 ns)    600 MHz (1.666 ns)
+scan shift                             100 MHz, 16 chains    unchanged
+uncertainty                            setup 30, hold 8 ps   unchanged
+west: ``in_`` in, ``in_ready`` out     450 ps                375 ps (45% of the period)
+north: ``lbl_`` out                    500 ps                417 ps (50%)
+north: ``sgn_`` in                     550 ps                459 ps (55%, rounded toward the block)
+south: ``s_axi_`` each way             800 ps                667 ps (40% of the AXI period)
+south: ``frm_strobe`` in               500 ps                417 ps (50%)
+south: ``scan_`` in the func mode      500 ps                417 ps (50%)
+reset bounds, ``rst_n``, ``axi_rst_n`` 1,000 and 2,000 ps    833 and 1,666 ps (one period each)
+insertion, skew, DAC capture point     at most 350 ps, at    unchanged
+                                       most 80 ps, inside
+                                       the register window
+macro power for the drop               3 mW a table SRAM,    3.6 mW, 12 mW, 60 mA (42 mW)
+                                       10 mW a staging SRAM,
+                                       50 mA (35 mW) DAC
+static drop                            3% a rail, 2% at the  unchanged
+                                       DAC supply pins
+SLVT share, layers, die area           at most 25%, signals  unchanged
+                                       M1 to M7, supply M8
+                                       and M9, 37,624 um2
+throughput                             8 symbols a matcher   unchanged: 1,024 bits a cycle at
+                                       and cycle             1.2 GHz
+====================================== ===================== ======================================
+
+Cycle counts don't change: the signs still return 48 cycles after their
+labels, and a sign reaches the macro pins three register stages after the
+``sgn_`` pins, within the five allowed. Only the time of a cycle changes, so
+the reset lengths, the AXI handshakes and every count of the interface
+document hold in cycles as before.
+
+The 1.0 floorplan derives its core from the synthesized cell area, with about
+26 um2 of headroom after rounding to rows, so the grade's floorplan takes the
+1.0 core as given instead. The grade's cell area after synthesis is budgeted
+at 5,169 um2 at most, which keeps the starting utilization at 47% or less
+(1.0: 4,890 um2 and 46.2%). The speed comes mainly from synthesis at the new
+period, placement, repair and threshold swaps, which keep the footprint.
+
+The macro power for the drop analysis scales with the clock by 1.2, as the
+macros' own figures are assumed at 1.0 GHz. The kit's SRAM views are still
+typical only, so drop, power and SRAM timing remain estimates.
+
