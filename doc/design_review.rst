@@ -300,3 +300,66 @@ with no fault found. The last row comes from the 1.0 stand-in's reach.
      - Runs M3 and M4, and ``make test-standin-reach``, which fails the new
        stand-in's runs on a swapped level table that the old stand-in
        passes.
+
+Release 2.0
+-----------
+
+The release 2.0 plan (the 1.2 GHz grade in the 1.0 outline) was reviewed once,
+against the requirements, the plan and the 1.0 documents, constraints,
+reports and RTL. The periods, the port and internal budgets, the DAC capture
+window, the AXI crossings, scan, hold, the drop with the scaled macro power,
+the sign path's cycle counts and the SLVT share were recomputed and held.
+The rows keep the review's own ids.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The 1.0 floorplan derives the core height from the cell area, rounded
+       to rows, and gives 168.48 um only for 4,703 to 4,915 um2 of cells. A
+       netlist synthesized at 0.833 ns with the 1.1 patch would get a taller
+       core and leave the slot.
+     - serious
+     - The grade takes the 1.0 core as given (``FLOW_CORE``) with a ceiling
+       of 47% on its starting utilization, and its cell area is budgeted at
+       5,169 um2. The floorplan stage stops over the ceiling.
+     - ``make check-floorplan-fast`` (4,867.8 um2, 46.2%, the 1.0 core and
+       die, run F1 and every later run) and
+       ``make test-check-floorplan-fast``, which fails the check and stops
+       the stage on a netlist padded by 400 um2.
+   * - D2
+     - The plan's worst-path figures and levers did not match the released
+       reports: the two repeaters on the SRAM loop take 50 ps, every logic
+       cell on it is already SLVT, and the read pointer into the gearbox had
+       +217 ps at 1.0 GHz.
+     - minor
+     - The groups are measured on the released layout and on the grade by
+       one script (``scripts/path_groups.tcl``). The loop's lever was its
+       hold delay cell, which hold repair with a setup margin of 40 ps
+       keeps off it.
+     - Runs F1 (groups at placement beside 1.0's), F2 (the loop at
+       +20.5 ps with a 51 ps delay cell) and F3 (+64 ps without it).
+   * - D3
+     - The reset bounds (1,000 and 2,000 ps) and the setup repair margins
+       (160 and 140 ps) are shared with 1.0, and editing them would move
+       1.0's and 1.1's recorded figures.
+     - minor
+     - They are variables with 1.0's values as defaults (``reset_bound_clk``
+       and ``reset_bound_axi`` in the common constraints,
+       ``FLOW_CTS_SETUP_MARGIN`` and ``FLOW_GROUTE_SETUP_MARGIN``), and the
+       grade sets 833, 1,666, 133 and 117.
+     - 1.0 and 1.1 rebuilt byte for byte after each change of the scripts,
+       and run S10 rebuilt them with their recorded figures.
+   * - D4
+     - 55% of 0.833 ns is 458.15 ps, and the sign input budget had been
+       rounded down to 458 ps, toward the encoder.
+     - minor
+     - The locked limits and the grade's functional mode give 459 ps.
+     - Sign-off's ``sdc`` and ``constrained`` checks of ``dmfb_fast``
+       against the locked limits (run F5).

@@ -12,7 +12,8 @@ Figures marked run S7 come from the sign-off run S7 and from the clock report,
 the chain check, the DAC drop check, the shift simulation and the hand-off
 read-back of the same routed layout, which is that of release 1.0. Run names
 are those of the runs record. Release 1.1 adds one register, described under
-`Release 1.1`_.
+`Release 1.1`_, and release 2.0 runs that function at 1.2 GHz in the same
+slot, described under `Release 2.0`_.
 
 Clocks
 ------
@@ -601,3 +602,91 @@ stay within one flop of each other (13 chains of 469 flops and 3 of 468).
 The chain lengths and scan order of
 release 1.1 therefore differ from those under `Scan`_, and the pattern tool
 must take them from the routed netlist of release 1.1.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade of dmfb, for the part that runs the DSP at
+153.6 GBd. Its function and register map are those of release 1.1, so
+software and the bring-up tone work as described above. It is a new layout
+in the same outline, with every one of its 856 pins at the same place and on
+the same layer as in release 1.0, so a 2.0 copy drops into a 1.0 slot with
+the chip's floorplan, supply straps and signal wiring unchanged. What the
+chip team changes is the timing: the clocks, the budgets that the
+neighbours must meet, and the insertion delays that the chip's tree aims at.
+The figures below are from run F5, the layout that run S10 rebuilt and
+signed off with the same figures.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 1.2 GHz (0.833 ns) and ``axi_clk`` at 600 MHz (1.666 ns),
+still divided by two outside the block and in phase with ``clk``. Every port
+budget keeps its share of the period, counted from the block's mean register
+arrival as before:
+
+========================================== ========== ==========
+port                                       1.0 (ps)   2.0 (ps)
+========================================== ========== ==========
+``in_valid``, ``in_data`` in, ``in_ready``  450        375
+``lbl_*`` out                              500        417
+``sgn_*`` in                               550        459
+``frm_strobe`` in                          500        417
+``s_axi_*`` each way, on ``axi_clk``       800        667
+``scan_*`` in the functional mode          500        417
+========================================== ========== ==========
+
+The shift mode is unchanged at 100 MHz with 3.3 ns each way. The neighbours
+of a 2.0 copy must be hardened at the same grade. The cycle counts of the
+interface don't change, so the signs still return 48 cycles after their
+labels.
+
+====== ======== ===== ========= ===== ======= ========= ===== ====================
+corner ``clk``                        ``axi_clk``                 DAC capture point
+------ ------------------------------ ----------------------- --------------------
+\      earliest mean  insertion skew  mean    insertion skew  pin + latency
+====== ======== ===== ========= ===== ======= ========= ===== ====================
+SS     156.9    198.4 214.3     57.4  189.9   190.4     1.1   118.6 + 80.0 = 198.6
+TT     117.1    148.0 162.4     45.3  140.3   140.9     1.0   89.6 + 56.9 = 146.5
+FF     95.3     120.4 134.2     38.9  111.5   112.1     1.1   73.9 + 42.2 = 116.1
+====== ======== ===== ========= ===== ======= ========= ===== ====================
+
+All figures are in ps, from the clock report of run F5. The chip's tree
+should reach a 2.0 copy's pins these insertion delays ahead of the
+neighbours' registers, the reference arrivals that sign-off used for the
+port budgets:
+
+====== ============ ================
+corner ``clk`` (ps) ``axi_clk`` (ps)
+====== ============ ================
+SS     199.1        191.6
+TT     148.6        141.4
+FF     121.1        112.3
+====== ============ ================
+
+Inside the block ``axi_clk`` reaches its registers 8.5 ps ahead of the
+``clk`` mean at SS, which the block's own timing includes. Sign-off gives
++60.7 ps of setup at SS and +11.5 ps of hold at FF (+29.6 at SS, +17.6 at
+TT), so the chip's flat timing should leave the 4 to 6 ps that it can read
+worse than the block alone, as for 1.0.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The workload draws 194.0 mW at TT (1.0: 162.0 mW), 184.1 mW of it in the
+macros with their power scaled by 1.2 with the clock: 3.6 mW for each table
+SRAM, 12 mW for each staging SRAM and 42 mW (60 mA) for the DAC front-end.
+The largest static drop is 10.0 mV (1.43%) on VDD, at the DAC's supply pins,
+against 3% per rail and 2% at those pins. The bumps and straps are those of
+1.0. Like 1.0's, these figures rest on the kit's typical-only SRAM views and
+the assumed macro power.
+
+Views and scan
+~~~~~~~~~~~~~~
+
+``make handoff`` writes the 2.0 views into ``build/fast/handoff``, with the
+same files as 1.0's and a ``HANDOFF.rst`` that names release 2.0. The chip
+must take the Liberty, SDC, netlist and SPEF of 2.0 for a 2.0 copy, since
+only the LEF abstract and the pins equal 1.0's. The 16 chains hold 468 or
+469 flops each, in an order of the 2.0 netlist's own, so the pattern tool
+must read the chains from the 2.0 routed netlist.
