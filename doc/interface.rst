@@ -5,7 +5,10 @@ This is what the block shows at its ports and registers. Behaviour behind it
 is in :doc:`spec`. Every input is sampled at a rising edge of its clock, and
 every output comes from a flip-flop on that clock. Releases 1.0 and 1.1 have
 the same ports. Release 1.1 adds the register ``IDLE_ODD``, and every passage
-that holds for one release only names it.
+that holds for one release only names it. Release 2.0 has the ports and
+registers of release 1.1 at the pins of release 1.0, with ``clk`` at 1.2 GHz
+and ``axi_clk`` at 600 MHz. Every count below is in cycles, so it holds at
+either clock.
 
 Ports
 -----
@@ -13,8 +16,8 @@ Ports
 ============== ===== ===== =========== ===================================================================
 port           dir   width clock       meaning
 ============== ===== ===== =========== ===================================================================
-``clk``        in    1                 core clock, 1.0 GHz
-``axi_clk``    in    1                 AXI clock, 500 MHz, rising with every second ``clk`` edge
+``clk``        in    1                 core clock, 1.0 GHz (1.2 GHz in release 2.0)
+``axi_clk``    in    1                 AXI clock, 500 MHz (600 MHz in 2.0), rising with every second ``clk`` edge
 ``rst_n``      in    1     (async)     core reset, active low, at least 16 ``clk`` cycles
 ``axi_rst_n``  in    1     (async)     AXI reset, active low, at least 8 ``axi_clk`` cycles
 ``scan_en``    in    1     (static)    scan shift enable; 0 in functional mode
