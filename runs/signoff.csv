@@ -13,6 +13,20 @@ dmfb,setup_slack_ns,0.149879
 dmfb,synth_cells,32964
 dmfb,timed_endpoints,35286
 dmfb,wire_length_um,405640
+dmfb_fast,bench_symbols_per_matcher_cycle,8
+dmfb_fast,cell_area_um2,5926.25
+dmfb_fast,core_area_um2,35955
+dmfb_fast,die_area_um2,37623.4
+dmfb_fast,excepted_endpoints,8
+dmfb_fast,exceptions,6
+dmfb_fast,hold_slack_ns,0.011531
+dmfb_fast,max_delays_ns,2.499
+dmfb_fast,period_ns,0.833
+dmfb_fast,power_mw,193.989
+dmfb_fast,setup_slack_ns,0.060678
+dmfb_fast,synth_cells,32187
+dmfb_fast,timed_endpoints,35322
+dmfb_fast,wire_length_um,403886
 dmfb_tone,bench_symbols_per_matcher_cycle,8
 dmfb_tone,cell_area_um2,5942.04
 dmfb_tone,core_area_um2,35955
