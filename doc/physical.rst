@@ -789,8 +789,9 @@ by the same stage scripts in ``build/fast``. The make targets of the grade
 1.1 patch into ``build/fast/src`` and run the 1.0 targets with the grade's
 folders, its constraints (``constraints/fast``) and its settings. Where a
 script held a figure tied to the period, that figure is now a setting whose
-default is release 1.0's value, so 1.0 and 1.1 rebuild byte for byte (every
-stage DEF, the final SPEF and both GDS equal run S9's). The grade's values
+default is release 1.0's value, so 1.0 and 1.1 rebuild as they were: in run
+S10 their DEFs and SPEF equal run S9's byte for byte, and their GDS differ
+only in the date stamps of the library and its structures. The grade's values
 and their reasons:
 
 .. list-table:: Settings of the grade

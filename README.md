@@ -6,13 +6,14 @@ valid/ready port, maps them to PAM-8 amplitudes with 16 table-lookup matchers,
 sends the labels to the chip's FEC encoder, merges the returned signs with
 pilots and a subframe header, and drives 128 DAC codes per cycle into the
 converter team's DAC front-end macro. It is one flat level in ASAP7 at
-1.0 GHz, with 16 table SRAMs, 2 staging SRAMs and the DAC macro.
+1.0 GHz, with 16 table SRAMs, 2 staging SRAMs and the DAC macro, and release
+2.0 is its 1.2 GHz grade in the same outline.
 
 <img src="doc/images/routed.png" width="480" alt="dmfb after routing">
 
 *Routed layout of release 1.0 (runs S7 and S8), drawn by `flow/picture.tcl`: table SRAM pairs
 in a north and a south row, staging SRAMs north-east, the DAC macro on the
-east edge. The placement alone is in `doc/images/placed.png`, and the routed layout of release 1.1, the same layout with the ECO, in `doc/images/routed_1_1.png` (drawn from the layout of 003b607, which run S9 rebuilt).*
+east edge. The placement alone is in `doc/images/placed.png`, and the routed layout of release 1.1, the same layout with the ECO, in `doc/images/routed_1_1.png` (drawn from the layout of 003b607, which run S9 rebuilt), and that of release 2.0 in `doc/images/routed_2_0.png` (run F5).*
 
 **Release 1.0 is commit a95e44e. dmfb is not signed off.** The release run
 S8, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
@@ -48,6 +49,37 @@ against the routed 1.0 layout.
 | cells placed and routed | 38,584 | 38,725 (141 added, 0 removed, 0 moved) |
 | nets routed again | | 267 by the ECO, 392 changed in sign-off's count |
 | DRC beyond the stock rules | 0 | 0 in 7 draws on the released layout |
+
+**Release 2.0 is commit 37b00d2. It is not signed off either.** It is the
+1.2 GHz grade for the chip team's 153.6-GBd part: release 1.1's function
+(the frozen RTL with `eco/idle_odd.patch` applied to a copy), synthesized,
+placed and routed again at 0.833 ns in the 1.0 outline, in its own build
+folder (`build/fast`), with constraints of its own (`constraints/fast`) and
+the sign-off configuration `signoff/dmfb_fast.toml`, which includes the
+grade's locked limits. Every port budget keeps its share of the period, and
+every pin lies where 1.0's does, so a 2.0 copy drops into a 1.0 slot (see
+the integration notes, Release 2.0). No RTL change was needed: the SRAM
+loop, the worst path, was closed in the layout by keeping hold delay cells
+off it (runs F1 to F5). Run S10, `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of 37b00d2, rebuilt 1.0 and 1.1 with their recorded figures
+unchanged and gave SIGNOFF OPEN for all three releases, each on its
+`mutants` tool row alone.
+
+| figure (run S10) | 1.0 (a95e44e layout) | 2.0 (37b00d2) |
+|---|---|---|
+| clock | 1.0 GHz, AXI 500 MHz | 1.2 GHz, AXI 600 MHz |
+| setup slack at SS, TT, FF | +149.9, +255.6, +293.8 ps | +60.7, +167.5, +215.1 ps |
+| hold slack at SS, TT, FF | +35.5, +20.8, +12.9 ps | +29.6, +17.6, +11.5 ps |
+| clk insertion and skew at SS (clock report) | 218.6 ps, 61.0 ps | 214.3 ps, 57.4 ps |
+| DAC capture point at SS | 194.8 ps in [157.6, 218.6] | 198.6 ps in [156.9, 214.3] |
+| static drop, rail and DAC pins | 1.19% | 1.43% (macro power scaled by 1.2) |
+| power at TT | 162.0 mW | 194.0 mW |
+| cells after synthesis, placed and routed | 32,964, 38,584 | 32,187, 37,984 |
+| SLVT share | 5.5% | 8.6% |
+| hold buffers | 1,573 | 1,647 |
+| die area | 37,623 um2 | 37,623 um2 (the same outline and pins) |
+| layout flow, sign-off (8 threads) | 2 min 7 s to GDS, 13 min 35 s sign-off | 2 min 11 s to GDS, 12 min 33 s sign-off |
+| DRC beyond the stock rules | 0 in 5 draws | 0 in 6 draws, 178 of 338 signal windows |
 
 The RTL is frozen as committed in 3a162ec, with one later change: the keep
 attribute on the DAC front-end instance (44f9739), made for the sign-off RTL
@@ -104,8 +136,23 @@ run `idle_edge`, which passes), the mutant survivors of the other draws
 (draws D1 to D4), and the hand-off views with standalone constraints
 (`make handoff`).
 
+Closed in release 2.0: the grade's sources, constraints and settings (the
+settings tied to the period are now variables whose defaults are 1.0's), its
+trial at placement and the closing of the SRAM loop (runs F1 to F3), its full
+flow in the 1.0 outline with 1.0's pins (F5), its own checks, its hand-off
+views, and the two loose ends of 1.1: its `HANDOFF.rst` now names release
+1.1, and its rerouted-net goal is explained below.
+
 Open:
 
+- `dmfb_fast:mutants` (tool): the same fault as `dmfb:mutants` below, in
+  the grade's own sign-off log. The stand-in on the grade's copy
+  (`make mutants-standin-fast`, run M6) catches 30 of 30 mutants and 20 of
+  20 in control logic. `dmfb:mutants` was tried again with the command's
+  version 1.6d (run M5) and fails the same way.
+- `fast_drc_windows`: the six DRC draws of 2.0 (run D6) checked 178 of the
+  338 windows that hold signal wiring, and 185 of the die's 396. The 160
+  unchecked ones are listed in `signoff/pending`.
 - `dmfb:mutants` (tool): the command's mutant check reads the RTL through
   Yosys with every keep attribute unset (its read script runs
   `setattr -unset keep_hierarchy -unset keep` and the same with `-mod`), so
@@ -130,6 +177,9 @@ Open:
   after twelve draws (`tone_drc_windows` in `signoff/pending`, run T1).
 - The ECO's router also reshaped 125 nets that the script did not list
   (run T1), so sign-off counts 392 rerouted nets against the script's 267.
+  The 1.1 goal of at most 400 rerouted nets in `signoff/dmfb_tone.toml`
+  was set from sign-off's count of 392 in run T2, not from an estimate made
+  before the ECO.
 - Drop, power and the SRAM timing rest on the kit's typical-only SRAM views and
   the macros' assumed power, so those figures are estimates.
 - The platform ships no layout of the fakeram SRAMs, and the DAC macro has
@@ -178,8 +228,13 @@ cases, the bad cases of the clock report, the final checks and the hand-off
 read-backs, and the mutant stand-in with its reach test (a swapped level
 table). For release 1.1 it applies the patch to a copy and runs the 1.1
 configuration's `lock,design,bench`, the stand-in on the patched copy and
-the `tone` run's lane-swap bad case. It took 7 minutes 26 seconds from a
-clean clone of 59e5ea0, run as CI runs it (`.ci/run` with no HOME).
+the `tone` run's lane-swap bad case. For release 2.0 it makes the grade's
+copy and runs its configuration's `lock,design,bench`, its synthesis and
+layout through detailed placement with the gate checks, the grade's
+floorplan check and its bad case (a netlist over the area budget),
+equivalence of its placed netlist, and `signoff run --early` on its placed
+DEF. It took 11 minutes 17 seconds from a clean clone of dd2dd6d, run as CI runs it
+(`.ci/run` with no HOME).
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 sign-off command and then the project's own checks of what it doesn't
@@ -190,15 +245,22 @@ stand-in), writes the hand-off views into `build/handoff` and reads each of
 them back, and runs the hand-off bad cases that need the routed database.
 It then does the same for release 1.1 from the ECO (`signoff/dmfb_tone.toml`,
 with the 13 simulator runs of the patched copy and the lane-swap bad case
-among its own checks) and writes its views into `build/tone/handoff`.
+among its own checks) and writes its views into `build/tone/handoff`, and
+then builds release 2.0 in `build/fast` and runs `signoff/dmfb_fast.toml`
+with the same own checks on the grade (the 13 simulator runs at 0.833 ns
+among them), writing its views into `build/fast/handoff`.
 `make signoff SIGNOFF_ARGS=--record` also records the figures in
-`runs/signoff.csv`. It took 40 minutes 33 seconds on 8 threads for both
-releases (run S9). The 1.1 DRC draws beyond sign-off's own are not part of
+`runs/signoff.csv`. It took 59 minutes 51 seconds on 8 threads for the three
+releases (run S10). The 2.0 DRC draws beyond sign-off's own are
+`signoff run signoff/dmfb_fast.toml --only drc --seed N`, one folder each,
+measured by `scripts/drc_windows.py` against the windows that
+`scripts/eco_windows.py --all-nets` finds (run D6). The 1.1 DRC draws beyond sign-off's own are not part of
 it: they are `signoff run signoff/dmfb_tone.toml --only drc --seed N`, one
 folder each, measured by `scripts/drc_windows.py --eco` (run T1).
 
-`make handoff` writes the views of both releases, 1.0's in `build/handoff`
-and 1.1's from the ECO database in `build/tone/handoff`: the GDS, the LEF abstract, Liberty at SS, TT and FF,
+`make handoff` writes the views of the three releases, 1.0's in
+`build/handoff`, 1.1's from the ECO database in `build/tone/handoff` and
+2.0's in `build/fast/handoff`: the GDS, the LEF abstract, Liberty at SS, TT and FF,
 the netlist, SPEF, a standalone SDC of each mode at each corner, the
 macros' views and models, and `HANDOFF.rst`, which says where each file came
 from. The integration notes tell the chip team how to place and time four
