@@ -191,6 +191,19 @@ Open:
 
 Weaknesses found along the way and not settled:
 
+- Release 2.0's hold slack at FF is +11.5 ps in sign-off, against +12.9 ps
+  in 1.0, and the chip's flat timing can read it 4 to 6 ps worse, as the
+  integration notes say. The ECO pads hold to 9 ps on the flow's own
+  extraction in every release.
+- The grade's RTL is release 1.1's, so its default mutant draw is 1.1's and
+  none of it lies in the IDLE_ODD logic, which the `tone` run covers.
+- The grade copies its pins from the 1.0 floorplan DEF, so `make fast`
+  builds the 1.0 floorplan first. The settings `FLOW_SRAM_LEAD` and
+  `FLOW_SRAM_FEED_LEVELS` were tried for the grade (runs F2a to F2c) and
+  left at 1.0's values.
+- The five DRC draws of run D5 ran while the layout changed under them and
+  are not counted. Each DRC draw takes about 25 minutes when five run
+  together, and later seeds add few windows (8 new in the fifth).
 - On seeds 2 and 4 the stand-in leaves two survivors in control logic,
   each argued equivalent under the specification's input rules and not
   proved: one takes away the reset of `lookup_valid`, whose input is held by
