@@ -10,6 +10,14 @@ repair_design
 repair_timing -setup
 
 detailed_placement
+
+# Spare cells, legalized above with every other cell, stay where they are from here on. They are
+# fixed ahead of the wire length pass, which would pull a spare flop tens of um along its chain.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 improve_placement
 check_placement
 global_connect

@@ -9,6 +9,12 @@ load_timing
 set density 0.65
 global_placement -timing_driven -density $density
 
+# Release 1.2's base takes its spare cells here (FLOW_SPARES names their script); the others have none.
+set spare_script [flow_setting FLOW_SPARES {}]
+if {$spare_script ne {}} {
+  source $spare_script
+}
+
 estimate_parasitics -placement
 write_stage_report global_place
 save_stage 4_gplace
