@@ -18,9 +18,10 @@ export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 # values: a core given as width and height (um), a bound on the starting utilization, the setup
 # repair margins of the clock tree and global route stages (ps), and how far ahead of their
 # earliest launching register the tree stage clocks the SRAMs (ps) and from how many levels of the
-# tree it may feed them, the setup slack that hold repair must leave (ps), and a floorplan DEF to
-# copy the pins from. Those given count into every stage's input sums, and the pin DEF's content
-# into the floorplan's.
+# tree it may feed them, the setup slack that hold repair must leave (ps), a floorplan DEF to
+# copy the pins from, and the script that adds spare cells after global placement (release 1.2's
+# base). Those given count into every stage's input sums, the pin DEF's content into the
+# floorplan's and the spare script's into global placement's.
 FLOW_CORE ?=
 FLOW_UTILIZATION_MAX ?=
 FLOW_CTS_SETUP_MARGIN ?=
@@ -29,10 +30,11 @@ FLOW_SRAM_LEAD ?=
 FLOW_SRAM_FEED_LEVELS ?=
 FLOW_HOLD_SETUP_MARGIN ?=
 FLOW_PINS_FROM ?=
+FLOW_SPARES ?=
 export FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN FLOW_SRAM_LEAD FLOW_SRAM_FEED_LEVELS \
-  FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM
+  FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES
 FLOW_SETTINGS := $(strip $(foreach name,FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN FLOW_SRAM_LEAD \
-                   FLOW_SRAM_FEED_LEVELS FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM,\
+                   FLOW_SRAM_FEED_LEVELS FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES,\
                    $(if $($(name)),$(name)=$(subst $(space),_,$(strip $($(name)))))))
 
 STAMPS := $(FLOW_BUILD)/stamps
@@ -43,7 +45,7 @@ FLOW_COMMON := flow/common.tcl views/dac_frontend.lef views/dac_frontend_SS.lib
 FLOORPLAN_INPUTS = flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_PINS_FROM)
 PDN_INPUTS = flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/1_floorplan.odb
 SCAN_INPUTS = flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_BUILD)/2_pdn.odb
-GLOBAL_PLACE_INPUTS = flow/global_place.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/3_scan.odb
+GLOBAL_PLACE_INPUTS = flow/global_place.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/3_scan.odb $(FLOW_SPARES)
 STITCH_INPUTS = flow/scan_stitch.tcl flow/serpentine.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/4_gplace.odb
 DETAIL_PLACE_INPUTS = flow/detail_place.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/4_stitch.odb
 PICTURE_INPUTS = flow/picture.tcl $(FLOW_BUILD)/5_dplace.def
@@ -194,10 +196,19 @@ OWN_CHECKS := clock-report check-final scan-shift-final equiv-final check-floorp
 OWN_CHECKS_TONE := clock-report-tone check-final-tone scan-shift-tone equiv-tone check-floorplan-tone \
                    check-chains-tone sim-tone sim-xcheck-tone test-tone-swap mutants-standin-tone
 .PHONY: signoff signoff-run own-checks check-final test-check-final scan-shift-final
+# The release run judges every release. A working run may name fewer, for example
+# SIGNOFF_RELEASES="1.2-base 1.2", in the order that their builds need (1.1 and 1.2 start from the
+# layouts of 1.0 and the 1.2 base).
+SIGNOFF_RELEASES ?= 1.0 1.1 2.0 1.2-base 1.2
+SIGNOFF_PARTS_1.0 = signoff-run $(OWN_CHECKS) handoff-1.0 test-handoff-routed
+SIGNOFF_PARTS_1.1 = signoff-tone-run $(OWN_CHECKS_TONE) handoff-tone
+SIGNOFF_PARTS_2.0 = signoff-fast-run $(OWN_CHECKS_FAST) handoff-fast
+SIGNOFF_PARTS_1.2-base = signoff-spare-run $(OWN_CHECKS_SPARE) handoff-spare
+SIGNOFF_PARTS_1.2 = signoff-metal-run $(OWN_CHECKS_METAL) handoff-metal
 signoff:
+	@$(foreach release,$(SIGNOFF_RELEASES),$(if $(SIGNOFF_PARTS_$(release)),,$(error no release $(release) in make signoff)))
 	@status=0; \
-	for part in signoff-run $(OWN_CHECKS) handoff-1.0 test-handoff-routed signoff-tone-run $(OWN_CHECKS_TONE) \
-	  handoff-tone signoff-fast-run $(OWN_CHECKS_FAST) handoff-fast; do \
+	for part in $(foreach release,$(SIGNOFF_RELEASES),$(SIGNOFF_PARTS_$(release))); do \
 	  echo "== $$part"; $(MAKE) --no-print-directory $$part || { echo "FAIL  $$part"; status=1; }; \
 	done; \
 	exit $$status
@@ -224,6 +235,8 @@ SIGNOFF_REPORT ?= build/signoff/report.json
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_LIMITS ?= signoff/dmfb.limits.toml
 HANDOFF_CONSTRAINTS ?= constraints
+# Files that go into the folder as they are, such as a layout's list of spare cells
+HANDOFF_EXTRA ?=
 
 .PHONY: handoff handoff-1.0 test-handoff-sdc test-handoff-views test-handoff-routed
 handoff: handoff-1.0 handoff-tone handoff-fast
@@ -264,6 +277,7 @@ handoff-1.0: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/10_final.spef $(GDS_FILE)
 	   openroad -no_init -no_splash -threads 1 -exit flow/handoff_views.tcl; echo "exit $$?"; } > $(HANDOFF_LOGS)/views.log 2>&1
 	@{ $(PYTHON_EXE) scripts/handoff_check.py gds $(HANDOFF_DIR)/dmfb.gds --top dmfb; echo "exit $$?"; } \
 	  > $(HANDOFF_LOGS)/gds.log 2>&1
+	@$(if $(HANDOFF_EXTRA),cp $(HANDOFF_EXTRA) $(HANDOFF_DIR)/)
 	@status=0; \
 	python3 scripts/handoff_check.py logs --dir $(HANDOFF_DIR) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
 	  --kit-lib-dir $(HANDOFF_KIT_LIBS) --signoff $(SIGNOFF_REPORT) --layout-def $(FLOW_BUILD)/10_final.def || status=1; \
@@ -592,7 +606,8 @@ ci: test-model signoff-sources place gate-checks test-gate-checks check-floorpla
     test-handoff-sdc test-handoff-views mutants-standin test-standin-reach \
     signoff-sources-tone mutants-standin-tone test-tone-swap \
     signoff-sources-fast fast-place gate-checks-fast check-floorplan-fast test-check-floorplan-fast equiv-placed-fast \
-    signoff-early-fast
+    signoff-early-fast \
+    spare-place gate-checks-spare check-spares-placed test-check-spares-placed test-check-wiring
 
 # Release 1.1
 # The ECO works on copies, so that the 1.0 tree and database stay as they are and rebuild: the 1.0
@@ -860,3 +875,297 @@ mutants-standin-fast: $(FAST_DESIGN)
 	@grep -q 'defines = \["DMFB_OBS_CODE"\]' $(FAST_STANDIN_CONFIG) || { echo "FAIL  the tone run's entry was not found"; exit 1; }
 	$(MAKE) --no-print-directory mutants-standin STANDIN_DESIGN=$(FAST_DESIGN) STANDIN_CONFIG=$(FAST_STANDIN_CONFIG) \
 	  STANDIN_DIR=$(FAST_DIR)/standin BENCH_FILES=$(FAST_SRC)/tb/dmfb_tb.sv
+
+# Release 1.2's base: release 1.0's netlist placed and routed again with spare cells
+# The 1.0 netlist and constraints in a build folder of their own, floorplanned in the 1.0 core with
+# the 1.0 pins as the grade is, and given spare cells after global placement (flow/spares.tcl).
+# Every stage is the 1.0 target run by an inner make with the base's folder and settings; the 1.0,
+# 1.1 and 2.0 folders, scripts and settings are untouched by it.
+SPARE_DIR := build/spare
+SPARE_FLOW := $(SPARE_DIR)/flow
+SPARE_CORE := 213.408 168.48
+SPARE_PINS := build/flow/1_floorplan.def
+SPARE_SETTINGS = FLOW_CORE="$(SPARE_CORE)" FLOW_PINS_FROM=$(SPARE_PINS) FLOW_SPARES=flow/spares.tcl
+SPARE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(SPARE_FLOW) $(SPARE_SETTINGS) EQCHECK_DIR=$(SPARE_DIR)/eqcheck \
+  SCAN_DIR=$(SPARE_DIR)/scan GDS_DIR=$(SPARE_DIR)/gds
+
+.PHONY: spare-place spare-route spare
+spare-place: $(SPARE_PINS)
+	$(SPARE_MAKE) place
+spare-route: $(SPARE_PINS)
+	$(SPARE_MAKE) route
+spare: $(SPARE_PINS)
+	$(SPARE_MAKE) gds
+
+# The base's final files for the rules of release 1.2, which the inner make brings up to date. The
+# inner make has the flow's own rules for them.
+ifneq ($(FLOW_BUILD),$(SPARE_FLOW))
+$(SPARE_FLOW)/10_final.odb $(SPARE_FLOW)/10_final.def: $(SPARE_PINS) FORCE
+	$(SPARE_MAKE) final
+endif
+
+.PHONY: signoff-spare-run signoff-early-spare gate-checks-spare clock-report-spare check-final-spare scan-shift-spare \
+        equiv-spare check-floorplan-spare check-chains-spare sim-xcheck-spare mutants-standin-spare handoff-spare
+SPARE_SIGNOFF := build/signoff-spare
+SPARE_SIGNOFF_REPORT ?= $(SPARE_SIGNOFF)/report.json
+
+signoff-spare-run: $(SPARE_PINS) check-views
+	$(SPARE_MAKE) gds
+	signoff run signoff/dmfb_spare.toml -j 8 --out $(SPARE_SIGNOFF) $(SIGNOFF_ARGS)
+
+# Constraints and taps of the base on its placed design, and the gate checks
+signoff-early-spare: $(SPARE_PINS)
+	$(SPARE_MAKE) place
+	signoff run signoff/dmfb_spare.toml -j 8 --early $(SPARE_FLOW)/5_dplace.def --out $(SPARE_SIGNOFF)-early
+gate-checks-spare: $(SPARE_PINS)
+	$(SPARE_MAKE) gate-checks
+
+# Own checks of the base: those of release 1.0 on its layout. The RTL is 1.0's, so the four-state
+# check and the mutant stand-in run on the 1.0 sources into the base's own folders.
+clock-report-spare: $(SPARE_PINS)
+	$(SPARE_MAKE) clock-report
+check-final-spare: $(SPARE_PINS)
+	$(SPARE_MAKE) final
+	python3 scripts/check_final.py --def $(SPARE_FLOW)/10_final.def --vdd $(SPARE_SIGNOFF)/ir/VDD.voltage.csv \
+	  --vss $(SPARE_SIGNOFF)/ir/VSS.voltage.csv
+scan-shift-spare: $(SPARE_PINS)
+	$(SPARE_MAKE) scan-shift-final
+equiv-spare: $(SPARE_PINS)
+	$(SPARE_MAKE) equiv-final
+
+# The base is checked on its routed DEF before fill against its own floorplan, held to the 1.0 core,
+# and its chains on the final DEF.
+check-floorplan-spare: $(SPARE_PINS)
+	$(SPARE_MAKE) final
+	python3 scripts/check_floorplan.py $(SPARE_FLOW)/9_eco.def --floorplan $(SPARE_FLOW)/1_floorplan.def --core $(SPARE_CORE)
+check-chains-spare: $(SPARE_PINS)
+	$(SPARE_MAKE) final
+	python3 scripts/check_floorplan.py $(SPARE_FLOW)/10_final.def --chains-only
+sim-xcheck-spare:
+	$(MAKE) --no-print-directory sim-xcheck SIM_POPPY_DIR=$(SPARE_DIR)/tb-poppy
+mutants-standin-spare:
+	$(MAKE) --no-print-directory mutants-standin STANDIN_DIR=$(SPARE_DIR)/standin
+
+# Spare check of the base (scripts/check_spares.py)
+# The spares against the spare script's plan and report: inputs on their group's ties, outputs
+# without load, the flops on ungated leaves of clk and on the chains, the reach of the uniform mix,
+# the density about release 1.1's change, the flops about the register file and the area. The 1.1
+# change's cells come from release 1.1's routed DEF, or in CI, which builds no 1.1 layout, from
+# flow/tone_places.txt, the list that the check wrote from that DEF; check-tone-places holds the list
+# to a fresh one. CI checks the placed base (SPARE_CHECK_STAGE=5_dplace).
+SPARE_CHECK_STAGE ?= 10_final
+SPARE_TONE_ARGS ?= --tone-def $(TONE_FLOW)/10_final.def
+SPARE_CHECK_PREREQUISITES = $(SPARE_PINS) $(SYNTH_NETLIST) $(if $(findstring --tone-def,$(SPARE_TONE_ARGS)),$(TONE_FLOW)/10_final.def)
+SPARE_CHECK_ARGS = --report $(SPARE_FLOW)/reports/spares.rpt --synth-summary $(SYNTH_DIR)/summary.txt $(SPARE_TONE_ARGS)
+SPARE_BAD := $(SPARE_DIR)/spares-bad
+.PHONY: check-spares test-check-spares check-tone-places
+check-spares: $(SPARE_CHECK_PREREQUISITES)
+	$(SPARE_MAKE) $(if $(filter 10_final,$(SPARE_CHECK_STAGE)),final,place)
+	python3 scripts/check_spares.py --def $(SPARE_FLOW)/$(SPARE_CHECK_STAGE).def $(SPARE_CHECK_ARGS) \
+	  --list $(SPARE_DIR)/spares_$(SPARE_CHECK_STAGE).txt
+
+# The bad case is a copy of the base with a spare removed, a spare input off its tie, a spare
+# output on a functional net, a spare flop on a leaf of axi_clk and one behind a clock gate, and
+# the uniform spares gone from a corner of the core. Each FAIL line must name what was broken.
+test-check-spares: $(SPARE_CHECK_PREREQUISITES)
+	$(SPARE_MAKE) $(if $(filter 10_final,$(SPARE_CHECK_STAGE)),final,place)
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	@python3 tests/cases/spares_bad/break_spares.py $(SPARE_FLOW)/$(SPARE_CHECK_STAGE).def $(SPARE_BAD)/bad.def \
+	  > $(SPARE_BAD)/break.log 2>&1 || { cat $(SPARE_BAD)/break.log; echo "FAIL  the bad case was not written"; exit 1; }
+	@python3 scripts/check_spares.py --def $(SPARE_BAD)/bad.def $(SPARE_CHECK_ARGS) --list $(SPARE_BAD)/spares.txt \
+	  > $(SPARE_BAD)/check.log 2>&1; \
+	status=$$?; cat $(SPARE_BAD)/break.log $(SPARE_BAD)/check.log; \
+	if [ $$status -ne 1 ]; then echo "FAIL  the check returned $$status on the bad case, not 1"; exit 1; fi; \
+	for item in count tied unloaded clock reach; do \
+	  grep -q "^FAIL  $$item " $(SPARE_BAD)/check.log || { echo "FAIL  no failure reported for $$item"; exit 1; }; \
+	done; \
+	grep '^expect' $(SPARE_BAD)/break.log | while read -r _ item word; do \
+	  grep "^FAIL  $$item " $(SPARE_BAD)/check.log | grep -qF -- "$$word" \
+	    || { echo "FAIL  the $$item failure does not name $$word"; exit 1; }; \
+	done || exit 1; \
+	echo "PASS  the spare check fails on the bad case"
+
+# The same check and its bad case on the placed base, for CI
+.PHONY: check-spares-placed test-check-spares-placed
+check-spares-placed:
+	$(MAKE) --no-print-directory check-spares SPARE_CHECK_STAGE=5_dplace SPARE_TONE_ARGS="--tone-places flow/tone_places.txt"
+test-check-spares-placed:
+	$(MAKE) --no-print-directory test-check-spares SPARE_CHECK_STAGE=5_dplace SPARE_TONE_ARGS="--tone-places flow/tone_places.txt"
+
+check-tone-places: $(TONE_FLOW)/10_final.def
+	@mkdir -p $(SPARE_DIR)
+	@python3 scripts/check_spares.py --tone-def $< --write-tone-places $(SPARE_DIR)/tone_places.txt
+	@if diff <(grep -v '^#' flow/tone_places.txt) <(grep -v '^#' $(SPARE_DIR)/tone_places.txt) > /dev/null; then \
+	  echo "PASS  flow/tone_places.txt equals a fresh list from $<"; \
+	else echo "FAIL  flow/tone_places.txt differs from a fresh list from $<"; exit 1; fi
+
+# Hand-off views of the base
+handoff-spare: $(SPARE_PINS) $(TONE_FLOW)/10_final.def
+	$(SPARE_MAKE) final gds
+	python3 scripts/check_spares.py --def $(SPARE_FLOW)/10_final.def $(SPARE_CHECK_ARGS) --left $(SPARE_DIR)/spares.txt \
+	  > $(SPARE_DIR)/spares_left.log || { cat $(SPARE_DIR)/spares_left.log; exit 1; }
+	$(SPARE_MAKE) handoff-1.0 -o $(SPARE_FLOW)/10_final.odb -o $(SPARE_FLOW)/10_final.spef -o $(SPARE_FLOW)/10_final.def \
+	  -o $(SPARE_DIR)/gds/dmfb.gds HANDOFF_DIR=$(SPARE_DIR)/handoff SIGNOFF_REPORT=$(SPARE_SIGNOFF_REPORT) \
+	  HANDOFF_RELEASE="1.2 base" HANDOFF_EXTRA=$(SPARE_DIR)/spares.txt
+
+OWN_CHECKS_SPARE := clock-report-spare check-final-spare scan-shift-spare equiv-spare check-floorplan-spare \
+                    check-chains-spare check-spares test-check-spares check-tone-places sim-xcheck-spare \
+                    mutants-standin-spare
+
+# Release 1.2: release 1.1's function on the routed base in metal only
+# flow/metal_eco.tcl edits a copy of the base's final database (fill in place) onto free spares
+# and writes it as DEF with the touched nets unrouted. flow/metal_route.tcl routes those nets in a
+# session of its own in which every other net is held as special wiring, scripts/def_splice.py puts
+# their wiring into the edited DEF, and the 1.0 finish stage runs on the result. The patched copy of
+# the sources and its synthesis are release 1.1's.
+METAL_DIR := build/metal
+METAL_FLOW := $(METAL_DIR)/flow
+METAL_GDS := $(METAL_DIR)/gds/dmfb.gds
+
+.PHONY: metal-eco metal-final metal
+$(STAMPS)/metal_eco.sha256: $(SPARE_FLOW)/10_final.odb FORCE
+	$(call hash_inputs,metal_eco,flow/metal_eco.tcl $(LATE_COMMON) $(SPARE_FLOW)/10_final.odb)
+$(METAL_FLOW)/9_metal_edit.def: $(STAMPS)/metal_eco.sha256
+	@mkdir -p $(METAL_FLOW)
+	@echo "flow/metal_eco.tcl -> $(METAL_FLOW)/metal_eco.log"
+	@FLOW_BUILD=$(METAL_FLOW) METAL_START=$(SPARE_FLOW)/10_final.odb $(PNR) flow/metal_eco.tcl \
+	  > $(METAL_FLOW)/metal_eco.log 2>&1 || { tail -20 $(METAL_FLOW)/metal_eco.log; exit 1; }
+
+$(METAL_FLOW)/reports/metal_nets.txt: $(METAL_FLOW)/9_metal_edit.def
+
+$(STAMPS)/metal_route.sha256: $(METAL_FLOW)/9_metal_edit.def FORCE
+	$(call hash_inputs,metal_route,flow/metal_route.tcl flow/common.tcl $(METAL_FLOW)/9_metal_edit.def \
+	  $(METAL_FLOW)/reports/metal_nets.txt)
+$(METAL_FLOW)/9_metal_routed.def: $(STAMPS)/metal_route.sha256
+	@echo "flow/metal_route.tcl -> $(METAL_FLOW)/metal_route.log"
+	@FLOW_BUILD=$(METAL_FLOW) METAL_EDITED_DEF=$(METAL_FLOW)/9_metal_edit.def METAL_NETS=$(METAL_FLOW)/reports/metal_nets.txt \
+	  METAL_ROUTED_DEF=$@ $(PNR) flow/metal_route.tcl > $(METAL_FLOW)/metal_route.log 2>&1 \
+	  || { tail -20 $(METAL_FLOW)/metal_route.log; exit 1; }
+
+$(STAMPS)/metal_splice.sha256: $(METAL_FLOW)/9_metal_routed.def FORCE
+	$(call hash_inputs,metal_splice,scripts/def_splice.py flow/metal_read.tcl flow/common.tcl \
+	  $(METAL_FLOW)/9_metal_edit.def $(METAL_FLOW)/9_metal_routed.def)
+$(METAL_FLOW)/9_eco.odb: $(STAMPS)/metal_splice.sha256
+	python3 scripts/def_splice.py $(METAL_FLOW)/9_metal_edit.def $(METAL_FLOW)/9_metal_routed.def \
+	  $(METAL_FLOW)/reports/metal_nets.txt $(METAL_FLOW)/9_eco.def
+	@FLOW_BUILD=$(METAL_FLOW) METAL_SPLICED_DEF=$(METAL_FLOW)/9_eco.def $(PNR) flow/metal_read.tcl \
+	  > $(METAL_FLOW)/metal_read.log 2>&1 || { tail -20 $(METAL_FLOW)/metal_read.log; exit 1; }
+metal-eco: $(METAL_FLOW)/9_eco.odb
+	@cat $(METAL_FLOW)/reports/metal.rpt
+
+$(STAMPS)/metal_final.sha256: $(METAL_FLOW)/9_eco.odb FORCE
+	$(call hash_inputs,metal_final,flow/finish.tcl $(LATE_COMMON) $(METAL_FLOW)/9_eco.odb)
+$(METAL_FLOW)/10_final.odb: $(STAMPS)/metal_final.sha256
+	@echo "flow/finish.tcl -> $(METAL_FLOW)/finish.log"
+	@FLOW_BUILD=$(METAL_FLOW) $(PNR) flow/finish.tcl > $(METAL_FLOW)/finish.log 2>&1 || { tail -20 $(METAL_FLOW)/finish.log; exit 1; }
+$(METAL_FLOW)/10_final.def $(METAL_FLOW)/10_final.v $(METAL_FLOW)/10_final.spef: $(METAL_FLOW)/10_final.odb
+metal-final: $(METAL_FLOW)/10_final.odb
+
+$(STAMPS)/metal_gds.sha256: $(METAL_FLOW)/10_final.def FORCE
+	$(call hash_inputs,metal_gds,flow/gds.py views/dac_frontend.lef $(METAL_FLOW)/10_final.def)
+$(METAL_GDS): $(STAMPS)/metal_gds.sha256
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) flow/gds.py $(METAL_FLOW)/10_final.def $@ > $(dir $@)/gds.log 2>&1 || { tail -20 $(dir $@)/gds.log; exit 1; }
+	@tail -1 $(dir $@)/gds.log
+
+metal: $(METAL_GDS) $(TONE_NETLIST)
+
+.PHONY: signoff-metal-run signoff-sources-metal clock-report-metal check-final-metal scan-shift-metal equiv-metal \
+        check-chains-metal check-spares-metal sim-metal sim-xcheck-metal test-tone-swap-metal mutants-standin-metal \
+        handoff-metal
+METAL_SIGNOFF := build/signoff-metal
+METAL_SIGNOFF_REPORT ?= $(METAL_SIGNOFF)/report.json
+
+signoff-metal-run: $(METAL_GDS) $(TONE_NETLIST) check-views
+	signoff run signoff/dmfb_metal.toml -j 8 --out $(METAL_SIGNOFF) $(SIGNOFF_ARGS)
+
+signoff-sources-metal: $(TONE_DESIGN)
+	signoff run signoff/dmfb_metal.toml -j 8 --only lock,design,bench --out $(METAL_SIGNOFF)-sources
+
+# Own checks of release 1.2: those of release 1.1 on the metal change's layout and the patched copy
+clock-report-metal: $(METAL_FLOW)/10_final.spef
+	@CLOCK_STAGE=10_final FLOW_BUILD=$(METAL_FLOW) $(PNR) scripts/clock_report.tcl > $(METAL_FLOW)/clock_report.log 2>&1; \
+	status=$$?; cat $(METAL_FLOW)/reports/clock_report.rpt 2>/dev/null || tail -20 $(METAL_FLOW)/clock_report.log; exit $$status
+
+check-final-metal: $(METAL_FLOW)/10_final.def
+	python3 scripts/check_final.py --def $< --vdd $(METAL_SIGNOFF)/ir/VDD.voltage.csv --vss $(METAL_SIGNOFF)/ir/VSS.voltage.csv
+
+scan-shift-metal: $(METAL_FLOW)/10_final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$< SCAN_DIR=$(METAL_DIR)/scan
+
+equiv-metal: $(METAL_FLOW)/10_final.v $(TONE_NETLIST)
+	$(MAKE) --no-print-directory eqcheck DESIGN_JSON=$(TONE_DESIGN) SYNTH_DIR=$(TONE_DIR)/synth \
+	  EQCHECK_DIR=$(METAL_DIR)/eqcheck EQCHECK_NETLIST=$< EQCHECK_IGNORED="$(PHYSICAL_ONLY_CELLS)"
+
+check-chains-metal: $(METAL_FLOW)/10_final.def
+	python3 scripts/check_floorplan.py $< --chains-only
+
+sim-metal: $(TONE_DESIGN)
+	$(MAKE) --no-print-directory sim DESIGN_JSON=$(TONE_DESIGN) BENCH_FILES=$(TONE_SRC)/tb/dmfb_tb.sv \
+	  SIM_DIR=$(METAL_DIR)/tb SIM_TESTS="$(TONE_TESTS)"
+
+sim-xcheck-metal: $(TONE_DESIGN)
+	$(MAKE) --no-print-directory sim-xcheck DESIGN_JSON=$(TONE_DESIGN) BENCH_FILES=$(TONE_SRC)/tb/dmfb_tb.sv \
+	  XCHECK_FILES=$(TONE_SRC)/tb/dmfb_xcheck_tb.sv SIM_POPPY_DIR=$(METAL_DIR)/tb-poppy
+
+test-tone-swap-metal: $(TONE_DESIGN)
+	$(MAKE) --no-print-directory test-tone-swap TONE_BAD_DIR=$(METAL_DIR)/tone-bad
+
+# The stand-in on the patched copy, as for release 1.1, under the release 1.2 configuration
+METAL_STANDIN_CONFIG := $(METAL_DIR)/standin/dmfb_metal.toml
+mutants-standin-metal: $(TONE_DESIGN)
+	@mkdir -p $(dir $(METAL_STANDIN_CONFIG))
+	@sed -e 's|^plusargs = \["+test=tone"\]$$|plusargs = ["+test=tone +dac_obs_code"]\ndefines = ["DMFB_OBS_CODE"]|' \
+	  -e 's|^include = .*|&\nname = "dmfb_metal"|' signoff/dmfb_metal.toml > $(METAL_STANDIN_CONFIG)
+	@grep -q 'defines = \["DMFB_OBS_CODE"\]' $(METAL_STANDIN_CONFIG) || { echo "FAIL  the tone run's entry was not found"; exit 1; }
+	$(MAKE) --no-print-directory mutants-standin STANDIN_DESIGN=$(TONE_DESIGN) STANDIN_CONFIG=$(METAL_STANDIN_CONFIG) \
+	  STANDIN_DIR=$(METAL_DIR)/standin BENCH_FILES=$(TONE_SRC)/tb/dmfb_tb.sv
+
+# Wiring check of release 1.2
+# The metal ECO reroutes only the nets whose pins change, which its stage lists. Every other net,
+# the power wiring, the cells and the pins must match the base, and the layers that the listed
+# nets change are counted as the ECO's masks.
+.PHONY: check-wiring test-check-wiring
+check-wiring: $(SPARE_FLOW)/10_final.def $(METAL_FLOW)/10_final.def $(METAL_FLOW)/reports/metal_nets.txt
+	python3 scripts/check_wiring.py --base $(SPARE_FLOW)/10_final.def --final $(METAL_FLOW)/10_final.def \
+	  --listed $(METAL_FLOW)/reports/metal_nets.txt --report $(METAL_FLOW)/reports/wiring.rpt
+
+# The bad case is a routed excerpt of the base (three clock leaf nets and 40 signal nets, written by
+# tests/cases/wiring_bad/excerpt.py), with three unlisted nets rerouted: a clock leaf segment moved
+# by one track, a signal segment shortened and a signal via removed. The check must pass the excerpt
+# against itself, fail on the broken copy and name the clock net first.
+WIRING_CASE := tests/cases/wiring_bad
+WIRING_BAD := build/wiring-bad
+test-check-wiring:
+	@rm -rf $(WIRING_BAD) && mkdir -p $(WIRING_BAD)
+	@python3 scripts/check_wiring.py --base $(WIRING_CASE)/base.def --final $(WIRING_CASE)/base.def \
+	  --listed $(WIRING_CASE)/listed.txt > $(WIRING_BAD)/good.log 2>&1 \
+	  || { cat $(WIRING_BAD)/good.log; echo "FAIL  the wiring check fails on the excerpt against itself"; exit 1; }
+	@python3 $(WIRING_CASE)/break_wiring.py $(WIRING_CASE)/base.def $(WIRING_CASE)/listed.txt $(WIRING_BAD)/bad.def \
+	  > $(WIRING_BAD)/broken.txt || exit 1; cat $(WIRING_BAD)/broken.txt
+	@python3 scripts/check_wiring.py --base $(WIRING_CASE)/base.def --final $(WIRING_BAD)/bad.def \
+	  --listed $(WIRING_CASE)/listed.txt > $(WIRING_BAD)/check.log 2>&1; \
+	status=$$?; cat $(WIRING_BAD)/check.log; \
+	if [ $$status -ne 1 ]; then echo "FAIL  the check returned $$status on the bad case, not 1"; exit 1; fi; \
+	grep -q '^FAIL  nets' $(WIRING_BAD)/check.log || { echo "FAIL  no miss reported for nets"; exit 1; }; \
+	clock=$$(awk '$$1 == "clock" {print $$2}' $(WIRING_BAD)/broken.txt); \
+	first=$$(sed -n '/^FAIL  nets/{n;p;q}' $(WIRING_BAD)/check.log | awk '{print $$1, $$2}'); \
+	if [ -z "$$clock" ] || [ "$$first" != "clock $$clock" ]; then \
+	  echo "FAIL  the clock net $$clock is not named first"; exit 1; fi; \
+	echo "PASS  the wiring check fails on the bad case"
+
+# Spares left by the metal change, for its hand-off: the same check, with used spares allowed
+check-spares-metal: $(METAL_FLOW)/10_final.def $(SYNTH_NETLIST)
+	python3 scripts/check_spares.py --def $< --report $(SPARE_FLOW)/reports/spares.rpt \
+	  --synth-summary $(SYNTH_DIR)/summary.txt --tone-places flow/tone_places.txt --left $(METAL_DIR)/spares.txt
+
+# Hand-off views of release 1.2, from the metal change's database, with the list of the spares that
+# it leaves for the chip's next metal change
+handoff-metal: $(METAL_FLOW)/10_final.odb $(METAL_FLOW)/10_final.spef $(METAL_GDS) check-spares-metal
+	$(MAKE) --no-print-directory handoff-1.0 -o $(METAL_FLOW)/10_final.odb -o $(METAL_FLOW)/10_final.spef \
+	  -o $(METAL_FLOW)/10_final.def -o $(METAL_GDS) FLOW_BUILD=$(METAL_FLOW) GDS_DIR=$(METAL_DIR)/gds \
+	  HANDOFF_DIR=$(METAL_DIR)/handoff SIGNOFF_REPORT=$(METAL_SIGNOFF_REPORT) HANDOFF_RELEASE=1.2 \
+	  HANDOFF_EXTRA=$(METAL_DIR)/spares.txt
+
+OWN_CHECKS_METAL := clock-report-metal check-final-metal scan-shift-metal equiv-metal check-chains-metal check-wiring \
+                    test-check-wiring check-spares-metal sim-metal sim-xcheck-metal test-tone-swap-metal mutants-standin-metal

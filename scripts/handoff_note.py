@@ -22,6 +22,7 @@ DESCRIPTIONS = [
     (r"dac_frontend_(SS|TT|FF)\.lib", "DAC front-end timing at {0}"),
     (r"dac_frontend_model\.sv", "DAC front-end behavioural model"),
     (r"fakeram7_(256x32|64x256)\.sv", "simulation model of the kit's fakeram7_{0}, the project's own"),
+    (r"spares\.txt", "spare cells free for a metal change: instance, kind, drive, place and clock leaf"),
     (r"HANDOFF\.rst", "this note"),
 ]
 
@@ -40,6 +41,28 @@ def describe(name):
         if match:
             return text.format(*match.groups())
     return None
+
+
+def spares_section(handoff):
+    """The spares paragraph, for a layout that carries spare cells."""
+    listing = handoff / "spares.txt"
+    if not listing.exists():
+        return []
+    counts = {}
+    for line in listing.read_text().splitlines():
+        fields = line.split()
+        if len(fields) >= 2 and fields[0].startswith("spare_"):
+            counts[fields[1]] = counts.get(fields[1], 0) + 1
+    if not counts:
+        raise SystemExit("FAIL  spares.txt lists no spare")
+    kinds = ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))
+    text = (f"The layout carries {sum(counts.values())} spare cells that no function uses ({kinds}), "
+            "all RVT, with their inputs on tie cells of their own group and their outputs free. A later "
+            "change can use them in metal only: ``spares.txt`` gives each one with its place and, for a "
+            "flop, its clock leaf, which is an ungated leaf of clk. The spare flops are on the scan chains, "
+            "so a flop taken into use keeps its chain and its clock.")
+    return ["Spares", "------", "", *textwrap.wrap(text, width=100, break_long_words=False,
+                                                    break_on_hyphens=False), ""]
 
 
 def table(header, rows):
@@ -181,6 +204,7 @@ def main():
              "dac_frontend.lef, dac_frontend_SS/TT/FF.lib, dac_frontend_model.sv here"),
         ]),
         "",
+        *spares_section(handoff),
         *heading("Timing"),
         *paragraph(
             "Each corner is timed with the kit's standard cells of that corner (LVT, RVT and SLVT, in the "
