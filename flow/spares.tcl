@@ -121,6 +121,22 @@ proc spare_placeable {x y} {
   return 0
 }
 
+# Band facing the DAC pins
+# The code registers' wires to the DAC cross the rows in front of its halo, so no group is anchored
+# there: the column groups stand west of it, and the uniform cover takes no point in it as an anchor,
+# though its points must still be covered.
+set spare_face_band 10.0
+set dac_box [[lindex [instances_of $dac_master] 0] getBBox]
+set face_x0 [expr {[$dac_box xMin] / double($spare_dbu) - $dac_halo - $spare_face_band}]
+set face_x1 [expr {[$dac_box xMin] / double($spare_dbu) - $dac_halo}]
+set face_y0 [expr {[$dac_box yMin] / double($spare_dbu) - $dac_halo}]
+set face_y1 [expr {[$dac_box yMax] / double($spare_dbu) + $dac_halo}]
+
+proc spare_facing_dac {x y} {
+  global face_x0 face_x1 face_y0 face_y1
+  return [expr {$x >= $face_x0 && $x <= $face_x1 && $y >= $face_y0 && $y <= $face_y1}]
+}
+
 set core [$spare_block getCoreArea]
 set spare_samples {}
 for {set y [expr {[$core yMin] / double($spare_dbu) + $spare_sample_step / 2}]} \
@@ -137,9 +153,9 @@ if {![llength $spare_samples]} {
 }
 
 # Uniform groups
-# A greedy cover of the placeable points: each group goes on the point that brings the most
-# uncovered points within the planning reach, the first in lattice order on a tie, until every
-# point is covered.
+# A greedy cover of the placeable points: each group goes on the point outside the DAC band that
+# brings the most uncovered points within the planning reach, the first in lattice order on a tie,
+# until every point is covered.
 set count [llength $spare_samples]
 for {set i 0} {$i < $count} {incr i} {
   set near($i) {}
@@ -166,6 +182,9 @@ while {[dict size $uncovered]} {
   set best -1
   set best_gain 0
   for {set i 0} {$i < $count} {incr i} {
+    if {[spare_facing_dac {*}[lindex $spare_samples $i]]} {
+      continue
+    }
     set gain 0
     foreach j $near($i) {
       if {[dict exists $uncovered $j]} {
@@ -204,8 +223,8 @@ lappend spare_anchors [list r [spare_centroid [spare_registers_matching {^u_regs
 
 # Code register column groups
 # The odd lanes' code bits, in four bands of 16 lanes by height as the 1.1 script groups them for
-# its leaf buffers: a group at each band's centroid and between bands, each side of the columns'
-# centre line, and the multiplexer groups each side of the centroid of all odd lanes.
+# its leaf buffers: a pair of groups at each band's centroid and between bands, and the multiplexer
+# pair at the centroid of all odd lanes.
 set odd_bits {}
 foreach inst [spare_registers_matching {^u_frame\.code\[\d+\]$}] {
   regexp {\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bit
@@ -230,14 +249,18 @@ for {set band 0} {$band < 4} {incr band} {
     lappend column_points [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
   }
 }
+# The eastern group of each pair stands at most 2.5 um short of the DAC band, the western 10 um west
+# of it.
 foreach point $column_points {
   lassign $point x y
-  foreach side {-5 5} {
-    lappend spare_anchors [list c [list [expr {$x + $side}] $y]]
+  set east [expr {min($x + 5, $face_x0 - 2.5)}]
+  foreach offset {-10 0} {
+    lappend spare_anchors [list c [list [expr {$east + $offset}] $y]]
   }
 }
-foreach side {-5 5} {
-  lappend spare_anchors [list m [list [expr {$cx + $side}] $cy]]
+set east [expr {min($cx + 5, $face_x0 - 2.5)}]
+foreach offset {-10 0} {
+  lappend spare_anchors [list m [list [expr {$east + $offset}] $cy]]
 }
 
 # Creation
