@@ -358,6 +358,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 set flop_master SDFHx1_ASAP7_75t_R
 set register_report {}
+set register_names {}
 foreach name $new_registers {
   set candidates {}
   foreach inst [dict get $free $flop_master] {
@@ -384,6 +385,7 @@ foreach name $new_registers {
   connect $flop D $next_d
   touch $value_n
   lappend used [list $short [$flop getName] SDFHx1 $gap]
+  lappend register_names [list [$flop getName] $name]
   dict set registers $name $flop
 
   # next state: held, or the write data under its byte strobe, and 0 in reset
@@ -588,6 +590,14 @@ write_def $build_dir/9_metal_edit.def
 # Reports
 set out [open $report_dir/metal_nets.txt w]
 puts $out [join [lsort [dict keys $touched]] \n]
+close $out
+
+# The spare flops keep their names in the layout. The list gives each one's register, for a check
+# that pairs registers by name.
+set out [open $report_dir/metal_registers.txt w]
+foreach entry $register_names {
+  puts $out [join $entry " "]
+}
 close $out
 
 set out [open $report_dir/metal_spares.txt w]

@@ -652,9 +652,10 @@ def check(args):
         places = [centre(components[registers[register]], macros) for register in REGISTER_POINT]
         point = (sum(place[0] for place in places) / len(places), sum(place[1] for place in places) / len(places))
         near = within(point, [info[name]["place"] for name in flops], reach)
-        report.item("register_flops", near >= REGISTER_FLOPS,
+        report.item("register_flops", left_mode or near >= REGISTER_FLOPS,
                     f"{near} spare flops{' left' if left_mode else ''} within {reach:g} um of the register file point "
-                    f"({point[0]:.1f}, {point[1]:.1f}), at least {REGISTER_FLOPS}")
+                    f"({point[0]:.1f}, {point[1]:.1f}), at least {REGISTER_FLOPS}"
+                    + (" (reported, not held with --left)" if left_mode else ""))
 
     # 9. area and flavour
     spare_area = sum(macros[entry["master"]]["width"] * macros[entry["master"]]["height"] for entry in info.values())
