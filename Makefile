@@ -1093,9 +1093,13 @@ check-final-metal: $(METAL_FLOW)/10_final.def
 scan-shift-metal: $(METAL_FLOW)/10_final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$< SCAN_DIR=$(METAL_DIR)/scan
 
+# The spare flops that hold the new registers keep their names in the layout, so a copy of the
+# netlist gives them their registers' names (the stage's metal_registers.txt), by which the check
+# pairs registers.
 equiv-metal: $(METAL_FLOW)/10_final.v $(TONE_NETLIST)
+	python3 scripts/rename_registers.py $< $(METAL_FLOW)/reports/metal_registers.txt $(METAL_DIR)/equiv.v
 	$(MAKE) --no-print-directory eqcheck DESIGN_JSON=$(TONE_DESIGN) SYNTH_DIR=$(TONE_DIR)/synth \
-	  EQCHECK_DIR=$(METAL_DIR)/eqcheck EQCHECK_NETLIST=$< EQCHECK_IGNORED="$(PHYSICAL_ONLY_CELLS)"
+	  EQCHECK_DIR=$(METAL_DIR)/eqcheck EQCHECK_NETLIST=$(METAL_DIR)/equiv.v EQCHECK_IGNORED="$(PHYSICAL_ONLY_CELLS)"
 
 check-chains-metal: $(METAL_FLOW)/10_final.def
 	python3 scripts/check_floorplan.py $< --chains-only
@@ -1154,6 +1158,37 @@ test-check-wiring:
 	  echo "FAIL  the clock net $$clock is not named first"; exit 1; fi; \
 	echo "PASS  the wiring check fails on the bad case"
 
+# Mask check of release 1.2: the merged pattern of each held layer in the GDS must equal the
+# base's. The command's frozen check counts each new VIA12 as an M1 change, although its M1 pad lies
+# inside the cell pin (signoff/pending). The same comparison on every layer gives the metal change's
+# mask count. The bad case adds an M1 box and a V7 cut to a copy of the GDS.
+MASK_HELD := M1 M8 M9 V7 V8
+# Goal: the six via and six metal masks from V1 to M7, which any rewiring between cell pins on M1
+# and routes up to M7 needs
+MASK_GOAL := 12
+MASK_ALL := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+.PHONY: check-masks test-check-masks
+check-masks: $(METAL_GDS)
+	$(SPARE_MAKE) gds
+	$(PYTHON_EXE) scripts/check_masks.py $(SPARE_DIR)/gds/dmfb.gds $(METAL_GDS) --layers $(MASK_HELD)
+	@$(PYTHON_EXE) scripts/check_masks.py $(SPARE_DIR)/gds/dmfb.gds $(METAL_GDS) --layers $(MASK_ALL) \
+	  > $(METAL_FLOW)/reports/masks.rpt; status=$$?; \
+	if [ $$status -gt 1 ]; then cat $(METAL_FLOW)/reports/masks.rpt; exit 1; fi; \
+	count=$$(grep -c '^FAIL' $(METAL_FLOW)/reports/masks.rpt); \
+	echo "masks changed against the base: $$count ($$(grep '^FAIL' $(METAL_FLOW)/reports/masks.rpt | awk '{print $$2}' | tr '\n' ' '))"; \
+	if [ $$count -gt $(MASK_GOAL) ]; then echo "FAIL  $$count masks changed, over the goal of $(MASK_GOAL)"; exit 1; fi
+
+test-check-masks: $(METAL_GDS)
+	@mkdir -p $(METAL_DIR)/masks-bad
+	@$(PYTHON_EXE) tests/cases/masks_bad/add_m1.py $(METAL_GDS) $(METAL_DIR)/masks-bad/dmfb.gds
+	@$(PYTHON_EXE) scripts/check_masks.py $(METAL_GDS) $(METAL_DIR)/masks-bad/dmfb.gds --layers $(MASK_HELD) \
+	  > $(METAL_DIR)/masks-bad/check.log 2>&1; status=$$?; cat $(METAL_DIR)/masks-bad/check.log; \
+	if [ $$status -ne 1 ]; then echo "FAIL  the check returned $$status on the bad case, not 1"; exit 1; fi; \
+	for layer in M1 V7; do \
+	  grep -q "^FAIL  $$layer " $(METAL_DIR)/masks-bad/check.log || { echo "FAIL  no difference reported on $$layer"; exit 1; }; \
+	done; \
+	echo "PASS  the mask check fails on the bad case"
+
 # Spares left by the metal change, for its hand-off: the same check, with used spares allowed
 check-spares-metal: $(METAL_FLOW)/10_final.def $(SYNTH_NETLIST)
 	python3 scripts/check_spares.py --def $< --report $(SPARE_FLOW)/reports/spares.rpt \
@@ -1168,4 +1203,4 @@ handoff-metal: $(METAL_FLOW)/10_final.odb $(METAL_FLOW)/10_final.spef $(METAL_GD
 	  HANDOFF_EXTRA=$(METAL_DIR)/spares.txt
 
 OWN_CHECKS_METAL := clock-report-metal check-final-metal scan-shift-metal equiv-metal check-chains-metal check-wiring \
-                    test-check-wiring check-spares-metal sim-metal sim-xcheck-metal test-tone-swap-metal mutants-standin-metal
+                    test-check-wiring check-masks test-check-masks check-spares-metal sim-metal sim-xcheck-metal test-tone-swap-metal mutants-standin-metal

@@ -363,3 +363,77 @@ The rows keep the review's own ids.
      - The locked limits and the grade's functional mode give 459 ps.
      - Sign-off's ``sdc`` and ``constrained`` checks of ``dmfb_fast``
        against the locked limits (run F5).
+
+Release 1.2
+-----------
+
+The release 1.2 plan (spare cells in a new 1.0 GHz base, and release 1.1's
+function made on it in metal only) was reviewed once, against the
+requirements, the whole plan, the project's documents, runs record, flow
+scripts, constraints and sign-off configurations, and the sign-off
+command's notes on frozen layouts, equivalence and ECOs. The frozen table,
+the spare area and utilization, scan, reset, hold and the clock leaf limit
+were found sound. The rows keep the review's own ids.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Copying the changed registers' fan-in cones from a fresh synthesis
+       would make every gate of the 512 odd code bits and the read-back new,
+       several thousand gates against a few hundred spares, because the
+       gate names of a fresh synthesis don't match the base.
+     - serious
+     - ``flow/metal_eco.tcl`` writes the change by hand on the base
+       netlist, as the 1.1 script did, and moves the existing lane gates'
+       idle code pins. Equivalence against the patched RTL synthesized again
+       proves it.
+     - The metal change uses 141 spares, one a gate of the remap, and
+       sign-off's ``equiv`` and ``rtl`` checks of ``dmfb_metal`` pass
+       (run S11).
+   * - S2
+     - The spare mix missed kinds and drives that the change needs: the
+       kit has no 2:1 multiplexer, the code bits travel through BUFx4 and
+       INVx3 cells, and twice the cells of each kind that 1.1 used gives
+       no gate for a remap near the register file.
+     - serious
+     - The change is remapped onto the spare library first (AND3 as an
+       AND4 with one input held high, OR2 as an inverter of the byte gate),
+       and the dense groups are sized from that remap by kind and drive.
+     - ``make check-spares``: every remapped kind has at least twice its
+       1.1 count within 25 um of every place where 1.1 put one (run B1 and
+       every later run).
+   * - S3
+     - A register bit on an ``axi_clk`` spare flop is never written, since
+       the register file writes at the ``clk`` edge between two
+       ``axi_clk`` edges, and the frozen clock tree forbids moving a flop
+       to another clock.
+     - serious
+     - Spare flops hang on the ``clk`` port's net before the tree is built,
+       so each lands on an ungated ``clk`` leaf, and the metal change takes
+       only spare flops whose leaf it traces to ``clk`` without a clock
+       gate. At least 18 stand within 25 um of the register file.
+     - ``make check-spares`` (96 spare flops on 41 ungated leaves, 26
+       within reach of the register file) and ``make
+       test-check-spares``, which fails on a spare flop moved to an
+       ``axi_clk`` leaf and one behind a clock gate.
+   * - S4
+     - The router reshapes neighbours and clock wires when it routes in
+       place (125 unlisted nets in run T1, nine of them clock leaves), and
+       the frozen clock tree compares cells and sinks, not wires.
+     - serious
+     - ``flow/metal_route.tcl`` routes the touched nets in a session in
+       which every other net is special wiring, and
+       ``scripts/def_splice.py`` puts only their wiring into the base.
+       ``make check-wiring`` compares every unlisted net with the base and
+       names clock nets first.
+     - ``make check-wiring`` (every unlisted net equal, run S11) and
+       ``make test-check-wiring``, which fails on a moved clock leaf
+       segment and names it first. Sign-off counts as many rerouted nets as
+       the stage lists.
