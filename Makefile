@@ -946,6 +946,22 @@ sim-xcheck-spare:
 mutants-standin-spare:
 	$(MAKE) --no-print-directory mutants-standin STANDIN_DIR=$(SPARE_DIR)/standin
 
+# The base may lose at most 10 ps of setup or hold at the DAC code pins against 1.0, at any corner
+# (scripts/dac_pins.tcl on both final databases). The bad case holds the figures of run B2, whose
+# column groups stood in the band that faces the DAC.
+.PHONY: check-dac-pins-spare test-check-dac-pins
+check-dac-pins-spare: $(FLOW_BUILD)/10_final.spef $(SPARE_PINS)
+	$(SPARE_MAKE) final
+	@$(PNR) scripts/dac_pins.tcl > $(FLOW_BUILD)/dac_pins.log 2>&1 || { tail -20 $(FLOW_BUILD)/dac_pins.log; exit 1; }
+	@FLOW_BUILD=$(SPARE_FLOW) $(PNR) scripts/dac_pins.tcl > $(SPARE_FLOW)/dac_pins.log 2>&1 \
+	  || { tail -20 $(SPARE_FLOW)/dac_pins.log; exit 1; }
+	python3 scripts/compare_dac_pins.py $(FLOW_BUILD)/reports/dac_pins.rpt $(SPARE_FLOW)/reports/dac_pins.rpt
+
+test-check-dac-pins:
+	@python3 scripts/compare_dac_pins.py tests/cases/dac_pins_bad/released.rpt tests/cases/dac_pins_bad/base_run_b2.rpt; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "FAIL  the comparison returned $$status on run B2, not 1"; exit 1; fi; \
+	echo "PASS  the DAC pin comparison fails on run B2"
+
 # Spare check of the base (scripts/check_spares.py)
 # The spares against the spare script's plan and report: inputs on their group's ties, outputs
 # without load, the flops on ungated leaves of clk and on the chains, the reach of the uniform mix,
@@ -1008,7 +1024,7 @@ handoff-spare: $(SPARE_PINS) $(TONE_FLOW)/10_final.def
 	  -o $(SPARE_DIR)/gds/dmfb.gds HANDOFF_DIR=$(SPARE_DIR)/handoff SIGNOFF_REPORT=$(SPARE_SIGNOFF_REPORT) \
 	  HANDOFF_RELEASE="1.2 base" HANDOFF_EXTRA=$(SPARE_DIR)/spares.txt
 
-OWN_CHECKS_SPARE := clock-report-spare check-final-spare scan-shift-spare equiv-spare check-floorplan-spare \
+OWN_CHECKS_SPARE := clock-report-spare check-dac-pins-spare test-check-dac-pins check-final-spare scan-shift-spare equiv-spare check-floorplan-spare \
                     check-chains-spare check-spares test-check-spares check-tone-places sim-xcheck-spare \
                     mutants-standin-spare
 
