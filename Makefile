@@ -607,7 +607,7 @@ ci: test-model signoff-sources place gate-checks test-gate-checks check-floorpla
     signoff-sources-tone mutants-standin-tone test-tone-swap \
     signoff-sources-fast fast-place gate-checks-fast check-floorplan-fast test-check-floorplan-fast equiv-placed-fast \
     signoff-early-fast \
-    spare-place gate-checks-spare check-spares-placed test-check-spares-placed test-check-wiring
+    spare-place gate-checks-spare check-spares-placed test-check-spares-placed test-check-wiring test-check-dac-pins
 
 # Release 1.1
 # The ECO works on copies, so that the 1.0 tree and database stay as they are and rebuild: the 1.0
@@ -1204,6 +1204,13 @@ test-check-masks: $(METAL_GDS)
 	  grep -q "^FAIL  $$layer " $(METAL_DIR)/masks-bad/check.log || { echo "FAIL  no difference reported on $$layer"; exit 1; }; \
 	done; \
 	echo "PASS  the mask check fails on the bad case"
+
+# Picture of release 1.2's routed layout
+.PHONY: picture-metal
+picture-metal: $(METAL_FLOW)/10_final.def
+	PICTURE_DEF=$< PICTURE_PNG=$(METAL_FLOW)/routed.png PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(METAL_FLOW)/picture_routed.log 2>&1 \
+	  || { tail -20 $(METAL_FLOW)/picture_routed.log; exit 1; }
 
 # Spares left by the metal change, for its hand-off: the same check, with used spares allowed
 check-spares-metal: $(METAL_FLOW)/10_final.def $(SYNTH_NETLIST)

@@ -690,3 +690,51 @@ must take the Liberty, SDC, netlist and SPEF of 2.0 for a 2.0 copy, since
 only the LEF abstract and the pins equal 1.0's. The 16 chains hold 468 or
 469 flops each, in an order of the 2.0 netlist's own, so the pattern tool
 must read the chains from the 2.0 routed netlist.
+
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function and register map on a new 1.0 GHz
+layout that carries spare cells. It comes as two layouts. The base has
+release 1.0's function and is the set of base layers (and every metal and
+via layer) that goes to the mask shop once. Release 1.2 is the base with
+the 1.1 change made in metal only. Both have the 1.0 outline, and all 856
+pins sit where and on the layer where 1.0's do, so either drops into a 1.0
+slot with the chip's floorplan, supply straps and signal wiring unchanged.
+The clocks, budgets and constraints are 1.0's.
+
+Masks
+~~~~~
+
+Against its base, release 1.2 changes the masks of V1 to V6 and M2 to M7,
+twelve in all. Every cell, filler, tap, power wire, clock net and pin of
+the base stays, and M1, M8, M9, V7 and V8 keep their pattern (``make
+check-masks``), so the block's share of the chip's base masks is the same
+for both layouts. A chip built on the base can take release 1.2, or a later
+metal change, by new masks for those twelve layers alone.
+
+Timing and scan
+~~~~~~~~~~~~~~~
+
+Each layout has its own hand-off (``build/spare/handoff`` and
+``build/metal/handoff``), and a chip must time a copy with the Liberty,
+netlist and SPEF of the layout that it carries, since their trees and
+wires are the base's own, not 1.0's. Their figures are in the README and the
+runs record (run S11). The 96 spare flops are on the scan chains, so the
+chains hold 474 or 475 flops each in both layouts, in an order that the
+metal change keeps. The pattern tool must read them from the netlist of the
+layout in use.
+
+A later metal change
+~~~~~~~~~~~~~~~~~~~~
+
+Each hand-off folder holds ``spares.txt``, the spares that are still free:
+instance, kind, drive, place and, for a flop, its clock leaf. After release
+1.2 that is 922 gates and flops, among them 87 spare flops on ungated
+``clk`` leaves. A later change is written by hand on the release 1.2
+netlist, as ``flow/metal_eco.tcl`` writes the 1.1 change: each new gate
+takes the nearest free spare of its kind and drive, a new register takes a
+spare flop on a ``clk`` leaf (never on ``axi_clk``, whose registers the
+register file doesn't write at the right edge), and the touched nets are
+routed with every other net held. The wiring check and the mask check then
+show that the change stayed in the metal and via layers.

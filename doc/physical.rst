@@ -976,3 +976,139 @@ captures at 198.6 ps, inside the register window of 156.9 to 214.3 ps. The
 workload draws 194.0 mW at TT, 184.1 mW of it in the macros with their
 scaled power, and the largest static drop is 10.0 mV (1.43%) on VDD at the
 DAC, against 2%.
+
+Release 1.2: spare cells and the metal change
+---------------------------------------------
+
+Release 1.2 re-spins the 1.0 GHz layout with spare gates and flip-flops in
+its base layers, and then makes release 1.1's function on that base by
+rewiring alone. The base (``build/spare``, ``signoff/dmfb_spare.toml``) is
+1.0's netlist placed and routed again by the 1.0 stage scripts in the 1.0
+core with the 1.0 pins, as the grade is, with ``FLOW_SPARES`` naming
+``flow/spares.tcl``. Release 1.2 (``build/metal``,
+``signoff/dmfb_metal.toml``) is that base changed in metal only. Without
+``FLOW_SPARES`` the two hooks in the placement stages do nothing, and 1.0's
+placed database came out byte for byte as before.
+
+Remap of the 1.1 change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare library holds the kinds and drives that ``flow/tone_eco.tcl``
+uses, less two. The kit has no 2:1 multiplexer, so the lane multiplexers
+stay AO22x1 and AOI22x1 cells. An AND3x1 becomes an AND4x1 with its fourth
+input on its group's tie-high net, and the OR2x2 that made each byte
+enable's complement becomes an INVx1 on the byte gate's output. The BUFx4
+and INVx3 drives that the 1.1 runs needed along the columns are kept.
+Counted from the script, the change then takes these cells:
+
+========= ====================== ===================== ======
+cell      register file          code register columns total
+========= ====================== ===================== ======
+SDFHx1    9 (the new registers)                        9
+INVx1     11                     8 (lane inverters)    19
+INVx3     17                     1                     18
+BUFx4     5                      40 (8 trunk, 32 leaf) 45
+AND2x2    12                                           12
+AND4x1    9 (3 of them AND3)                           9
+NOR2x1    3                                            3
+AOI22x1   9                      1 (multiplexer)       10
+AO22x1    9 (read-back)          7 (multiplexers)      16
+total     84                     57                    141
+========= ====================== ===================== ======
+
+The multiplexers' kinds follow the sense that most lane gates take, so
+their split between AO22 and AOI22 comes from the layout (7 and 1 on the
+base, as on 1.0).
+
+Spare plan
+~~~~~~~~~~
+
+Every group has its own tie cells: a TIEHIx1, and a TIELOx1 for every 24
+inputs, which keeps each tie well under its load limit. Gate inputs and flop
+D pins sit on the TIELO nets, gate outputs are left open, and every spare
+is RVT. The groups are:
+
+===== ====== ============================================================== =======================================
+type  groups mix                                                            place
+===== ====== ============================================================== =======================================
+u     39     2 SDFHx1, 2 INVx1, 2 INVx3, 2 BUFx4, 2 AND2x2, AND4x1, NOR2x1, a greedy cover of the core rows, each
+             NAND2x1, 2 AOI22x1, AO22x1, OAI22x1                            point within 19 um of a group
+r     6      3 SDFHx1, 5 INVx1, 6 INVx3, 2 BUFx4, 4 AND2x2, 3 AND4x1,       the register file's decode point, 8 um
+             NOR2x1, 3 AOI22x1, 3 AO22x1                                    and 5 um either side of it, and the
+                                                                            idle code register
+d     2      8 AO22x1                                                       the read data flops, in two halves
+c     14     8 BUFx4, 2 INVx1, INVx3, AOI22x1, AO22x1                       pairs 10 um apart along the odd code
+                                                                            bits, in four bands of 16 lanes and
+                                                                            between them
+m     2      4 BUFx4, INVx3, 2 AOI22x1, 4 AO22x1                            a pair at the centroid of the odd lanes
+===== ====== ============================================================== =======================================
+
+That is 1,244 cells (96 SDFHx1, 136 INVx1, 130 INVx3, 210 BUFx4, 102 AND2x2,
+57 AND4x1, 45 NOR2x1, 39 NAND2x1, 114 AOI22x1, 95 AO22x1, 39 OAI22x1, 63
+TIEHIx1 and 118 TIELOx1) of 136.6 um2, 2.79% of the 4,889.6 um2 of
+synthesized cells. The starting utilization stays 46.2%, since the spares
+are made after global placement. The reach is 25 um: every point of the
+core rows has each kind of the uniform mix within 25 um, and within 25 um of
+each place where 1.1 put a cell there are at least twice the remapped cells
+of its kind. The groups are planned to 19 um, which leaves room for the
+legalizer and the group's own width.
+
+The spares are made after global placement at their group's anchor and
+legalized by the detailed placement stage with every other cell, which then
+fixes them (FIRM) ahead of its wire length pass. Left free, that pass pulled
+two spare flops 14 and 20 um along their chains (run B1). Gates, ties and
+tie nets are dont_touch, so repair never resizes or removes them. The spare
+flops go on the ``clk`` port's net, so the tree builder puts each on an
+ungated leaf, and the stitch stage puts them on the chains like every other
+flop, whose lengths stay 474 and 475. No group stands in the 10 um band in
+front of the DAC halo. With the column pairs' eastern groups there, the
+base lost 24 ps of setup at the DAC code pins against 1.0 (run B2).
+``make check-spares`` holds all of this on the routed base and lists every
+spare, and ``make check-dac-pins-spare`` holds the DAC pins to 1.0's within
+10 ps.
+
+Base
+~~~~
+
+================================= ====================== ======================
+figure                            1.0 (run S10)          base (run B3)
+================================= ====================== ======================
+setup WNS at the DAC pins SS/TT/FF 712.6 / 790.8 / 833.3  706.2 / 784.4 / 826.9
+hold WNS at the DAC pins SS/TT/FF  64.6 / 34.1 / 18.2     63.6 / 34.3 / 18.6
+================================= ====================== ======================
+
+Sign-off's figures of both layouts are in the runs record (run S11).
+
+Metal change
+~~~~~~~~~~~~
+
+``flow/metal_eco.tcl`` reads the base's final database with its fill and
+writes the 1.1 change by hand, as the 1.1 script did: the decode of word
+0x02C, the nine registers with their hold logic, the read-back, and for each
+idle code bit a multiplexer, a trunk buffer and four leaf buffers whose nets
+take over the idle code pins of the 64 odd lanes' gates. Each gate goes to
+the nearest free spare of its kind and drive, each register to the nearest
+spare flop whose leaf traces to ``clk`` with no clock gate, and unused
+inputs to the group's tie-high net. A spare flop keeps its chain and leaf,
+and its QN gains the register's loads. The 141 spares stand 3.5 um from
+their targets on average and 9.5 um at most. The repeaters of the old idle
+code trees all still drive even lanes, so none is left idle.
+
+The stage checks that no cell was added, removed, resized or moved, takes
+the wiring off the touched nets (every net whose pins changed) and writes
+the design as DEF. ``flow/metal_route.tcl`` reads that DEF in a session of
+its own, turns the wiring of every other net into special wiring of the same
+shapes, which the router only avoids, and routes the touched nets on M2 to
+M7. ``scripts/def_splice.py`` then copies their routing into the edited DEF
+and keeps every other line of it byte for byte, and the 1.0 finish stage
+reads the result. The first route left 6 markers where the eight trunk nets
+met at a single multiplexer group (run E1). With the group split in two and
+the router called again while markers remain, the touched nets route clean
+in one call.
+
+``make check-wiring`` finds every net that the stage did not list equal to
+the base, and ``make check-masks`` finds the merged patterns of M1, M8, M9,
+V7 and V8 equal in the two GDS files. The change touches 12 masks, V1 to V6
+and M2 to M7. M1 keeps its pattern because each new VIA12's M1 pad lies
+inside the cell pin below it, but sign-off's frozen check counts each such
+via as an M1 shape, so its M1 hold fails (``signoff/pending``).
