@@ -407,7 +407,7 @@ were found sound. The rows keep the review's own ids.
        AND4 with one input held high, OR2 as an inverter of the byte gate),
        and the dense groups are sized from that remap by kind and drive.
      - ``make check-spares``: every remapped kind has at least twice its
-       1.1 count within 25 um of every place where 1.1 put one (run B1 and
+       1.1 count within 25 um of every place where 1.1 put one (run B2 and
        every later run).
    * - S3
      - A register bit on an ``axi_clk`` spare flop is never written, since
