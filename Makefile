@@ -239,7 +239,7 @@ HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_EXTRA ?=
 
 .PHONY: handoff handoff-1.0 test-handoff-sdc test-handoff-views test-handoff-routed
-handoff: handoff-1.0 handoff-tone handoff-fast
+handoff: handoff-1.0 handoff-tone handoff-fast handoff-spare handoff-metal
 
 handoff-1.0: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/10_final.spef $(GDS_FILE)
 	$(eval HANDOFF_COMMIT := $(shell git rev-parse HEAD))
