@@ -283,7 +283,7 @@ handoff-1.0: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/10_final.spef $(GDS_FILE)
 	  --kit-lib-dir $(HANDOFF_KIT_LIBS) --signoff $(SIGNOFF_REPORT) --layout-def $(FLOW_BUILD)/10_final.def || status=1; \
 	python3 scripts/handoff_note.py --dir $(HANDOFF_DIR) --database $(FLOW_BUILD)/10_final.odb \
 	  --spef $(FLOW_BUILD)/10_final.spef --gds $(GDS_FILE) --commit $(HANDOFF_COMMIT) --tree $(HANDOFF_TREE) \
-	  --platform-dir $(FLOW_HOME)/platforms/asap7 --release $(HANDOFF_RELEASE) --limits $(HANDOFF_LIMITS) || status=1; \
+	  --platform-dir $(FLOW_HOME)/platforms/asap7 --release "$(HANDOFF_RELEASE)" --limits $(HANDOFF_LIMITS) || status=1; \
 	exit $$status
 
 # The SDC read-back must pass the test case's own constraints, and fail on a port and on a cell that

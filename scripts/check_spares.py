@@ -701,7 +701,7 @@ def write_list(path, info, missing, expected):
 
 def write_left(path, info, cells, used):
     with open(path, "w") as out:
-        out.write("# Spares left after the metal change: instance, kind, drive, centre x and y in um, clock leaf of "
+        out.write("# Spare cells that no function uses: instance, kind, drive, centre x and y in um, clock leaf of "
                   "a flop\n")
         for name in sorted(cells - used):
             entry = info[name]
