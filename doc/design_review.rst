@@ -419,7 +419,7 @@ were found sound. The rows keep the review's own ids.
        so each lands on an ungated ``clk`` leaf, and the metal change takes
        only spare flops whose leaf it traces to ``clk`` without a clock
        gate. At least 18 stand within 25 um of the register file.
-     - ``make check-spares`` (96 spare flops on 41 ungated leaves, 26
+     - ``make check-spares`` (96 spare flops on 37 ungated leaves, 26
        within reach of the register file) and ``make
        test-check-spares``, which fails on a spare flop moved to an
        ``axi_clk`` leaf and one behind a clock gate.

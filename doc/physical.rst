@@ -1071,7 +1071,7 @@ Base
 ~~~~
 
 ================================= ====================== ======================
-figure                            1.0 (run S10)          base (run B3)
+figure                            1.0 (S11 layout)       base (run B3)
 ================================= ====================== ======================
 setup WNS at the DAC pins SS/TT/FF 712.6 / 790.8 / 833.3  706.2 / 784.4 / 826.9
 hold WNS at the DAC pins SS/TT/FF  64.6 / 34.1 / 18.2     63.6 / 34.3 / 18.6

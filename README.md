@@ -6,14 +6,16 @@ valid/ready port, maps them to PAM-8 amplitudes with 16 table-lookup matchers,
 sends the labels to the chip's FEC encoder, merges the returned signs with
 pilots and a subframe header, and drives 128 DAC codes per cycle into the
 converter team's DAC front-end macro. It is one flat level in ASAP7 at
-1.0 GHz, with 16 table SRAMs, 2 staging SRAMs and the DAC macro, and release
-2.0 is its 1.2 GHz grade in the same outline.
+1.0 GHz, with 16 table SRAMs, 2 staging SRAMs and the DAC macro. Release
+2.0 is its 1.2 GHz grade in the same outline, and release 1.2 a 1.0 GHz
+layout with spare cells, on which release 1.1's function is made in metal
+only.
 
 <img src="doc/images/routed.png" width="480" alt="dmfb after routing">
 
 *Routed layout of release 1.0 (runs S7 and S8), drawn by `flow/picture.tcl`: table SRAM pairs
 in a north and a south row, staging SRAMs north-east, the DAC macro on the
-east edge. The placement alone is in `doc/images/placed.png`, and the routed layout of release 1.1, the same layout with the ECO, in `doc/images/routed_1_1.png` (drawn from the layout of 003b607, which run S9 rebuilt), and that of release 2.0 in `doc/images/routed_2_0.png` (run F5).*
+east edge. The placement alone is in `doc/images/placed.png`, and the routed layout of release 1.1, the same layout with the ECO, in `doc/images/routed_1_1.png` (drawn from the layout of 003b607, which run S9 rebuilt), that of release 2.0 in `doc/images/routed_2_0.png` (run F5), and that of release 1.2 in `doc/images/routed_1_2.png` (run E2, the layout that run S11 rebuilt).*
 
 **Release 1.0 is commit a95e44e. dmfb is not signed off.** The release run
 S8, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
@@ -81,6 +83,56 @@ unchanged and gave SIGNOFF OPEN for all three releases, each on its
 | layout flow, sign-off (8 threads) | 2 min 7 s to GDS, 13 min 35 s sign-off | 2 min 11 s to GDS, 12 min 33 s sign-off |
 | DRC beyond the stock rules | 0 in 5 draws | 0 in 6 draws, 178 of 338 signal windows |
 
+**Release 1.2 is commit da59177. It is not signed off either.** It gives
+the 1.0 GHz layout spare cells in its base layers and proves them on a
+change of known size: release 1.1's function, made on that base by rewiring
+alone (see the physical design notes and the integration notes, Release
+1.2). It comes as two layouts. The base (`build/spare`,
+`signoff/dmfb_spare.toml`) is 1.0's netlist placed and routed again in the
+1.0 outline with the 1.0 pins and 1,244 RVT spares (96 flops, gates, and
+tie cells of their own) in 63 groups, 136.6 um2 or 2.79% of the synthesized
+area. Release 1.2 (`build/metal`, `signoff/dmfb_metal.toml`) is the base
+with the 1.1 change written by hand onto 141 of those spares
+(`flow/metal_eco.tcl`), its 285 touched nets routed with every other net
+held as special wiring and spliced in. No cell was added, removed, resized
+or moved, every other net is unchanged, and the change touches 12 masks (V1
+to V6, M2 to M7). Run S11, `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of 42d6258, rebuilt 1.0, 1.1 and 2.0 with their recorded
+figures unchanged and gave SIGNOFF OPEN for all five configurations: each
+on its `mutants` tool row, and `dmfb_metal` also on its frozen check, whose
+M1 hold is unmet (below). Every own check of both layouts passed. One part
+of the run, the base's hand-off, failed on a quoting fault and passed when
+run again after the fix, so the run as a whole exited 2 (below).
+
+| figure (run S11) | 1.0 (a95e44e layout) | 1.2 base | 1.2 (metal change) |
+|---|---|---|---|
+| function | release 1.0 | release 1.0 | release 1.1 |
+| setup slack at SS, TT, FF | +149.9, +255.6, +293.8 ps | +134.0, +236.0, +286.7 ps | +131.2, +233.5, +286.2 ps |
+| hold slack at SS, TT, FF | +35.5, +20.8, +12.9 ps | +34.9, +20.9, +11.9 ps | +34.9, +20.9, +11.9 ps |
+| setup at the DAC code pins, SS | +712.6 ps | +706.2 ps | +705.9 ps |
+| clk insertion and skew at SS (clock report) | 218.6 ps, 61.0 ps | 236.9 ps, 75.9 ps | 236.9 ps, 75.8 ps |
+| DAC capture point at SS | 194.8 ps in [157.6, 218.6] | 202.7 ps in [161.0, 236.9] | 202.8 ps in [161.1, 236.9] |
+| static drop, rail and DAC pins | 1.19% | 1.19% | 1.19% |
+| power at TT | 162.0 mW | 162.1 mW | 162.1 mW |
+| cells placed and routed (fill aside) | 38,584 | 39,816 (1,244 spares) | 39,816 (141 spares in use, 0 added) |
+| SLVT share, hold buffers | 5.5%, 1,573 | 4.5%, 1,882 | 4.5%, 1,882 |
+| wire length | 405,640 um | 408,519 um | 413,241 um |
+| nets routed again, masks changed | | a new base | 285, all listed by the stage; 12 masks (V1 to V6, M2 to M7) |
+| DRC beyond the stock rules | 0 in 5 draws | 0 in 6 draws, 179 of 352 signal windows | 0 in 5 draws, 45 of the 55 windows that the change reaches |
+
+Neither layout is signed off. Release 1.2's frozen check fails its M1 hold
+only, which counts every new VIA12 as an M1 change although the M1 mask is
+unchanged (`make check-masks`), and the DRC draws of both leave windows
+unchecked (all in `signoff/pending` and under What is open below). The
+base's setup slack at SS is 15.9 ps below 1.0's, and its clk skew at SS is
+75.9 ps against the limit of 80, the cost of 1,244 spares in 2.8% more
+cell area. Run S11 ran on 42d6258, and the commits up to da59177 change no
+layout or sign-off input. Two of them mend what S11 showed: its hand-off of
+the base stopped on the release name "1.2 base", which reached the note
+script unquoted (fixed in da59177, and that part was run again at da59177 in
+S11's build folder), and `make handoff` now writes the two 1.2 hand-offs
+too (19ad451).
+
 The RTL is frozen as committed in 3a162ec, with one later change: the keep
 attribute on the DAC front-end instance (44f9739), made for the sign-off RTL
 comparison. Later RTL changes need a reason from a report, a review or a
@@ -143,8 +195,40 @@ flow in the 1.0 outline with 1.0's pins (F5), its own checks, its hand-off
 views, and the two loose ends of 1.1: its `HANDOFF.rst` now names release
 1.1, and its rerouted-net goal is explained below.
 
+Closed in release 1.2: the spare plan from a remap of the 1.1 change and
+its check (runs B1 to B3), the base in the 1.0 outline with the 1.0 pins
+and its own checks, the metal change with its wiring and mask checks (runs
+E1 and E2), their sign-off configurations, hand-off views with the list of
+free spares, the CI steps of the base, and `SIGNOFF_RELEASES` for working
+runs of `make signoff`.
+
 Open:
 
+- `dmfb_metal:frozen`: the frozen check's M1 hold fails on release 1.2. The
+  check counts every VIA12 as an M1 shape, and the metal change adds or
+  drops VIA12s on 267 of its 285 rerouted nets, because ASAP7's cell pins
+  are on M1 and every rewired pin takes a via from M2, the used spares'
+  outputs among them, which had none in the base. The M1 mask itself is
+  unchanged: every new via pad lies inside its cell pin, and `make
+  check-masks` finds the merged M1, M8, M9, V7 and V8 patterns of the two
+  GDS files equal (it fails on an added M1 box and V7 cut). The other ten
+  items of the check pass. Three ways to keep the old via places failed
+  (runs V1 to V3): the router draws the pin vias of the nets it routes
+  again, and takes vias held for them as obstructions. A base whose spare
+  outputs carry a via of their own and a router that keeps a net's pin vias
+  would be needed. This is not listed as the command's fault.
+- `dmfb_spare:mutants` and `dmfb_metal:mutants` (tool): the same fault as
+  `dmfb:mutants` below, in each configuration's own log. The stand-ins run
+  as `make mutants-standin-spare` (1.0's RTL) and `make
+  mutants-standin-metal` (the patched copy, with the tone run).
+- `spare_drc_windows`: the six DRC draws of the base (run D7) checked 179 of
+  the 352 windows that hold signal wiring. The 173 unchecked ones are
+  listed in `signoff/pending`.
+- `metal_drc_windows`: the five DRC draws of release 1.2 (run D8) checked
+  45 of the 55 windows that its rerouted nets and used spares reach. The
+  plan asks for further seeds until every window is checked or twelve draws
+  are spent. Seeds 5 to 9 were started and stopped unfinished beside the
+  release run, so seven draws are not run and 10 windows stay unchecked.
 - `dmfb_fast:mutants` (tool): the same fault as `dmfb:mutants` below, in
   the grade's own sign-off log. The stand-in on the grade's copy
   (`make mutants-standin-fast`, run M6) catches 30 of 30 mutants and 20 of
@@ -190,6 +274,23 @@ Open:
   doubled width in a trial.
 
 Weaknesses found along the way and not settled:
+
+- The base's setup slack at SS is +134.0 ps, 15.9 ps below 1.0's, and its
+  hold at FF +11.9 ps against +12.9. Its DAC code pins lose 6.4 ps of setup
+  (the plan allows 10), after a first base with spares in the band before
+  the DAC lost 24.2 ps (run B2).
+- The spare plan is sized from the one change that this block has seen.
+  Several kinds stand at exactly twice the remap's count near some 1.1
+  places, and a change that needs kinds outside the mix (an XOR, a NAND3, a
+  wider buffer) must build them from the uniform groups' NAND2, NOR2, OAI22
+  and AOI22 cells.
+- The equivalence check of release 1.2 pairs its registers only after a copy
+  of the netlist gives the nine spare flops their registers' names. Without
+  that it found no register relation, and with the reset named it had not
+  decided after 14 minutes.
+- The wiring check compares routing as written. A net whose wiring the
+  writer split or ordered differently would count as changed, so it can
+  fail where nothing moved, never pass where something did.
 
 - Release 2.0's hold slack at FF is +11.5 ps in sign-off, against +12.9 ps
   in 1.0, and the chip's flat timing can read it 4 to 6 ps worse, as the
@@ -246,8 +347,13 @@ copy and runs its configuration's `lock,design,bench`, its synthesis and
 layout through detailed placement with the gate checks, the grade's
 floorplan check and its bad case (a netlist over the area budget),
 equivalence of its placed netlist, and `signoff run --early` on its placed
-DEF. It took 11 minutes 17 seconds from a clean clone of dd2dd6d, run as CI runs it
-(`.ci/run` with no HOME).
+DEF. For release 1.2 it builds the base through detailed placement with its
+spares and gate checks, runs the spare check and its bad case on the placed
+base, and the bad cases of the wiring check (a routed excerpt of the base)
+and of the DAC pin comparison. It took 26 minutes 35 seconds from a clean clone of c90c4c7, run as CI runs
+it (`.ci/run` with no HOME), while the release run S11 and DRC draws
+shared the machine's 15 cores, so it was not timed alone. Before the 1.2
+steps it took 10 minutes 37 seconds.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 sign-off command and then the project's own checks of what it doesn't
@@ -262,18 +368,34 @@ among its own checks) and writes its views into `build/tone/handoff`, and
 then builds release 2.0 in `build/fast` and runs `signoff/dmfb_fast.toml`
 with the same own checks on the grade (the 13 simulator runs at 0.833 ns
 among them), writing its views into `build/fast/handoff`.
+Then it builds release 1.2's base in `build/spare` and runs
+`signoff/dmfb_spare.toml` with 1.0's own checks on it, the DAC pin
+comparison with 1.0 and the spare check with their bad cases, and makes
+release 1.2 in `build/metal` and runs `signoff/dmfb_metal.toml` with 1.1's
+own checks, the wiring check, the mask check and the list of spares left,
+writing their views into `build/spare/handoff` and `build/metal/handoff`.
 `make signoff SIGNOFF_ARGS=--record` also records the figures in
-`runs/signoff.csv`. It took 59 minutes 51 seconds on 8 threads for the three
-releases (run S10). The 2.0 DRC draws beyond sign-off's own are
+`runs/signoff.csv`. For all five releases it took 3 hours 50 minutes on 8 threads
+(run S11), with DRC draws and CI sharing the machine's 15 cores for much of
+it; the three earlier releases alone took 59 minutes 51 seconds (run
+S10). A working run can judge fewer releases, in
+the order their builds need: `make signoff SIGNOFF_RELEASES="1.2-base 1.2"`
+(the names are 1.0, 1.1, 2.0, 1.2-base and 1.2). The 1.2 DRC draws beyond
+sign-off's own are `signoff run signoff/dmfb_spare.toml --only drc --seed N`
+and the same with `signoff/dmfb_metal.toml`, one folder each, measured by
+`scripts/drc_windows.py` against the windows that `scripts/eco_windows.py`
+finds (runs D7 and D8). The 2.0 DRC draws beyond sign-off's own are
 `signoff run signoff/dmfb_fast.toml --only drc --seed N`, one folder each,
 measured by `scripts/drc_windows.py` against the windows that
 `scripts/eco_windows.py --all-nets` finds (run D6). The 1.1 DRC draws beyond sign-off's own are not part of
 it: they are `signoff run signoff/dmfb_tone.toml --only drc --seed N`, one
 folder each, measured by `scripts/drc_windows.py --eco` (run T1).
 
-`make handoff` writes the views of the three releases, 1.0's in
-`build/handoff`, 1.1's from the ECO database in `build/tone/handoff` and
-2.0's in `build/fast/handoff`: the GDS, the LEF abstract, Liberty at SS, TT and FF,
+`make handoff` writes the views of the releases, 1.0's in
+`build/handoff`, 1.1's from the ECO database in `build/tone/handoff`,
+2.0's in `build/fast/handoff` and 1.2's base and metal change in
+`build/spare/handoff` and `build/metal/handoff`, each of the last two with
+`spares.txt`, the spares still free: the GDS, the LEF abstract, Liberty at SS, TT and FF,
 the netlist, SPEF, a standalone SDC of each mode at each corner, the
 macros' views and models, and `HANDOFF.rst`, which says where each file came
 from. The integration notes tell the chip team how to place and time four
