@@ -1070,12 +1070,12 @@ spare, and ``make check-dac-pins-spare`` holds the DAC pins to 1.0's within
 Base
 ~~~~
 
-================================= ====================== ======================
-figure                            1.0 (S11 layout)       base (run B3)
-================================= ====================== ======================
-setup WNS at the DAC pins SS/TT/FF 712.6 / 790.8 / 833.3  706.2 / 784.4 / 826.9
-hold WNS at the DAC pins SS/TT/FF  64.6 / 34.1 / 18.2     63.6 / 34.3 / 18.6
-================================= ====================== ======================
+=================================== ====================== ======================
+figure                              1.0 (S11 layout)       base (run B3)
+=================================== ====================== ======================
+setup WNS at the DAC pins SS/TT/FF  712.6 / 790.8 / 833.3  706.2 / 784.4 / 826.9
+hold WNS at the DAC pins SS/TT/FF   64.6 / 34.1 / 18.2     63.6 / 34.3 / 18.6
+=================================== ====================== ======================
 
 Sign-off's figures of both layouts are in the runs record (run S11).
 
