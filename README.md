@@ -214,9 +214,14 @@ Open:
   GDS files equal (it fails on an added M1 box and V7 cut). The other ten
   items of the check pass. Three ways to keep the old via places failed
   (runs V1 to V3): the router draws the pin vias of the nets it routes
-  again, and takes vias held for them as obstructions. A base whose spare
-  outputs carry a via of their own and a router that keeps a net's pin vias
-  would be needed. This is not listed as the command's fault.
+  again, and takes vias held for them as obstructions. Two more failed in
+  this session (runs V4 and V5, scripts in `runs/V4`, not in the flow): a
+  base whose spare gates carry pin vias placed to survive any rewiring
+  routed clean, but the metal change with every pin via held by a stand-in
+  cell never closed (300 to 1,252 router markers between held pads and held
+  wires), and the router's own mend moved the held vias. The best figure
+  stays 267 nets with changed VIA12s (V1). This is not listed as the
+  command's fault.
 - `dmfb_spare:mutants` and `dmfb_metal:mutants` (tool): the same fault as
   `dmfb:mutants` below, in each configuration's own log. The stand-ins run
   as `make mutants-standin-spare` (1.0's RTL) and `make
