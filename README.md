@@ -238,7 +238,9 @@ Open:
   the grade's own sign-off log. The stand-in on the grade's copy
   (`make mutants-standin-fast`, run M6) catches 30 of 30 mutants and 20 of
   20 in control logic. `dmfb:mutants` was tried again with the command's
-  version 1.6d (run M5) and fails the same way.
+  version 1.6d (run M5) and fails the same way. All five mutant rows were
+  tried again in this session (run M7, `runs/M7/mutants_excerpt.txt`), and
+  each fails the same way in its own log.
 - `fast_drc_windows`: the six DRC draws of 2.0 (run D6) checked 178 of the
   338 windows that hold signal wiring, and 185 of the die's 396. The 160
   unchecked ones are listed in `signoff/pending`.
