@@ -118,7 +118,7 @@ run again after the fix, so the run as a whole exited 2 (below).
 | SLVT share, hold buffers | 5.5%, 1,573 | 4.5%, 1,882 | 4.5%, 1,882 |
 | wire length | 405,640 um | 408,519 um | 413,241 um |
 | nets routed again, masks changed | | a new base | 285, all listed by the stage; 12 masks (V1 to V6, M2 to M7) |
-| DRC beyond the stock rules | 0 in 5 draws | 0 in 6 draws, 179 of 352 signal windows | 0 in 5 draws, 45 of the 55 windows that the change reaches |
+| DRC beyond the stock rules | 0 in 5 draws | 0 in 6 draws, 179 of 352 signal windows | 0 in 12 draws, 49 of the 55 windows that the change reaches (runs S11, D8, D9) |
 
 Neither layout is signed off. Release 1.2's frozen check fails its M1 hold
 only, which counts every new VIA12 as an M1 change although the M1 mask is
@@ -229,11 +229,10 @@ Open:
 - `spare_drc_windows`: the six DRC draws of the base (run D7) checked 179 of
   the 352 windows that hold signal wiring. The 173 unchecked ones are
   listed in `signoff/pending`.
-- `metal_drc_windows`: the five DRC draws of release 1.2 (run D8) checked
-  45 of the 55 windows that its rerouted nets and used spares reach. The
-  plan asks for further seeds until every window is checked or twelve draws
-  are spent. Seeds 5 to 9 were started and stopped unfinished beside the
-  release run, so seven draws are not run and 10 windows stay unchecked.
+- `metal_drc_windows`: the twelve DRC draws of release 1.2 that the plan
+  allows (runs S11, D8 and D9) checked 49 of the 55 windows that its
+  rerouted nets and used spares reach, all passing. The 6 unchecked ones
+  are listed in `signoff/pending`.
 - `dmfb_fast:mutants` (tool): the same fault as `dmfb:mutants` below, in
   the grade's own sign-off log. The stand-in on the grade's copy
   (`make mutants-standin-fast`, run M6) catches 30 of 30 mutants and 20 of
@@ -391,7 +390,7 @@ the order their builds need: `make signoff SIGNOFF_RELEASES="1.2-base 1.2"`
 sign-off's own are `signoff run signoff/dmfb_spare.toml --only drc --seed N`
 and the same with `signoff/dmfb_metal.toml`, one folder each, measured by
 `scripts/drc_windows.py` against the windows that `scripts/eco_windows.py`
-finds (runs D7 and D8). The 2.0 DRC draws beyond sign-off's own are
+finds (runs D7, D8 and D9). The 2.0 DRC draws beyond sign-off's own are
 `signoff run signoff/dmfb_fast.toml --only drc --seed N`, one folder each,
 measured by `scripts/drc_windows.py` against the windows that
 `scripts/eco_windows.py --all-nets` finds (run D6). The 1.1 DRC draws beyond sign-off's own are not part of
