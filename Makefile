@@ -598,15 +598,19 @@ test-standin-reach:
 signoff-early: $(FLOW_BUILD)/5_dplace.def
 	signoff run signoff/dmfb.toml -j 8 --early $< --out build/signoff-early
 
-# Continuous integration: everything above, from a clean checkout
-.PHONY: ci
-ci: test-model signoff-sources place gate-checks test-gate-checks check-floorplan test-check-floorplan \
+# Continuous integration: everything above, from a clean checkout. The builds and their checks run
+# one after another (ci-build); then the sign-off runs that only read what is built, each into a
+# folder of its own, run side by side, their output kept together by part.
+CI_PARTS := signoff-early mutants-standin test-standin-reach mutants-standin-tone signoff-early-fast
+.PHONY: ci ci-build
+ci: ci-build
+	$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) -O $(CI_PARTS)
+ci-build: test-model signoff-sources place gate-checks test-gate-checks check-floorplan test-check-floorplan \
     test-check-chains scan-shift test-scan-shift \
-    check-views equiv-placed signoff-early sim-xcheck test-xcheck test-idle-edge test-check-final test-clock-report \
-    test-handoff-sdc test-handoff-views mutants-standin test-standin-reach \
-    signoff-sources-tone mutants-standin-tone test-tone-swap \
+    check-views equiv-placed sim-xcheck test-xcheck test-idle-edge test-check-final test-clock-report \
+    test-handoff-sdc test-handoff-views \
+    signoff-sources-tone tone-src test-tone-swap \
     signoff-sources-fast fast-place gate-checks-fast check-floorplan-fast test-check-floorplan-fast equiv-placed-fast \
-    signoff-early-fast \
     spare-place gate-checks-spare check-spares-placed test-check-spares-placed test-check-wiring test-check-dac-pins
 
 # Release 1.1
