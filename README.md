@@ -356,10 +356,13 @@ equivalence of its placed netlist, and `signoff run --early` on its placed
 DEF. For release 1.2 it builds the base through detailed placement with its
 spares and gate checks, runs the spare check and its bad case on the placed
 base, and the bad cases of the wiring check (a routed excerpt of the base)
-and of the DAC pin comparison. It took 26 minutes 35 seconds from a clean clone of c90c4c7, run as CI runs
-it (`.ci/run` with no HOME), while the release run S11 and DRC draws
-shared the machine's 15 cores, so it was not timed alone. Before the 1.2
-steps it took 10 minutes 37 seconds.
+and of the DAC pin comparison. The builds and their checks run one after
+another, and then the five sign-off runs that only read what is built (the
+early sign-off of 1.0 and 2.0 and the three mutant stand-ins) run side by
+side. Timed alone from a clean clone, run as CI runs it (`.ci/run` with an
+empty HOME), it took 26 minutes 49 seconds with every step in a row (at f3b2483),
+and 14 minutes 7 seconds with the sign-off runs side by side (at 953d0c3). Before the 1.2 steps it took 10
+minutes 37 seconds.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 sign-off command and then the project's own checks of what it doesn't
