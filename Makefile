@@ -52,7 +52,8 @@ PICTURE_INPUTS = flow/picture.tcl $(FLOW_BUILD)/5_dplace.def
 LATE_COMMON := flow/common.tcl flow/corners.tcl $(DAC_VIEWS) $(SDC_FILES)
 CTS_INPUTS = flow/cts.tcl flow/scan_leaf_order.tcl flow/serpentine.tcl $(LATE_COMMON) $(FLOW_BUILD)/5_dplace.odb
 GLOBAL_ROUTE_INPUTS = flow/global_route.tcl $(LATE_COMMON) $(FLOW_BUILD)/6_cts.odb
-DETAIL_ROUTE_INPUTS = flow/detail_route.tcl $(LATE_COMMON) $(FLOW_BUILD)/7_groute.odb
+DETAIL_ROUTE_INPUTS = flow/detail_route.tcl $(LATE_COMMON) $(FLOW_BUILD)/7_groute.odb \
+  $(if $(FLOW_SPARES),flow/spare_vias.tcl flow/pin_via_cell.tcl)
 ECO_INPUTS = flow/eco.tcl $(LATE_COMMON) $(FLOW_BUILD)/8_droute.odb
 FINAL_INPUTS = flow/finish.tcl $(LATE_COMMON) $(FLOW_BUILD)/9_eco.odb
 

@@ -9,11 +9,22 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# Release 1.2's base places the spare gates' pin vias before the route (flow/spare_vias.tcl).
+set spare_script [flow_setting FLOW_SPARES {}]
+if {$spare_script ne ""} {
+  source [file join $flow_dir spare_vias.tcl]
+}
+
 # Layers
 # Wires stay on M2 to M7 and reach the cell pins on M1, so M8 and M9 keep only the supply.
 set_routing_layers -signal M2-M7 -clock M5-M7
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $report_dir/detail_route_drc.rpt -verbose 1
+
+# The spare pins' vias are checked, and the stubs get theirs.
+if {$spare_script ne ""} {
+  spare_via_finish
+}
 
 # Antennas
 # The technology LEF has no antenna rules, so the router's own cure has nothing to do and the
@@ -33,4 +44,8 @@ write_corner_report detail_route $corners
 set out [open $report_dir/detail_route.rpt a]
 puts $out [format "%-15s %d" antenna_nets $antenna_nets]
 puts $out [format "%-15s %d" drc_markers $drc_markers]
+if {$spare_script ne ""} {
+  puts $out [format "%-15s %d" spare_in_vias $spare_via_inputs]
+  puts $out [format "%-15s %d" spare_stubs $spare_via_outputs]
+}
 close $out
