@@ -1052,23 +1052,28 @@ $(METAL_FLOW)/9_metal_edit.def: $(STAMPS)/metal_eco.sha256
 	@FLOW_BUILD=$(METAL_FLOW) METAL_START=$(SPARE_FLOW)/10_final.odb $(PNR) flow/metal_eco.tcl \
 	  > $(METAL_FLOW)/metal_eco.log 2>&1 || { tail -20 $(METAL_FLOW)/metal_eco.log; exit 1; }
 
-$(METAL_FLOW)/reports/metal_nets.txt: $(METAL_FLOW)/9_metal_edit.def
+$(METAL_FLOW)/reports/metal_nets.txt $(METAL_FLOW)/reports/metal_pin_vias.txt \
+  $(METAL_FLOW)/reports/metal_nets_removed.txt: $(METAL_FLOW)/9_metal_edit.def
 
 $(STAMPS)/metal_route.sha256: $(METAL_FLOW)/9_metal_edit.def FORCE
-	$(call hash_inputs,metal_route,flow/metal_route.tcl flow/common.tcl $(METAL_FLOW)/9_metal_edit.def \
-	  $(METAL_FLOW)/reports/metal_nets.txt)
+	$(call hash_inputs,metal_route,flow/metal_route.tcl flow/pin_via_master.tcl flow/common.tcl \
+	  $(METAL_FLOW)/9_metal_edit.def $(METAL_FLOW)/reports/metal_nets.txt $(METAL_FLOW)/reports/metal_pin_vias.txt)
 $(METAL_FLOW)/9_metal_routed.def: $(STAMPS)/metal_route.sha256
 	@echo "flow/metal_route.tcl -> $(METAL_FLOW)/metal_route.log"
 	@FLOW_BUILD=$(METAL_FLOW) METAL_EDITED_DEF=$(METAL_FLOW)/9_metal_edit.def METAL_NETS=$(METAL_FLOW)/reports/metal_nets.txt \
+	  METAL_PIN_VIAS=$(METAL_FLOW)/reports/metal_pin_vias.txt \
 	  METAL_ROUTED_DEF=$@ $(PNR) flow/metal_route.tcl > $(METAL_FLOW)/metal_route.log 2>&1 \
 	  || { tail -20 $(METAL_FLOW)/metal_route.log; exit 1; }
 
+# The route frees held nets near markers that stay, and lists every net that it routed.
+$(METAL_FLOW)/reports/metal_nets_routed.txt: $(METAL_FLOW)/9_metal_routed.def
+
 $(STAMPS)/metal_splice.sha256: $(METAL_FLOW)/9_metal_routed.def FORCE
 	$(call hash_inputs,metal_splice,scripts/def_splice.py flow/metal_read.tcl flow/common.tcl \
-	  $(METAL_FLOW)/9_metal_edit.def $(METAL_FLOW)/9_metal_routed.def)
+	  $(METAL_FLOW)/9_metal_edit.def $(METAL_FLOW)/9_metal_routed.def $(METAL_FLOW)/reports/metal_nets_routed.txt)
 $(METAL_FLOW)/9_eco.odb: $(STAMPS)/metal_splice.sha256
 	python3 scripts/def_splice.py $(METAL_FLOW)/9_metal_edit.def $(METAL_FLOW)/9_metal_routed.def \
-	  $(METAL_FLOW)/reports/metal_nets.txt $(METAL_FLOW)/9_eco.def
+	  $(METAL_FLOW)/reports/metal_nets_routed.txt $(METAL_FLOW)/9_eco.def
 	@FLOW_BUILD=$(METAL_FLOW) METAL_SPLICED_DEF=$(METAL_FLOW)/9_eco.def $(PNR) flow/metal_read.tcl \
 	  > $(METAL_FLOW)/metal_read.log 2>&1 || { tail -20 $(METAL_FLOW)/metal_read.log; exit 1; }
 metal-eco: $(METAL_FLOW)/9_eco.odb
@@ -1151,9 +1156,10 @@ mutants-standin-metal: $(TONE_DESIGN)
 # the power wiring, the cells and the pins must match the base, and the layers that the listed
 # nets change are counted as the ECO's masks.
 .PHONY: check-wiring test-check-wiring
-check-wiring: $(SPARE_FLOW)/10_final.def $(METAL_FLOW)/10_final.def $(METAL_FLOW)/reports/metal_nets.txt
+check-wiring: $(SPARE_FLOW)/10_final.def $(METAL_FLOW)/10_final.def $(METAL_FLOW)/reports/metal_nets_routed.txt
 	python3 scripts/check_wiring.py --base $(SPARE_FLOW)/10_final.def --final $(METAL_FLOW)/10_final.def \
-	  --listed $(METAL_FLOW)/reports/metal_nets.txt --report $(METAL_FLOW)/reports/wiring.rpt
+	  --listed $(METAL_FLOW)/reports/metal_nets_routed.txt --removed $(METAL_FLOW)/reports/metal_nets_removed.txt \
+	  --report $(METAL_FLOW)/reports/wiring.rpt
 
 # The bad case is a routed excerpt of the base (three clock leaf nets and 40 signal nets, written by
 # tests/cases/wiring_bad/excerpt.py), with three unlisted nets rerouted: a clock leaf segment moved
@@ -1178,15 +1184,21 @@ test-check-wiring:
 	if [ -z "$$clock" ] || [ "$$first" != "clock $$clock" ]; then \
 	  echo "FAIL  the clock net $$clock is not named first"; exit 1; fi; \
 	echo "PASS  the wiring check fails on the bad case"
+	@head -1 $(WIRING_CASE)/listed.txt > $(WIRING_BAD)/removed.txt
+	@python3 scripts/check_wiring.py --base $(WIRING_CASE)/base.def --final $(WIRING_CASE)/base.def \
+	  --listed /dev/null --removed $(WIRING_BAD)/removed.txt > $(WIRING_BAD)/removed.log 2>&1; \
+	status=$$?; cat $(WIRING_BAD)/removed.log; \
+	if [ $$status -ne 1 ]; then echo "FAIL  the check returned $$status on a removed net left in place, not 1"; exit 1; fi; \
+	grep -q '^FAIL  removed' $(WIRING_BAD)/removed.log || { echo "FAIL  no miss reported for removed"; exit 1; }; \
+	echo "PASS  the wiring check fails on a removed net that is still there"
 
 # Mask check of release 1.2: the merged pattern of each held layer in the GDS must equal the
-# base's. The command's frozen check counts each new VIA12 as an M1 change, although its M1 pad lies
-# inside the cell pin (signoff/pending). The same comparison on every layer gives the metal change's
-# mask count. The bad case adds an M1 box and a V7 cut to a copy of the GDS.
+# base's, as the command's frozen check asks of the layout. The same comparison on every layer gives
+# the metal change's mask count. The bad case adds an M1 box and a V7 cut to a copy of the GDS.
 MASK_HELD := M1 M8 M9 V7 V8
-# Goal: the six via and six metal masks from V1 to M7, which any rewiring between cell pins on M1
-# and routes up to M7 needs
-MASK_GOAL := 12
+# Goal: the five via and six metal masks from V2 to M7. The change keeps every VIA12 of the base
+# (run V6), so V1 stays with M1, and its routes go up to M7.
+MASK_GOAL := 11
 MASK_ALL := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
 .PHONY: check-masks test-check-masks
 check-masks: $(METAL_GDS)

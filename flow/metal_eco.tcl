@@ -576,9 +576,119 @@ if {[llength $changed] || [llength [$block getInsts]] != [dict size $start_cells
   error "the edit changed cells: [lrange $changed 0 4]"
 }
 
+# Pin vias
+# ASAP7's cell pins lie on M1, and a wire reaches each one through a VIA12 whose M1 pad is part of
+# the M1 mask. Every cell pin of a touched net keeps the VIA12 that it has in the base, whichever
+# net that via belonged to there: a spare input takes its tie net's via, a spare gate output its
+# stub's, and a moved pin its old net's. The routing session reaches each pin at that via alone
+# (flow/metal_route.tcl). A pin with no via in the base is listed; it is reached on its own M2.
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+# Each via is listed with the span of the net's M2 beside it in the base along the via's track, up
+# to a patch's length on either side (23 nm from the via), as offsets from the via: a tie net that
+# loses all its loads keeps its driver's via as a stub, with its patch on the side where the net
+# ran on.
+set via_points {}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set points {}
+  set boxes {}
+  $shape_iterator begin $wire
+  while {[$shape_iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        continue
+      }
+      lassign [$shape getViaXY] x y
+      if {[$via getName] eq "VIA12"} {
+        lappend points [list $x $y]
+      }
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M2"} {
+          lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
+            [expr {$y + [$box yMax]}]]
+        }
+      }
+    } elseif {[[$shape getTechLayer] getName] eq "M2"} {
+      set box [$shape getBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach point $points {
+    lassign $point x y
+    set low -14
+    set high 14
+    set grown 1
+    while {$grown} {
+      set grown 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$y0 <= $y - 9 && $y1 >= $y + 9 && $x0 <= $x + $high && $x1 >= $x + $low} {
+          set new_low [expr {max(-23, min($low, $x0 - $x))}]
+          set new_high [expr {min(23, max($high, $x1 - $x))}]
+          if {$new_low < $low || $new_high > $high} {
+            set low $new_low
+            set high $new_high
+            set grown 1
+          }
+        }
+      }
+    }
+    lappend via_points [list $x $y $low $high $name]
+  }
+}
+set pin_vias {}
+set pins_without_via {}
+dict for {name net} $touched {
+  foreach term [$net getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      continue
+    }
+    set found 0
+    foreach geometry [$term getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] ne "M1"} {
+        continue
+      }
+      foreach point $via_points {
+        lassign $point x y low high owner
+        if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+          lappend pin_vias [list $name [[$term getInst] getName] [[$term getMTerm] getName] $x $y $low $high \
+            [expr {$owner ne $name}]]
+          incr found
+        }
+      }
+    }
+    if {!$found} {
+      lappend pins_without_via "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+  }
+}
+
 # Edited design
 # Every touched net loses its wiring, and the design is written as DEF for the routing session,
-# which holds every other net.
+# which holds every other net. A spare's stub net that lost its output is removed.
+set stubs_removed 0
+set removed_nets {}
+dict for {name net} $touched {
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![string match spare_*_stub $name]} {
+      error "touched net $name lost all its pins"
+    }
+    $net setDoNotTouch 0
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    lappend removed_nets $name
+    incr stubs_removed
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -600,6 +710,18 @@ foreach entry $register_names {
 }
 close $out
 
+set out [open $report_dir/metal_nets_removed.txt w]
+foreach name $removed_nets {
+  puts $out $name
+}
+close $out
+
+set out [open $report_dir/metal_pin_vias.txt w]
+foreach entry $pin_vias {
+  puts $out [join $entry " "]
+}
+close $out
+
 set out [open $report_dir/metal_spares.txt w]
 puts $out [format "%-28s %-34s %-10s %s" gate spare kind distance_um]
 foreach entry $used {
@@ -615,6 +737,12 @@ foreach entry $used {
 set out [open $report_dir/metal.rpt w]
 puts $out [format "%-15s %d" spares_used [llength $used]]
 puts $out [format "%-15s %d" nets_touched [dict size $touched]]
+puts $out [format "%-15s %d" stubs_removed $stubs_removed]
+puts $out [format "%-15s %d" pin_vias [llength $pin_vias]]
+puts $out [format "%-15s %d" pins_no_via [llength $pins_without_via]]
+foreach pin $pins_without_via {
+  puts $out [format "%-15s %s" no_via $pin]
+}
 puts $out [format "%-15s %d" idle_repeaters [llength $idle_repeaters]]
 puts $out [format "%-24s %6s %6s %6s" kind total used left]
 dict for {master total} $spare_total {

@@ -483,6 +483,9 @@ def check(args):
     tech = Technology(args.tech_lef, base.dbu)
     listed = resolve(read_listed(args.listed), base, final)
     listed_set = set(listed)
+    # Nets that the ECO removes: a spare gate's stub net, whose output the change takes over
+    removed = read_listed(args.removed) if args.removed else []
+    removed_set = set(removed)
     result = Result()
 
     # Whole file
@@ -496,7 +499,7 @@ def check(args):
         unknown = sorted(layout.vias_used - set(layout.vias) - set(tech.vias))
         if unknown:
             problems.append(f"{label}: vias in neither VIAS nor the technology LEF: {' '.join(unknown[:SHOWN])}")
-    held = [name for name in base.nets if name not in listed_set]
+    held = [name for name in base.nets if name not in listed_set and name not in removed_set]
     changed = []
     for name in held:
         what = net_difference(name, base, final)
@@ -557,6 +560,12 @@ def check(args):
                 + (f", {len(missing)} missing from the final DEF" if missing else ""),
                 [f"missing  {name}" for name in missing[:SHOWN]])
     result.figures.update(listed_nets=len(listed), listed_nets_changed=len(listed_changed))
+    if args.removed:
+        wrong = [f"{name}  {'not in the base' if name not in base.nets else 'still in the final DEF'}"
+                 for name in removed if name not in base.nets or name in final.nets or name in listed_set]
+        result.item("removed", not wrong, f"{len(removed)} nets removed by the ECO, {len(wrong)} not so",
+                    wrong[:SHOWN])
+        result.figures.update(removed_nets=len(removed))
 
     # Masks
     # Listed nets written alike in both files add the same shapes to both sides, so only the
@@ -585,6 +594,7 @@ def main():
     parser.add_argument("--base", required=True, help="routed DEF before the ECO")
     parser.add_argument("--final", required=True, help="routed DEF after the ECO")
     parser.add_argument("--listed", required=True, help="the nets that the ECO reroutes, one a line")
+    parser.add_argument("--removed", help="the nets that the ECO removes, one a line")
     parser.add_argument("--report", help="file for the figures, one name and value a line")
     parser.add_argument("--tech-lef", help="technology LEF (default: the kit's, under $FLOW_HOME)")
     args = parser.parse_args()

@@ -40,13 +40,16 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The stage routes the 285 nets whose pins change and holds every other net as special wiring, so
-# sign-off may count no net beyond its list. The stage's other figures, 141 spares used (the remap
-# of the 1.1 change, one spare a gate) and 12 masks changed (V1 to V6 and M2 to M7, from
-# make check-masks), are no sign-off figures and are held by the project's own checks.
+# The stage routes the 285 nets whose pins change, and the 98 held nets that it frees near the
+# markers left after its first router call (run V6); it holds every other net as special wiring and
+# removes the 132 stub nets of the spare outputs that the change takes. Sign-off counts the 383
+# routed nets and the 132 removed ones, less 6 routed nets that the router drew as they were: 509,
+# and may count no more. The stage's other figures, 141 spares used (the remap of the 1.1 change,
+# one spare a gate) and 11 masks changed (V2 to V6 and M2 to M7, from make check-masks), are no
+# sign-off figures and are held by the project's own checks.
 [[goal]]
 figure = "nets_rerouted"
-max = 285
+max = 509
 
 # Power from the workload run in functional mode, fed over the block's M9 supply pins
 [power]
