@@ -28,33 +28,33 @@ dmfb_fast,synth_cells,32187
 dmfb_fast,timed_endpoints,35322
 dmfb_fast,wire_length_um,403886
 dmfb_metal,bench_symbols_per_matcher_cycle,8
-dmfb_metal,cell_area_um2,6072.67
+dmfb_metal,cell_area_um2,6071.62
 dmfb_metal,core_area_um2,35955
 dmfb_metal,die_area_um2,37623.4
 dmfb_metal,excepted_endpoints,8
 dmfb_metal,exceptions,6
-dmfb_metal,hold_slack_ns,0.011888
+dmfb_metal,hold_slack_ns,0.013229
 dmfb_metal,max_delays_ns,3
 dmfb_metal,period_ns,1
-dmfb_metal,power_mw,162.135
-dmfb_metal,setup_slack_ns,0.131174
+dmfb_metal,power_mw,162.136
+dmfb_metal,setup_slack_ns,0.134429
 dmfb_metal,synth_cells,33048
 dmfb_metal,timed_endpoints,35496
-dmfb_metal,wire_length_um,413241
+dmfb_metal,wire_length_um,413191
 dmfb_spare,bench_symbols_per_matcher_cycle,8
-dmfb_spare,cell_area_um2,6072.67
+dmfb_spare,cell_area_um2,6071.62
 dmfb_spare,core_area_um2,35955
 dmfb_spare,die_area_um2,37623.4
 dmfb_spare,excepted_endpoints,8
 dmfb_spare,exceptions,6
-dmfb_spare,hold_slack_ns,0.01186
+dmfb_spare,hold_slack_ns,0.013459
 dmfb_spare,max_delays_ns,3
 dmfb_spare,period_ns,1
-dmfb_spare,power_mw,162.126
-dmfb_spare,setup_slack_ns,0.134002
+dmfb_spare,power_mw,162.125
+dmfb_spare,setup_slack_ns,0.134588
 dmfb_spare,synth_cells,32964
 dmfb_spare,timed_endpoints,35478
-dmfb_spare,wire_length_um,408519
+dmfb_spare,wire_length_um,408569
 dmfb_tone,bench_symbols_per_matcher_cycle,8
 dmfb_tone,cell_area_um2,5942.04
 dmfb_tone,core_area_um2,35955
