@@ -396,7 +396,7 @@ were found sound. The rows keep the review's own ids.
        proves it.
      - The metal change uses 141 spares, one a gate of the remap, and
        sign-off's ``equiv`` and ``rtl`` checks of ``dmfb_metal`` pass
-       (run S11).
+       (runs S11 and S12).
    * - S2
      - The spare mix missed kinds and drives that the change needs: the
        kit has no 2:1 multiplexer, the code bits travel through BUFx4 and
@@ -431,9 +431,13 @@ were found sound. The rows keep the review's own ids.
      - ``flow/metal_route.tcl`` routes the touched nets in a session in
        which every other net is special wiring, and
        ``scripts/def_splice.py`` puts only their wiring into the base.
-       ``make check-wiring`` compares every unlisted net with the base and
-       names clock nets first.
-     - ``make check-wiring`` (every unlisted net equal, run S11) and
-       ``make test-check-wiring``, which fails on a moved clock leaf
-       segment and names it first. Sign-off counts as many rerouted nets as
-       the stage lists.
+       Since run V6 the stage also frees held nets near markers that remain
+       after a router call (never a clock net) and lists them with the
+       touched ones. ``make check-wiring`` compares every unlisted net with
+       the base and names clock nets first.
+     - ``make check-wiring`` (every unlisted net equal, runs S11 and S12)
+       and ``make test-check-wiring``, which fails on a moved clock leaf
+       segment and names it first, and on a removed net left in place.
+       Sign-off's count of rerouted nets is the stage's own: 285 in S11,
+       and in S12 the 383 routed and 132 removed stub nets less 6 routed
+       as they were, 509.

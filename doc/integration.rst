@@ -706,12 +706,14 @@ The clocks, budgets and constraints are 1.0's.
 Masks
 ~~~~~
 
-Against its base, release 1.2 changes the masks of V1 to V6 and M2 to M7,
-twelve in all. Every cell, filler, tap, power wire, clock net and pin of
-the base stays, and M1, M8, M9, V7 and V8 keep their pattern (``make
+Against its base, release 1.2 changes the masks of V2 to V6 and M2 to M7,
+eleven in all. Every cell, filler, tap, power wire, clock net and pin of
+the base stays, and M1, V1, M8, M9, V7 and V8 keep their pattern (``make
 check-masks``), so the block's share of the chip's base masks is the same
 for both layouts. A chip built on the base can take release 1.2, or a later
-metal change, by new masks for those twelve layers alone.
+metal change, by new masks for those eleven layers alone: every spare
+gate's pins have their VIA12s in the base, so a change that rewires them
+keeps V1 and M1 too, as release 1.2 does.
 
 Timing and scan
 ~~~~~~~~~~~~~~~
@@ -720,7 +722,7 @@ Each layout has its own hand-off (``build/spare/handoff`` and
 ``build/metal/handoff``), and a chip must time a copy with the Liberty,
 netlist and SPEF of the layout that it carries, since their trees and
 wires are the base's own, not 1.0's. Their figures are in the README and the
-runs record (run S11). The 96 spare flops are on the scan chains, so the
+runs record (run S12). The 96 spare flops are on the scan chains, so the
 chains hold 474 or 475 flops each in both layouts, in an order that the
 metal change keeps. The pattern tool must read them from the netlist of the
 layout in use.
@@ -736,5 +738,7 @@ netlist, as ``flow/metal_eco.tcl`` writes the 1.1 change: each new gate
 takes the nearest free spare of its kind and drive, a new register takes a
 spare flop on a ``clk`` leaf (never on ``axi_clk``, whose registers the
 register file doesn't write at the right edge), and the touched nets are
-routed with every other net held. The wiring check and the mask check then
-show that the change stayed in the metal and via layers.
+routed with every other net held and every rewired pin reached at the via
+that it has in the base (a free gate's output at its stub's via, whose
+``<gate>_stub`` net the change removes). The wiring check and the mask check
+then show that the change stayed in the layers from V2 to M7.

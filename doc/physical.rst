@@ -1025,8 +1025,9 @@ Spare plan
 
 Every group has its own tie cells: a TIEHIx1, and a TIELOx1 for every 24
 inputs, which keeps each tie well under its load limit. Gate inputs and flop
-D pins sit on the TIELO nets, gate outputs are left open, and every spare
-is RVT. The groups are:
+D pins sit on the TIELO nets, gate outputs are left open until the detailed
+route gives each a stub net with its via (Metal change, below), and every
+spare is RVT. The groups are:
 
 ===== ====== ============================================================== =======================================
 type  groups mix                                                            place
@@ -1071,13 +1072,16 @@ Base
 ~~~~
 
 =================================== ====================== ======================
-figure                              1.0 (S11 layout)       base (run B3)
+figure                              1.0 (S11 layout)       base (run S12)
 =================================== ====================== ======================
-setup WNS at the DAC pins SS/TT/FF  712.6 / 790.8 / 833.3  706.2 / 784.4 / 826.9
-hold WNS at the DAC pins SS/TT/FF   64.6 / 34.1 / 18.2     63.6 / 34.3 / 18.6
+setup WNS at the DAC pins SS/TT/FF  712.6 / 790.8 / 833.3  708.4 / 785.8 / 827.7
+hold WNS at the DAC pins SS/TT/FF   64.6 / 34.1 / 18.2     63.4 / 34.2 / 18.5
 =================================== ====================== ======================
 
-Sign-off's figures of both layouts are in the runs record (run S11).
+The base of run S12 is that of run V4: the flow of run B3 with the spare
+gates' pin vias placed before the detailed route (below, Metal change). It
+routed with 0 markers and kept every pad. Sign-off's figures of both
+layouts are in the runs record (run S12).
 
 Metal change
 ~~~~~~~~~~~~
@@ -1106,9 +1110,31 @@ met at a single multiplexer group (run E1). With the group split in two and
 the router called again while markers remain, the touched nets route clean
 in one call.
 
+M1 is held too, and sign-off's frozen check compares the VIA12s by place,
+since each via's M1 pad is an M1 shape. So every cell pin that the change
+rewires keeps the via that it has in the base, whichever net owned it there
+(runs V1 to V6 in the runs record). The base gives each spare gate's pins
+their vias before its detailed route (``flow/spare_vias.tcl``): an input's
+via on an M2 track inside the pin, at least the M2 line end spacing from
+every other spare pad on its track and 20 nm from pads on the tracks
+beside it, reached by the router through V1 obstructions on the pin's other
+via places; an output's via with its patch on a stub net of its own
+(``<gate>_stub``), held by a stand-in cell for the route
+(``flow/pin_via_cell.tcl``). In the metal route each touched instance sits
+on a copy of its master whose touched pins are only the M1 pad of their
+base via, their M2 bars made obstructions (``flow/pin_via_master.tcl``),
+so the router draws each via where it was and its M2 as it needs. A tie net
+that loses all its loads keeps its driver's via as a stub. Where markers
+remain after a router call, the held nets with wiring within 300 nm of
+them (then 600 and 1,000 nm) are freed and routed under the same hold,
+clock nets and nets with a rule of their own excepted; in run V6 that freed
+98 nets, most of them SRAM read data whose M3 ran over spare pins in the
+code register columns, and the second call closed. The stage lists the 383
+nets that it routed and the 132 stub nets that it removed, and fails if any
+listed via is not where it was.
+
 ``make check-wiring`` finds every net that the stage did not list equal to
-the base, and ``make check-masks`` finds the merged patterns of M1, M8, M9,
-V7 and V8 equal in the two GDS files. The change touches 12 masks, V1 to V6
-and M2 to M7. M1 keeps its pattern because each new VIA12's M1 pad lies
-inside the cell pin below it, but sign-off's frozen check counts each such
-via as an M1 shape, so its M1 hold fails (``signoff/pending``).
+the base and the removed stubs gone, and ``make check-masks`` finds the
+merged patterns of M1, M8, M9, V7 and V8 equal in the two GDS files. The
+change touches 11 masks, V2 to V6 and M2 to M7; V1 keeps its pattern with
+M1.

@@ -15,7 +15,7 @@ only.
 
 *Routed layout of release 1.0 (runs S7 and S8), drawn by `flow/picture.tcl`: table SRAM pairs
 in a north and a south row, staging SRAMs north-east, the DAC macro on the
-east edge. The placement alone is in `doc/images/placed.png`, and the routed layout of release 1.1, the same layout with the ECO, in `doc/images/routed_1_1.png` (drawn from the layout of 003b607, which run S9 rebuilt), that of release 2.0 in `doc/images/routed_2_0.png` (run F5), and that of release 1.2 in `doc/images/routed_1_2.png` (run E2, the layout that run S11 rebuilt).*
+east edge. The placement alone is in `doc/images/placed.png`, and the routed layout of release 1.1, the same layout with the ECO, in `doc/images/routed_1_1.png` (drawn from the layout of 003b607, which run S9 rebuilt), that of release 2.0 in `doc/images/routed_2_0.png` (run F5), and that of release 1.2 in `doc/images/routed_1_2.png` (run V6, the layout that run S12 rebuilt byte for byte).*
 
 **Release 1.0 is commit a95e44e. dmfb is not signed off.** The release run
 S8, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
@@ -83,55 +83,55 @@ unchanged and gave SIGNOFF OPEN for all three releases, each on its
 | layout flow, sign-off (8 threads) | 2 min 7 s to GDS, 13 min 35 s sign-off | 2 min 11 s to GDS, 12 min 33 s sign-off |
 | DRC beyond the stock rules | 0 in 5 draws | 0 in 6 draws, 178 of 338 signal windows |
 
-**Release 1.2 is commit da59177. It is not signed off either.** It gives
-the 1.0 GHz layout spare cells in its base layers and proves them on a
-change of known size: release 1.1's function, made on that base by rewiring
-alone (see the physical design notes and the integration notes, Release
-1.2). It comes as two layouts. The base (`build/spare`,
+**Release 1.2 is commit f4d6eb1, rebuilt from a clean checkout in run S12
+(the commits after it change only records and documents). It is not
+signed off either, for the command's mutant fault alone.** It
+gives the 1.0 GHz layout spare cells in its base layers and proves them on
+a change of known size: release 1.1's function, made on that base by
+rewiring alone (see the physical design notes and the integration notes,
+Release 1.2). It comes as two layouts. The base (`build/spare`,
 `signoff/dmfb_spare.toml`) is 1.0's netlist placed and routed again in the
 1.0 outline with the 1.0 pins and 1,244 RVT spares (96 flops, gates, and
 tie cells of their own) in 63 groups, 136.6 um2 or 2.79% of the synthesized
-area. Release 1.2 (`build/metal`, `signoff/dmfb_metal.toml`) is the base
-with the 1.1 change written by hand onto 141 of those spares
-(`flow/metal_eco.tcl`), its 285 touched nets routed with every other net
-held as special wiring and spliced in. No cell was added, removed, resized
-or moved, every other net is unchanged, and the change touches 12 masks (V1
-to V6, M2 to M7). Run S11, `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of 42d6258, rebuilt 1.0, 1.1 and 2.0 with their recorded
-figures unchanged and gave SIGNOFF OPEN for all five configurations: each
-on its `mutants` tool row, and `dmfb_metal` also on its frozen check, whose
-M1 hold is unmet (below). Every own check of both layouts passed. One part
-of the run, the base's hand-off, failed on a quoting fault and passed when
-run again after the fix, so the run as a whole exited 2 (below).
+area, and every spare gate's pins carry their VIA12s in the base (the
+outputs on stub nets of their own). Release 1.2 (`build/metal`,
+`signoff/dmfb_metal.toml`) is the base with the 1.1 change written by hand
+onto 141 of those spares (`flow/metal_eco.tcl`). Its 285 touched nets, and
+98 held nets that the stage freed near the router's last markers, were
+routed with every other net held as special wiring, every rewired pin
+reached at the via that it has in the base, and spliced in (run V6). No
+cell was added, removed, resized or moved, every other net is unchanged,
+the base's VIA12s are all where they were, and the change touches 11 masks
+(V2 to V6, M2 to M7). Run S12, `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of f4d6eb1, rebuilt 1.0, 1.1 and 2.0 with their recorded
+figures unchanged and gave SIGNOFF OPEN for all five configurations, each
+on its `mutants` tool row alone: release 1.2's frozen check now passes all
+its keeps, M1 included. Every own check of both layouts passed.
 
-| figure (run S11) | 1.0 (a95e44e layout) | 1.2 base | 1.2 (metal change) |
+| figure (run S12) | 1.0 (a95e44e layout) | 1.2 base | 1.2 (metal change) |
 |---|---|---|---|
 | function | release 1.0 | release 1.0 | release 1.1 |
-| setup slack at SS, TT, FF | +149.9, +255.6, +293.8 ps | +134.0, +236.0, +286.7 ps | +131.2, +233.5, +286.2 ps |
-| hold slack at SS, TT, FF | +35.5, +20.8, +12.9 ps | +34.9, +20.9, +11.9 ps | +34.9, +20.9, +11.9 ps |
-| setup at the DAC code pins, SS | +712.6 ps | +706.2 ps | +705.9 ps |
-| clk insertion and skew at SS (clock report) | 218.6 ps, 61.0 ps | 236.9 ps, 75.9 ps | 236.9 ps, 75.8 ps |
-| DAC capture point at SS | 194.8 ps in [157.6, 218.6] | 202.7 ps in [161.0, 236.9] | 202.8 ps in [161.1, 236.9] |
+| setup slack at SS, TT, FF | +149.9, +255.6, +293.8 ps | +134.6, +236.2, +285.6 ps | +134.4, +236.2, +284.5 ps |
+| hold slack at SS, TT, FF | +35.5, +20.8, +12.9 ps | +35.0, +23.0, +13.5 ps | +35.0, +22.5, +13.2 ps |
+| setup at the DAC code pins, SS | +712.6 ps | +708.4 ps | +707.5 ps |
+| clk insertion and skew at SS (clock report) | 218.6 ps, 61.0 ps | 236.3 ps, 75.6 ps | 236.3 ps, 75.3 ps |
+| DAC capture point at SS | 194.8 ps in [157.6, 218.6] | 202.4 ps in [160.7, 236.3] | 203.0 ps in [161.0, 236.3] |
 | static drop, rail and DAC pins | 1.19% | 1.19% | 1.19% |
 | power at TT | 162.0 mW | 162.1 mW | 162.1 mW |
-| cells placed and routed (fill aside) | 38,584 | 39,816 (1,244 spares) | 39,816 (141 spares in use, 0 added) |
-| SLVT share, hold buffers | 5.5%, 1,573 | 4.5%, 1,882 | 4.5%, 1,882 |
-| wire length | 405,640 um | 408,519 um | 413,241 um |
-| nets routed again, masks changed | | a new base | 285, all listed by the stage; 12 masks (V1 to V6, M2 to M7) |
-| DRC beyond the stock rules | 0 in 5 draws | 0 in 6 draws, 179 of 352 signal windows | 0 in 12 draws, 49 of the 55 windows that the change reaches (runs S11, D8, D9) |
+| cells placed and routed (fill aside) | 38,584 | 39,798 (1,244 spares) | 39,798 (141 spares in use, 0 added) |
+| SLVT share, hold buffers | 5.5%, 1,573 | 4.5%, 1,864 | 4.5%, 1,864 |
+| wire length | 405,640 um | 408,569 um | 413,191 um |
+| nets routed again, masks changed | | a new base | 383 routed and 132 stubs removed, all listed by the stage (sign-off: 509); 11 masks (V2 to V6, M2 to M7) |
+| DRC beyond the stock rules | 0 in 5 draws | 0 in 6 draws, 178 of 352 signal windows (runs S12, D10) | 0 in 6 draws, 48 of the 59 windows that the change reaches (runs S12, D11) |
 
-Neither layout is signed off. Release 1.2's frozen check fails its M1 hold
-only, which counts every new VIA12 as an M1 change although the M1 mask is
-unchanged (`make check-masks`), and the DRC draws of both leave windows
-unchecked (all in `signoff/pending` and under What is open below). The
-base's setup slack at SS is 15.9 ps below 1.0's, and its clk skew at SS is
-75.9 ps against the limit of 80, the cost of 1,244 spares in 2.8% more
-cell area. Run S11 ran on 42d6258, and the commits up to da59177 change no
-layout or sign-off input. Two of them mend what S11 showed: its hand-off of
-the base stopped on the release name "1.2 base", which reached the note
-script unquoted (fixed in da59177, and that part was run again at da59177 in
-S11's build folder), and `make handoff` now writes the two 1.2 hand-offs
-too (19ad451).
+Neither layout is signed off, for the `mutants` tool rows alone, and the
+DRC draws of both leave windows unchecked (all in `signoff/pending` and
+under What is open below). The base's setup slack at SS is 15.3 ps below
+1.0's, and its clk skew at SS is 75.6 ps against the limit of 80, the cost
+of 1,244 spares in 2.8% more cell area. Release 1.2 as first made (run
+S11, commit da59177) kept the base layers of a base without spare pin vias
+(run B3) and failed the frozen check's M1 hold (V1 to V5 in the runs
+record); its layouts are superseded by those of S12.
 
 The RTL is frozen as committed in 3a162ec, with one later change: the keep
 attribute on the DAC front-end instance (44f9739), made for the sign-off RTL
@@ -200,39 +200,25 @@ its check (runs B1 to B3), the base in the 1.0 outline with the 1.0 pins
 and its own checks, the metal change with its wiring and mask checks (runs
 E1 and E2), their sign-off configurations, hand-off views with the list of
 free spares, the CI steps of the base, and `SIGNOFF_RELEASES` for working
-runs of `make signoff`.
+runs of `make signoff`. The frozen check's M1 hold, open after S11, is met
+since run V6: the base carries the spare gates' pin vias (run V4), the
+metal route reaches every rewired pin at its base via through a copy of its
+cell's master, and sign-off finds 0 changes on M1 (run S12).
 
 Open:
 
-- `dmfb_metal:frozen`: the frozen check's M1 hold fails on release 1.2. The
-  check counts every VIA12 as an M1 shape, and the metal change adds or
-  drops VIA12s on 267 of its 285 rerouted nets, because ASAP7's cell pins
-  are on M1 and every rewired pin takes a via from M2, the used spares'
-  outputs among them, which had none in the base. The M1 mask itself is
-  unchanged: every new via pad lies inside its cell pin, and `make
-  check-masks` finds the merged M1, M8, M9, V7 and V8 patterns of the two
-  GDS files equal (it fails on an added M1 box and V7 cut). The other ten
-  items of the check pass. Three ways to keep the old via places failed
-  (runs V1 to V3): the router draws the pin vias of the nets it routes
-  again, and takes vias held for them as obstructions. Two more failed in
-  this session (runs V4 and V5, scripts in `runs/V4`, not in the flow): a
-  base whose spare gates carry pin vias placed to survive any rewiring
-  routed clean, but the metal change with every pin via held by a stand-in
-  cell never closed (300 to 1,252 router markers between held pads and held
-  wires), and the router's own mend moved the held vias. The best figure
-  stays 267 nets with changed VIA12s (V1). This is not listed as the
-  command's fault.
 - `dmfb_spare:mutants` and `dmfb_metal:mutants` (tool): the same fault as
   `dmfb:mutants` below, in each configuration's own log. The stand-ins run
   as `make mutants-standin-spare` (1.0's RTL) and `make
   mutants-standin-metal` (the patched copy, with the tone run).
-- `spare_drc_windows`: the six DRC draws of the base (run D7) checked 179 of
-  the 352 windows that hold signal wiring. The 173 unchecked ones are
-  listed in `signoff/pending`.
-- `metal_drc_windows`: the twelve DRC draws of release 1.2 that the plan
-  allows (runs S11, D8 and D9) checked 49 of the 55 windows that its
-  rerouted nets and used spares reach, all passing. The 6 unchecked ones
-  are listed in `signoff/pending`.
+- `spare_drc_windows`: the six DRC draws of the base (runs S12 and D10)
+  checked 178 of the 352 windows that hold signal wiring, all passing. The
+  174 unchecked ones are listed in `signoff/pending`.
+- `metal_drc_windows`: six DRC draws of release 1.2 (runs S12 and D11)
+  checked 48 of the 59 windows that its routed nets and used spares reach,
+  all passing. The plan allows twelve; the other six were not run for lack
+  of session time, and by the windows that the same seeds drew before they
+  would add 3. The 11 unchecked ones are listed in `signoff/pending`.
 - `dmfb_fast:mutants` (tool): the same fault as `dmfb:mutants` below, in
   the grade's own sign-off log. The stand-in on the grade's copy
   (`make mutants-standin-fast`, run M6) catches 30 of 30 mutants and 20 of
@@ -281,10 +267,15 @@ Open:
 
 Weaknesses found along the way and not settled:
 
-- The base's setup slack at SS is +134.0 ps, 15.9 ps below 1.0's, and its
-  hold at FF +11.9 ps against +12.9. Its DAC code pins lose 6.4 ps of setup
-  (the plan allows 10), after a first base with spares in the band before
-  the DAC lost 24.2 ps (run B2).
+- The base's setup slack at SS is +134.6 ps, 15.3 ps below 1.0's; its hold
+  at FF is +13.5 ps against +12.9. Its DAC code pins lose 4.2 ps of setup at
+  SS and 5.6 ps at FF (the plan allows 10), after a first base with spares
+  in the band before the DAC lost 24.2 ps (run B2).
+- The metal route frees held nets near markers that its first router call
+  leaves (98 in S12, most of them SRAM read data), so a later metal change
+  may reroute nets that it does not touch; they are listed with the
+  touched ones and the wiring check holds every other net. A freed net
+  keeps its pins' base vias, but its timing is the router's new wire.
 - The spare plan is sized from the one change that this block has seen.
   Several kinds stand at exactly twice the remap's count near some 1.1
   places, and a change that needs kinds outside the mix (an XOR, a NAND3, a
@@ -294,6 +285,10 @@ Weaknesses found along the way and not settled:
   of the netlist gives the nine spare flops their registers' names. Without
   that it found no register relation, and with the reset named it had not
   decided after 14 minutes.
+- The wiring check counts the layers of the listed nets net by net, so it
+  names M1 and V1 among 13 layers: vias at unchanged places passed from one
+  net to another. The mask count is the mask check's, 11, on the merged
+  patterns.
 - The wiring check compares routing as written. A net whose wiring the
   writer split or ordered differently would count as changed, so it can
   fail where nothing moved, never pass where something did.
@@ -362,7 +357,8 @@ early sign-off of 1.0 and 2.0 and the three mutant stand-ins) run side by
 side. Timed alone from a clean clone, run as CI runs it (`.ci/run` with an
 empty HOME), it took 26 minutes 49 seconds with every step in a row (at f3b2483),
 and 14 minutes 7 seconds with the sign-off runs side by side (at 953d0c3). Before the 1.2 steps it took 10
-minutes 37 seconds.
+minutes 37 seconds. At f4d6eb1 it took 19 minutes 27 seconds (exit 0), with the release run S12 and
+four DRC draws on the machine at the same time.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 sign-off command and then the project's own checks of what it doesn't
@@ -384,8 +380,8 @@ release 1.2 in `build/metal` and runs `signoff/dmfb_metal.toml` with 1.1's
 own checks, the wiring check, the mask check and the list of spares left,
 writing their views into `build/spare/handoff` and `build/metal/handoff`.
 `make signoff SIGNOFF_ARGS=--record` also records the figures in
-`runs/signoff.csv`. For all five releases it took 3 hours 50 minutes on 8 threads
-(run S11), with DRC draws and CI sharing the machine's 15 cores for much of
+`runs/signoff.csv`. For all five releases it took 3 hours 53 minutes on 8 threads
+(run S12; S11: 3 hours 50 minutes), with DRC draws and CI sharing the machine's 15 cores for much of
 it; the three earlier releases alone took 59 minutes 51 seconds (run
 S10). A working run can judge fewer releases, in
 the order their builds need: `make signoff SIGNOFF_RELEASES="1.2-base 1.2"`
@@ -393,7 +389,7 @@ the order their builds need: `make signoff SIGNOFF_RELEASES="1.2-base 1.2"`
 sign-off's own are `signoff run signoff/dmfb_spare.toml --only drc --seed N`
 and the same with `signoff/dmfb_metal.toml`, one folder each, measured by
 `scripts/drc_windows.py` against the windows that `scripts/eco_windows.py`
-finds (runs D7, D8 and D9). The 2.0 DRC draws beyond sign-off's own are
+finds (runs D10 and D11 for the layouts of S12; D7 to D9 for those of S11). The 2.0 DRC draws beyond sign-off's own are
 `signoff run signoff/dmfb_fast.toml --only drc --seed N`, one folder each,
 measured by `scripts/drc_windows.py` against the windows that
 `scripts/eco_windows.py --all-nets` finds (run D6). The 1.1 DRC draws beyond sign-off's own are not part of
