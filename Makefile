@@ -20,8 +20,9 @@ export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 # earliest launching register the tree stage clocks the SRAMs (ps) and from how many levels of the
 # tree it may feed them, the setup slack that hold repair must leave (ps), a floorplan DEF to
 # copy the pins from, and the script that adds spare cells after global placement (release 1.2's
-# base). Those given count into every stage's input sums, the pin DEF's content into the
-# floorplan's and the spare script's into global placement's.
+# base), and the arrangement of the macros (compact for release 3.0; 1.0's when empty). Those given
+# count into every stage's input sums, the pin DEF's content into the floorplan's and the spare
+# script's into global placement's.
 FLOW_CORE ?=
 FLOW_UTILIZATION_MAX ?=
 FLOW_CTS_SETUP_MARGIN ?=
@@ -31,10 +32,11 @@ FLOW_SRAM_FEED_LEVELS ?=
 FLOW_HOLD_SETUP_MARGIN ?=
 FLOW_PINS_FROM ?=
 FLOW_SPARES ?=
+FLOW_ARRANGEMENT ?=
 export FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN FLOW_SRAM_LEAD FLOW_SRAM_FEED_LEVELS \
-  FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES
+  FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES FLOW_ARRANGEMENT
 FLOW_SETTINGS := $(strip $(foreach name,FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN FLOW_SRAM_LEAD \
-                   FLOW_SRAM_FEED_LEVELS FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES,\
+                   FLOW_SRAM_FEED_LEVELS FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES FLOW_ARRANGEMENT,\
                    $(if $($(name)),$(name)=$(subst $(space),_,$(strip $($(name)))))))
 
 STAMPS := $(FLOW_BUILD)/stamps
@@ -1244,3 +1246,29 @@ handoff-metal: $(METAL_FLOW)/10_final.odb $(METAL_FLOW)/10_final.spef $(METAL_GD
 
 OWN_CHECKS_METAL := clock-report-metal check-final-metal scan-shift-metal equiv-metal check-chains-metal check-wiring \
                     test-check-wiring check-masks test-check-masks check-spares-metal sim-metal sim-xcheck-metal test-tone-swap-metal mutants-standin-metal
+
+# Release 3.0: release 1.1's function at 1.0 GHz in a die of at most 32,000 um2, with spare cells
+# A new implementation of the patched copy's netlist (release 1.1's synthesis, build/tone/synth) in
+# a build folder of its own, with the compact arrangement of the macros in a given core (physical
+# design notes, section "Release 3.0"), new pins and the spare cells of flow/spares_compact.tcl.
+# Every stage is the 1.0 target run by an inner make with 3.0's folder and settings; the folders,
+# scripts and settings of the earlier releases are untouched by it.
+COMPACT_DIR := build/compact
+COMPACT_FLOW := $(COMPACT_DIR)/flow
+COMPACT_CORE := 191.376 153.36
+COMPACT_SETTINGS = FLOW_CORE="$(COMPACT_CORE)" FLOW_ARRANGEMENT=compact FLOW_SPARES=flow/spares_compact.tcl
+COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT_FLOW) FLOW_NETLIST=$(TONE_NETLIST) $(COMPACT_SETTINGS) \
+  DESIGN_JSON=$(TONE_DESIGN) SYNTH_DIR=$(TONE_DIR)/synth EQCHECK_DIR=$(COMPACT_DIR)/eqcheck SCAN_DIR=$(COMPACT_DIR)/scan \
+  GDS_DIR=$(COMPACT_DIR)/gds BENCH_FILES=$(TONE_SRC)/tb/dmfb_tb.sv
+
+.PHONY: compact-place compact-groute compact-route compact compact-picture
+compact-place: $(TONE_NETLIST)
+	$(COMPACT_MAKE) place
+compact-route: $(TONE_NETLIST)
+	$(COMPACT_MAKE) route
+compact: $(TONE_NETLIST)
+	$(COMPACT_MAKE) gds
+compact-picture: $(TONE_NETLIST)
+	$(COMPACT_MAKE) picture
+compact-groute: $(TONE_NETLIST)
+	$(COMPACT_MAKE) groute

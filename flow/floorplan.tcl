@@ -85,6 +85,24 @@ set channel [expr {$pair_pitch - $pair_width}]
 
 set arranged_width [expr {$west_min + 3 * $pair_pitch + $pair_width + $east_min \
   + $stage_width + $frame_column + $dac_width}]
+
+# Release 3.0's arrangement (FLOW_ARRANGEMENT = compact; physical design notes, section "Release
+# 3.0"). Each table SRAM row starts and ends with an SRAM's back: a single SRAM with its pins east,
+# three back-to-back pairs and a single SRAM with its pins west, so that each of the four channels
+# faces two pin edges. The row starts one halo from the west core edge, and the staging column
+# stands one halo east of it, then the frame column and the DAC. A channel step is an SRAM and its
+# channel, on the track grid.
+set arrangement [flow_setting FLOW_ARRANGEMENT 1.0]
+if {$arrangement ni {1.0 compact}} {
+  error "unknown arrangement $arrangement (1.0 or compact)"
+}
+if {$arrangement eq "compact"} {
+  set channel_step [expr {ceil(($table_width + $channel_min) / $track_grid) * $track_grid}]
+  set channel [expr {$channel_step - $table_width}]
+  set row_width [expr {4 * $channel_step + 3 * $pair_back + $table_width}]
+  set frame_column [expr {$row_min + $ram_halo + $dac_halo}]
+  set arranged_width [expr {$ram_halo + $row_width + $ram_halo + $stage_width + $frame_column + $dac_width}]
+}
 # A speed grade may take a core as given (FLOW_CORE, width and height in um) instead of deriving
 # it from the cell area, and bound its starting utilization (FLOW_UTILIZATION_MAX): release 2.0 keeps
 # the 1.0 core, so that it drops into a 1.0 slot. The given core must still hold the arrangement.
@@ -117,8 +135,12 @@ if {$aspect < $aspect_min || $aspect > $aspect_max || $core_height < $height_min
     $height_min]
 }
 
-# The west band and the open area share the width that the arrangement leaves.
+# The west band and the open area share the width that the arrangement leaves. The compact
+# arrangement has no west band: its rows start one halo from the west core edge.
 set west_band [expr {$west_min + floor(($core_width - $arranged_width) / 2 / $track_grid) * $track_grid}]
+if {$arrangement eq "compact"} {
+  set west_band [expr {ceil($ram_halo / $track_grid) * $track_grid}]
+}
 
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -146,26 +168,41 @@ proc place {inst x y orientation} {
 }
 
 # Table SRAMs: matchers 0 to 7 along the north edge, 8 to 15 along the south edge. Each pair stands
-# back to back, the even matcher's pins to the west and the odd one's to the east.
+# back to back, the even matcher's pins to the west and the odd one's to the east. In the compact
+# arrangement slot 0 stands alone with its pins east, slots 1 and 2, 3 and 4, 5 and 6 are pairs
+# back to back with the odd slot's pins west, and slot 7 stands alone with its pins west.
 foreach ram $table_rams {
   if {![regexp {gen_matcher\\?\[(\d+)\\?\]} [$ram getName] -> matcher]} {
     error "can't read the matcher number of [$ram getName]"
   }
   set slot [expr {$matcher % 8}]
-  set pair [expr {$slot / 2}]
-  set x [expr {$core_x0 + $west_band + $pair * $pair_pitch + ($slot % 2) * $pair_back}]
   set y [expr {$matcher < 8 ? $core_y1 - $table_height : $core_y0}]
-  place $ram $x $y [expr {$slot % 2 ? "MY" : "R0"}]
+  if {$arrangement eq "compact"} {
+    set x [expr {$core_x0 + $west_band + (($slot + 1) / 2) * $channel_step + ($slot / 2) * $pair_back}]
+    place $ram $x $y [expr {$slot % 2 ? "R0" : "MY"}]
+  } else {
+    set pair [expr {$slot / 2}]
+    set x [expr {$core_x0 + $west_band + $pair * $pair_pitch + ($slot % 2) * $pair_back}]
+    place $ram $x $y [expr {$slot % 2 ? "MY" : "R0"}]
+  }
 }
 set pairs_x1 [expr {$core_x0 + $west_band + 3 * $pair_pitch + $pair_width}]
+if {$arrangement eq "compact"} {
+  set pairs_x1 [expr {$core_x0 + $west_band + $row_width}]
+}
 
 # DAC front-end, centred on the east edge
 set dac_x [expr {$core_x1 - $dac_width}]
 set dac_y [expr {($core_y0 + $core_y1 - $dac_height) / 2}]
 place $dac $dac_x $dac_y R0
 
-# Staging SRAMs stacked in the north-east corner, pins east toward the frame builder
+# Staging SRAMs stacked in the north-east corner, pins east toward the frame builder. In the
+# compact arrangement the column stands one halo east of the north row, and the frame column takes
+# what the width grid leaves.
 set stage_x [expr {$dac_x - $frame_column - $stage_width}]
+if {$arrangement eq "compact"} {
+  set stage_x [expr {ceil(($pairs_x1 + $ram_halo) / $track_grid) * $track_grid}]
+}
 set stage_y [expr {$core_y1 - $stage_height}]
 foreach ram $stage_rams {
   place $ram $stage_x $stage_y MY
@@ -197,9 +234,19 @@ odb::dbBlockage_create $block [$dac_box xMin] [$dac_box yMax] \
 # Channels between the pairs, from the core edge to the SRAMs' inner edge and its halo
 set north_mouth [expr {$core_y1 - $table_height - $ram_halo}]
 set south_mouth [expr {$core_y0 + $table_height + $ram_halo}]
+set channel_spans {}
 for {set pair 0} {$pair < 3} {incr pair} {
-  set channel_x0 [expr {$core_x0 + $west_band + $pair * $pair_pitch + $pair_width}]
-  set channel_x1 [expr {$core_x0 + $west_band + ($pair + 1) * $pair_pitch}]
+  lappend channel_spans [expr {$core_x0 + $west_band + $pair * $pair_pitch + $pair_width}] \
+    [expr {$core_x0 + $west_band + ($pair + 1) * $pair_pitch}]
+}
+if {$arrangement eq "compact"} {
+  set channel_spans {}
+  for {set index 0} {$index < 4} {incr index} {
+    set channel_x1 [expr {$core_x0 + $west_band + ($index + 1) * $channel_step + $index * $pair_back}]
+    lappend channel_spans [expr {$channel_x1 - $channel}] $channel_x1
+  }
+}
+foreach {channel_x0 channel_x1} $channel_spans {
   foreach {y0 y1} [list $north_mouth $core_y1 $core_y0 $south_mouth] {
     odb::dbBlockage_create $block [expr {round($channel_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
       [expr {round($channel_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
@@ -225,7 +272,22 @@ set clock_span 4.0
 # A speed grade that drops into a slot of an earlier release may copy that release's pins from its
 # floorplan DEF (FLOW_PINS_FROM), so that the chip's wiring to the block stays as it is.
 set pins_from [flow_setting FLOW_PINS_FROM {}]
-if {$pins_from eq {}} {
+if {$arrangement eq "compact"} {
+  # Release 3.0: the client input within the middle band's span of the west edge, since the SRAM
+  # rows block M1 to M4; the labels over the north row and the staging column; the signs over the
+  # frame column and the rows above the DAC, east of the staging column's halo; the clocks on the
+  # south edge just east of the south row's halo, and the other south pins east of them.
+  set stage_x1 [expr {$stage_x + $stage_width}]
+  set sign_x0 [expr {$stage_x1 + $ram_halo}]
+  set_io_pin_constraint -pin_names [get_ports {in_valid in_ready in_data[*]}] -region left:$south_mouth-$north_mouth
+  set_io_pin_constraint -pin_names [get_ports {lbl_*}] -region top:0-$stage_x1
+  set_io_pin_constraint -pin_names [get_ports {sgn_*}] -region top:$sign_x0-$die_width
+  set_io_pin_constraint -pin_names [get_ports {clk axi_clk}] \
+    -region bottom:$south_x0-[expr {$south_x0 + $clock_span}]
+  set_io_pin_constraint -pin_names [get_ports {s_axi_* frm_strobe rst_n axi_rst_n scan_*}] \
+    -region bottom:[expr {$south_x0 + $clock_span}]-$die_width
+  place_pins -hor_layers M4 -ver_layers M5
+} elseif {$pins_from eq {}} {
   set_io_pin_constraint -pin_names [get_ports {in_valid in_ready in_data[*]}] -region left:*
   set_io_pin_constraint -pin_names [get_ports {lbl_*}] -region top:0-$middle
   set_io_pin_constraint -pin_names [get_ports {sgn_*}] -region top:$middle-$die_width
@@ -277,9 +339,18 @@ puts $out [format "least height       %10.3f um" $height_min]
 puts $out [format "core               %10.3f x %.3f um, %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
 puts $out [format "aspect (w/h)       %10.3f" $aspect]
 puts $out [format "utilization        %10.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts $out [format "west band          %10.3f um" $west_band]
-puts $out [format "channel            %10.3f um (%d pins a face, %.3f um pitch on %s)" $channel $table_pins $track_pitch $channel_layer]
-puts $out [format "pair pitch         %10.3f um" $pair_pitch]
+if {$arrangement eq "compact"} {
+  puts $out [format "arrangement        %10s" $arrangement]
+  puts $out [format "row start          %10.3f um" $west_band]
+  puts $out [format "table row          %10.3f um" $row_width]
+  puts $out [format "channel            %10.3f um (%d pins a face, %.3f um pitch on %s)" $channel $table_pins $track_pitch $channel_layer]
+  puts $out [format "channel step       %10.3f um" $channel_step]
+  puts $out [format "middle band        %10.3f um high, %.3f to %.3f um" [expr {$north_mouth - $south_mouth}] $south_mouth $north_mouth]
+} else {
+  puts $out [format "west band          %10.3f um" $west_band]
+  puts $out [format "channel            %10.3f um (%d pins a face, %.3f um pitch on %s)" $channel $table_pins $track_pitch $channel_layer]
+  puts $out [format "pair pitch         %10.3f um" $pair_pitch]
+}
 puts $out [format "open area          %10.3f um" [expr {[[[lindex $stage_rams 0] getBBox] xMin] / double($dbu) - $pairs_x1}]]
 puts $out [format "frame column       %10.3f um" [expr {([[$dac getBBox] xMin] - [[[lindex $stage_rams 0] getBBox] xMax]) / double($dbu)}]]
 puts $out [format "clock pins         %10.3f to %.3f um (die middle %.3f)" $south_x0 [expr {$south_x0 + $clock_span}] $middle]
