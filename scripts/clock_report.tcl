@@ -77,9 +77,19 @@ foreach corner $corners {
   set window {}
   foreach clock {clk axi_clk} {
     set times {}
+    set first {}
+    set last {}
     foreach pin [register_pins $clock] {
       set time [rising_arrival $pin $clock $corner]
       if {$time ne ""} {
+        if {![llength $times] || $time < $first_time} {
+          set first_time $time
+          set first [get_full_name [get_cells -of_objects $pin]]
+        }
+        if {![llength $times] || $time > $last_time} {
+          set last_time $time
+          set last [get_full_name [get_cells -of_objects $pin]]
+        }
         lappend times $time
       }
     }
@@ -100,6 +110,17 @@ foreach corner $corners {
       $clock $skew $skew_limit [judge [expr {$skew <= $skew_limit}]]]
     if {$clock eq "clk"} {
       set window [list $earliest $latest]
+
+      # Ends of the clk window by register. With CLOCK_SPARE_ENDS set, a spare flop at either end
+      # is a miss, because the spare rule must then change.
+      foreach {end name} [list earliest $first latest $last] {
+        set spare [string match spare_* $name]
+        if {[info exists ::env(CLOCK_SPARE_ENDS)] && $::env(CLOCK_SPARE_ENDS) ne ""} {
+          say [format "  %-8s %-8s %-58s %s" $clock $end $name [judge [expr {!$spare}]]]
+        } else {
+          say [format "  %-8s %-8s %s%s" $clock $end $name [expr {$spare ? " (spare)" : ""}]]
+        }
+      }
     }
   }
 
