@@ -202,22 +202,73 @@ OWN_CHECKS_TONE := clock-report-tone check-final-tone scan-shift-tone equiv-tone
 # The release run judges every release. A working run may name fewer, for example
 # SIGNOFF_RELEASES="1.2-base 1.2", in the order that their builds need (1.1 and 1.2 start from the
 # layouts of 1.0 and the 1.2 base).
-SIGNOFF_RELEASES ?= 1.0 1.1 2.0 1.2-base 1.2
+SIGNOFF_RELEASES ?= 1.0 1.1 2.0 1.2-base 1.2 3.0
 SIGNOFF_PARTS_1.0 = signoff-run $(OWN_CHECKS) handoff-1.0 test-handoff-routed
 SIGNOFF_PARTS_1.1 = signoff-tone-run $(OWN_CHECKS_TONE) handoff-tone
 SIGNOFF_PARTS_2.0 = signoff-fast-run $(OWN_CHECKS_FAST) handoff-fast
 SIGNOFF_PARTS_1.2-base = signoff-spare-run $(OWN_CHECKS_SPARE) handoff-spare
 SIGNOFF_PARTS_1.2 = signoff-metal-run $(OWN_CHECKS_METAL) handoff-metal
+SIGNOFF_PARTS_3.0 = signoff-compact-run $(OWN_CHECKS_COMPACT) handoff-compact
+SIGNOFF_CONFIG_1.0 := dmfb
+SIGNOFF_CONFIG_1.1 := dmfb_tone
+SIGNOFF_CONFIG_2.0 := dmfb_fast
+SIGNOFF_CONFIG_1.2-base := dmfb_spare
+SIGNOFF_CONFIG_1.2 := dmfb_metal
+SIGNOFF_CONFIG_3.0 := dmfb_compact
+SIGNOFF_JOBS ?= 8
+rparen := )
+VIEWS_CHECK ?= check-views
+
+# Releases that build nothing for each other run side by side, each line in its own order: 1.0 then
+# 1.1, 2.0, the 1.2 base then 1.2, and 3.0. The builds that several lines read come first, one after
+# another: the DAC views, the 1.0 synthesis and layout (2.0 and the base copy its floorplan's pins, and
+# the base's DAC pin check reads its final database), and the patched copy, its synthesis and the 1.1
+# layout (1.2 and 3.0 take that netlist, and the base's spare check reads the 1.1 change). A line's
+# layout stages, synthesis and sign-off runs take its share of the cores, and the shares add up to at
+# most the machine's cores. The layouts and netlists come out the same at any thread count (run S13).
+SIGNOFF_LINES := 1.0+1.1 2.0 1.2-base+1.2 3.0
+SIGNOFF_THREADS_1.0+1.1 := 4
+SIGNOFF_THREADS_2.0 := 4
+SIGNOFF_THREADS_1.2-base+1.2 := 4
+SIGNOFF_THREADS_3.0 := 3
+SIGNOFF_CORES := $(shell nproc)
+signoff_line_releases = $(strip $(foreach release,$(subst +, ,$(1)),$(filter $(release),$(SIGNOFF_RELEASES))))
+SIGNOFF_ACTIVE_LINES := $(strip $(foreach line,$(SIGNOFF_LINES),$(if $(call signoff_line_releases,$(line)),$(line))))
+.PHONY: signoff signoff-prepare
 signoff:
 	@$(foreach release,$(SIGNOFF_RELEASES),$(if $(SIGNOFF_PARTS_$(release)),,$(error no release $(release) in make signoff)))
+	@threads=$$(( $(foreach line,$(SIGNOFF_ACTIVE_LINES),$(SIGNOFF_THREADS_$(line)) +) 0 )); \
+	echo "release lines: $(SIGNOFF_ACTIVE_LINES), $$threads threads on $(SIGNOFF_CORES) cores"; \
+	if [ $$threads -gt $(SIGNOFF_CORES) ]; then echo "FAIL  the lines take $$threads threads, over $(SIGNOFF_CORES) cores"; exit 1; fi
+	@start=$$(date +%s); status=0; \
+	echo "== signoff-prepare"; $(MAKE) --no-print-directory signoff-prepare || { echo "FAIL  signoff-prepare"; exit 1; }; \
+	$(MAKE) --no-print-directory -k -O -j $(words $(SIGNOFF_ACTIVE_LINES)) $(addprefix signoff-line-,$(SIGNOFF_ACTIVE_LINES)) \
+	  VIEWS_CHECK= || status=1; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  case "$$release" in $(foreach release,$(SIGNOFF_RELEASES),$(release)$(rparen) config=$(SIGNOFF_CONFIG_$(release)) ;;) esac; \
+	  if [ -n "$(filter --record,$(SIGNOFF_ARGS))" ] && [ "$$(grep -c "^$$config," runs/signoff.csv)" -eq 0 ]; then \
+	    echo "FAIL  runs/signoff.csv holds no row of $$config after its recorded run"; status=1; fi; \
+	done; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
+# Everything that more than one line reads
+signoff-prepare: check-views $(SYNTH_NETLIST) $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/10_final.odb \
+    $(TONE_NETLIST) $(TONE_FLOW)/10_final.odb
+
+# One line: its releases' parts one after another, every part run even when an earlier one fails
+signoff-line-%:
 	@status=0; \
-	for part in $(foreach release,$(SIGNOFF_RELEASES),$(SIGNOFF_PARTS_$(release))); do \
-	  echo "== $$part"; $(MAKE) --no-print-directory $$part || { echo "FAIL  $$part"; status=1; }; \
+	for part in $(foreach release,$(call signoff_line_releases,$*),$(SIGNOFF_PARTS_$(release))); do \
+	  echo "== $$part"; \
+	  $(MAKE) --no-print-directory $$part PNR_THREADS=$(SIGNOFF_THREADS_$*) THREADS=$(SIGNOFF_THREADS_$*) \
+	    SIGNOFF_JOBS=$(SIGNOFF_THREADS_$*) SCAN_THREADS=$(SIGNOFF_THREADS_$*) SIM_THREADS=2 \
+	    || { echo "FAIL  $$part"; status=1; }; \
 	done; \
 	exit $$status
 
-signoff-run: $(FLOW_BUILD)/10_final.def $(GDS_FILE) check-views
-	signoff run signoff/dmfb.toml -j 8 --out build/signoff $(SIGNOFF_ARGS)
+signoff-run: $(FLOW_BUILD)/10_final.def $(GDS_FILE) $(VIEWS_CHECK)
+	signoff run signoff/dmfb.toml -j $(SIGNOFF_JOBS) --out build/signoff $(SIGNOFF_ARGS)
 
 own-checks: $(OWN_CHECKS)
 
@@ -242,7 +293,7 @@ HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_EXTRA ?=
 
 .PHONY: handoff handoff-1.0 test-handoff-sdc test-handoff-views test-handoff-routed
-handoff: handoff-1.0 handoff-tone handoff-fast handoff-spare handoff-metal
+handoff: handoff-1.0 handoff-tone handoff-fast handoff-spare handoff-metal handoff-compact
 
 handoff-1.0: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/10_final.spef $(GDS_FILE)
 	$(eval HANDOFF_COMMIT := $(shell git rev-parse HEAD))
@@ -670,8 +721,8 @@ $(TONE_GDS): $(STAMPS)/tone_gds.sha256
 
 tone: $(TONE_GDS) $(TONE_NETLIST)
 
-signoff-tone-run: $(TONE_GDS) $(TONE_NETLIST) check-views
-	signoff run signoff/dmfb_tone.toml -j 8 --out $(TONE_SIGNOFF) $(SIGNOFF_ARGS)
+signoff-tone-run: $(TONE_GDS) $(TONE_NETLIST) $(VIEWS_CHECK)
+	signoff run signoff/dmfb_tone.toml -j $(SIGNOFF_JOBS) --out $(TONE_SIGNOFF) $(SIGNOFF_ARGS)
 
 signoff-sources-tone: $(TONE_DESIGN)
 	signoff run signoff/dmfb_tone.toml -j 8 --only lock,design,bench --out $(TONE_SIGNOFF)-sources
@@ -778,9 +829,9 @@ FAST_SIGNOFF := build/signoff-fast
 FAST_SIGNOFF_REPORT ?= $(FAST_SIGNOFF)/report.json
 FAST_TESTS := $(SIM_TESTS) tone
 
-signoff-fast-run: $(FAST_DESIGN) $(FAST_PINS) check-views
+signoff-fast-run: $(FAST_DESIGN) $(FAST_PINS) $(VIEWS_CHECK)
 	$(FAST_MAKE) gds synth
-	signoff run signoff/dmfb_fast.toml -j 8 --out $(FAST_SIGNOFF) $(SIGNOFF_ARGS)
+	signoff run signoff/dmfb_fast.toml -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF) $(SIGNOFF_ARGS)
 
 signoff-sources-fast: $(FAST_DESIGN)
 	signoff run signoff/dmfb_fast.toml -j 8 --only lock,design,bench --out $(FAST_SIGNOFF)-sources
@@ -916,9 +967,9 @@ endif
 SPARE_SIGNOFF := build/signoff-spare
 SPARE_SIGNOFF_REPORT ?= $(SPARE_SIGNOFF)/report.json
 
-signoff-spare-run: $(SPARE_PINS) check-views
+signoff-spare-run: $(SPARE_PINS) $(VIEWS_CHECK)
 	$(SPARE_MAKE) gds
-	signoff run signoff/dmfb_spare.toml -j 8 --out $(SPARE_SIGNOFF) $(SIGNOFF_ARGS)
+	signoff run signoff/dmfb_spare.toml -j $(SIGNOFF_JOBS) --out $(SPARE_SIGNOFF) $(SIGNOFF_ARGS)
 
 # Constraints and taps of the base on its placed design, and the gate checks
 signoff-early-spare: $(SPARE_PINS)
@@ -1104,8 +1155,8 @@ metal: $(METAL_GDS) $(TONE_NETLIST)
 METAL_SIGNOFF := build/signoff-metal
 METAL_SIGNOFF_REPORT ?= $(METAL_SIGNOFF)/report.json
 
-signoff-metal-run: $(METAL_GDS) $(TONE_NETLIST) check-views
-	signoff run signoff/dmfb_metal.toml -j 8 --out $(METAL_SIGNOFF) $(SIGNOFF_ARGS)
+signoff-metal-run: $(METAL_GDS) $(TONE_NETLIST) $(VIEWS_CHECK)
+	signoff run signoff/dmfb_metal.toml -j $(SIGNOFF_JOBS) --out $(METAL_SIGNOFF) $(SIGNOFF_ARGS)
 
 signoff-sources-metal: $(TONE_DESIGN)
 	signoff run signoff/dmfb_metal.toml -j 8 --only lock,design,bench --out $(METAL_SIGNOFF)-sources
@@ -1231,6 +1282,17 @@ picture-metal: $(METAL_FLOW)/10_final.def
 	  openroad -no_init -exit flow/picture.tcl > $(METAL_FLOW)/picture_routed.log 2>&1 \
 	  || { tail -20 $(METAL_FLOW)/picture_routed.log; exit 1; }
 
+# Picture of release 1.2's base with its spare groups (cyan squares) and the spares that release 1.2
+# uses (red dots), at the size and scale of the routed picture. The base's spare list comes from its
+# hand-off.
+.PHONY: picture-spares
+picture-spares: $(SPARE_FLOW)/10_final.def check-spares-metal
+	python3 scripts/spare_marks.py --all $(SPARE_DIR)/spares.txt --left $(METAL_DIR)/spares.txt \
+	  --output $(SPARE_FLOW)/spares_marks.txt
+	PICTURE_DEF=$< PICTURE_PNG=$(SPARE_FLOW)/spares.png PICTURE_WIDTH=1400 PICTURE_MARKS=$(SPARE_FLOW)/spares_marks.txt \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(SPARE_FLOW)/picture_spares.log 2>&1 \
+	  || { tail -20 $(SPARE_FLOW)/picture_spares.log; exit 1; }
+
 # Spares left by the metal change, for its hand-off: the same check, with used spares allowed
 check-spares-metal: $(METAL_FLOW)/10_final.def $(SYNTH_NETLIST)
 	python3 scripts/check_spares.py --def $< --report $(SPARE_FLOW)/reports/spares.rpt \
@@ -1261,14 +1323,101 @@ COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT_FLOW) FLOW_NETL
   DESIGN_JSON=$(TONE_DESIGN) SYNTH_DIR=$(TONE_DIR)/synth EQCHECK_DIR=$(COMPACT_DIR)/eqcheck SCAN_DIR=$(COMPACT_DIR)/scan \
   GDS_DIR=$(COMPACT_DIR)/gds BENCH_FILES=$(TONE_SRC)/tb/dmfb_tb.sv
 
-.PHONY: compact-place compact-groute compact-route compact compact-picture
+.PHONY: compact-place compact-groute compact-route compact
 compact-place: $(TONE_NETLIST)
 	$(COMPACT_MAKE) place
 compact-route: $(TONE_NETLIST)
 	$(COMPACT_MAKE) route
 compact: $(TONE_NETLIST)
 	$(COMPACT_MAKE) gds
-compact-picture: $(TONE_NETLIST)
-	$(COMPACT_MAKE) picture
 compact-groute: $(TONE_NETLIST)
 	$(COMPACT_MAKE) groute
+
+# Judgement of a stage of 3.0 (JUDGE_STAGE: 4_gplace, 5_dplace or 7_groute) before it is routed in
+# detail: overflow and the busiest GCells of a trial global route, cell density at the channel
+# mouths, in the middle band, the frame column and at the staging SRAMs' pin face, the south
+# matchers' distance from their channel mouths and the slack of the SRAM loop, the gearbox, the label
+# outputs and the sign inputs (scripts/judge_layout.tcl), with a congestion map and the placement
+# picture beside the report in build/compact/judge
+JUDGE_STAGE ?= 5_dplace
+JUDGE_DIR := $(COMPACT_DIR)/judge
+.PHONY: compact-judge
+compact-judge: $(TONE_NETLIST)
+	$(COMPACT_MAKE) $(if $(filter 7_%,$(JUDGE_STAGE)),groute,place)
+	@mkdir -p $(JUDGE_DIR)
+	@FLOW_BUILD=$(COMPACT_FLOW) JUDGE_STAGE=$(JUDGE_STAGE) JUDGE_OUT=$(JUDGE_DIR) $(PNR) scripts/judge_layout.tcl \
+	  > $(JUDGE_DIR)/judge_$(JUDGE_STAGE).log 2>&1 || { tail -20 $(JUDGE_DIR)/judge_$(JUDGE_STAGE).log; exit 1; }
+	@PICTURE_DEF=$(COMPACT_FLOW)/$(JUDGE_STAGE).def PICTURE_PNG=$(JUDGE_DIR)/placed_$(JUDGE_STAGE).png \
+	  PICTURE_WIDTH=$(COMPACT_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(JUDGE_DIR)/picture_$(JUDGE_STAGE).log 2>&1 || { tail -20 $(JUDGE_DIR)/picture_$(JUDGE_STAGE).log; exit 1; }
+	@cat $(JUDGE_DIR)/judge_$(JUDGE_STAGE).rpt
+
+# Pictures of 3.0 at the scale of 1.0's (1,400 pixels over 1.0's 217.728 um die width for the routed
+# picture, 1,000 for the placed one)
+COMPACT_PICTURE_WIDTH := 899
+COMPACT_ROUTED_WIDTH := 1258
+.PHONY: compact-picture compact-picture-routed
+compact-picture: $(TONE_NETLIST)
+	$(COMPACT_MAKE) place
+	PICTURE_DEF=$(COMPACT_FLOW)/5_dplace.def PICTURE_PNG=$(COMPACT_FLOW)/placed.png PICTURE_WIDTH=$(COMPACT_PICTURE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(COMPACT_FLOW)/picture.log 2>&1 \
+	  || { tail -20 $(COMPACT_FLOW)/picture.log; exit 1; }
+compact-picture-routed: $(TONE_NETLIST)
+	$(COMPACT_MAKE) final
+	PICTURE_DEF=$(COMPACT_FLOW)/10_final.def PICTURE_PNG=$(COMPACT_FLOW)/routed.png PICTURE_WIRES=1 \
+	  PICTURE_WIDTH=$(COMPACT_ROUTED_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(COMPACT_FLOW)/picture_routed.log 2>&1 || { tail -20 $(COMPACT_FLOW)/picture_routed.log; exit 1; }
+
+COMPACT_SIGNOFF := build/signoff-compact
+COMPACT_SIGNOFF_REPORT ?= $(COMPACT_SIGNOFF)/report.json
+signoff-compact-run: $(TONE_NETLIST) $(VIEWS_CHECK)
+	$(COMPACT_MAKE) gds
+	signoff run signoff/dmfb_compact.toml -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF) $(SIGNOFF_ARGS)
+
+# Own checks of release 3.0: those of releases 1.0 and 1.1 on its layout and the patched copy. The
+# clock report also names the registers at both ends of the clk window, and a spare flop there is a
+# miss.
+.PHONY: clock-report-compact check-final-compact scan-shift-compact equiv-compact check-chains-compact sim-compact \
+        sim-xcheck-compact test-tone-swap-compact mutants-standin-compact handoff-compact
+clock-report-compact: $(TONE_NETLIST)
+	CLOCK_SPARE_ENDS=1 $(COMPACT_MAKE) clock-report
+check-final-compact: $(TONE_NETLIST)
+	$(COMPACT_MAKE) final
+	python3 scripts/check_final.py --def $(COMPACT_FLOW)/10_final.def --vdd $(COMPACT_SIGNOFF)/ir/VDD.voltage.csv \
+	  --vss $(COMPACT_SIGNOFF)/ir/VSS.voltage.csv
+scan-shift-compact: $(TONE_NETLIST)
+	$(COMPACT_MAKE) scan-shift-final
+equiv-compact: $(TONE_NETLIST)
+	$(COMPACT_MAKE) equiv-final
+check-chains-compact: $(TONE_NETLIST)
+	$(COMPACT_MAKE) final
+	python3 scripts/check_floorplan.py $(COMPACT_FLOW)/10_final.def --chains-only
+sim-compact: $(TONE_DESIGN)
+	$(MAKE) --no-print-directory sim DESIGN_JSON=$(TONE_DESIGN) BENCH_FILES=$(TONE_SRC)/tb/dmfb_tb.sv \
+	  SIM_DIR=$(COMPACT_DIR)/tb SIM_TESTS="$(TONE_TESTS)"
+sim-xcheck-compact: $(TONE_DESIGN)
+	$(MAKE) --no-print-directory sim-xcheck DESIGN_JSON=$(TONE_DESIGN) BENCH_FILES=$(TONE_SRC)/tb/dmfb_tb.sv \
+	  XCHECK_FILES=$(TONE_SRC)/tb/dmfb_xcheck_tb.sv SIM_POPPY_DIR=$(COMPACT_DIR)/tb-poppy
+test-tone-swap-compact: $(TONE_DESIGN)
+	$(MAKE) --no-print-directory test-tone-swap TONE_BAD_DIR=$(COMPACT_DIR)/tone-bad
+
+# The stand-in on the patched copy, as for release 1.1, under the release 3.0 configuration
+COMPACT_STANDIN_CONFIG := $(COMPACT_DIR)/standin/dmfb_compact.toml
+mutants-standin-compact: $(TONE_DESIGN)
+	@mkdir -p $(dir $(COMPACT_STANDIN_CONFIG))
+	@sed -e 's|^plusargs = \["+test=tone"\]$$|plusargs = ["+test=tone +dac_obs_code"]\ndefines = ["DMFB_OBS_CODE"]|' \
+	  -e 's|^include = .*|&\nname = "dmfb_compact"|' signoff/dmfb_compact.toml > $(COMPACT_STANDIN_CONFIG)
+	@grep -q 'defines = \["DMFB_OBS_CODE"\]' $(COMPACT_STANDIN_CONFIG) || { echo "FAIL  the tone run's entry was not found"; exit 1; }
+	$(MAKE) --no-print-directory mutants-standin STANDIN_DESIGN=$(TONE_DESIGN) STANDIN_CONFIG=$(COMPACT_STANDIN_CONFIG) \
+	  STANDIN_DIR=$(COMPACT_DIR)/standin BENCH_FILES=$(TONE_SRC)/tb/dmfb_tb.sv
+
+# Hand-off views of release 3.0, with the list of its spares for a later metal change
+handoff-compact: $(TONE_NETLIST) check-spares-compact
+	$(COMPACT_MAKE) final gds
+	$(COMPACT_MAKE) handoff-1.0 -o $(COMPACT_FLOW)/10_final.odb -o $(COMPACT_FLOW)/10_final.spef -o $(COMPACT_FLOW)/10_final.def \
+	  -o $(COMPACT_DIR)/gds/dmfb.gds HANDOFF_DIR=$(COMPACT_DIR)/handoff SIGNOFF_REPORT=$(COMPACT_SIGNOFF_REPORT) \
+	  HANDOFF_RELEASE=3.0 HANDOFF_LIMITS=signoff/dmfb_compact.limits.toml HANDOFF_EXTRA=$(COMPACT_DIR)/spares.txt
+
+OWN_CHECKS_COMPACT := clock-report-compact check-final-compact scan-shift-compact equiv-compact check-floorplan-compact \
+                      test-check-floorplan-compact check-chains-compact check-spares-compact test-check-spares-compact \
+                      sim-compact sim-xcheck-compact test-tone-swap-compact mutants-standin-compact
