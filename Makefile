@@ -1380,7 +1380,7 @@ signoff-compact-run: $(TONE_NETLIST) $(VIEWS_CHECK)
 .PHONY: clock-report-compact check-final-compact scan-shift-compact equiv-compact check-chains-compact sim-compact \
         sim-xcheck-compact test-tone-swap-compact mutants-standin-compact handoff-compact
 clock-report-compact: $(TONE_NETLIST)
-	CLOCK_SPARE_ENDS=1 $(COMPACT_MAKE) clock-report
+	CLOCK_SPARE_ENDS=SS $(COMPACT_MAKE) clock-report
 check-final-compact: $(TONE_NETLIST)
 	$(COMPACT_MAKE) final
 	python3 scripts/check_final.py --def $(COMPACT_FLOW)/10_final.def --vdd $(COMPACT_SIGNOFF)/ir/VDD.voltage.csv \
@@ -1421,3 +1421,103 @@ handoff-compact: $(TONE_NETLIST) check-spares-compact
 OWN_CHECKS_COMPACT := clock-report-compact check-final-compact scan-shift-compact equiv-compact check-floorplan-compact \
                       test-check-floorplan-compact check-chains-compact check-spares-compact test-check-spares-compact \
                       sim-compact sim-xcheck-compact test-tone-swap-compact mutants-standin-compact
+
+# Floorplan check of release 3.0: its own core, die area, starting utilization, channels, frame
+# column, macro orientations and pin stretches, and 1.0's halos, keep-outs, rows, layers and scan
+# items (scripts/check_floorplan.py --arrangement compact)
+.PHONY: check-floorplan-compact test-check-floorplan-compact check-spares-compact test-check-spares-compact
+COMPACT_FLOORPLAN_ARGS = --floorplan $(COMPACT_FLOW)/1_floorplan.def --arrangement compact --core $(COMPACT_CORE)
+check-floorplan-compact: $(TONE_NETLIST)
+	$(COMPACT_MAKE) place
+	python3 scripts/check_floorplan.py $(COMPACT_FLOW)/5_dplace.def $(COMPACT_FLOORPLAN_ARGS)
+
+# The bad case is 3.0's placed design with a table SRAM moved into the frame column, a sign pin over
+# the staging column and a client input pin beside the south row. The check must miss the items
+# that the edits name, and no item that it passes on the placed design.
+COMPACT_FLOORPLAN_BAD = $(COMPACT_DIR)/floorplan-bad
+test-check-floorplan-compact: $(TONE_NETLIST)
+	$(COMPACT_MAKE) place
+	@rm -rf $(COMPACT_FLOORPLAN_BAD) && mkdir -p $(COMPACT_FLOORPLAN_BAD)
+	@python3 tests/cases/compact_floorplan_bad/break_floorplan.py $(COMPACT_FLOW)/5_dplace.def \
+	  $(COMPACT_FLOORPLAN_BAD)/bad.def > $(COMPACT_FLOORPLAN_BAD)/break.log 2>&1 \
+	  || { cat $(COMPACT_FLOORPLAN_BAD)/break.log; echo "FAIL  the bad case was not written"; exit 1; }
+	@python3 scripts/check_floorplan.py $(COMPACT_FLOW)/5_dplace.def $(COMPACT_FLOORPLAN_ARGS) \
+	  > $(COMPACT_FLOORPLAN_BAD)/good.log 2>&1; \
+	status=$$?; if [ $$status -gt 1 ]; then cat $(COMPACT_FLOORPLAN_BAD)/good.log; exit 1; fi
+	@python3 scripts/check_floorplan.py $(COMPACT_FLOORPLAN_BAD)/bad.def $(COMPACT_FLOORPLAN_ARGS) \
+	  > $(COMPACT_FLOORPLAN_BAD)/check.log 2>&1; \
+	status=$$?; cat $(COMPACT_FLOORPLAN_BAD)/break.log; grep -v '^PASS' $(COMPACT_FLOORPLAN_BAD)/check.log; \
+	if [ $$status -ne 1 ]; then echo "FAIL  the check returned $$status on the bad case, not 1"; exit 1; fi; \
+	grep '^expect' $(COMPACT_FLOORPLAN_BAD)/break.log | while read -r _ item word; do \
+	  grep "^MISS  $$item " $(COMPACT_FLOORPLAN_BAD)/check.log | grep -qF -- "$$word" \
+	    || { echo "FAIL  no $$item miss names $$word"; exit 1; }; \
+	done || exit 1; \
+	want=$$(cat <(awk '/^MISS/ {print $$2}' $(COMPACT_FLOORPLAN_BAD)/good.log) \
+	  <(awk '/^expect/ {print $$2}' $(COMPACT_FLOORPLAN_BAD)/break.log) | sort -u | xargs); \
+	missed=$$(awk '/^MISS/ {print $$2}' $(COMPACT_FLOORPLAN_BAD)/check.log | sort -u | xargs); \
+	if [ "$$missed" != "$$want" ]; then echo "FAIL  the bad case misses $$missed, not $$want"; exit 1; fi; \
+	good=$$(awk '/^MISS/ {print $$2}' $(COMPACT_FLOORPLAN_BAD)/good.log | sort -u | xargs); \
+	if [ -n "$$good" ]; then echo "NOTE  the placed design itself misses $$good"; fi; \
+	echo "PASS  the compact floorplan check fails on the bad case: $$missed"
+
+# Spare check of release 3.0 (scripts/check_spares.py --compact)
+# The base's items without its dense groups, and in their place the groups of flow/spares_compact.tcl
+# (uniform and six of register file flops), functional ungated flops about each spare flop and the
+# band in front of the DAC pins. The routed design is checked by default, and its spares are then
+# listed in $(COMPACT_DIR)/spares.txt for the hand-off. CI checks the placed design
+# (check-spares-compact-placed).
+.PHONY: check-spares-compact-placed
+COMPACT_SPARE_STAGE ?= 10_final
+COMPACT_SPARE_ARGS = --compact --report $(COMPACT_FLOW)/reports/spares.rpt --synth-summary $(TONE_DIR)/synth/summary.txt
+check-spares-compact: $(TONE_NETLIST)
+	$(COMPACT_MAKE) $(if $(filter 10_final,$(COMPACT_SPARE_STAGE)),final,place)
+	python3 scripts/check_spares.py --def $(COMPACT_FLOW)/$(COMPACT_SPARE_STAGE).def $(COMPACT_SPARE_ARGS) \
+	  --list $(COMPACT_DIR)/spares_$(COMPACT_SPARE_STAGE).txt
+	$(if $(filter 10_final,$(COMPACT_SPARE_STAGE)),python3 scripts/check_spares.py --def $(COMPACT_FLOW)/10_final.def \
+	  $(COMPACT_SPARE_ARGS) --left $(COMPACT_DIR)/spares.txt > $(COMPACT_DIR)/spares_left.log \
+	  || { cat $(COMPACT_DIR)/spares_left.log; exit 1; })
+check-spares-compact-placed:
+	$(MAKE) --no-print-directory check-spares-compact COMPACT_SPARE_STAGE=5_dplace
+
+# The bad case is 3.0's placed design with three register file groups moved 40 um away, a spare flop
+# in an empty corner and a spare gate in the DAC band. The check must fail the items that the edits
+# name, each FAIL line naming what was moved, and no item that it passes on the placed design.
+COMPACT_SPARES_BAD = $(COMPACT_DIR)/spares-bad
+test-check-spares-compact: $(TONE_NETLIST)
+	$(COMPACT_MAKE) place
+	@rm -rf $(COMPACT_SPARES_BAD) && mkdir -p $(COMPACT_SPARES_BAD)
+	@python3 tests/cases/compact_spares_bad/break_spares.py $(COMPACT_FLOW)/5_dplace.def $(COMPACT_SPARES_BAD)/bad.def \
+	  > $(COMPACT_SPARES_BAD)/break.log 2>&1 \
+	  || { cat $(COMPACT_SPARES_BAD)/break.log; echo "FAIL  the bad case was not written"; exit 1; }
+	@python3 scripts/check_spares.py --def $(COMPACT_FLOW)/5_dplace.def $(COMPACT_SPARE_ARGS) \
+	  > $(COMPACT_SPARES_BAD)/good.log 2>&1; \
+	status=$$?; if [ $$status -gt 1 ]; then cat $(COMPACT_SPARES_BAD)/good.log; exit 1; fi
+	@python3 scripts/check_spares.py --def $(COMPACT_SPARES_BAD)/bad.def $(COMPACT_SPARE_ARGS) \
+	  --list $(COMPACT_SPARES_BAD)/spares.txt > $(COMPACT_SPARES_BAD)/check.log 2>&1; \
+	status=$$?; cat $(COMPACT_SPARES_BAD)/break.log $(COMPACT_SPARES_BAD)/check.log; \
+	if [ $$status -ne 1 ]; then echo "FAIL  the check returned $$status on the bad case, not 1"; exit 1; fi; \
+	grep '^expect' $(COMPACT_SPARES_BAD)/break.log | while read -r _ item word; do \
+	  grep "^FAIL  $$item " $(COMPACT_SPARES_BAD)/check.log | grep -qF -- "$$word" \
+	    || { echo "FAIL  the $$item failure does not name $$word"; exit 1; }; \
+	done || exit 1; \
+	want=$$(cat <(awk '/^FAIL/ {print $$2}' $(COMPACT_SPARES_BAD)/good.log) \
+	  <(awk '/^expect/ {print $$2}' $(COMPACT_SPARES_BAD)/break.log) | sort -u | xargs); \
+	failed=$$(awk '/^FAIL/ {print $$2}' $(COMPACT_SPARES_BAD)/check.log | sort -u | xargs); \
+	if [ "$$failed" != "$$want" ]; then echo "FAIL  the bad case fails $$failed, not $$want"; exit 1; fi; \
+	good=$$(awk '/^FAIL/ {print $$2}' $(COMPACT_SPARES_BAD)/good.log | sort -u | xargs); \
+	if [ -n "$$good" ]; then echo "NOTE  the placed design itself fails $$good"; fi; \
+	echo "PASS  the compact spare check fails on the bad case: $$failed"
+# The same floorplan without spares, for the clock tree's figures against 3.0's (runs record)
+.PHONY: compact-nospare-clock-report
+compact-nospare-clock-report: $(TONE_NETLIST)
+	$(COMPACT_MAKE) clock-report FLOW_BUILD=$(COMPACT_DIR)/nospare/flow FLOW_SPARES=
+
+# Placed checks of 3.0, for CI
+.PHONY: gate-checks-compact equiv-placed-compact signoff-early-compact
+gate-checks-compact: $(TONE_NETLIST)
+	$(COMPACT_MAKE) gate-checks
+equiv-placed-compact: $(TONE_NETLIST)
+	$(COMPACT_MAKE) equiv-placed
+signoff-early-compact: $(TONE_NETLIST)
+	$(COMPACT_MAKE) place
+	signoff run signoff/dmfb_compact.toml -j 8 --early $(COMPACT_FLOW)/5_dplace.def --out $(COMPACT_SIGNOFF)-early

@@ -1,19 +1,17 @@
 # Spare cells of release 3.0, created after global placement when FLOW_SPARES names this file
-# (physical design notes, section "Release 3.0", spares)
 #
 # Release 1.2's base (flow/spares.tcl) had denser groups sized from the remap of the 1.1 change;
-# that change is in 3.0's RTL, so 3.0 takes the uniform groups of the same mix and reach, and the
-# spare flops about the register file. Groups are spare_u<N> (uniform) and spare_r<N> (register
-# file flops), named as in the base: a group's cells are <group>_<kind>_<n>, its ties <group>_tiehi
-# and <group>_tielo_<n>, driving nets of the same name with _net added. Gate inputs and flop D pins
-# sit on the group's TIELO nets, gate outputs stay unconnected, and the flops go on the clk port's
-# net.
+# that change is in 3.0's RTL, so 3.0 has the uniform mix at the same reach and the spare flops
+# about the register file. Groups are spare_u<N> (the uniform mix's gates), spare_f<N> (its flops)
+# and spare_r<N> (register file flops), named as in the base: a group's cells are
+# <group>_<kind>_<n>, its ties <group>_tiehi and <group>_tielo_<n>, driving nets of the same name
+# with _net added. Gate inputs and flop D pins sit on the group's TIELO nets, gate outputs stay
+# unconnected, and the flops go on the clk port's net.
 #
 # A spare flop's place is chosen here, once: the detailed placement stage fixes every spare once it
-# is legal, and the clock tree is built after. So each spare flop stands among functional flops that
-# the clk port clocks through no clock gate (the tree's ungated leaves): at the flop of that kind
-# nearest its group's anchor that has the most such flops about it, never in an empty corner, and
-# never in the band in front of the DAC pins.
+# is legal, and the clock tree is built after. So the flops have a cover of their own, whose groups
+# stand on functional flops that the clk port clocks through no clock gate (the tree's ungated
+# leaves) and that have such flops about them, never alone in an empty corner.
 
 set spare_flavour R
 # Reach, um: every point of the core rows has each kind of the uniform mix within it, and the dense
@@ -25,14 +23,10 @@ set spare_plan_reach 19.0
 set spare_sample_step 5.0
 set spare_tie_loads 24
 
-# Mixes, kind and count of each group
-set spare_mix(u) {SDFHx1 2 INVx1 2 INVx3 2 BUFx4 2 AND2x2 2 AND4x1 1 NOR2x1 1 NAND2x1 1 AOI22x1 2 AO22x1 1
-                  OAI22x1 1}
+# Mixes, kind and count of each group: the base's uniform mix, split into gates and flops
+set spare_mix(u) {INVx1 2 INVx3 2 BUFx4 2 AND2x2 2 AND4x1 1 NOR2x1 1 NAND2x1 1 AOI22x1 2 AO22x1 1 OAI22x1 1}
+set spare_mix(f) {SDFHx1 2}
 set spare_mix(r) {SDFHx1 3}
-# A spare flop goes to a functional ungated flop at most spare_flop_reach um from its group's anchor,
-# the one with the most such flops within spare_flop_near um; the planning reach leaves that room.
-set spare_flop_reach 6.0
-set spare_flop_near 4.0
 
 set spare_block [ord::get_db_block]
 set spare_db [ord::get_db]
@@ -128,19 +122,22 @@ proc spare_placeable {x y} {
 }
 
 # Band facing the DAC pins
-# The code registers' wires to the DAC cross the rows in front of its halo, so no group is anchored
-# there: the column groups stand west of it, and the uniform cover takes no point in it as an anchor,
-# though its points must still be covered.
+# The code registers' wires to the DAC cross the rows in front of its halo, so no spare stands
+# there. A group spreads a few um about its anchor and the legalizer moves it further, so anchors
+# keep spare_face_margin from the band.
 set spare_face_band 10.0
+set spare_face_margin 2.0
 set dac_box [[lindex [instances_of $dac_master] 0] getBBox]
 set face_x0 [expr {[$dac_box xMin] / double($spare_dbu) - $dac_halo - $spare_face_band}]
 set face_x1 [expr {[$dac_box xMin] / double($spare_dbu) - $dac_halo}]
 set face_y0 [expr {[$dac_box yMin] / double($spare_dbu) - $dac_halo}]
 set face_y1 [expr {[$dac_box yMax] / double($spare_dbu) + $dac_halo}]
 
-proc spare_facing_dac {x y} {
-  global face_x0 face_x1 face_y0 face_y1
-  return [expr {$x >= $face_x0 && $x <= $face_x1 && $y >= $face_y0 && $y <= $face_y1}]
+proc spare_near_dac {x y} {
+  global face_x0 face_x1 face_y0 face_y1 spare_face_margin
+  set margin $spare_face_margin
+  return [expr {$x >= $face_x0 - $margin && $x <= $face_x1 + $margin
+                && $y >= $face_y0 - $margin && $y <= $face_y1 + $margin}]
 }
 
 set core [$spare_block getCoreArea]
@@ -158,79 +155,91 @@ if {![llength $spare_samples]} {
   error "no placeable point for the spares"
 }
 
-# Uniform groups
-# A greedy cover of the placeable points: each group goes on the candidate outside the DAC band that
-# brings the most uncovered points within the planning reach, the first in lattice order on a tie,
-# until every point is covered. The candidates lie on a lattice of half the sample step, because
-# the rows between the staging column and the DAC band are narrower than a sample step, and the band
-# can only be covered from them.
+# Greedy cover of the sample points from a list of candidate places: each group goes on the
+# candidate that brings the most uncovered points within the reach, the first on a tie. Returns the
+# chosen places and the points left uncovered.
+proc spare_cover {candidates reach uncovered_points} {
+  global spare_samples
+  set limit [expr {$reach * $reach}]
+  set uncovered [dict create]
+  foreach j $uncovered_points {
+    dict set uncovered $j 1
+  }
+  set near {}
+  foreach candidate $candidates {
+    lassign $candidate xi yi
+    set points {}
+    dict for {j _} $uncovered {
+      lassign [lindex $spare_samples $j] xj yj
+      if {($xi - $xj) * ($xi - $xj) + ($yi - $yj) * ($yi - $yj) <= $limit} {
+        lappend points $j
+      }
+    }
+    lappend near $points
+  }
+  set chosen {}
+  while {[dict size $uncovered]} {
+    set best -1
+    set best_gain 0
+    set index 0
+    foreach points $near {
+      set gain 0
+      foreach j $points {
+        if {[dict exists $uncovered $j]} {
+          incr gain
+        }
+      }
+      if {$gain > $best_gain} {
+        set best $index
+        set best_gain $gain
+      }
+      incr index
+    }
+    if {$best < 0} {
+      break
+    }
+    foreach j [lindex $near $best] {
+      dict unset uncovered $j
+    }
+    lappend chosen [lindex $candidates $best]
+  }
+  return [list $chosen [dict keys $uncovered]]
+}
+
+# Uniform gate groups
+# The candidates lie on a lattice of half the sample step, because the rows between the staging
+# column and the DAC band are narrower than a sample step, and the band can only be covered from
+# them.
 set spare_candidates {}
 set candidate_step [expr {$spare_sample_step / 2}]
 for {set y [expr {[$core yMin] / double($spare_dbu) + $candidate_step / 2}]} \
     {$y < [$core yMax] / double($spare_dbu)} {set y [expr {$y + $candidate_step}]} {
   for {set x [expr {[$core xMin] / double($spare_dbu) + $candidate_step / 2}]} \
       {$x < [$core xMax] / double($spare_dbu)} {set x [expr {$x + $candidate_step}]} {
-    if {[spare_placeable $x $y] && ![spare_facing_dac $x $y]} {
+    if {[spare_placeable $x $y] && ![spare_near_dac $x $y]} {
       lappend spare_candidates [list $x $y]
     }
   }
 }
-set count [llength $spare_samples]
-set candidate_count [llength $spare_candidates]
-set limit [expr {$spare_plan_reach * $spare_plan_reach}]
-for {set i 0} {$i < $candidate_count} {incr i} {
-  lassign [lindex $spare_candidates $i] xi yi
-  set near($i) {}
-  for {set j 0} {$j < $count} {incr j} {
-    lassign [lindex $spare_samples $j] xj yj
-    if {($xi - $xj) * ($xi - $xj) + ($yi - $yj) * ($yi - $yj) <= $limit} {
-      lappend near($i) $j
-    }
-  }
+set all_points {}
+for {set j 0} {$j < [llength $spare_samples]} {incr j} {
+  lappend all_points $j
 }
-set uncovered [dict create]
-for {set i 0} {$i < $count} {incr i} {
-  dict set uncovered $i 1
+lassign [spare_cover $spare_candidates $spare_plan_reach $all_points] gate_places left
+if {[llength $left]} {
+  error "[llength $left] placeable points can't be covered by gates, first at [lindex $spare_samples [lindex $left 0]]"
 }
 set spare_anchors {}
-while {[dict size $uncovered]} {
-  set best -1
-  set best_gain 0
-  for {set i 0} {$i < $candidate_count} {incr i} {
-    set gain 0
-    foreach j $near($i) {
-      if {[dict exists $uncovered $j]} {
-        incr gain
-      }
-    }
-    if {$gain > $best_gain} {
-      set best $i
-      set best_gain $gain
-    }
-  }
-  if {$best < 0} {
-    error "[dict size $uncovered] placeable points can't be covered, first at [lindex $spare_samples [lindex [dict keys $uncovered] 0]]"
-  }
-  foreach j $near($best) {
-    dict unset uncovered $j
-  }
-  lappend spare_anchors [list u [lindex $spare_candidates $best]]
+foreach place $gate_places {
+  lappend spare_anchors [list u $place]
 }
 
-# Register file flops
-# Six groups of three flops about the point where the 1.1 change put its register file decode (the
-# centroid of the write and read handshake and response flops and the reset register), as in the
-# base, and beside the idle code register.
-set regs_place [spare_centroid [concat [spare_registers_matching {^u_regs\.(wr_done|rd_done|wr_err|rd_err)$}] \
-  [spare_registers_matching {^regs_rst$}]]]
-lassign $regs_place rx ry
-foreach offset {{0 0} {-8 0} {8 0} {0 -5} {0 5}} {
-  lappend spare_anchors [list r [list [expr {$rx + [lindex $offset 0]}] [expr {$ry + [lindex $offset 1]}]]]
-}
-lappend spare_anchors [list r [spare_centroid [spare_registers_matching {^u_regs\.cfg_idle_code\[}]]]
-
-# Functional flops on ungated leaves of clk: flops whose clock pin is on the clk port's net itself
-# (before the tree, a gated flop hangs on its clock gate's output), outside the band facing the DAC.
+# Flop places
+# Functional flops whose clock pin is on the clk port's net itself (before the tree, a gated flop
+# hangs on its clock gate's output), away from the DAC band, with at least spare_site_company
+# others within spare_site_near um.
+set spare_site_near 4.0
+set spare_site_company 3
 set spare_clk_net [$spare_block findNet clk]
 if {$spare_clk_net eq "NULL"} {
   error "no clk net"
@@ -239,56 +248,105 @@ set spare_ungated {}
 foreach iterm [$spare_clk_net getITerms] {
   set inst [$iterm getInst]
   if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-    set place [spare_center $inst]
-    if {![spare_facing_dac {*}$place]} {
-      lappend spare_ungated $place
-    }
+    lappend spare_ungated [spare_center $inst]
   }
 }
-if {[llength $spare_ungated] < 100} {
-  error "only [llength $spare_ungated] functional flops on ungated leaves of clk"
+array unset spare_bins
+foreach place $spare_ungated {
+  lassign $place x y
+  lappend spare_bins([expr {int(floor($x / $spare_site_near))}],[expr {int(floor($y / $spare_site_near))}]) $place
 }
-
-# The place for a group's flops: among the ungated flops within spare_flop_reach of the anchor, the
-# one with the most others within spare_flop_near; the nearest one if none is that close.
-proc spare_flop_place {x y} {
-  global spare_ungated spare_flop_reach spare_flop_near
-  set candidates {}
-  set nearest {}
-  set nearest_distance {}
-  foreach place $spare_ungated {
-    lassign $place fx fy
-    set distance [expr {hypot($fx - $x, $fy - $y)}]
-    if {$nearest_distance eq {} || $distance < $nearest_distance} {
-      set nearest $place
-      set nearest_distance $distance
-    }
-    if {$distance <= $spare_flop_reach} {
-      lappend candidates $place
-    }
+set spare_sites {}
+foreach place $spare_ungated {
+  lassign $place x y
+  if {[spare_near_dac $x $y]} {
+    continue
   }
-  if {![llength $candidates]} {
-    return [list $nearest $nearest_distance 0]
-  }
-  set best {}
-  set best_count -1
-  foreach place $candidates {
-    lassign $place fx fy
-    set count 0
-    foreach other $spare_ungated {
-      lassign $other ox oy
-      if {abs($ox - $fx) <= $spare_flop_near && abs($oy - $fy) <= $spare_flop_near
-          && hypot($ox - $fx, $oy - $fy) <= $spare_flop_near} {
-        incr count
+  set bx [expr {int(floor($x / $spare_site_near))}]
+  set by [expr {int(floor($y / $spare_site_near))}]
+  set company -1
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {![info exists spare_bins([expr {$bx + $dx}],[expr {$by + $dy}])]} {
+        continue
+      }
+      foreach other $spare_bins([expr {$bx + $dx}],[expr {$by + $dy}]) {
+        lassign $other ox oy
+        if {hypot($ox - $x, $oy - $y) <= $spare_site_near} {
+          incr company
+        }
       }
     }
-    if {$count > $best_count} {
-      set best $place
-      set best_count $count
+  }
+  if {$company >= $spare_site_company} {
+    lappend spare_sites $place
+  }
+}
+if {[llength $spare_sites] < 10} {
+  error "only [llength $spare_sites] functional flops on ungated leaves of clk have company for a spare flop"
+}
+
+# Uniform flop groups
+# The same cover from the flop places at the planning reach, and then at a reach 2 um short of the
+# full one for the points that none of them covers. A point that no flop place covers even so lies
+# in a corner without ungated functional flops, and is left without a spare flop, which the report
+# counts.
+lassign [spare_cover $spare_sites $spare_plan_reach $all_points] flop_places left
+set spare_flop_far 0
+if {[llength $left]} {
+  lassign [spare_cover $spare_sites [expr {$spare_reach - 2.0}] $left] far_places left
+  set spare_flop_far [llength $far_places]
+  set flop_places [concat $flop_places $far_places]
+}
+set spare_flop_bare [llength $left]
+set spare_flop_bare_first [expr {[llength $left] ? [lindex $spare_samples [lindex $left 0]] : "-"}]
+foreach place $flop_places {
+  lappend spare_anchors [list f $place]
+}
+
+# Register file flops
+# Six groups of three flops about the point where the 1.1 change put its register file decode (the
+# centroid of the write and read handshake and response flops and the reset register), as in the
+# base, and beside the idle code register: each on the flop place nearest its point that is at
+# least 3 um from the others.
+set regs_place [spare_centroid [concat [spare_registers_matching {^u_regs\.(wr_done|rd_done|wr_err|rd_err)$}] \
+  [spare_registers_matching {^regs_rst$}]]]
+lassign $regs_place rx ry
+set register_points {}
+foreach offset {{0 0} {-8 0} {8 0} {0 -5} {0 5}} {
+  lappend register_points [list [expr {$rx + [lindex $offset 0]}] [expr {$ry + [lindex $offset 1]}]]
+}
+lappend register_points [spare_centroid [spare_registers_matching {^u_regs\.cfg_idle_code\[}]]
+set register_places {}
+foreach point $register_points {
+  lassign $point px py
+  set best {}
+  set best_distance {}
+  foreach site $spare_sites {
+    lassign $site sx sy
+    set distance [expr {hypot($sx - $px, $sy - $py)}]
+    if {$best_distance ne {} && $distance >= $best_distance} {
+      continue
+    }
+    set apart 1
+    foreach used $register_places {
+      lassign $used ux uy
+      if {hypot($sx - $ux, $sy - $uy) < 3.0} {
+        set apart 0
+        break
+      }
+    }
+    if {$apart} {
+      set best $site
+      set best_distance $distance
     }
   }
   lassign $best bx by
-  return [list $best [expr {hypot($bx - $x, $by - $y)}] [expr {$best_count - 1}]]
+  if {$best eq {} || hypot($bx - $rx, $by - $ry) > $spare_plan_reach} {
+    error "no flop place for the register file within $spare_plan_reach um of ($rx, $ry)"
+  }
+  lappend register_places $best
+  lappend spare_anchors [list r $best]
 }
 
 # Creation
@@ -311,8 +369,7 @@ set row_height [[lindex [$spare_block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 set spare_cells {}
 set spare_area 0.0
-set group_index [dict create u 0 r 0]
-set spare_flop_moves {}
+set group_index [dict create u 0 f 0 r 0]
 foreach anchor $spare_anchors {
   lassign $anchor type point
   set index [dict get $group_index $type]
@@ -358,42 +415,16 @@ foreach anchor $spare_anchors {
     }
   }
 
-  # The group's gates and ties start side by side in two rows about the anchor, its flops side by
-  # side at their functional flop.
-  set flops {}
-  set others {}
-  foreach inst $cells {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend flops $inst
-    } else {
-      lappend others $inst
-    }
-  }
-  lassign $point x y
-  if {[llength $flops]} {
-    lassign [spare_flop_place $x $y] flop_place flop_distance flop_company
-    lappend spare_flop_moves [list $group $flop_distance $flop_company]
-    lassign $flop_place fx fy
-    set px [expr {round($fx * $spare_dbu)}]
-    set py [expr {round($fy * $spare_dbu) - $row_height / 2}]
-    foreach inst $flops {
-      $inst setLocation $px $py
-      $inst setOrient R0
-      $inst setPlacementStatus PLACED
-      set master [$inst getMaster]
-      set px [expr {$px + [$master getWidth]}]
-      set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $spare_dbu / $spare_dbu}]
-      lappend spare_cells $inst
-    }
-  }
+  # The group's cells start side by side in two rows about the anchor.
   set widths 0
-  foreach inst $others {
+  foreach inst $cells {
     incr widths [[$inst getMaster] getWidth]
   }
+  lassign $point x y
   set x0 [expr {round($x * $spare_dbu) - $widths / 4}]
   set px $x0
   set py [expr {round($y * $spare_dbu)}]
-  foreach inst $others {
+  foreach inst $cells {
     if {$px - $x0 > $widths / 2} {
       set px $x0
       set py [expr {$py - $row_height}]
@@ -439,18 +470,11 @@ dict for {type number} $group_index {
 foreach name [lsort [dict keys $kinds]] {
   puts $out [format "%-24s %d" $name [dict get $kinds $name]]
 }
-set farthest 0.0
-set fewest {}
-foreach move $spare_flop_moves {
-  lassign $move group distance company
-  set farthest [expr {max($farthest, $distance)}]
-  if {$fewest eq {} || $company < $fewest} {
-    set fewest $company
-  }
-}
-puts $out [format "%-24s %.1f um" flop_reach $spare_flop_reach]
-puts $out [format "%-24s %.2f um" flop_farthest $farthest]
-puts $out [format "%-24s %d" flop_fewest_near $fewest]
+puts $out [format "%-24s %.1f um" flop_site_near $spare_site_near]
+puts $out [format "%-24s %d" flop_site_company $spare_site_company]
+puts $out [format "%-24s %d" flop_sites [llength $spare_sites]]
+puts $out [format "%-24s %d" flop_groups_far $spare_flop_far]
+puts $out [format "%-24s %d" flop_points_bare $spare_flop_bare]
 puts $out [format "%-24s %d" cells [llength $spare_cells]]
 puts $out [format "%-24s %.2f" area_um2 $spare_area]
 puts $out [format "%-24s %.2f" cell_area_um2_at_gplace $synth_area]

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import sys
@@ -25,6 +26,21 @@ PIN_SIDES = [
     ("axi_clk", "S", 0.45, 0.55),
 ]
 
+# Release 3.0's pin sides by prefix: side, and the stretch of that edge named by the macros about it
+# (see compact_pin_spans)
+COMPACT_PIN_SIDES = [
+    ("in_", "W", "band"),
+    ("lbl_", "N", "labels"),
+    ("sgn_", "N", "signs"),
+    ("s_axi_", "S", "south"),
+    ("frm_strobe", "S", "south"),
+    ("scan_", "S", "south"),
+    ("rst_n", "S", "south"),
+    ("axi_rst_n", "S", "south"),
+    ("clk", "S", "clocks"),
+    ("axi_clk", "S", "clocks"),
+]
+
 TABLE_RAM = "fakeram7_256x32"
 STAGE_RAM = "fakeram7_64x256"
 DAC = "dac_frontend"
@@ -39,6 +55,12 @@ ASPECT_RANGE = (1.0, 1.3)
 # Placement adds taps, port buffers and repairs to the floorplan's cells.
 UTILIZATION_GROWTH = 0.10
 
+# Release 3.0's given core (um), its die area goal (um2) and its own starting utilization: the
+# synthesized cells and macros over that core, 16627.9 um2 over 29349.4 um2
+COMPACT_CORE = (191.376, 153.36)
+COMPACT_DIE_AREA_MAX = 32000.0
+COMPACT_UTILIZATION_TARGET = 0.567
+
 # Core margin inside the die on every side, um, as the floorplan script sets it
 CORE_MARGIN = 2.16
 
@@ -47,6 +69,16 @@ TAP_ROW_MIN = 14.0
 
 # Vertical layer that carries the SRAM pins out of a channel, one track a pin
 CHANNEL_LAYER = "M5"
+
+# The compact arrangement's channels keep a fifth of their tracks spare and are rounded up to the
+# track grid with the SRAM beside them, as the floorplan script sizes them. Its frame column keeps
+# ROW_MIN of rows between the halos, and the clocks enter within CLOCK_SPAN east of the south row's
+# halo.
+TRACK_SHARE = 0.8
+TRACK_GRID = 0.048
+SITE_WIDTH = 0.054
+ROW_MIN = 14.5
+CLOCK_SPAN = 4.0
 
 # Scan chains, and the longest mean link of a chain, um. Placed scan flops stand about 2 um apart,
 # so chains stitched by location have links of that order, and chains in any other order have
@@ -286,7 +318,7 @@ def check_scan(report, design, components):
 
 
 def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None, utilization_max=None,
-          cell_area_max=None):
+          cell_area_max=None, arrangement="1.0"):
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
     lef_files = [platform / "asap7_tech_1x_201209.lef"]
     lef_files += [platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
@@ -316,6 +348,11 @@ def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None
         check_scan(report, design, components)
         return report
 
+    # Release 3.0 is held to its own core unless another is given.
+    compact = arrangement == "compact"
+    if compact and not given_core:
+        given_core = COMPACT_CORE
+
     # Outline and utilization
     # A speed grade that keeps a given core (release 2.0 keeps the 1.0 one) is held to that core, to
     # the die around it, and to a ceiling on its starting utilization, instead of to the target.
@@ -325,10 +362,15 @@ def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None
         want_die = (given_core[0] + 2 * CORE_MARGIN, given_core[1] + 2 * CORE_MARGIN)
         same = (abs(core_width - given_core[0]) < 0.0015 and abs(core_height - given_core[1]) < 0.0015
                 and abs(die_width - want_die[0]) < 0.0015 and abs(die_height - want_die[1]) < 0.0015)
-        report.item("outline", aspect_ok and same,
-                    f"core {core_width:.3f} x {core_height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
-                    f"aspect {aspect:.3f}; want core {given_core[0]:.3f} x {given_core[1]:.3f} um, "
-                    f"die {want_die[0]:.3f} x {want_die[1]:.3f} um")
+        detail = (f"core {core_width:.3f} x {core_height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
+                  f"aspect {aspect:.3f}; want core {given_core[0]:.3f} x {given_core[1]:.3f} um, "
+                  f"die {want_die[0]:.3f} x {want_die[1]:.3f} um")
+        if compact:
+            die_area = die_width * die_height
+            same = same and die_area <= COMPACT_DIE_AREA_MAX
+            detail += (f", aspect {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}, die area {die_area:.0f} um2 "
+                       f"(at most {COMPACT_DIE_AREA_MAX:.0f})")
+        report.item("outline", aspect_ok and same, detail)
     else:
         report.item("outline", aspect_ok,
                     f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f} "
@@ -344,15 +386,24 @@ def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None
         report.item("cell_area", cells <= cell_area_max + 1e-6,
                     f"{cells:.1f} um2 of synthesized cells at the floorplan, want at most {cell_area_max:.0f}")
     else:
-        report.item("utilization", abs(starting - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE + 1e-9,
+        target = COMPACT_UTILIZATION_TARGET if compact else UTILIZATION_TARGET
+        report.item("utilization", abs(starting - target) <= UTILIZATION_TOLERANCE + 1e-9,
                     f"{starting:.3f} at the floorplan ({Path(floorplan_path).name}), "
-                    f"want {UTILIZATION_TARGET} +/- {UTILIZATION_TOLERANCE}")
-        ceiling = UTILIZATION_TARGET
+                    f"want {target} +/- {UTILIZATION_TOLERANCE}")
+        ceiling = target
+
+    # Growth is counted from the release's own starting target or ceiling. Release 3.0 starts at
+    # 0.567, so 1.0's limit of 0.56 would fail it before placement added a cell.
     used = sum(area(footprint(component, macros)) for component in components.values())
     placed = used / area(core)
     limit = ceiling + UTILIZATION_GROWTH
-    report.item("placed", placed <= limit,
-                f"{placed:.3f} of the core after placement, at most {limit:.2f} (target plus growth)")
+    if compact:
+        report.item("placed", placed <= limit + 1e-9,
+                    f"{placed:.3f} of the core after placement, {placed - starting:+.3f} on the floorplan's "
+                    f"{starting:.3f}, at most {limit:.3f} (3.0's starting figure plus {UTILIZATION_GROWTH:.2f})")
+    else:
+        report.item("placed", placed <= limit,
+                    f"{placed:.3f} of the core after placement, at most {limit:.2f} (target plus growth)")
 
     # Macros
     by_master = defaultdict(list)
@@ -397,25 +448,28 @@ def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None
     # each table SRAM there must be one vertical track for every pin of two SRAM faces.
     macro_boxes = {name: footprint(components[name], macros) for names in by_master.values() for name in names}
     channel = 2 * macros[TABLE_RAM]["signal_pins"] * pitches[CHANNEL_LAYER]
-    for name in sorted(by_master[TABLE_RAM]):
-        component = components[name]
-        matcher = re.search(r"gen_matcher\\?\[(\d+)\\?\]", name)
-        if not matcher:
-            raise Unreadable(f"can't read the matcher number of {name}")
-        matcher = int(matcher.group(1))
-        box = macro_boxes[name]
-        want_edge = "W" if matcher % 2 == 0 else "E"
-        edge = pin_edge(component, macros)
-        north = box[3] > (core[1] + core[3]) / 2
-        want_north = matcher < 8
-        room = free_room(box, edge, macro_boxes, name, core)
-        ok = edge == want_edge and north == want_north and room >= channel - 0.005
-        report.item("orientation", ok, f"{name} {component['orient']}: pins {edge} (want {want_edge}), "
-                    f"{'north' if north else 'south'} row, {room:.2f} um free before the pins "
-                    f"(at least {channel:.2f})")
-    for name in sorted(by_master[STAGE_RAM]):
-        edge = pin_edge(components[name], macros)
-        report.item("orientation", edge == "E", f"{name} {components[name]['orient']}: pins {edge} (want E)")
+    if compact:
+        table_width = macros[TABLE_RAM]["width"]
+        channel = math.ceil((table_width + channel / TRACK_SHARE) / TRACK_GRID - 1e-6) * TRACK_GRID - table_width
+        landmarks = compact_landmarks(by_master, macro_boxes, core, macros[TABLE_RAM]["height"], ram_halo)
+        check_compact_macros(report, components, macros, macro_boxes, by_master, core, channel, landmarks, ram_halo)
+    else:
+        for name in sorted(by_master[TABLE_RAM]):
+            component = components[name]
+            matcher = matcher_number(name)
+            box = macro_boxes[name]
+            want_edge = "W" if matcher % 2 == 0 else "E"
+            edge = pin_edge(component, macros)
+            north = box[3] > (core[1] + core[3]) / 2
+            want_north = matcher < 8
+            room = free_room(box, edge, macro_boxes, name, core)
+            ok = edge == want_edge and north == want_north and room >= channel - 0.005
+            report.item("orientation", ok, f"{name} {component['orient']}: pins {edge} (want {want_edge}), "
+                        f"{'north' if north else 'south'} row, {room:.2f} um free before the pins "
+                        f"(at least {channel:.2f})")
+        for name in sorted(by_master[STAGE_RAM]):
+            edge = pin_edge(components[name], macros)
+            report.item("orientation", edge == "E", f"{name} {components[name]['orient']}: pins {edge} (want E)")
     for name in by_master[DAC]:
         box = macro_boxes[name]
         edge = pin_edge(components[name], macros)
@@ -424,13 +478,19 @@ def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None
         report.item("orientation", edge == "W" and centred and flush,
                     f"{name} {components[name]['orient']}: pins {edge} (want W), "
                     f"{'centred' if centred else 'off centre'}, {'flush with' if flush else 'away from'} the east edge")
+    if compact:
+        check_channels(report, design, macro_boxes, by_master, core, row_height, channel, ram_halo)
+        check_frame(report, design, macro_boxes, by_master, core, row_height, ram_halo, dac_halo)
 
     # Pins by side
+    # Release 3.0's pins keep to stretches of their edge that its macros mark, in um.
+    if compact:
+        spans = compact_pin_spans(die, landmarks, ram_halo)
     misplaced = []
     for port, pin in design["pins"].items():
         if port in ("VDD", "VSS"):
             continue
-        rule = next((rule for rule in PIN_SIDES if port == rule[0] or
+        rule = next((rule for rule in (COMPACT_PIN_SIDES if compact else PIN_SIDES) if port == rule[0] or
                      (rule[0].endswith("_") and port.startswith(rule[0]))), None)
         if rule is None:
             misplaced.append(f"{port} (no rule)")
@@ -438,15 +498,27 @@ def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None
         if pin["x"] is None:
             misplaced.append(f"{port} (not placed)")
             continue
-        _, side, start, end = rule
+        side = rule[1]
         sides = {"W": abs(pin["x"] - die[0]), "E": abs(pin["x"] - die[2]),
                  "S": abs(pin["y"] - die[1]), "N": abs(pin["y"] - die[3])}
         actual = min(sides, key=sides.get)
+        if compact:
+            start, end = spans[rule[2]]
+            along = pin["x"] if side in "NS" else pin["y"]
+            if actual != side or not start - 1e-3 <= along <= end + 1e-3:
+                misplaced.append(f"{port} on {actual} at {along:.3f} (want {side} {start:.3f} to {end:.3f})")
+            continue
+        _, side, start, end = rule
         along = (pin["x"] - die[0]) / die_width if side in "NS" else (pin["y"] - die[1]) / die_height
         if actual != side or not start - 1e-3 <= along <= end + 1e-3:
             misplaced.append(f"{port} on {actual} at {along:.2f}")
-    report.item("pins", not misplaced, f"{len(design['pins'])} pins, {len(misplaced)} off their side"
-                + (f", first {misplaced[0]}" if misplaced else ""))
+    if compact:
+        report.item("pins", not misplaced, f"{len(design['pins'])} pins, {len(misplaced)} off their stretch"
+                    + (f" ({'; '.join(misplaced[:3])})" if misplaced else "")
+                    + "; " + ", ".join(f"{name} {start:.3f} to {end:.3f}" for name, (start, end) in spans.items()))
+    else:
+        report.item("pins", not misplaced, f"{len(design['pins'])} pins, {len(misplaced)} off their side"
+                    + (f", first {misplaced[0]}" if misplaced else ""))
 
     # Layers
     top_signal = int(layers.group(2)[1:])
@@ -640,17 +712,157 @@ def check_chains(report, design, scan_flops):
                 + (f", first {enders[0]}" if enders else ""))
 
 
-def free_room(box, edge, macro_boxes, own, core):
-    """Distance in front of a macro's pin edge to the next macro or the core edge, over its height."""
-    room = core[2] - box[2] if edge == "E" else box[0] - core[0]
+def matcher_number(name):
+    matcher = re.search(r"gen_matcher\\?\[(\d+)\\?\]", name)
+    if not matcher:
+        raise Unreadable(f"can't read the matcher number of {name}")
+    return int(matcher.group(1))
+
+
+def facing(box, edge, macro_boxes, own, core):
+    """Distance in front of a macro's pin edge, over its height, and the macro there (None for the core edge)."""
+    room, front = (core[2] - box[2], None) if edge == "E" else (box[0] - core[0], None)
     for name, other in macro_boxes.items():
         if name == own or other[3] <= box[1] or other[1] >= box[3]:
             continue
-        if edge == "E" and other[0] >= box[2]:
-            room = min(room, other[0] - box[2])
-        if edge == "W" and other[2] <= box[0]:
-            room = min(room, box[0] - other[2])
-    return room
+        gap = other[0] - box[2] if edge == "E" else box[0] - other[2]
+        if 0 <= gap < room:
+            room, front = gap, name
+    return room, front
+
+
+def compact_landmarks(by_master, macro_boxes, core, table_height, ram_halo):
+    """Edges of release 3.0's macro rows and columns that its pins and staging column are placed by, um:
+    the east ends of the SRAM rows flush with the north and south edges, the staging column's east
+    edge, and the middle band between the rows' halos."""
+    north = [macro_boxes[name] for name in by_master[TABLE_RAM] if abs(macro_boxes[name][3] - core[3]) < 0.001]
+    south = [macro_boxes[name] for name in by_master[TABLE_RAM] if abs(macro_boxes[name][1] - core[1]) < 0.001]
+    return {
+        "north_east": max((box[2] for box in north), default=core[0]),
+        "south_east": max((box[2] for box in south), default=core[0]),
+        "stage_east": max((macro_boxes[name][2] for name in by_master[STAGE_RAM]), default=core[0]),
+        "band": (core[1] + table_height + ram_halo, core[3] - table_height - ram_halo),
+    }
+
+
+def compact_pin_spans(die, landmarks, ram_halo):
+    """Stretch of its edge that each group of release 3.0's pins keeps to, um: y on the west edge, x
+    on the others."""
+    clocks = landmarks["south_east"] + ram_halo
+    return {
+        "band": landmarks["band"],
+        "labels": (die[0], landmarks["stage_east"]),
+        "signs": (landmarks["stage_east"] + ram_halo, die[2]),
+        "clocks": (clocks, clocks + CLOCK_SPAN),
+        "south": (clocks + CLOCK_SPAN, die[2]),
+    }
+
+
+def short_name(name):
+    return f"matcher {matcher_number(name)}" if "gen_matcher" in name else name
+
+
+def check_compact_macros(report, components, macros, macro_boxes, by_master, core, channel, landmarks, ram_halo):
+    # Table SRAMs: slot 0 pins east, then back-to-back pairs, then slot 7 pins west, so that each
+    # even slot's pins face the next odd slot's across a channel.
+    for name in sorted(by_master[TABLE_RAM]):
+        matcher = matcher_number(name)
+        slot = matcher % 8
+        partner = matcher + 1 if slot % 2 == 0 else matcher - 1
+        want_edge = "W" if slot % 2 else "E"
+        box = macro_boxes[name]
+        edge = pin_edge(components[name], macros)
+        north = matcher < 8
+        flush = abs(box[3] - core[3]) < 0.001 if north else abs(box[1] - core[1]) < 0.001
+        room, front = facing(box, edge, macro_boxes, name, core)
+        partnered = front is not None and front in by_master[TABLE_RAM] and matcher_number(front) == partner
+        ok = edge == want_edge and flush and partnered and room >= channel - 0.005
+        report.item("orientation", ok, f"{name} {components[name]['orient']}: slot {slot}, pins {edge} "
+                    f"(want {want_edge}), {'flush with' if flush else 'away from'} the {'north' if north else 'south'} "
+                    f"edge, {room:.3f} um to {short_name(front) if front else 'the core edge'} "
+                    f"(want matcher {partner}, at least {channel:.3f})")
+
+    # Staging column: one halo east of the north row, rounded up to the track grid, stacked down
+    # from the north edge with two halos between the SRAMs. The floorplan rounds each SRAM to the
+    # nearest track, so a gap may be up to half a track short of two halos (3.984 um under bank 0).
+    west = landmarks["north_east"] + ram_halo
+    top = core[3]
+    for name in sorted(by_master[STAGE_RAM], key=lambda name: -macro_boxes[name][3]):
+        box = macro_boxes[name]
+        edge = pin_edge(components[name], macros)
+        placed = west - 0.001 <= box[0] <= west + TRACK_GRID + 0.001
+        stacked = abs(box[3] - top) <= TRACK_GRID / 2 + 0.001
+        report.item("orientation", edge == "E" and placed and stacked,
+                    f"{name} {components[name]['orient']}: pins {edge} (want E), west edge {box[0]:.3f} "
+                    f"(want {west:.3f} rounded up to a track), top {box[3]:.3f} (want {top:.3f} to the nearest track)")
+        top = box[1] - 2 * ram_halo
+
+
+def check_channels(report, design, macro_boxes, by_master, core, row_height, channel, ram_halo):
+    # Channels: from the core edge to the mouth between each even slot and the next odd one, at
+    # least the channel's width, under placement blockages, and without a row piece
+    by_matcher = {matcher_number(name): macro_boxes[name] for name in by_master[TABLE_RAM]}
+    faults = []
+    widths = []
+    for west in range(0, 16, 2):
+        if west not in by_matcher or west + 1 not in by_matcher:
+            faults.append(f"matchers {west} and {west + 1}: no pair")
+            continue
+        first, second = by_matcher[west], by_matcher[west + 1]
+        width = second[0] - first[2]
+        if width < channel - 0.005 or first[3] <= second[1] or second[3] <= first[1]:
+            faults.append(f"matchers {west} and {west + 1}: {width:.3f} um apart, not side by side")
+            continue
+        widths.append(width)
+        if west < 8:
+            zone = (first[2], min(first[1], second[1]) - ram_halo, second[0], core[3])
+        else:
+            zone = (first[2], core[1], second[0], max(first[3], second[3]) + ram_halo)
+        rows = [row for row in design["rows"] if overlaps((row[0], row[1], row[2], row[1] + row_height), zone)]
+        if rows:
+            faults.append(f"matchers {west} and {west + 1}: {len(rows)} row pieces, first at "
+                          f"({rows[0][0]:.3f}, {rows[0][1]:.3f})")
+        if not covered(zone, design["blockages"]):
+            faults.append(f"matchers {west} and {west + 1}: not under placement blockages")
+    report.item("channels", not faults,
+                f"{len(widths)} of 8 channels between facing pins, {min(widths, default=0):.3f} to "
+                f"{max(widths, default=0):.3f} um wide (at least {channel:.3f})"
+                + (f"; faults: {'; '.join(faults[:3])}" if faults
+                   else ", each under placement blockages and without rows"))
+
+
+def check_frame(report, design, macro_boxes, by_master, core, row_height, ram_halo, dac_halo):
+    # Frame column: between the staging column and the DAC, no macro, and a row piece across it in
+    # every row, which may lose a site at each end to the site grid
+    west = max(macro_boxes[name][2] for name in by_master[STAGE_RAM])
+    east = min(macro_boxes[name][0] for name in by_master[DAC])
+    column = (west, core[1], east, core[3])
+    intruders = sorted(short_name(name) for name, box in macro_boxes.items() if overlaps(box, column))
+    inner = (west + ram_halo, east - dac_halo)
+    spanned = {round(row[1], 3) for row in design["rows"]
+               if row[0] <= inner[0] + SITE_WIDTH + 0.001 and row[2] >= inner[1] - SITE_WIDTH - 0.001}
+    want_rows = round((core[3] - core[1]) / row_height)
+    ok = inner[1] - inner[0] >= ROW_MIN - 1e-6 and not intruders and len(spanned) == want_rows
+    report.item("frame", ok, f"{east - west:.3f} um from the staging column to the DAC, {inner[1] - inner[0]:.3f} um "
+                f"between the halos (at least {ROW_MIN}), rows across it in {len(spanned)} of {want_rows} rows, "
+                f"macros in it: {', '.join(intruders) if intruders else 'none'}")
+
+
+def covered(zone, boxes):
+    """Whether the boxes cover a zone, each piece of the zone's grid by their edges tested at its centre."""
+    xs = sorted({zone[0], zone[2]} | {x for box in boxes for x in (box[0], box[2]) if zone[0] < x < zone[2]})
+    ys = sorted({zone[1], zone[3]} | {y for box in boxes for y in (box[1], box[3]) if zone[1] < y < zone[3]})
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes):
+                return False
+    return True
+
+
+def free_room(box, edge, macro_boxes, own, core):
+    """Distance in front of a macro's pin edge to the next macro or the core edge, over its height."""
+    return facing(box, edge, macro_boxes, own, core)[0]
 
 
 def scan_enable_reach(nets, components):
@@ -698,13 +910,16 @@ def main():
                         help="a speed grade's ceiling on the starting utilization, in place of the target")
     parser.add_argument("--cell-area-max", type=float,
                         help="a speed grade's budget for the synthesized cell area, um2")
+    parser.add_argument("--arrangement", choices=("1.0", "compact"), default="1.0",
+                        help="macro arrangement and outline targets: 1.0's (releases 1.0, 2.0 and 1.2's base), "
+                        "or release 3.0's compact one, whose core is 191.376 x 153.36 um unless --core is given")
     args = parser.parse_args()
     floorplan = args.floorplan or str(Path(args.def_file).with_name("1_floorplan.def"))
 
     # A miss exits 1, anything that can't be read 2.
     try:
         report = check(args.def_file, floorplan, Path(args.flow), args.chains_only, args.core, args.utilization_max,
-                       args.cell_area_max)
+                       args.cell_area_max, args.arrangement)
     except (Unreadable, OSError, ValueError, KeyError, AttributeError) as error:
         print(f"ERROR  can't check {args.def_file}: {error}")
         return 2

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold the spare cells of release 1.2's base (flow/spares.tcl) in a placed or routed DEF to their plan."""
+"""Hold the spare cells of release 1.2's base (flow/spares.tcl), or of release 3.0 (flow/spares_compact.tcl)
+with --compact, in a placed or routed DEF to their plan."""
 
 import argparse
 import importlib.util
@@ -25,7 +26,7 @@ def load_floorplan_check():
 floorplan = load_floorplan_check()
 Unreadable = floorplan.Unreadable
 
-SPARE = re.compile(r"^(spare_([urdcm])(\d+))_(.+)$")
+SPARE = re.compile(r"^(spare_([urdcmf])(\d+))_(.+)$")
 TIE = re.compile(r"^(tiehi|tielo_\d+)$")
 FLAVOUR = re.compile(r"^(.+)_ASAP7_75t_(\w+)$")
 DRIVE = re.compile(r"x(p?\d+(?:p\d+)?)\w*$")
@@ -46,6 +47,20 @@ SCAN_CHAINS = floorplan.SCAN_CHAINS
 FLOP_FREE_PINS = {"CLK", "SE", "SI"}
 RPT_KEYS = {"reach", "plan_reach", "cells", "area_um2", "cell_area_um2_at_gplace", "area_share"}
 FIRST = 6
+
+# Release 3.0: the uniform mix as gate groups and flop groups, six groups of register file flops,
+# and no dense group. Each spare flop must stand among functional flops of ungated clk leaves, so
+# that the tree gives it a leaf of its neighbours, and no spare may stand in the band in front of
+# the DAC pins, which the code registers' wires cross. A lattice point with no such functional flop
+# within the reach that has company enough for a spare flop lies in a corner that a spare flop can't
+# stand in, and is held to the gates' kinds alone.
+COMPACT_TYPES = "ufr"
+COMPACT_REGISTER_GROUPS = 6
+COMPACT_RPT_KEYS = RPT_KEYS | {"flop_site_near", "flop_site_company", "flop_sites", "flop_groups_far",
+                               "flop_points_bare"}
+COMPANY_FLOPS = 3
+COMPANY_REACH = 5.0
+LEGALIZER_ROOM = 2.0
 
 
 def kind_of(master):
@@ -145,7 +160,7 @@ def read_components(path):
     return components
 
 
-def read_report(path):
+def read_report(path, keys=RPT_KEYS):
     """Spares by master, groups by type and the other lines of the spare report; lines it can't
     read are returned as such."""
     masters, groups, values, unread = {}, {}, {}, []
@@ -157,16 +172,16 @@ def read_report(path):
             unread.append(line.strip())
         elif FLAVOUR.match(match.group(1)) and re.fullmatch(r"\d+", match.group(2)):
             masters[match.group(1)] = int(match.group(2))
-        elif re.fullmatch(r"groups_[urdcm]", match.group(1)) and re.fullmatch(r"\d+", match.group(2)):
+        elif re.fullmatch(r"groups_[urdcmf]", match.group(1)) and re.fullmatch(r"\d+", match.group(2)):
             groups[match.group(1)[-1]] = int(match.group(2))
-        elif match.group(1) in RPT_KEYS:
+        elif match.group(1) in keys:
             values[match.group(1)] = float(match.group(2))
         else:
             unread.append(line.strip())
     return masters, groups, values, unread
 
 
-def read_plan(path):
+def read_plan(path, types="urdcm"):
     """Mixes by group type, flavour and loads a tie takes, from the spare script."""
     text = Path(path).read_text()
     mixes = {}
@@ -177,7 +192,7 @@ def read_plan(path):
         mixes[match.group(1)] = [(kind, int(count)) for kind, count in zip(words[::2], words[1::2])]
     flavour = re.search(r"^\s*set\s+spare_flavour\s+(\w+)", text, re.M)
     loads = re.search(r"^\s*set\s+spare_tie_loads\s+(\d+)", text, re.M)
-    if set(mixes) != set("urdcm") or not flavour or not loads:
+    if set(mixes) != set(types) or not flavour or not loads:
         raise Unreadable(f"{path}: no mix of each group type, spare_flavour or spare_tie_loads")
     return mixes, flavour.group(1), int(loads.group(1))
 
@@ -383,15 +398,17 @@ def check(args):
                   ROOT / "views/dac_frontend.lef"]
     macros, _, row_height = floorplan.read_lef(lef_files)
     pins = read_pins(cell_lefs + [ROOT / "views/dac_frontend.lef"])
-    mixes, plan_flavour, tie_loads = read_plan(args.plan)
-    rpt_masters, rpt_groups, rpt_values, rpt_unread = read_report(args.report)
+    compact = args.compact
+    mixes, plan_flavour, tie_loads = read_plan(args.plan, COMPACT_TYPES if compact else "urdcm")
+    rpt_masters, rpt_groups, rpt_values, rpt_unread = read_report(args.report,
+                                                                  COMPACT_RPT_KEYS if compact else RPT_KEYS)
     synth_area = read_synth_area(args.synth_summary)
     design = floorplan.read_def(args.def_file)
     scale, blockages = read_placement(args.def_file)
     for component in design["components"].values():
         if component["master"] not in macros:
             raise Unreadable(f"no LEF for {component['master']}")
-    change = tone_change(args, macros)
+    change = None if compact else tone_change(args, macros)
 
     components = design["components"]
     nets = Pins(design, pins)
@@ -594,18 +611,36 @@ def check(args):
     by_kind = defaultdict(list)
     for name in left:
         by_kind[info[name]["kind"]].append(info[name]["place"])
+    ungated = ungated_flops(components, macros, nets) if compact else []
+    flop_points = points
+    if compact:
+        # The plan's own flop places: ungated flops with flop_site_company others within
+        # flop_site_near, which must be within the reach less room for the legalizer
+        site_near = rpt_values.get("flop_site_near")
+        site_company = rpt_values.get("flop_site_company")
+        if site_near is None or site_company is None:
+            raise Unreadable(f"no flop_site_near or flop_site_company in {args.report}")
+        companied = [place for place in ungated if within(place, ungated, site_near) > site_company]
+        flop_points = [point for point in points if within(point, companied, reach - LEGALIZER_ROOM) > 0]
     lowest = {}
     for kind in UNIFORM_KINDS:
         worst = None
-        for point in points:
+        for point in (flop_points if kind == "SDFHx1" else points):
             count = within(point, by_kind[kind], reach)
             if worst is None or count < worst[0]:
                 worst = (count, point)
         lowest[kind] = worst
     bare = [kind for kind in UNIFORM_KINDS if lowest[kind] is None or lowest[kind][0] < 1]
-    uncovered = [point for point in points if any(within(point, by_kind[kind], reach) < 1 for kind in bare)]
+    uncovered = [point for point in points if any(within(point, by_kind[kind], reach) < 1 for kind in bare
+                                                  if kind != "SDFHx1" or point in flop_points)]
     detail = (f"{len(points)} lattice points, within {reach:g} um at least "
               + " ".join(f"{kind} {lowest[kind][0] if lowest[kind] else '-'}" for kind in UNIFORM_KINDS))
+    if compact:
+        bare_points = [point for point in points if point not in flop_points]
+        detail += (f"; {len(bare_points)} points without a functional ungated clk flop within "
+                   f"{reach - LEGALIZER_ROOM:g} um that has {site_company:g} more within {site_near:g} um, held to "
+                   "the gates alone"
+                   + (f", first at ({bare_points[0][0]:.1f}, {bare_points[0][1]:.1f})" if bare_points else ""))
     if bare:
         worst_kind = min(bare, key=lambda kind: lowest[kind][0] if lowest[kind] else -1)
         worst = lowest[worst_kind]
@@ -615,30 +650,34 @@ def check(args):
         detail += " (reported, not held with --left)"
     report.item("reach", left_mode or bool(points and not bare), detail)
 
-    # 7. dense: twice the 1.1 change's cells of each kind, by the remap, within the reach of each.
-    # The change's new registers keep their RTL names, the rest are tone_*.
-    tone_cells = defaultdict(list)
-    for name, master, place in change:
-        kind = kind_of(master)
-        tone_cells[REMAP.get(kind, kind)].append((name, place))
-    ratios = []
-    for kind in sorted(tone_cells):
-        places = [place for _, place in tone_cells[kind]]
-        worst = None
-        for name, place in tone_cells[kind]:
-            ratio = within(place, by_kind[kind], reach) / within(place, places, reach)
-            if worst is None or ratio < worst[0]:
-                worst = (ratio, name, place)
-        ratios.append((kind, len(places), worst))
-    thin = [entry for entry in ratios if entry[2][0] < DENSITY]
-    detail = f"{sum(len(cells_) for cells_ in tone_cells.values())} cells of the 1.1 change; " + ", ".join(
-        f"{kind} {count} worst {worst[0]:.2f} at {worst[1]} ({worst[2][0]:.1f}, {worst[2][1]:.1f})"
-        for kind, count, worst in ratios)
-    if thin:
-        detail += f"; below {DENSITY:g}: {', '.join(kind for kind, _, _ in thin)}"
-    if left_mode:
-        detail += " (reported, not held with --left)"
-    report.item("dense", left_mode or bool(ratios and not thin), detail)
+    # 7. dense, or release 3.0's groups, flop company and DAC band, as 3.0 has no dense groups
+    if compact:
+        check_compact_plan(report, args, info, flops, components, macros, nets, mixes)
+    else:
+        # Twice the 1.1 change's cells of each kind, by the remap, within the reach of each. The
+        # change's new registers keep their RTL names, the rest are tone_*.
+        tone_cells = defaultdict(list)
+        for name, master, place in change:
+            kind = kind_of(master)
+            tone_cells[REMAP.get(kind, kind)].append((name, place))
+        ratios = []
+        for kind in sorted(tone_cells):
+            places = [place for _, place in tone_cells[kind]]
+            worst = None
+            for name, place in tone_cells[kind]:
+                ratio = within(place, by_kind[kind], reach) / within(place, places, reach)
+                if worst is None or ratio < worst[0]:
+                    worst = (ratio, name, place)
+            ratios.append((kind, len(places), worst))
+        thin = [entry for entry in ratios if entry[2][0] < DENSITY]
+        detail = f"{sum(len(cells_) for cells_ in tone_cells.values())} cells of the 1.1 change; " + ", ".join(
+            f"{kind} {count} worst {worst[0]:.2f} at {worst[1]} ({worst[2][0]:.1f}, {worst[2][1]:.1f})"
+            for kind, count, worst in ratios)
+        if thin:
+            detail += f"; below {DENSITY:g}: {', '.join(kind for kind, _, _ in thin)}"
+        if left_mode:
+            detail += " (reported, not held with --left)"
+        report.item("dense", left_mode or bool(ratios and not thin), detail)
 
     # 8. register_flops: spare flops about the register file point
     registers = {}
@@ -677,6 +716,95 @@ def check(args):
     if left_mode:
         write_left(args.left, info, cells, used)
     return report
+
+
+def ungated_flops(components, macros, nets):
+    """Centres of the functional flops that the clk port clocks through no clock gate."""
+    roots = {}
+    ungated = []
+    for name, component in components.items():
+        if name.startswith("spare_") or not is_flop(component["master"]):
+            continue
+        net = nets.net_of.get((name, "CLK"))
+        if net is None:
+            continue
+        if net not in roots:
+            port, path, fault = nets.clock_path(net)
+            roots[net] = port == "clk" and not fault and not any(components[cell]["master"].startswith("ICG")
+                                                                 for cell in path)
+        if roots[net]:
+            ungated.append(centre(component, macros))
+    return ungated
+
+
+def check_compact_plan(report, args, info, flops, components, macros, nets, mixes):
+    # groups: uniform gate and flop groups and register file groups alone, six of the latter, the
+    # gate groups without flops and the flop groups without gates
+    groups = defaultdict(set)
+    for entry in info.values():
+        groups[entry["type"]].add(entry["group"])
+    others = sorted(group for kind_type, names in groups.items() if kind_type not in COMPACT_TYPES for group in names)
+    faults = []
+    if others:
+        faults.append(f"groups of no 3.0 type: {first(others)}")
+    for kind_type, want_flops in (("u", False), ("f", True), ("r", True)):
+        wrong = sorted(kind for kind, _ in mixes[kind_type] if is_flop(kind) != want_flops)
+        if wrong:
+            faults.append(f"the plan's {kind_type} mix holds {', '.join(wrong)}")
+        strays = sorted(name for name, entry in info.items() if entry["type"] == kind_type and entry["role"] != "tie"
+                        and (entry["role"] == "flop") != want_flops)
+        if strays:
+            faults.append(f"{'gates' if want_flops else 'flops'} in {kind_type} groups: {first(strays)}")
+    for kind_type in "fr":
+        plan_flops = sum(number for kind, number in mixes[kind_type] if is_flop(kind))
+        flops_of = Counter(entry["group"] for entry in info.values() if entry["type"] == kind_type
+                           and entry["role"] == "flop")
+        short = sorted(f"{group} {flops_of[group]}" for group in groups[kind_type] if flops_of[group] != plan_flops)
+        if short:
+            faults.append(f"{kind_type} groups without {plan_flops} flops: {first(short)}")
+    ok = not faults and groups["u"] and groups["f"] and len(groups["r"]) == COMPACT_REGISTER_GROUPS
+    report.item("groups", bool(ok), f"{len(groups['u'])} uniform gate groups, {len(groups['f'])} uniform flop "
+                f"groups, {len(groups['r'])} register file groups (want {COMPACT_REGISTER_GROUPS})"
+                + ("; " + "; ".join(faults) if faults else ", gates and flops apart as planned, no other group"))
+
+    # among_flops: each spare flop within COMPANY_REACH of COMPANY_FLOPS functional flops that the
+    # clk port clocks through no clock gate
+    ungated = ungated_flops(components, macros, nets)
+    lonely = []
+    fewest = None
+    for name in flops:
+        entry = info[name]
+        count = within(entry["place"], ungated, COMPANY_REACH)
+        fewest = count if fewest is None else min(fewest, count)
+        if count < COMPANY_FLOPS:
+            lonely.append(f"{name} {count} at ({entry['place'][0]:.1f}, {entry['place'][1]:.1f})")
+            entry["faults"].append(f"{count} functional ungated flops within {COMPANY_REACH:g} um")
+    report.item("among_flops", not lonely and bool(flops) and bool(ungated),
+                f"{len(flops)} spare flops{' left' if args.left else ''}, {len(ungated)} functional flops on "
+                f"ungated leaves of clk, the fewest within {COMPANY_REACH:g} um of a spare flop "
+                f"{fewest if fewest is not None else '-'} (want {COMPANY_FLOPS} or more)"
+                + (f"; {len(lonely)} short: {first(lonely)}" if lonely else ""))
+
+    # dac_band: no spare reaching into the band in front of the DAC pins. The plan tests only its
+    # anchors and flop places against the band, and a group spreads a few um about its anchor, so
+    # every cell's box is tested here.
+    dac_halo = floorplan.tcl_setting(ROOT / "flow/common.tcl", "dac_halo")
+    face_band = floorplan.tcl_setting(Path(args.plan), "spare_face_band")
+    dacs = [floorplan.footprint(component, macros) for component in components.values()
+            if component["master"] == floorplan.DAC]
+    if len(dacs) != 1:
+        raise Unreadable(f"{len(dacs)} {floorplan.DAC} macros in {args.def_file}, want 1")
+    dac = dacs[0]
+    band = (dac[0] - dac_halo - face_band, dac[1] - dac_halo, dac[0] - dac_halo, dac[3] + dac_halo)
+    inside = []
+    for name in sorted(info):
+        box = floorplan.footprint(components[name], macros)
+        if floorplan.overlaps(box, band):
+            inside.append(f"{name} ({box[0]:.3f} to {box[2]:.3f}, {box[1]:.3f})")
+            info[name]["faults"].append("in the band facing the DAC pins")
+    report.item("dac_band", not inside, f"band in front of the DAC pins from ({band[0]:.3f}, {band[1]:.3f}) to "
+                f"({band[2]:.3f}, {band[3]:.3f}); {len(inside)} spares in it"
+                + (f": {first(inside)}" if inside else ""))
 
 
 def write_list(path, info, missing, expected):
@@ -719,7 +847,7 @@ def write_left(path, info, cells, used):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--def", dest="def_file", help="placed or routed DEF of release 1.2's base")
+    parser.add_argument("--def", dest="def_file", help="placed or routed DEF of release 1.2's base or of 3.0")
     parser.add_argument("--report", help="the spare script's report (spares.rpt)")
     parser.add_argument("--synth-summary", help="synthesis summary, for cell_area_um2")
     parser.add_argument("--tone-def", help="release 1.1's routed DEF, for the cells of its change")
@@ -727,11 +855,19 @@ def main():
     parser.add_argument("--write-tone-places", metavar="FILE",
                         help="only list the 1.1 change's cells of --tone-def in FILE, for --tone-places")
     parser.add_argument("--reach", type=float, default=25.0, help="reach, um (default 25)")
-    parser.add_argument("--plan", default=str(ROOT / "flow/spares.tcl"), help="the spare script, for its mixes")
+    parser.add_argument("--plan", help="the spare script, for its mixes (default flow/spares.tcl, or "
+                        "flow/spares_compact.tcl with --compact)")
+    parser.add_argument("--compact", action="store_true",
+                        help="release 3.0's plan: uniform and register file groups, no dense groups, so no "
+                        "1.1 change to read")
     parser.add_argument("--list", help="file to list every spare in")
     parser.add_argument("--left", help="the layout has had a metal change: list the spares left in this file")
     args = parser.parse_args()
-    if (args.tone_def is None) == (args.tone_places is None) or args.write_tone_places and not args.tone_def:
+    args.plan = args.plan or str(ROOT / ("flow/spares_compact.tcl" if args.compact else "flow/spares.tcl"))
+    if args.compact:
+        if args.tone_def or args.tone_places or args.write_tone_places:
+            parser.error("--compact takes no --tone-def, --tone-places or --write-tone-places")
+    elif (args.tone_def is None) == (args.tone_places is None) or args.write_tone_places and not args.tone_def:
         parser.error("give --tone-def or --tone-places, and --tone-def with --write-tone-places")
     if not args.write_tone_places and None in (args.def_file, args.report, args.synth_summary):
         parser.error("a check needs --def, --report and --synth-summary")

@@ -111,11 +111,11 @@ foreach corner $corners {
     if {$clock eq "clk"} {
       set window [list $earliest $latest]
 
-      # Ends of the clk window by register. With CLOCK_SPARE_ENDS set, a spare flop at either end
-      # is a miss, because the spare rule must then change.
+      # Ends of the clk window by register. At the corners that CLOCK_SPARE_ENDS names, a spare flop
+      # at either end is a miss, because the spare rule must then change.
       foreach {end name} [list earliest $first latest $last] {
         set spare [string match spare_* $name]
-        if {[info exists ::env(CLOCK_SPARE_ENDS)] && $::env(CLOCK_SPARE_ENDS) ne ""} {
+        if {[info exists ::env(CLOCK_SPARE_ENDS)] && $corner in $::env(CLOCK_SPARE_ENDS)} {
           say [format "  %-8s %-8s %-58s %s" $clock $end $name [judge [expr {!$spare}]]]
         } else {
           say [format "  %-8s %-8s %s%s" $clock $end $name [expr {$spare ? " (spare)" : ""}]]
