@@ -60,11 +60,12 @@ ECO_INPUTS = flow/eco.tcl $(LATE_COMMON) $(FLOW_BUILD)/8_droute.odb
 FINAL_INPUTS = flow/finish.tcl $(LATE_COMMON) $(FLOW_BUILD)/9_eco.odb
 
 # $(call hash_inputs,STAMP,FILES) renews the stamp only when the sums differ.
+# The sums go to a file of the shell's own, so that two makes that check one stamp side by side
+# (the release lines of make signoff, the parts of CI) never read each other's half-written sums.
 define hash_inputs
-@mkdir -p $(STAMPS)
-@{ sha256sum $(2); $(if $(FLOW_SETTINGS),echo "settings $(FLOW_SETTINGS)";) } > $(STAMPS)/$(1).new
-@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha256; then rm $(STAMPS)/$(1).new; \
-  else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha256; fi
+@mkdir -p $(STAMPS); new=$(STAMPS)/$(1).new.$$$$; \
+{ sha256sum $(2); $(if $(FLOW_SETTINGS),echo "settings $(FLOW_SETTINGS)";) } > $$new; \
+if cmp -s $$new $(STAMPS)/$(1).sha256; then rm $$new; else mv $$new $(STAMPS)/$(1).sha256; fi
 endef
 
 # $(call run_stage,SCRIPT,LOG)
@@ -225,7 +226,7 @@ VIEWS_CHECK ?= check-views
 # the base's DAC pin check reads its final database), and the patched copy, its synthesis and the 1.1
 # layout (1.2 and 3.0 take that netlist, and the base's spare check reads the 1.1 change). A line's
 # layout stages, synthesis and sign-off runs take its share of the cores, and the shares add up to at
-# most the machine's cores. The layouts and netlists come out the same at any thread count (run S13).
+# most the machine's cores. The layouts and netlists come out the same at any thread count (run P1).
 SIGNOFF_LINES := 1.0+1.1 2.0 1.2-base+1.2 3.0
 SIGNOFF_THREADS_1.0+1.1 := 4
 SIGNOFF_THREADS_2.0 := 4
@@ -655,7 +656,7 @@ signoff-early: $(FLOW_BUILD)/5_dplace.def
 # Continuous integration: everything above, from a clean checkout. The builds and their checks run
 # one after another (ci-build); then the sign-off runs that only read what is built, each into a
 # folder of its own, run side by side, their output kept together by part.
-CI_PARTS := signoff-early mutants-standin test-standin-reach mutants-standin-tone signoff-early-fast
+CI_PARTS := signoff-early mutants-standin test-standin-reach mutants-standin-tone signoff-early-fast ci-compact
 .PHONY: ci ci-build
 ci: ci-build
 	$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) -O $(CI_PARTS)
@@ -666,6 +667,14 @@ ci-build: test-model signoff-sources place gate-checks test-gate-checks check-fl
     signoff-sources-tone tone-src test-tone-swap \
     signoff-sources-fast fast-place gate-checks-fast check-floorplan-fast test-check-floorplan-fast equiv-placed-fast \
     spare-place gate-checks-spare check-spares-placed test-check-spares-placed test-check-wiring test-check-dac-pins
+
+# Release 3.0 through detailed placement with its spares, gate checks, floorplan and spare checks with
+# their bad cases, equivalence of the placed netlist and the early sign-off, one after another beside
+# the other parts of CI, since it builds nothing that they read
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) --no-print-directory compact-place gate-checks-compact check-floorplan-compact test-check-floorplan-compact \
+	  check-spares-compact-placed test-check-spares-compact equiv-placed-compact signoff-early-compact
 
 # Release 1.1
 # The ECO works on copies, so that the 1.0 tree and database stay as they are and rebuild: the 1.0

@@ -8,7 +8,7 @@ import shlex
 import sys
 from pathlib import Path
 
-from drc_windows import grid
+from drc_windows import DIE, grid
 
 VIA_MARGIN = 0.05
 
@@ -165,6 +165,8 @@ def main():
     parser.add_argument("--start", help="DEF before the ECO, to find rerouted nets missing from --nets")
     parser.add_argument("--unlisted", help="file to write the names of those nets to")
     parser.add_argument("--windows", type=int, default=396, help="windows of the die")
+    parser.add_argument("--die", type=float, nargs=2, default=DIE, metavar=("WIDTH", "HEIGHT"),
+                        help="die size, um (default release 1.0's)")
     parser.add_argument("-o", "--output", help="window list (default: stdout)")
     args = parser.parse_args()
     if args.all_nets and args.nets:
@@ -172,7 +174,7 @@ def main():
     if not args.all_nets and not args.nets:
         parser.error("the following arguments are required: --nets")
 
-    columns, rows, pitch = grid(args.windows)
+    columns, rows, pitch = grid(args.windows, tuple(args.die))
     try:
         units, components, nets, text = def_sections(args.def_file)
         half = half_widths(args.tech_lef, text, units)
