@@ -257,16 +257,19 @@ signoff:
 signoff-prepare: check-views $(SYNTH_NETLIST) $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/10_final.odb \
     $(TONE_NETLIST) $(TONE_FLOW)/10_final.odb
 
-# One line: its releases' parts one after another, every part run even when an earlier one fails
+# One line: its releases' parts one after another, every part run even when an earlier one fails.
+# Make prints a line's output when the line ends; build/signoff-lines/LINE.log shows it as it runs.
 signoff-line-%:
-	@status=0; \
+	@mkdir -p build/signoff-lines
+	@{ status=0; \
 	for part in $(foreach release,$(call signoff_line_releases,$*),$(SIGNOFF_PARTS_$(release))); do \
-	  echo "== $$part"; \
+	  echo "== $$part $$(date +%H:%M:%S)"; \
 	  $(MAKE) --no-print-directory $$part PNR_THREADS=$(SIGNOFF_THREADS_$*) THREADS=$(SIGNOFF_THREADS_$*) \
 	    SIGNOFF_JOBS=$(SIGNOFF_THREADS_$*) SCAN_THREADS=$(SIGNOFF_THREADS_$*) SIM_THREADS=2 \
 	    || { echo "FAIL  $$part"; status=1; }; \
 	done; \
-	exit $$status
+	echo "line $* ends $$(date +%H:%M:%S), exit $$status"; exit $$status; } 2>&1 | tee build/signoff-lines/$*.log; \
+	exit $${PIPESTATUS[0]}
 
 signoff-run: $(FLOW_BUILD)/10_final.def $(GDS_FILE) $(VIEWS_CHECK)
 	signoff run signoff/dmfb.toml -j $(SIGNOFF_JOBS) --out build/signoff $(SIGNOFF_ARGS)
