@@ -1364,10 +1364,9 @@ compact-judge: $(TONE_NETLIST)
 	  > $(JUDGE_DIR)/picture_$(JUDGE_STAGE).log 2>&1 || { tail -20 $(JUDGE_DIR)/picture_$(JUDGE_STAGE).log; exit 1; }
 	@cat $(JUDGE_DIR)/judge_$(JUDGE_STAGE).rpt
 
-# Pictures of 3.0 at the scale of 1.0's (1,400 pixels over 1.0's 217.728 um die width for the routed
-# picture, 1,000 for the placed one)
+# Pictures of 3.0 at the scale of 1.0's in doc/images (1,000 pixels over 1.0's 217.728 um die width)
 COMPACT_PICTURE_WIDTH := 899
-COMPACT_ROUTED_WIDTH := 1258
+COMPACT_ROUTED_WIDTH := 899
 .PHONY: compact-picture compact-picture-routed
 compact-picture: $(TONE_NETLIST)
 	$(COMPACT_MAKE) place

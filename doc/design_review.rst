@@ -441,3 +441,76 @@ were found sound. The rows keep the review's own ids.
        Sign-off's count of rerouted nets is the stage's own: 285 in S11,
        and in S12 the 383 routed and 132 removed stub nets less 6 routed
        as they were, 509.
+
+Release 3.0
+-----------
+
+The release 3.0 plan (release 1.1's function at 1.0 GHz in a die of at most
+32,000 um2, with spare cells) was reviewed once, by a reader who had the
+requirements and the whole plan. The row width, the column sum, the pin
+counts on the west and north edges, the south-east corner, the sign path and
+the macro area were found sound. The rows keep the review's own ids.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - At 46% the cells and macros (4,898 + 11,730 um2) need a core of
+       36,148 um2, more than the whole die goal, so the floorplan check
+       would fail every 3.0 run or a target would be dropped quietly.
+     - serious
+     - The 46% belongs to the 1.0 slot. 3.0's outline is set by its die
+       goal, and its starting utilization (0.567) is its own figure, which
+       the floorplan check holds for 3.0 (``--arrangement compact``) while
+       it holds 1.0 to 0.46.
+     - ``make check-floorplan-compact`` (utilization 0.567 within 0.01,
+       die 30,858 um2 at most 32,000) and ``make
+       test-check-floorplan-compact`` (runs C2 and S13).
+   * - A2
+     - The width was off the 0.432 um grid and the headroom was not stated,
+       so every fix that the plan allowed grew the die past a 31,000 um2
+       goal.
+     - serious
+     - The width is 191.376 um (443 steps), the plan gives die area and
+       band density for 69 to 74 rows, starts at 71 rows (die 30,858 um2)
+       and keeps two rows in hand under a 32,000 um2 goal. Channels and the
+       frame column are fixed by their pins and face, so faults are fixed
+       first where the units are placed.
+     - The floorplan report (core 191.376 x 153.36 um, channel 9.016 um),
+       sign-off's ``die_area_um2`` goal of ``dmfb_compact``, and the
+       judgements of runs C1 and C2 at placement and global route, which
+       found no fault that needed a row.
+   * - A3
+     - All 452 north pins stood over the north row and the staging column,
+       so a sign pin could be 32 um from the nearest row and the sign
+       register could not sit at its pins on the 550 ps input.
+     - minor
+     - The 129 ``sgn_`` pins stand over the frame column and the rows above
+       the DAC (x from 144.786 um to the east edge), with the sign register
+       under them. The 323 ``lbl_`` pins stay over the north row and the
+       staging column.
+     - ``make check-floorplan-compact`` (pins item) and its bad case, which
+       fails on a sign pin moved over the staging column; the sign inputs
+       keep 208.6 ps of setup at placement (run C2).
+   * - A4
+     - A spare flop that sets an end of the ``clk`` window can't be moved,
+       because spares are fixed once legal and the clock report exists
+       only after the tree is built.
+     - minor
+     - A spare flop's place is chosen when it is created: the flops have a
+       cover of their own on functional flops of ungated ``clk`` leaves
+       that have at least three others within 4 um. The clock report names
+       the registers at both ends of the window, and at SS a spare flop
+       there is a miss, after which the rule changes and the flow runs again
+       from global placement.
+     - ``make check-spares-compact`` (``among_flops``: at least four
+       functional ungated flops within 5 um of every spare flop) and its bad
+       case, which fails on a spare flop moved into an empty corner; ``make
+       clock-report-compact`` (at SS a table SRAM and a functional flop set
+       the ends, runs C2 and S13).

@@ -742,3 +742,103 @@ routed with every other net held and every rewired pin reached at the via
 that it has in the base (a free gate's output at its stub's via, whose
 ``<gate>_stub`` net the change removes). The wiring check and the mask check
 then show that the change stayed in the layers from V2 to M7.
+
+Release 3.0
+-----------
+
+Release 3.0 is dmfb for the chip team's cost-down part, which keeps four
+lanes at 1.0 GHz in about 15% less area each. Its function and register map
+are those of release 1.1, so software and the bring-up tone work as
+described above, and it carries spare cells for a later metal change. It is
+a new layout in a new outline, not a drop-in for a 1.0 slot: the die is
+195.696 x 157.68 um (30,857 um2, against 217.728 x 172.8 um), and every pin
+stays on the edge that 1.0 gives its interface but at a new place. The
+chip's floorplan takes the LEF abstract of 3.0 for the new slot
+(``build/compact/handoff/dmfb.lef``), with its supply pins on M9 as before.
+The figures below are from the clock report and sign-off of the layout that
+run S13 rebuilt.
+
+Pins
+~~~~
+
+============ ============================================================ ============
+interface    stretch of the edge (um from the die's lower-left corner)    layer
+============ ============================================================ ============
+``in_*``     west, y 46.16 to 111.52                                      M4
+``lbl_*``    north, x 0 to 142.786                                        M5
+``sgn_*``    north, x 144.786 to 195.696                                  M5
+clocks       south, x 109.528 to 113.528                                  M5
+other south  south, x 113.528 to 195.696 (``s_axi_*``, ``frm_strobe``,    M5
+             resets, ``scan_*``)
+============ ============================================================ ============
+
+The exact places are in the LEF. The west edge is shorter, and the client
+pins sit within its middle span, since the SRAM rows take the rest. The sign
+pins moved east of the staging column, over the frame builder's rows, where
+the sign register stands under them.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+The clocks, the port budgets and the shift mode are those of 1.0: 1.0 GHz
+and 500 MHz, 450 ps on the west edge, 500 and 550 ps on the north edge, 800
+and 500 ps on the south edge, counted from the block's mean register
+arrival. The trees are shorter than 1.0's:
+
+====== ======== ===== ========= ===== ======= ========= ===== ====================
+corner ``clk``                        ``axi_clk``                 DAC capture point
+------ ------------------------------ ----------------------- --------------------
+\      earliest mean  insertion skew  mean    insertion skew  pin + latency
+====== ======== ===== ========= ===== ======= ========= ===== ====================
+SS     144.4    192.6 213.2     68.8  202.8   203.5     1.2   111.9 + 80.0 = 191.9
+TT     106.6    142.8 158.1     51.5  150.2   150.8     1.2   85.9 + 56.9 = 142.8
+FF     85.9     115.5 128.2     42.3  119.2   119.9     1.2   71.6 + 42.2 = 113.8
+====== ======== ===== ========= ===== ======= ========= ===== ====================
+
+All figures are in ps. The earliest ``clk`` register is a table SRAM, clocked
+ahead of its flops on purpose as in 1.0. The chip's tree should reach a 3.0
+copy's pins these insertion delays ahead of the neighbours' registers, the
+reference arrivals that sign-off used for the port budgets:
+
+====== ============ ================
+corner ``clk`` (ps) ``axi_clk`` (ps)
+====== ============ ================
+SS     194.6        202.4
+TT     144.4        149.8
+FF     116.9        119.0
+====== ============ ================
+
+Sign-off gives +157.3 ps of setup at SS and +8.4 ps of hold at FF (+25.2 at
+SS, +16.4 at TT). That hold margin is 4.5 ps below 1.0's, so the chip's
+flat timing, which can read 4 to 6 ps worse than the block alone, should be
+looked at for hold at FF before a 3.0 copy is signed off at the top.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The workload draws 162.2 mW at TT (1.0: 162.0 mW), 153.9 mW of it in the
+macros. The same power in an 18% smaller core gives a static drop of 8.2 mV
+(1.18%) on VDD at the DAC's supply pins, against 3% per rail and 2% at those
+pins, with the supply fed over the block's M9 pins as for 1.0. These
+figures rest on the kit's typical-only SRAM views and the assumed macro
+power, as for 1.0.
+
+Views, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the 3.0 views into ``build/compact/handoff``, with
+the same files as 1.0's, a ``HANDOFF.rst`` that names release 3.0, and
+``spares.txt``. The chip takes every view of 3.0 for a 3.0 copy. The 16
+chains hold 474 or 475 flops each, the 84 spare flops among them, in an
+order of 3.0's own, so the pattern tool must read them from the 3.0 routed
+netlist.
+
+``spares.txt`` lists the 444 spare gates and flops (instance, kind, drive,
+place and a flop's clock leaf) for a later metal change, made as release 1.2
+makes its change on its base: each new gate on the nearest free spare of
+its kind and drive, a new register on a spare flop of a ``clk`` leaf, the
+touched nets routed with every other net held. 3.0 has the uniform mix at
+25 um over its rows and 24 spare flops within 25 um of the register file,
+but not the base's denser groups, which were sized for the 1.1 change that
+3.0 already holds. The spare gates' pins carry their VIA12s in the base, as
+in release 1.2's base.

@@ -1138,3 +1138,170 @@ the base and the removed stubs gone, and ``make check-masks`` finds the
 merged patterns of M1, M8, M9, V7 and V8 equal in the two GDS files. The
 change touches 11 masks, V2 to V6 and M2 to M7; V1 keeps its pattern with
 M1.
+
+Release 3.0: the same function in a smaller outline
+---------------------------------------------------
+
+Release 3.0 is release 1.1's function at 1.0 GHz in a die of at most
+32,000 um2, 15% under the 1.0 die of 37,623 um2, with spare cells. It is a
+new layout of the patched copy's netlist (release 1.1's synthesis) in
+``build/compact``, made by the 1.0 stage scripts with three settings:
+``FLOW_ARRANGEMENT=compact`` (the macros and pins below), ``FLOW_CORE`` of
+191.376 x 153.36 um, and ``FLOW_SPARES`` naming ``flow/spares_compact.tcl``.
+Every other stage setting and repair aim is 1.0's. Without
+``FLOW_ARRANGEMENT`` the floorplan script places the 1.0 arrangement, and
+1.0's floorplan DEF came out byte for byte as before.
+
+Why the 1.0 arrangement can't shrink
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 width is a sum of columns (Outline, above): 16.51 + 77.62 + 16.86 +
+18.5 + 33.25 + 20.5 + 30.0 = 213.23 um. At the aspect limit of 1.3 that
+width needs a core at least 164 um high, so the 1.0 arrangement can lose
+only about 3% of its core by height, whatever the utilization. Its rows are
+nearly empty in places (a density of 0.27 over the rows, the west band and
+the south-east corner almost bare), so the room is there, but it has to come
+out of the width.
+
+Compact arrangement
+~~~~~~~~~~~~~~~~~~~
+
+Each table SRAM row starts and ends with the back of an SRAM: slot 0 alone
+with its pins east, the pairs of slots 1 and 2, 3 and 4, 5 and 6 back to
+back, and slot 7 alone with its pins west. So every one of the four channels
+of a row is faced by two pin edges, and no pin edge faces a row end. Matchers
+0 to 7 stand along the north edge and 8 to 15 along the south edge, slot =
+matcher mod 8, with even slots mirrored (MY, pins east) and odd slots in the
+kit's orientation (R0, pins west). The staging column stands one halo east of
+the north row, both banks stacked from the north edge with their pins east,
+then the frame column of 1.0's width and the DAC, centred on the east edge.
+
+.. code-block:: text
+
+   channel step = 8.36 + 9.0 -> 17.376 um      SRAM and channel on the 48 nm grid, channel 9.016 um
+   table row    = 4 x 17.376 + 3 x 8.496 + 8.36 = 103.352 um
+   width        >= 2 + 103.352 + 2 + 33.25 + 20.5 + 30.0 = 191.102 um
+                -> 191.376 um                   443 steps of 0.432 um
+   height       = 71 rows x 2.16 = 153.36 um   aspect 1.248
+   middle band  = 153.36 - 2 x (42 + 2) = 65.36 um
+   die          = (191.376 + 4.32) x (153.36 + 4.32) = 195.696 x 157.68 um = 30,857 um2
+
+The grid's 0.274 um goes to the frame column, which is 20.75 um from the
+staging column to the DAC. The table rows start one halo (2.016 um on the
+grid) from the west core edge, the staging column at x = 109.536 um, and the
+DAC at x = 163.536 um. With 4,897.8 um2 of cells and 11,730.1 um2 of macros
+the starting utilization is 0.567, 3.0's own figure, which
+``make check-floorplan-compact`` holds to within 0.01 while 1.0's check
+holds 0.46.
+
+The middle band holds the input buffer and gearbox at its west end behind the
+``in_`` pins, the crossbar, rate control, label register and the matchers'
+logic, about 3,450 um2 of cells over 6,884 um2 of rows, a density of 0.50 at
+placement (runs C1 and C2). The plan's table of rows against band density:
+
+====== ================ ========== ============================ ===============
+rows   core height (um) band (um)  band density for 3,600 um2   die area (um2)
+====== ================ ========== ============================ ===============
+69     149.04           61.0       0.56                         30,012
+71     153.36           65.4       0.52                         30,858
+72     155.52           67.5       0.51                         31,280
+73     157.68           69.7       0.49                         31,703
+74     159.84           71.8       0.48                         32,126, over
+====== ================ ========== ============================ ===============
+
+So the layout starts at 71 rows and keeps two rows in hand under the goal.
+The AXI slave and register file take the south-east corner under the staging
+column (about 35 x 54 um), next to the clock pins.
+
+Pins
+~~~~
+
+============ ================================================================ =========
+edge         ports and stretch                                                layer
+============ ================================================================ =========
+west         ``in_*``, within the middle band (y 46.16 to 111.52 um), since    M4
+             the SRAM rows block M1 to M4
+north        ``lbl_*`` over the north row and the staging column (x 0 to       M5
+             142.786 um), ``sgn_*`` over the frame column and the rows above
+             the DAC (x 144.786 um to the east edge)
+south        ``clk`` and ``axi_clk`` just east of the south row's halo (x      M5
+             109.528 to 113.528 um), then ``s_axi_*``, ``frm_strobe``,
+             resets and ``scan_*`` to the east edge
+============ ================================================================ =========
+
+Every input still goes straight to a flip-flop at its pin, and the labels
+keep 1.0's exception. The sign register sits under its pins in the frame
+column.
+
+Judged at placement and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-judge JUDGE_STAGE=...`` reports a stage before the detailed
+route (``scripts/judge_layout.tcl``): a trial global route of a placed
+stage, or the routes of the global route stage, with the overflow by layer
+and the busiest 1% and 5% of the GCells (demand over the tracks that macros,
+the grid and the layer adjustment leave free), cell density at the channel
+mouths, in the middle band, the frame column, the south-east corner and the
+staging SRAMs' pin face, the south matchers' distance from their channel
+mouths, and the slack of the SRAM loop, the gearbox select, the label
+outputs and the sign inputs. A congestion map and the placement picture go
+beside it. The runs record has the figures of each run (C1, C2).
+
+The first plan (run C1) placed and routed without a fault at its cause: the
+overflow over the adjusted capacity at global route was 187 GCell edges, all
+with free tracks (1.0: 106), the busiest 1% of the GCells averaged 1.04 of
+their free tracks, and the router closed with 0 markers. The busiest area is
+the staging SRAMs' pin face and the top of the frame column, where the
+staging data meets the code register and the east end of the labels crosses
+M6 over the staging column. The south matchers' flops stand 19 to 57 um
+from their channel mouths (matcher 9 the farthest), but the SRAM loop kept
+84 ps of setup at placement, so no matcher's logic needed a region. The
+spare check then found C1's flop rule at fault (Spares, below), which run C2
+mended.
+
+Spares
+~~~~~~
+
+The base of release 1.2 had denser groups sized from the remap of the 1.1
+change, which 3.0 has in its RTL. So 3.0 has the uniform mix at the same
+25 um reach, split into gate groups and flop groups, and the register file's
+flops:
+
+===== ====== ======================================================= ==========================================
+type  groups mix                                                     place
+===== ====== ======================================================= ==========================================
+u     24     2 INVx1, 2 INVx3, 2 BUFx4, 2 AND2x2, AND4x1, NOR2x1,    a greedy cover of the core rows from a
+             NAND2x1, 2 AOI22x1, AO22x1, OAI22x1                     2.5 um lattice, each point within 19 um,
+                                                                     anchors 2 um or more from the DAC band
+f     33     2 SDFHx1                                                the same cover from functional ungated
+                                                                     ``clk`` flops with 3 others within 4 um,
+                                                                     then at 23 um for points left over
+r     6      3 SDFHx1                                                the flop places nearest the register
+                                                                     file's decode point, 8 um and 5 um either
+                                                                     side of it, and the idle code register
+===== ====== ======================================================= ==========================================
+
+That is 594 cells of 72.2 um2, 1.47% of the synthesized cell area, all RVT,
+each group with its own TIEHIx1 and TIELOx1. They are made after global
+placement, legalized with every other cell and then fixed, and the tree is
+built after them. A spare flop's place is chosen when it is created: in run
+C1 each uniform group's flops went to the ungated flop nearest the group
+that had the most such flops about it, which left four spare flops with one
+or two functional neighbours, twelve lattice points without a spare flop
+within 25 um, and five spare cells reaching up to 0.37 um into the band in
+front of the DAC pins. Run C2 gave the flops their own cover on functional
+flops with company, and kept every anchor 2 um from the band.
+
+Thirteen of the 493 lattice points, under the DAC in the south-east corner,
+have no functional ungated flop with company within 23 um. A spare flop there
+would stand alone in an empty corner, so those points are held to the gates'
+kinds alone, and the spare check says so. The flops near the register file
+are 24 within 25 um of its decode point, against at least 18.
+``make check-spares-compact`` holds the plan, and ``make
+test-check-spares-compact`` fails on register file groups moved 40 um away,
+a spare flop in an empty corner and a spare gate in the DAC band.
+
+The clock report names the registers at both ends of the ``clk`` window. At
+SS they are a table SRAM (earliest, clocked ahead on purpose) and a
+functional flop, and a spare flop at either end is a miss. At FF a spare
+flop (``spare_f28_SDFHx1_0``) sets the late end, 128.2 ps, within the limit.
