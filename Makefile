@@ -253,9 +253,8 @@ signoff:
 	echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
 
-# Everything that more than one line reads
-signoff-prepare: check-views $(SYNTH_NETLIST) $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/10_final.odb \
-    $(TONE_NETLIST) $(TONE_FLOW)/10_final.odb
+# Everything that more than one line reads (signoff-prepare, at the end of this file, where every
+# folder it names is set)
 
 # One line: its releases' parts one after another, every part run even when an earlier one fails.
 # Make prints a line's output when the line ends; build/signoff-lines/LINE.log shows it as it runs.
@@ -1532,3 +1531,7 @@ equiv-placed-compact: $(TONE_NETLIST)
 signoff-early-compact: $(TONE_NETLIST)
 	$(COMPACT_MAKE) place
 	signoff run signoff/dmfb_compact.toml -j 8 --early $(COMPACT_FLOW)/5_dplace.def --out $(COMPACT_SIGNOFF)-early
+
+# The builds that more than one release line of make signoff reads
+signoff-prepare: check-views $(SYNTH_NETLIST) $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/10_final.odb \
+    $(TONE_NETLIST) $(TONE_FLOW)/10_final.odb
