@@ -217,7 +217,6 @@ SIGNOFF_CONFIG_1.2-base := dmfb_spare
 SIGNOFF_CONFIG_1.2 := dmfb_metal
 SIGNOFF_CONFIG_3.0 := dmfb_compact
 SIGNOFF_JOBS ?= 8
-rparen := )
 VIEWS_CHECK ?= check-views
 
 # Releases that build nothing for each other run side by side, each line in its own order: 1.0 then
@@ -245,13 +244,32 @@ signoff:
 	echo "== signoff-prepare"; $(MAKE) --no-print-directory signoff-prepare || { echo "FAIL  signoff-prepare"; exit 1; }; \
 	$(MAKE) --no-print-directory -k -O -j $(words $(SIGNOFF_ACTIVE_LINES)) $(addprefix signoff-line-,$(SIGNOFF_ACTIVE_LINES)) \
 	  VIEWS_CHECK= || status=1; \
-	for release in $(SIGNOFF_RELEASES); do \
-	  case "$$release" in $(foreach release,$(SIGNOFF_RELEASES),$(release)$(rparen) config=$(SIGNOFF_CONFIG_$(release)) ;;) esac; \
-	  if [ -n "$(filter --record,$(SIGNOFF_ARGS))" ] && [ "$$(grep -c "^$$config," runs/signoff.csv)" -eq 0 ]; then \
-	    echo "FAIL  runs/signoff.csv holds no row of $$config after its recorded run"; status=1; fi; \
-	done; \
+	$(if $(filter --record,$(SIGNOFF_ARGS)),$(MAKE) --no-print-directory check-signoff-rows || status=1;) \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
+
+# After a recorded run, every configuration that it ran must have its rows in the record, since the
+# lines record side by side. The bad case is a copy of the record without release 3.0's rows.
+SIGNOFF_CSV ?= runs/signoff.csv
+.PHONY: check-signoff-rows test-check-signoff-rows
+check-signoff-rows:
+	@status=0; \
+	for config in $(foreach release,$(SIGNOFF_RELEASES),$(SIGNOFF_CONFIG_$(release))); do \
+	  rows=$$(grep -c "^$$config," $(SIGNOFF_CSV)); \
+	  if [ "$$rows" -eq 0 ]; then echo "FAIL  $(SIGNOFF_CSV) holds no row of $$config"; status=1; \
+	  else echo "PASS  $(SIGNOFF_CSV) holds $$rows rows of $$config"; fi; \
+	done; \
+	exit $$status
+test-check-signoff-rows:
+	@mkdir -p build/signoff-rows-bad
+	@grep -v '^dmfb_compact,' $(SIGNOFF_CSV) > build/signoff-rows-bad/signoff.csv
+	@if $(MAKE) --no-print-directory check-signoff-rows SIGNOFF_CSV=build/signoff-rows-bad/signoff.csv \
+	  > build/signoff-rows-bad/check.log 2>&1; then cat build/signoff-rows-bad/check.log; \
+	  echo "FAIL  the row check passed a record without dmfb_compact"; exit 1; fi
+	@grep '^FAIL' build/signoff-rows-bad/check.log
+	@grep -q '^FAIL .* no row of dmfb_compact$$' build/signoff-rows-bad/check.log \
+	  || { echo "FAIL  the row check did not name dmfb_compact"; exit 1; }
+	@echo "PASS  the row check fails on a record without release 3.0's rows"
 
 # Everything that more than one line reads (signoff-prepare, at the end of this file, where every
 # folder it names is set)
@@ -668,7 +686,8 @@ ci-build: test-model signoff-sources place gate-checks test-gate-checks check-fl
     test-handoff-sdc test-handoff-views \
     signoff-sources-tone tone-src test-tone-swap \
     signoff-sources-fast fast-place gate-checks-fast check-floorplan-fast test-check-floorplan-fast equiv-placed-fast \
-    spare-place gate-checks-spare check-spares-placed test-check-spares-placed test-check-wiring test-check-dac-pins
+    spare-place gate-checks-spare check-spares-placed test-check-spares-placed test-check-wiring test-check-dac-pins \
+    test-check-signoff-rows
 
 # Release 3.0 through detailed placement with its spares, gate checks, floorplan and spare checks with
 # their bad cases, equivalence of the placed netlist and the early sign-off, one after another beside
