@@ -231,6 +231,14 @@ SIGNOFF_THREADS_1.0+1.1 := 4
 SIGNOFF_THREADS_2.0 := 4
 SIGNOFF_THREADS_1.2-base+1.2 := 4
 SIGNOFF_THREADS_3.0 := 3
+# Memory, not threads, bounds how many sign-off runs can share the machine: with four at once, two
+# of their routing checks were killed for memory (run S13). So the lines share two locks, and at
+# most two sign-off runs go at a time; the layout stages and own checks of all four lines go on.
+SIGNOFF_LOCK_1.0+1.1 := a
+SIGNOFF_LOCK_2.0 := a
+SIGNOFF_LOCK_1.2-base+1.2 := b
+SIGNOFF_LOCK_3.0 := b
+SIGNOFF_SERIAL ?=
 SIGNOFF_CORES := $(shell nproc)
 signoff_line_releases = $(strip $(foreach release,$(subst +, ,$(1)),$(filter $(release),$(SIGNOFF_RELEASES))))
 SIGNOFF_ACTIVE_LINES := $(strip $(foreach line,$(SIGNOFF_LINES),$(if $(call signoff_line_releases,$(line)),$(line))))
@@ -283,13 +291,14 @@ signoff-line-%:
 	  echo "== $$part $$(date +%H:%M:%S)"; \
 	  $(MAKE) --no-print-directory $$part PNR_THREADS=$(SIGNOFF_THREADS_$*) THREADS=$(SIGNOFF_THREADS_$*) \
 	    SIGNOFF_JOBS=$(SIGNOFF_THREADS_$*) SCAN_THREADS=$(SIGNOFF_THREADS_$*) SIM_THREADS=2 \
+	    SIGNOFF_SERIAL="flock $(abspath build/signoff-lines)/signoff-$(SIGNOFF_LOCK_$*).lock" \
 	    || { echo "FAIL  $$part"; status=1; }; \
 	done; \
 	echo "line $* ends $$(date +%H:%M:%S), exit $$status"; exit $$status; } 2>&1 | tee build/signoff-lines/$*.log; \
 	exit $${PIPESTATUS[0]}
 
 signoff-run: $(FLOW_BUILD)/10_final.def $(GDS_FILE) $(VIEWS_CHECK)
-	signoff run signoff/dmfb.toml -j $(SIGNOFF_JOBS) --out build/signoff $(SIGNOFF_ARGS)
+	$(SIGNOFF_SERIAL) signoff run signoff/dmfb.toml -j $(SIGNOFF_JOBS) --out build/signoff $(SIGNOFF_ARGS)
 
 own-checks: $(OWN_CHECKS)
 
@@ -752,7 +761,7 @@ $(TONE_GDS): $(STAMPS)/tone_gds.sha256
 tone: $(TONE_GDS) $(TONE_NETLIST)
 
 signoff-tone-run: $(TONE_GDS) $(TONE_NETLIST) $(VIEWS_CHECK)
-	signoff run signoff/dmfb_tone.toml -j $(SIGNOFF_JOBS) --out $(TONE_SIGNOFF) $(SIGNOFF_ARGS)
+	$(SIGNOFF_SERIAL) signoff run signoff/dmfb_tone.toml -j $(SIGNOFF_JOBS) --out $(TONE_SIGNOFF) $(SIGNOFF_ARGS)
 
 signoff-sources-tone: $(TONE_DESIGN)
 	signoff run signoff/dmfb_tone.toml -j 8 --only lock,design,bench --out $(TONE_SIGNOFF)-sources
@@ -861,7 +870,7 @@ FAST_TESTS := $(SIM_TESTS) tone
 
 signoff-fast-run: $(FAST_DESIGN) $(FAST_PINS) $(VIEWS_CHECK)
 	$(FAST_MAKE) gds synth
-	signoff run signoff/dmfb_fast.toml -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF) $(SIGNOFF_ARGS)
+	$(SIGNOFF_SERIAL) signoff run signoff/dmfb_fast.toml -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF) $(SIGNOFF_ARGS)
 
 signoff-sources-fast: $(FAST_DESIGN)
 	signoff run signoff/dmfb_fast.toml -j 8 --only lock,design,bench --out $(FAST_SIGNOFF)-sources
@@ -999,7 +1008,7 @@ SPARE_SIGNOFF_REPORT ?= $(SPARE_SIGNOFF)/report.json
 
 signoff-spare-run: $(SPARE_PINS) $(VIEWS_CHECK)
 	$(SPARE_MAKE) gds
-	signoff run signoff/dmfb_spare.toml -j $(SIGNOFF_JOBS) --out $(SPARE_SIGNOFF) $(SIGNOFF_ARGS)
+	$(SIGNOFF_SERIAL) signoff run signoff/dmfb_spare.toml -j $(SIGNOFF_JOBS) --out $(SPARE_SIGNOFF) $(SIGNOFF_ARGS)
 
 # Constraints and taps of the base on its placed design, and the gate checks
 signoff-early-spare: $(SPARE_PINS)
@@ -1186,7 +1195,7 @@ METAL_SIGNOFF := build/signoff-metal
 METAL_SIGNOFF_REPORT ?= $(METAL_SIGNOFF)/report.json
 
 signoff-metal-run: $(METAL_GDS) $(TONE_NETLIST) $(VIEWS_CHECK)
-	signoff run signoff/dmfb_metal.toml -j $(SIGNOFF_JOBS) --out $(METAL_SIGNOFF) $(SIGNOFF_ARGS)
+	$(SIGNOFF_SERIAL) signoff run signoff/dmfb_metal.toml -j $(SIGNOFF_JOBS) --out $(METAL_SIGNOFF) $(SIGNOFF_ARGS)
 
 signoff-sources-metal: $(TONE_DESIGN)
 	signoff run signoff/dmfb_metal.toml -j 8 --only lock,design,bench --out $(METAL_SIGNOFF)-sources
@@ -1401,7 +1410,7 @@ COMPACT_SIGNOFF := build/signoff-compact
 COMPACT_SIGNOFF_REPORT ?= $(COMPACT_SIGNOFF)/report.json
 signoff-compact-run: $(TONE_NETLIST) $(VIEWS_CHECK)
 	$(COMPACT_MAKE) gds
-	signoff run signoff/dmfb_compact.toml -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF) $(SIGNOFF_ARGS)
+	$(SIGNOFF_SERIAL) signoff run signoff/dmfb_compact.toml -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF) $(SIGNOFF_ARGS)
 
 # Own checks of release 3.0: those of releases 1.0 and 1.1 on its layout and the patched copy. The
 # clock report also names the registers at both ends of the clk window, and a spare flop there is a
