@@ -13,6 +13,20 @@ dmfb,setup_slack_ns,0.149879
 dmfb,synth_cells,32964
 dmfb,timed_endpoints,35286
 dmfb,wire_length_um,405640
+dmfb_compact,bench_symbols_per_matcher_cycle,8
+dmfb_compact,cell_area_um2,6026.79
+dmfb_compact,core_area_um2,29349.4
+dmfb_compact,die_area_um2,30857.3
+dmfb_compact,excepted_endpoints,8
+dmfb_compact,exceptions,6
+dmfb_compact,hold_slack_ns,0.008384
+dmfb_compact,max_delays_ns,3
+dmfb_compact,period_ns,1
+dmfb_compact,power_mw,162.159
+dmfb_compact,setup_slack_ns,0.157276
+dmfb_compact,synth_cells,33048
+dmfb_compact,timed_endpoints,35490
+dmfb_compact,wire_length_um,392650
 dmfb_fast,bench_symbols_per_matcher_cycle,8
 dmfb_fast,cell_area_um2,5926.25
 dmfb_fast,core_area_um2,35955

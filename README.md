@@ -7,15 +7,16 @@ sends the labels to the chip's FEC encoder, merges the returned signs with
 pilots and a subframe header, and drives 128 DAC codes per cycle into the
 converter team's DAC front-end macro. It is one flat level in ASAP7 at
 1.0 GHz, with 16 table SRAMs, 2 staging SRAMs and the DAC macro. Release
-2.0 is its 1.2 GHz grade in the same outline, and release 1.2 a 1.0 GHz
+2.0 is its 1.2 GHz grade in the same outline, release 1.2 a 1.0 GHz
 layout with spare cells, on which release 1.1's function is made in metal
-only.
+only, and release 3.0 release 1.1's function with spare cells in a die 18%
+smaller.
 
 <img src="doc/images/routed.png" width="480" alt="dmfb after routing">
 
 *Routed layout of release 1.0 (runs S7 and S8), drawn by `flow/picture.tcl`: table SRAM pairs
 in a north and a south row, staging SRAMs north-east, the DAC macro on the
-east edge. The placement alone is in `doc/images/placed.png`, and the routed layout of release 1.1, the same layout with the ECO, in `doc/images/routed_1_1.png` (drawn from the layout of 003b607, which run S9 rebuilt), that of release 2.0 in `doc/images/routed_2_0.png` (run F5), and that of release 1.2 in `doc/images/routed_1_2.png` (run V6, the layout that run S12 rebuilt byte for byte).*
+east edge. The placement alone is in `doc/images/placed.png`, and the routed layout of release 1.1, the same layout with the ECO, in `doc/images/routed_1_1.png` (drawn from the layout of 003b607, which run S9 rebuilt), that of release 2.0 in `doc/images/routed_2_0.png` (run F5), that of release 1.2 in `doc/images/routed_1_2.png` (run V6, the layout that run S12 rebuilt byte for byte), that of release 3.0 in `doc/images/routed_3_0.png` at the scale of this picture (run C2, the layout that run S13 rebuilt), and the 1.2 base with its spare groups and the spares that release 1.2 uses in `doc/spares_1_2_base.png` (`make picture-spares`).*
 
 **Release 1.0 is commit a95e44e. dmfb is not signed off.** The release run
 S8, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
@@ -133,6 +134,54 @@ S11, commit da59177) kept the base layers of a base without spare pin vias
 (run B3) and failed the frozen check's M1 hold (V1 to V5 in the runs
 record); its layouts are superseded by those of S12.
 
+**Release 3.0 is commit e441158, rebuilt and recorded from a clean checkout
+in run S13 (the commits after it change the records, CI's checks and how many
+sign-off runs `make signoff` lets go at once, not the layouts). It is not
+signed off either, for the command's mutant fault alone.** It is release 1.1's function (the frozen RTL with
+`eco/idle_odd.patch` applied to a copy, synthesized as for 1.1) placed and
+routed again at 1.0 GHz for the chip team's cost-down part, in a die of
+30,857 um2 against a goal of at most 32,000 (1.0: 37,623), with new pins on
+the same edges and spare cells (see the physical design notes and the
+integration notes, Release 3.0). The 1.0 arrangement can't shrink, since
+its width is a sum of columns and the aspect limit then holds its height,
+so the table SRAM rows now start and end with an SRAM's back (four channels
+a row, each faced by two pin edges), the input logic sits in the west end of
+the middle band, and the staging column stands straight east of the north
+row: a core of 191.376 x 153.36 um (71 rows, aspect 1.248, starting
+utilization 0.567, 3.0's own figure). It is built in `build/compact` by the
+1.0 stage scripts with three settings (`FLOW_ARRANGEMENT=compact`, the core
+and `flow/spares_compact.tcl`), and signed off by `signoff/dmfb_compact.toml`
+over its own locked limits. Judged at placement and global route, the first
+plan (run C1) had no fault of placement or congestion, and the spare check
+made the flops' rule change (C2): each spare flop now stands among
+functional flops of ungated `clk` leaves. No RTL change was needed. Run S13
+rebuilt the five earlier configurations with their recorded figures
+unchanged (their layouts equal S12's byte for byte) and gave SIGNOFF OPEN
+for 1.1, 2.0, 1.2 and 3.0, each on its `mutants` tool row alone. For 1.0
+and the 1.2 base it gave SIGNOFF FAIL on `routing` alone, because with four
+sign-off runs at once the machine ran out of memory and two router
+processes of that check were killed; run again alone in S13's build folder,
+both routing checks passed, so those two are OPEN on `mutants` alone by two
+runs. Every own check and hand-off of all six releases passed.
+
+| figure (run S13) | 1.0 (a95e44e layout) | 3.0 (e441158) |
+|---|---|---|
+| function | release 1.0 | release 1.1 |
+| die, core | 217.728 x 172.8 um (37,623 um2), 213.408 x 168.48 um | 195.696 x 157.68 um (30,857 um2), 191.376 x 153.36 um |
+| starting and placed utilization | 46.2%, 49.0% | 56.7%, 60.0% |
+| cells after synthesis, placed and routed (fill aside) | 32,964, 38,584 | 33,048, 39,475 (594 spares) |
+| cell area placed and routed | 5,926 um2 | 6,027 um2 (72.2 um2 of spares) |
+| setup slack at SS, TT, FF | +149.9, +255.6, +293.8 ps | +157.3, +251.3, +296.4 ps |
+| hold slack at SS, TT, FF | +35.5, +20.8, +12.9 ps | +25.2, +16.4, +8.4 ps |
+| clk insertion and skew at SS (clock report) | 218.6 ps, 61.0 ps | 213.2 ps, 68.8 ps (206.3 and 56.5 without spares, run C3) |
+| DAC capture point at SS | 194.8 ps in [157.6, 218.6] | 191.9 ps in [144.4, 213.2] |
+| static drop, rail and DAC pins | 1.19% | 1.18% |
+| power at TT | 162.0 mW | 162.2 mW |
+| wire length | 405,640 um | 392,650 um |
+| global route overflow over the adjusted capacity | 106 edges, all with free tracks | 146 edges, all with free tracks |
+| layout flow to GDS (8 threads) | 2 min 7 s | about 5 min (C2) |
+| DRC beyond the stock rules | 0 in 5 draws | 0 in 5 draws, 132 of 275 signal windows (runs C2, D13) |
+
 The RTL is frozen as committed in 3a162ec, with one later change: the keep
 attribute on the DAC front-end instance (44f9739), made for the sign-off RTL
 comparison. Later RTL changes need a reason from a report, a review or a
@@ -205,8 +254,27 @@ since run V6: the base carries the spare gates' pin vias (run V4), the
 metal route reaches every rewired pin at its base via through a copy of its
 cell's master, and sign-off finds 0 changes on M1 (run S12).
 
+Closed in release 3.0: the compact outline derived in the physical design
+notes and built as a flow setting (1.0's floorplan DEF unchanged), its pins
+by interface, its floorplan check and bad case, the judgement report at
+placement and global route (runs C1 and C2), the uniform spares with flops
+among functional ungated flops and their check and bad case, the clock
+report's names of the window's ends, the full flow and sign-off of
+`dmfb_compact` with every own check of 1.0 and 1.1, its hand-off, its CI
+steps, and `make signoff` with its release lines side by side. Of release
+1.2's loose ends, the last six DRC draws ran (run D12), and the picture of
+the base with its spares is in `doc/spares_1_2_base.png`.
+
 Open:
 
+- `dmfb_compact:mutants` (tool): the same fault as `dmfb:mutants` below, in
+  3.0's own sign-off log. The stand-in on the patched copy under the 3.0
+  configuration (`make mutants-standin-compact`) catches every mutant of its
+  draw.
+- `compact_drc_windows`: the five DRC draws of 3.0 (runs C2 and D13)
+  checked 132 of the 275 windows that hold signal wiring, and 136 of the
+  die's 320, all passing. The 143 unchecked ones are listed in
+  `signoff/pending`.
 - `dmfb_spare:mutants` and `dmfb_metal:mutants` (tool): the same fault as
   `dmfb:mutants` below, in each configuration's own log. The stand-ins run
   as `make mutants-standin-spare` (1.0's RTL) and `make
@@ -214,11 +282,10 @@ Open:
 - `spare_drc_windows`: the six DRC draws of the base (runs S12 and D10)
   checked 178 of the 352 windows that hold signal wiring, all passing. The
   174 unchecked ones are listed in `signoff/pending`.
-- `metal_drc_windows`: six DRC draws of release 1.2 (runs S12 and D11)
-  checked 48 of the 59 windows that its routed nets and used spares reach,
-  all passing. The plan allows twelve; the other six were not run for lack
-  of session time, and by the windows that the same seeds drew before they
-  would add 3. The 11 unchecked ones are listed in `signoff/pending`.
+- `metal_drc_windows`: the twelve DRC draws that the plan allows for
+  release 1.2 (runs S12, D11 and D12) checked 51 of the 59 windows that its
+  routed nets and used spares reach, all passing. The 8 unchecked ones are
+  listed in `signoff/pending`.
 - `dmfb_fast:mutants` (tool): the same fault as `dmfb:mutants` below, in
   the grade's own sign-off log. The stand-in on the grade's copy
   (`make mutants-standin-fast`, run M6) catches 30 of 30 mutants and 20 of
@@ -266,6 +333,28 @@ Open:
   doubled width in a trial.
 
 Weaknesses found along the way and not settled:
+
+- Release 3.0's hold slack at FF is +8.4 ps in sign-off, 4.5 ps below
+  1.0's, and the chip's flat timing can read it 4 to 6 ps worse, as the
+  integration notes say.
+- Thirteen of 3.0's 493 spare lattice points, in the corner under the DAC,
+  have no functional ungated flop with company within 23 um. A spare flop
+  there would stand alone in an empty corner, so those points have the
+  gates' kinds within 25 um but no spare flop; the spare check names them.
+- At FF a spare flop of 3.0 (`spare_f28_SDFHx1_0`) sets the late end of
+  the `clk` window, 128.2 ps; the plan's rule judges the ends at SS only.
+- 3.0's clk skew at SS is 68.8 ps against the limit of 80, 12.3 ps of it from
+  the spares (run C3), and its labels at the east end of their stretch cross
+  the staging column on M6, the busiest area of the layout at global route.
+- `make signoff` runs its release lines at 3 or 4 threads where every
+  earlier record ran at 8. Run P1 found the netlists and layouts equal at 3,
+  4 and 8 threads, and S13's layouts equal S12's; a tool version that breaks
+  that would show as changed figures in the record check.
+- The memory limit of two sign-off runs at a time (ce5760d) comes from S13's
+  failure with four, and has not been through a whole release run.
+- In `make signoff` the four lines record their figures into
+  `runs/signoff.csv` side by side. The target checks afterwards that every
+  configuration it ran has its rows there, and fails otherwise.
 
 - The base's setup slack at SS is +134.6 ps, 15.3 ps below 1.0's; its hold
   at FF is +13.5 ps against +12.9. Its DAC code pins lose 4.2 ps of setup at
@@ -351,14 +440,19 @@ equivalence of its placed netlist, and `signoff run --early` on its placed
 DEF. For release 1.2 it builds the base through detailed placement with its
 spares and gate checks, runs the spare check and its bad case on the placed
 base, and the bad cases of the wiring check (a routed excerpt of the base)
-and of the DAC pin comparison. The builds and their checks run one after
-another, and then the five sign-off runs that only read what is built (the
-early sign-off of 1.0 and 2.0 and the three mutant stand-ins) run side by
-side. Timed alone from a clean clone, run as CI runs it (`.ci/run` with an
+and of the DAC pin comparison. For release 3.0 it builds the compact layout
+through detailed placement with its spares and gate checks, and runs its
+floorplan check and spare check with their bad cases, equivalence of its
+placed netlist and `signoff run --early` on its placed DEF. The builds and
+their checks run one after another, and then the five sign-off runs that
+only read what is built (the early sign-off of 1.0 and 2.0 and the three
+mutant stand-ins) run side by side with the 3.0 steps. Timed alone from a clean clone, run as CI runs it (`.ci/run` with an
 empty HOME), it took 26 minutes 49 seconds with every step in a row (at f3b2483),
 and 14 minutes 7 seconds with the sign-off runs side by side (at 953d0c3). Before the 1.2 steps it took 10
 minutes 37 seconds. At f4d6eb1 it took 19 minutes 27 seconds (exit 0), with the release run S12 and
-four DRC draws on the machine at the same time.
+four DRC draws on the machine at the same time. At d7cf516, with the 3.0
+steps, it took 26 minutes 17 seconds (exit 0) while the release run S13
+shared the machine; it was not timed alone.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 sign-off command and then the project's own checks of what it doesn't
@@ -379,13 +473,33 @@ comparison with 1.0 and the spare check with their bad cases, and makes
 release 1.2 in `build/metal` and runs `signoff/dmfb_metal.toml` with 1.1's
 own checks, the wiring check, the mask check and the list of spares left,
 writing their views into `build/spare/handoff` and `build/metal/handoff`.
+Then it builds release 3.0 in `build/compact` and runs
+`signoff/dmfb_compact.toml` with 1.1's own checks on it, the clock report's
+spare rule, the compact floorplan and spare checks with their bad cases,
+writing its views and spare list into `build/compact/handoff`.
 `make signoff SIGNOFF_ARGS=--record` also records the figures in
-`runs/signoff.csv`. For all five releases it took 3 hours 53 minutes on 8 threads
-(run S12; S11: 3 hours 50 minutes), with DRC draws and CI sharing the machine's 15 cores for much of
-it; the three earlier releases alone took 59 minutes 51 seconds (run
-S10). A working run can judge fewer releases, in
-the order their builds need: `make signoff SIGNOFF_RELEASES="1.2-base 1.2"`
-(the names are 1.0, 1.1, 2.0, 1.2-base and 1.2). The 1.2 DRC draws beyond
+`runs/signoff.csv`.
+
+The releases run in four lines side by side, each in its own order: 1.0
+then 1.1, 2.0, the 1.2 base then 1.2, and 3.0. The builds that several lines
+read come first (the DAC views, 1.0's synthesis and layout, the patched
+copy's synthesis and the 1.1 layout, about 5 minutes). The lines take 4, 4, 4
+and 3 threads, 15 in all on the machine's 15 cores, for their layout stages,
+synthesis and sign-off runs; the tools give the same netlists and layouts at
+any thread count (run P1). Each line's output goes to
+`build/signoff-lines` as it runs. For all six releases it took 2 hours 59
+minutes (run S13), with CI and DRC draws on the machine for its first hour.
+In S13 four sign-off runs at once ran the machine out of memory, and the
+routing checks of 1.0 and the 1.2 base were killed; they passed when run
+again alone, and `make signoff` now runs at most two sign-off runs at a
+time (ce5760d), which no whole release run has exercised yet. Run in a row on 8 threads, the five releases before 3.0 took 3
+hours 53 minutes (run S12). A working run can judge fewer releases:
+`make signoff SIGNOFF_RELEASES="1.2-base 1.2"` (the names are 1.0, 1.1,
+2.0, 1.2-base, 1.2 and 3.0). The 3.0 DRC draws beyond sign-off's own are `signoff run
+signoff/dmfb_compact.toml --only drc --seed N`, one folder each, measured
+by `scripts/drc_windows.py --windows 320 --die 195.696 157.68` against the
+windows that `scripts/eco_windows.py --all-nets` finds with the same grid
+(run D13). The 1.2 DRC draws beyond
 sign-off's own are `signoff run signoff/dmfb_spare.toml --only drc --seed N`
 and the same with `signoff/dmfb_metal.toml`, one folder each, measured by
 `scripts/drc_windows.py` against the windows that `scripts/eco_windows.py`
@@ -398,8 +512,9 @@ folder each, measured by `scripts/drc_windows.py --eco` (run T1).
 
 `make handoff` writes the views of the releases, 1.0's in
 `build/handoff`, 1.1's from the ECO database in `build/tone/handoff`,
-2.0's in `build/fast/handoff` and 1.2's base and metal change in
-`build/spare/handoff` and `build/metal/handoff`, each of the last two with
+2.0's in `build/fast/handoff`, 1.2's base and metal change in
+`build/spare/handoff` and `build/metal/handoff`, and 3.0's in
+`build/compact/handoff`, each of the last three with
 `spares.txt`, the spares still free: the GDS, the LEF abstract, Liberty at SS, TT and FF,
 the netlist, SPEF, a standalone SDC of each mode at each corner, the
 macros' views and models, and `HANDOFF.rst`, which says where each file came
