@@ -471,7 +471,7 @@ the macro area were found sound. The rows keep the review's own ids.
        it holds 1.0 to 0.46.
      - ``make check-floorplan-compact`` (utilization 0.567 within 0.01,
        die 30,858 um2 at most 32,000) and ``make
-       test-check-floorplan-compact`` (runs C2 and S13).
+       test-check-floorplan-compact`` (runs C2, S13 and S14).
    * - A2
      - The width was off the 0.432 um grid and the headroom was not stated,
        so every fix that the plan allowed grew the die past a 31,000 um2
@@ -513,4 +513,4 @@ the macro area were found sound. The rows keep the review's own ids.
        functional ungated flops within 5 um of every spare flop) and its bad
        case, which fails on a spare flop moved into an empty corner; ``make
        clock-report-compact`` (at SS a table SRAM and a functional flop set
-       the ends, runs C2 and S13).
+       the ends, runs C2, S13 and S14).

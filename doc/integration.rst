@@ -756,7 +756,7 @@ stays on the edge that 1.0 gives its interface but at a new place. The
 chip's floorplan takes the LEF abstract of 3.0 for the new slot
 (``build/compact/handoff/dmfb.lef``), with its supply pins on M9 as before.
 The figures below are from the clock report and sign-off of the layout that
-run S13 rebuilt.
+runs S13 and S14 rebuilt.
 
 Pins
 ~~~~

@@ -16,7 +16,7 @@ smaller.
 
 *Routed layout of release 1.0 (runs S7 and S8), drawn by `flow/picture.tcl`: table SRAM pairs
 in a north and a south row, staging SRAMs north-east, the DAC macro on the
-east edge. The placement alone is in `doc/images/placed.png`, and the routed layout of release 1.1, the same layout with the ECO, in `doc/images/routed_1_1.png` (drawn from the layout of 003b607, which run S9 rebuilt), that of release 2.0 in `doc/images/routed_2_0.png` (run F5), that of release 1.2 in `doc/images/routed_1_2.png` (run V6, the layout that run S12 rebuilt byte for byte), that of release 3.0 in `doc/images/routed_3_0.png` at the scale of this picture (run C2, the layout that run S13 rebuilt), and the 1.2 base with its spare groups and the spares that release 1.2 uses in `doc/spares_1_2_base.png` (`make picture-spares`).*
+east edge. The placement alone is in `doc/images/placed.png`, and the routed layout of release 1.1, the same layout with the ECO, in `doc/images/routed_1_1.png` (drawn from the layout of 003b607, which run S9 rebuilt), that of release 2.0 in `doc/images/routed_2_0.png` (run F5), that of release 1.2 in `doc/images/routed_1_2.png` (run V6, the layout that run S12 rebuilt byte for byte), that of release 3.0 in `doc/images/routed_3_0.png` at the scale of this picture (run C2, the layout that runs S13 and S14 rebuilt), and the 1.2 base with its spare groups and the spares that release 1.2 uses in `doc/spares_1_2_base.png` (`make picture-spares`).*
 
 **Release 1.0 is commit a95e44e. dmfb is not signed off.** The release run
 S8, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
@@ -134,10 +134,12 @@ S11, commit da59177) kept the base layers of a base without spare pin vias
 (run B3) and failed the frozen check's M1 hold (V1 to V5 in the runs
 record); its layouts are superseded by those of S12.
 
-**Release 3.0 is commit e441158, rebuilt and recorded from a clean checkout
-in run S13 (the commits after it change the records, CI's checks and how many
-sign-off runs `make signoff` lets go at once, not the layouts). It is not
-signed off either, for the command's mutant fault alone.** It is release 1.1's function (the frozen RTL with
+**Release 3.0 is commit a89d639, rebuilt and recorded from a clean checkout
+in run S14. Its netlists, layouts and sign-off inputs are those of e441158,
+where it was first built and recorded (run S13); the commits after e441158
+change the records, CI's checks and how many sign-off runs `make signoff`
+lets go at once. It is not signed off either, for the command's mutant fault
+alone.** It is release 1.1's function (the frozen RTL with
 `eco/idle_odd.patch` applied to a copy, synthesized as for 1.1) placed and
 routed again at 1.0 GHz for the chip team's cost-down part, in a die of
 30,857 um2 against a goal of at most 32,000 (1.0: 37,623), with new pins on
@@ -154,17 +156,20 @@ and `flow/spares_compact.tcl`), and signed off by `signoff/dmfb_compact.toml`
 over its own locked limits. Judged at placement and global route, the first
 plan (run C1) had no fault of placement or congestion, and the spare check
 made the flops' rule change (C2): each spare flop now stands among
-functional flops of ungated `clk` leaves. No RTL change was needed. Run S13
-rebuilt the five earlier configurations with their recorded figures
-unchanged (their layouts equal S12's byte for byte) and gave SIGNOFF OPEN
-for 1.1, 2.0, 1.2 and 3.0, each on its `mutants` tool row alone. For 1.0
-and the 1.2 base it gave SIGNOFF FAIL on `routing` alone, because with four
-sign-off runs at once the machine ran out of memory and two router
-processes of that check were killed; run again alone in S13's build folder,
-both routing checks passed, so those two are OPEN on `mutants` alone by two
-runs. Every own check and hand-off of all six releases passed.
+functional flops of ungated `clk` leaves. No RTL change was needed. Run S14
+(`make signoff SIGNOFF_ARGS=--record` from a clean clone of a89d639, exit 0
+in 3 h 3 min 44 s with nothing else on the machine) rebuilt the five earlier
+configurations with their recorded figures unchanged (`runs/signoff.csv`
+unchanged, and every final DEF equal to S13's byte for byte, date lines
+aside) and gave SIGNOFF OPEN for all six configurations (1.0, 1.1, 2.0, the
+1.2 base, 1.2 and 3.0), each on its `mutants` tool row alone. Every own
+check and hand-off of all six releases passed. The run before it, S13 (of
+e441158), lost the routing checks of 1.0 and the 1.2 base when four sign-off
+runs at once ran the machine out of memory; `make signoff` has since let at
+most two go at a time, and in S14 the memory in use peaked at 29.6 GB of the
+machine's 47 (sampled every 30 s).
 
-| figure (run S13) | 1.0 (a95e44e layout) | 3.0 (e441158) |
+| figure (runs S13 and S14) | 1.0 (a95e44e layout) | 3.0 (a89d639, the e441158 layout) |
 |---|---|---|
 | function | release 1.0 | release 1.1 |
 | die, core | 217.728 x 172.8 um (37,623 um2), 213.408 x 168.48 um | 195.696 x 157.68 um (30,857 um2), 191.376 x 153.36 um |
@@ -261,7 +266,9 @@ placement and global route (runs C1 and C2), the uniform spares with flops
 among functional ungated flops and their check and bad case, the clock
 report's names of the window's ends, the full flow and sign-off of
 `dmfb_compact` with every own check of 1.0 and 1.1, its hand-off, its CI
-steps, and `make signoff` with its release lines side by side. Of release
+steps, and `make signoff` with its release lines side by side, whose whole
+release run S14 exited 0 with every configuration OPEN on its `mutants` tool
+row alone. Of release
 1.2's loose ends, the last six DRC draws ran (run D12), and the picture of
 the base with its spares is in `doc/spares_1_2_base.png`.
 
@@ -348,10 +355,14 @@ Weaknesses found along the way and not settled:
   the staging column on M6, the busiest area of the layout at global route.
 - `make signoff` runs its release lines at 3 or 4 threads where every
   earlier record ran at 8. Run P1 found the netlists and layouts equal at 3,
-  4 and 8 threads, and S13's layouts equal S12's; a tool version that breaks
+  4 and 8 threads, S13's layouts equal S12's and S14's equal S13's; a tool version that breaks
   that would show as changed figures in the record check.
 - The memory limit of two sign-off runs at a time (ce5760d) comes from S13's
-  failure with four, and has not been through a whole release run.
+  failure with four. Run S14 went through whole with it at a peak of 29.6
+  GB, but the limit is set by count, not by the memory free: a machine with
+  much less memory than 47 GB would need every line on one lock (the
+  `SIGNOFF_LOCK_` variables of the Makefile, for example
+  `make signoff SIGNOFF_LOCK_2.0=b SIGNOFF_LOCK_1.0+1.1=b`).
 - In `make signoff` the four lines record their figures into
   `runs/signoff.csv` side by side. The target checks afterwards that every
   configuration it ran has its rows there, and fails otherwise.
@@ -452,7 +463,9 @@ and 14 minutes 7 seconds with the sign-off runs side by side (at 953d0c3). Befor
 minutes 37 seconds. At f4d6eb1 it took 19 minutes 27 seconds (exit 0), with the release run S12 and
 four DRC draws on the machine at the same time. At d7cf516, with the 3.0
 steps, it took 26 minutes 17 seconds (exit 0) while the release run S13
-shared the machine; it was not timed alone.
+shared the machine. The CI run of the landing at a89d639, made after the
+session's stop had ended every run of the project, passed in 1,195 s (19
+minutes 55 seconds), as the issue tracker reports it.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 sign-off command and then the project's own checks of what it doesn't
@@ -487,12 +500,17 @@ copy's synthesis and the 1.1 layout, about 5 minutes). The lines take 4, 4, 4
 and 3 threads, 15 in all on the machine's 15 cores, for their layout stages,
 synthesis and sign-off runs; the tools give the same netlists and layouts at
 any thread count (run P1). Each line's output goes to
-`build/signoff-lines` as it runs. For all six releases it took 2 hours 59
-minutes (run S13), with CI and DRC draws on the machine for its first hour.
-In S13 four sign-off runs at once ran the machine out of memory, and the
-routing checks of 1.0 and the 1.2 base were killed; they passed when run
-again alone, and `make signoff` now runs at most two sign-off runs at a
-time (ce5760d), which no whole release run has exercised yet. Run in a row on 8 threads, the five releases before 3.0 took 3
+`build/signoff-lines` as it runs. The sign-off runs take
+two locks in `build/signoff-lines`, shared by the lines in pairs (1.0 and
+1.1 with 2.0; the 1.2 base and 1.2 with 3.0), so that at most two run at a
+time (ce5760d): one router process of the routing check takes 7 to 8 GB,
+and in run S13 four sign-off runs at once ran the machine's 47 GB out of
+memory, so that the routing checks of 1.0 and the 1.2 base were killed
+(they passed when run again alone). For all six releases `make signoff`
+took 3 hours 3 minutes 44 seconds with two sign-off runs at a time and
+nothing else on the machine (run S14, exit 0, memory in use at most 29.6
+GB), and 2 hours 59 minutes with four at a time (run S13, with CI and DRC
+draws on the machine for its first hour). Run in a row on 8 threads, the five releases before 3.0 took 3
 hours 53 minutes (run S12). A working run can judge fewer releases:
 `make signoff SIGNOFF_RELEASES="1.2-base 1.2"` (the names are 1.0, 1.1,
 2.0, 1.2-base, 1.2 and 3.0). The 3.0 DRC draws beyond sign-off's own are `signoff run
