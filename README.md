@@ -185,7 +185,7 @@ machine's 47 (sampled every 30 s).
 | wire length | 405,640 um | 392,650 um |
 | global route overflow over the adjusted capacity | 106 edges, all with free tracks | 146 edges, all with free tracks |
 | layout flow to GDS (8 threads) | 2 min 7 s | about 5 min (C2) |
-| DRC beyond the stock rules | 0 in 5 draws | 0 in 5 draws, 132 of 275 signal windows (runs C2, D13) |
+| DRC beyond the stock rules | 0 in 5 draws | 0 in 9 draws, 155 of 275 signal windows (runs C2, D13, D14) |
 
 The RTL is frozen as committed in 3a162ec, with one later change: the keep
 attribute on the DAC front-end instance (44f9739), made for the sign-off RTL
@@ -278,10 +278,12 @@ Open:
   3.0's own sign-off log. The stand-in on the patched copy under the 3.0
   configuration (`make mutants-standin-compact`) catches every mutant of its
   draw.
-- `compact_drc_windows`: the five DRC draws of 3.0 (runs C2 and D13)
-  checked 132 of the 275 windows that hold signal wiring, and 136 of the
-  die's 320, all passing. The 143 unchecked ones are listed in
-  `signoff/pending`.
+- `compact_drc_windows`: the nine DRC draws of 3.0 (seed 0 in runs C2 and
+  S14, seeds 1 to 4 in D13, 5 to 8 in D14) checked 155 of the 275 windows
+  that hold signal wiring, and 163 of the die's 320, all passing. The 120
+  unchecked ones are listed in `signoff/pending`. The last four draws added
+  8, 9, 2 and 4 new signal windows: the deck draws by wiring, so each draw
+  adds fewer, and more draws alone would not reach the sparse corners.
 - `dmfb_spare:mutants` and `dmfb_metal:mutants` (tool): the same fault as
   `dmfb:mutants` below, in each configuration's own log. The stand-ins run
   as `make mutants-standin-spare` (1.0's RTL) and `make
@@ -517,7 +519,7 @@ hours 53 minutes (run S12). A working run can judge fewer releases:
 signoff/dmfb_compact.toml --only drc --seed N`, one folder each, measured
 by `scripts/drc_windows.py --windows 320 --die 195.696 157.68` against the
 windows that `scripts/eco_windows.py --all-nets` finds with the same grid
-(run D13). The 1.2 DRC draws beyond
+(runs D13 and D14). The 1.2 DRC draws beyond
 sign-off's own are `signoff run signoff/dmfb_spare.toml --only drc --seed N`
 and the same with `signoff/dmfb_metal.toml`, one folder each, measured by
 `scripts/drc_windows.py` against the windows that `scripts/eco_windows.py`
