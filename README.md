@@ -467,7 +467,10 @@ four DRC draws on the machine at the same time. At d7cf516, with the 3.0
 steps, it took 26 minutes 17 seconds (exit 0) while the release run S13
 shared the machine. The CI run of the landing at a89d639, made after the
 session's stop had ended every run of the project, passed in 1,195 s (19
-minutes 55 seconds), as the issue tracker reports it.
+minutes 55 seconds), as the issue tracker reports it. At 8576950 (records
+and docs only since a89d639), timed alone from a clean clone with an empty
+HOME and nothing else on the machine, `.ci/run` passed in 14 minutes 16
+seconds (exit 0).
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 sign-off command and then the project's own checks of what it doesn't
