@@ -365,6 +365,9 @@ Weaknesses found along the way and not settled:
   much less memory than 47 GB would need every line on one lock (the
   `SIGNOFF_LOCK_` variables of the Makefile, for example
   `make signoff SIGNOFF_LOCK_2.0=b SIGNOFF_LOCK_1.0+1.1=b`).
+- CI took 14 minutes 16 seconds timed alone but 19 minutes 55 seconds in the
+  landing's run at a89d639, close to the 20-minute aim: on a slower or busier
+  machine it may go over.
 - In `make signoff` the four lines record their figures into
   `runs/signoff.csv` side by side. The target checks afterwards that every
   configuration it ran has its rows there, and fails otherwise.
