@@ -23,7 +23,8 @@ switch -- $sram_role {
   typical { set sram_early 1.00; set sram_late 1.00 }
   default { set sram_early 0.74; set sram_late 1.42 }
 }
-set sram_cells [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x256}]
+# The SRAMs are every kit SRAM that the session read, so that the table SRAM follows the netlist.
+set sram_cells [get_lib_cells */fakeram7_*]
 set_timing_derate -early [expr {0.90 * $sram_early}] -cell_delay $sram_cells
 set_timing_derate -late [expr {1.10 * $sram_late}] -cell_delay $sram_cells
 set_timing_derate -late [expr {1.10 * $sram_late}] -cell_check $sram_cells

@@ -13,6 +13,17 @@ set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$project_dir/constraints/func.sdc"}]
 set top dmfb
 
+# Table SRAM master
+# It is read from the netlist that the stage builds (fakeram7_256x32 up to release 3.0,
+# fakeram7_256x34 from 4.0 on), never set here.
+proc table_ram {} {
+  global netlist project_dir table_ram_master
+  if {![info exists table_ram_master]} {
+    set table_ram_master [exec python3 $project_dir/scripts/table_ram.py $netlist]
+  }
+  return $table_ram_master
+}
+
 # Settings that belong to a speed grade come from the environment, and a stage without them takes
 # release 1.0's value. The Makefile counts each one given into the stage's input sums.
 proc flow_setting {name default} {
@@ -34,7 +45,7 @@ proc read_physical_views {} {
   foreach flavour $flavours {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   }
-  read_lef $platform_dir/lef/fakeram7_256x32.lef
+  read_lef $platform_dir/lef/[table_ram].lef
   read_lef $platform_dir/lef/fakeram7_64x256.lef
   read_lef $project_dir/views/dac_frontend.lef
 }
@@ -46,7 +57,7 @@ proc read_timing_views {} {
       read_liberty [lindex [glob $kit_lib_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_2*] 0]
     }
   }
-  read_liberty $kit_lib_dir/fakeram7_256x32.lib
+  read_liberty $kit_lib_dir/[table_ram].lib
   read_liberty $kit_lib_dir/fakeram7_64x256.lib
   read_liberty $project_dir/views/dac_frontend_${corner}.lib
 
@@ -56,7 +67,9 @@ proc read_timing_views {} {
 
 # Cell names
 set tap_master TAPCELL_ASAP7_75t_R
-set table_ram_master fakeram7_256x32
+if {[file exists $netlist]} {
+  table_ram
+}
 set stage_ram_master fakeram7_64x256
 set dac_master dac_frontend
 

@@ -10,7 +10,7 @@ proc read_corner_views {corners} {
       }
     }
     # The kit's SRAM views are typical only, and the SDC derates them for each corner.
-    read_liberty -corner $corner $kit_lib_dir/fakeram7_256x32.lib
+    read_liberty -corner $corner $kit_lib_dir/[table_ram].lib
     read_liberty -corner $corner $kit_lib_dir/fakeram7_64x256.lib
     read_liberty -corner $corner $project_dir/views/dac_frontend_${corner}.lib
   }

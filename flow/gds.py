@@ -6,7 +6,8 @@ import sys
 
 import klayout.db as db
 
-MACROS = ["fakeram7_256x32", "fakeram7_64x256", "dac_frontend"]
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scripts"))
+import table_ram  # noqa: E402
 
 
 def main():
@@ -19,6 +20,8 @@ def main():
     project = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
     flavours = ["L", "R", "SL"]
+    with open(args.def_file) as stream:
+        macros = [table_ram.from_def(stream.read(), args.def_file), "fakeram7_64x256", "dac_frontend"]
 
     # The layer map and reader options come from the platform's technology file. Its LEF path is
     # relative and would be looked up beside the DEF, so every LEF is named here with its full path.
@@ -30,7 +33,7 @@ def main():
     config.lef_files = (
         [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
         + [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in flavours]
-        + [os.path.join(platform, "lef", f"{name}.lef") for name in MACROS[:2]]
+        + [os.path.join(platform, "lef", f"{name}.lef") for name in macros[:2]]
         + [os.path.join(project, "views", "dac_frontend.lef")]
     )
 
@@ -60,7 +63,7 @@ def main():
     for cell in result.each_cell():
         if not cell.is_empty():
             continue
-        if cell.name in MACROS:
+        if cell.name in macros:
             black_boxes.append(cell.name)
         else:
             print(f"error: cell {cell.name} has no layout")

@@ -16,7 +16,12 @@ foreach flavour {LVT RVT SLVT} {
     read_liberty [lindex [lsort [glob $kit_lib_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_2*]] 0]
   }
 }
-read_liberty $kit_lib_dir/fakeram7_256x32.lib
+# The table SRAM is the one that the netlist names. A netlist without the matchers' tables (the
+# read-back's own test case) needs none, and a table macro without its Liberty fails the link.
+set project_dir [file dirname [file dirname [file normalize [info script]]]]
+if {![catch {exec python3 $project_dir/scripts/table_ram.py $netlist} table_ram_master]} {
+  read_liberty $kit_lib_dir/$table_ram_master.lib
+}
 read_liberty $kit_lib_dir/fakeram7_64x256.lib
 read_liberty $view_dir/dac_frontend_${corner}.lib
 

@@ -10,7 +10,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram7_256x32.lef
+read_lef $platform_dir/lef/[exec python3 $project_dir/scripts/table_ram.py $::env(PICTURE_DEF)].lef
 read_lef $platform_dir/lef/fakeram7_64x256.lef
 read_lef $project_dir/views/dac_frontend.lef
 read_def [file normalize $::env(PICTURE_DEF)]

@@ -10,6 +10,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+import table_ram
+
 ROOT = Path(__file__).resolve().parent.parent
 
 # Pin sides by prefix: side, and the stretch of that edge as shares of its length
@@ -41,7 +43,6 @@ COMPACT_PIN_SIDES = [
     ("axi_clk", "S", "clocks"),
 ]
 
-TABLE_RAM = "fakeram7_256x32"
 STAGE_RAM = "fakeram7_64x256"
 DAC = "dac_frontend"
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
@@ -100,6 +101,22 @@ def tcl_setting(path, name):
     if not match:
         raise Unreadable(f"no 'set {name}' in {path}")
     return float(match.group(1))
+
+
+def table_ram_of(def_path):
+    """The table SRAM master that the DEF's matchers use, None for a DEF without tables (a test case)."""
+    try:
+        found = table_ram.def_masters(Path(def_path).read_text(), def_path)
+    except table_ram.NotFound as error:
+        raise Unreadable(str(error))
+    if len(found) > 1:
+        raise Unreadable(f"{def_path}: the matchers' tables use {len(found)} macro masters ({', '.join(found)})")
+    return found[0] if found else None
+
+
+def macro_lefs(platform, table):
+    return ([platform / f"{table}.lef"] if table else []) + [platform / f"{STAGE_RAM}.lef",
+                                                            ROOT / "views/dac_frontend.lef"]
 
 
 def read_lef(paths):
@@ -322,7 +339,8 @@ def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
     lef_files = [platform / "asap7_tech_1x_201209.lef"]
     lef_files += [platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
-    lef_files += [platform / f"{TABLE_RAM}.lef", platform / f"{STAGE_RAM}.lef", ROOT / "views/dac_frontend.lef"]
+    table = table_ram_of(def_path)
+    lef_files += macro_lefs(platform, table)
     macros, pitches, row_height = read_lef(lef_files)
     if CHANNEL_LAYER not in pitches:
         raise Unreadable(f"no pitch for {CHANNEL_LAYER} in the technology LEF")
@@ -407,16 +425,17 @@ def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None
 
     # Macros
     by_master = defaultdict(list)
+    roles = {table: "table", STAGE_RAM: "stage", DAC: "dac"}
     for name, component in components.items():
-        if component["master"] in (TABLE_RAM, STAGE_RAM, DAC):
-            by_master[component["master"]].append(name)
-    counts = (len(by_master[TABLE_RAM]), len(by_master[STAGE_RAM]), len(by_master[DAC]))
+        if component["master"] in roles:
+            by_master[roles[component["master"]]].append(name)
+    counts = (len(by_master["table"]), len(by_master["stage"]), len(by_master["dac"]))
     report.item("macros", counts == (16, 2, 1), f"{counts[0]} table SRAMs, {counts[1]} staging, {counts[2]} DAC")
 
     # Halos, blockages and keep-outs
     keep_outs = []
-    for master, margin in ((TABLE_RAM, ram_halo), (STAGE_RAM, ram_halo), (DAC, dac_halo)):
-        for name in sorted(by_master[master]):
+    for role, margin in (("table", ram_halo), ("stage", ram_halo), ("dac", dac_halo)):
+        for name in sorted(by_master[role]):
             component = components[name]
             halo = component["halo"]
             ok = halo is not None and min(halo) >= margin - 1e-6
@@ -447,14 +466,14 @@ def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None
     # Orientation: SRAM pins face a channel or rows, the DAC's face the frame builder. In front of
     # each table SRAM there must be one vertical track for every pin of two SRAM faces.
     macro_boxes = {name: footprint(components[name], macros) for names in by_master.values() for name in names}
-    channel = 2 * macros[TABLE_RAM]["signal_pins"] * pitches[CHANNEL_LAYER]
+    channel = 2 * macros[table]["signal_pins"] * pitches[CHANNEL_LAYER] if table else 0.0
     if compact:
-        table_width = macros[TABLE_RAM]["width"]
+        table_width = macros[table]["width"]
         channel = math.ceil((table_width + channel / TRACK_SHARE) / TRACK_GRID - 1e-6) * TRACK_GRID - table_width
-        landmarks = compact_landmarks(by_master, macro_boxes, core, macros[TABLE_RAM]["height"], ram_halo)
+        landmarks = compact_landmarks(by_master, macro_boxes, core, macros[table]["height"], ram_halo)
         check_compact_macros(report, components, macros, macro_boxes, by_master, core, channel, landmarks, ram_halo)
     else:
-        for name in sorted(by_master[TABLE_RAM]):
+        for name in sorted(by_master["table"]):
             component = components[name]
             matcher = matcher_number(name)
             box = macro_boxes[name]
@@ -467,10 +486,10 @@ def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None
             report.item("orientation", ok, f"{name} {component['orient']}: pins {edge} (want {want_edge}), "
                         f"{'north' if north else 'south'} row, {room:.2f} um free before the pins "
                         f"(at least {channel:.2f})")
-        for name in sorted(by_master[STAGE_RAM]):
+        for name in sorted(by_master["stage"]):
             edge = pin_edge(components[name], macros)
             report.item("orientation", edge == "E", f"{name} {components[name]['orient']}: pins {edge} (want E)")
-    for name in by_master[DAC]:
+    for name in by_master["dac"]:
         box = macro_boxes[name]
         edge = pin_edge(components[name], macros)
         centred = abs((box[1] + box[3]) / 2 - (core[1] + core[3]) / 2) <= 1.0
@@ -735,12 +754,12 @@ def compact_landmarks(by_master, macro_boxes, core, table_height, ram_halo):
     """Edges of release 3.0's macro rows and columns that its pins and staging column are placed by, um:
     the east ends of the SRAM rows flush with the north and south edges, the staging column's east
     edge, and the middle band between the rows' halos."""
-    north = [macro_boxes[name] for name in by_master[TABLE_RAM] if abs(macro_boxes[name][3] - core[3]) < 0.001]
-    south = [macro_boxes[name] for name in by_master[TABLE_RAM] if abs(macro_boxes[name][1] - core[1]) < 0.001]
+    north = [macro_boxes[name] for name in by_master["table"] if abs(macro_boxes[name][3] - core[3]) < 0.001]
+    south = [macro_boxes[name] for name in by_master["table"] if abs(macro_boxes[name][1] - core[1]) < 0.001]
     return {
         "north_east": max((box[2] for box in north), default=core[0]),
         "south_east": max((box[2] for box in south), default=core[0]),
-        "stage_east": max((macro_boxes[name][2] for name in by_master[STAGE_RAM]), default=core[0]),
+        "stage_east": max((macro_boxes[name][2] for name in by_master["stage"]), default=core[0]),
         "band": (core[1] + table_height + ram_halo, core[3] - table_height - ram_halo),
     }
 
@@ -765,7 +784,7 @@ def short_name(name):
 def check_compact_macros(report, components, macros, macro_boxes, by_master, core, channel, landmarks, ram_halo):
     # Table SRAMs: slot 0 pins east, then back-to-back pairs, then slot 7 pins west, so that each
     # even slot's pins face the next odd slot's across a channel.
-    for name in sorted(by_master[TABLE_RAM]):
+    for name in sorted(by_master["table"]):
         matcher = matcher_number(name)
         slot = matcher % 8
         partner = matcher + 1 if slot % 2 == 0 else matcher - 1
@@ -775,7 +794,7 @@ def check_compact_macros(report, components, macros, macro_boxes, by_master, cor
         north = matcher < 8
         flush = abs(box[3] - core[3]) < 0.001 if north else abs(box[1] - core[1]) < 0.001
         room, front = facing(box, edge, macro_boxes, name, core)
-        partnered = front is not None and front in by_master[TABLE_RAM] and matcher_number(front) == partner
+        partnered = front is not None and front in by_master["table"] and matcher_number(front) == partner
         ok = edge == want_edge and flush and partnered and room >= channel - 0.005
         report.item("orientation", ok, f"{name} {components[name]['orient']}: slot {slot}, pins {edge} "
                     f"(want {want_edge}), {'flush with' if flush else 'away from'} the {'north' if north else 'south'} "
@@ -787,7 +806,7 @@ def check_compact_macros(report, components, macros, macro_boxes, by_master, cor
     # nearest track, so a gap may be up to half a track short of two halos (3.984 um under bank 0).
     west = landmarks["north_east"] + ram_halo
     top = core[3]
-    for name in sorted(by_master[STAGE_RAM], key=lambda name: -macro_boxes[name][3]):
+    for name in sorted(by_master["stage"], key=lambda name: -macro_boxes[name][3]):
         box = macro_boxes[name]
         edge = pin_edge(components[name], macros)
         placed = west - 0.001 <= box[0] <= west + TRACK_GRID + 0.001
@@ -801,7 +820,7 @@ def check_compact_macros(report, components, macros, macro_boxes, by_master, cor
 def check_channels(report, design, macro_boxes, by_master, core, row_height, channel, ram_halo):
     # Channels: from the core edge to the mouth between each even slot and the next odd one, at
     # least the channel's width, under placement blockages, and without a row piece
-    by_matcher = {matcher_number(name): macro_boxes[name] for name in by_master[TABLE_RAM]}
+    by_matcher = {matcher_number(name): macro_boxes[name] for name in by_master["table"]}
     faults = []
     widths = []
     for west in range(0, 16, 2):
@@ -834,8 +853,8 @@ def check_channels(report, design, macro_boxes, by_master, core, row_height, cha
 def check_frame(report, design, macro_boxes, by_master, core, row_height, ram_halo, dac_halo):
     # Frame column: between the staging column and the DAC, no macro, and a row piece across it in
     # every row, which may lose a site at each end to the site grid
-    west = max(macro_boxes[name][2] for name in by_master[STAGE_RAM])
-    east = min(macro_boxes[name][0] for name in by_master[DAC])
+    west = max(macro_boxes[name][2] for name in by_master["stage"])
+    east = min(macro_boxes[name][0] for name in by_master["dac"])
     column = (west, core[1], east, core[3])
     intruders = sorted(short_name(name) for name, box in macro_boxes.items() if overlaps(box, column))
     inner = (west + ram_halo, east - dac_halo)

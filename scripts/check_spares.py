@@ -394,8 +394,7 @@ def check(args):
     platform = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef"
     cell_lefs = [platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
     lef_files = [platform / "asap7_tech_1x_201209.lef"] + cell_lefs
-    lef_files += [platform / f"{floorplan.TABLE_RAM}.lef", platform / f"{floorplan.STAGE_RAM}.lef",
-                  ROOT / "views/dac_frontend.lef"]
+    lef_files += floorplan.macro_lefs(platform, floorplan.table_ram_of(args.def_file))
     macros, _, row_height = floorplan.read_lef(lef_files)
     pins = read_pins(cell_lefs + [ROOT / "views/dac_frontend.lef"])
     compact = args.compact

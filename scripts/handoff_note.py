@@ -10,6 +10,8 @@ import sys
 import textwrap
 from pathlib import Path
 
+import table_ram
+
 # What each file of the folder is; a file that matches none of these stops the note.
 DESCRIPTIONS = [
     (r"dmfb\.gds", "layout of the block, merged from the final DEF with the kit's cell layouts"),
@@ -21,7 +23,7 @@ DESCRIPTIONS = [
     (r"dac_frontend\.lef", "DAC front-end abstract, as the converter team gives it"),
     (r"dac_frontend_(SS|TT|FF)\.lib", "DAC front-end timing at {0}"),
     (r"dac_frontend_model\.sv", "DAC front-end behavioural model"),
-    (r"fakeram7_(256x32|64x256)\.sv", "simulation model of the kit's fakeram7_{0}, the project's own"),
+    (r"fakeram7_(256x\d+|64x256)\.sv", "simulation model of the kit's fakeram7_{0}, the project's own"),
     (r"spares\.txt", "spare cells free for a metal change: instance, kind, drive, place and clock leaf"),
     (r"HANDOFF\.rst", "this note"),
 ]
@@ -151,6 +153,7 @@ def main():
     lef = (handoff / "dmfb.lef").read_text()
     size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", lef)
     counts = macro_counts(handoff / "dmfb.v")
+    table = table_ram.from_netlist((handoff / "dmfb.v").read_text(), handoff / "dmfb.v")
     spefs = sorted(handoff.glob("dmfb_*.spef"))
     same_spef = len({sha256(path) for path in spefs}) == 1
     platform = Path(args.platform_dir)
@@ -196,8 +199,7 @@ def main():
             f"(``{platform}``), and the folder holds only the project's simulation models of them. The GDS "
             "holds the three macros as empty cells, so their layouts must be merged at the chip."),
         *table(["cell", "instances", "from", "views"], [
-            ("fakeram7_256x32", counts.get("fakeram7_256x32", 0), "ASAP7 platform",
-             "lef/fakeram7_256x32.lef, lib/NLDM/fakeram7_256x32.lib"),
+            (table, counts.get(table, 0), "ASAP7 platform", f"lef/{table}.lef, lib/NLDM/{table}.lib"),
             ("fakeram7_64x256", counts.get("fakeram7_64x256", 0), "ASAP7 platform",
              "lef/fakeram7_64x256.lef, lib/NLDM/fakeram7_64x256.lib"),
             ("dac_frontend", counts.get("dac_frontend", 0), "converter team",
@@ -228,7 +230,7 @@ def main():
             f"x{sram_derate(handoff, 'FF', 'early')} at FF), not from views of those corners."),
         *bullet(
             "Macro power is assumed. Sign-off's power and drop analyses count "
-            f"{macro_mw['fakeram7_256x32']:g} mW for each table SRAM, {macro_mw['fakeram7_64x256']:g} mW for "
+            f"{macro_mw[table]:g} mW for each table SRAM, {macro_mw['fakeram7_64x256']:g} mW for "
             f"each staging SRAM and {macro_mw['dac_frontend']:g} mW for the DAC front-end, on top of what the kit's "
             "typical-only SRAM Liberty gives (mostly the clock pin). The DAC front-end's Liberty gives no "
             "power. The block's Liberty holds no power data."),

@@ -12,7 +12,6 @@ import zlib
 MOUTH_DEPTH = 10.0
 MOUTH_SIDE = 2.0
 PIN_FACE_DEPTH = 10.0
-TABLE_RAM = "fakeram7_256x32"
 STAGE_RAM = "fakeram7_64x256"
 DAC = "dac_frontend"
 MATCHER = re.compile(r"^gen_matcher\\?\[(\d+)\\?\]\.")
@@ -185,7 +184,9 @@ def busiest(values):
 # Regions from the macros
 def regions(facts):
     macros = facts["macros"]
-    table = [macro for macro in macros if macro["master"] == TABLE_RAM]
+    table = [macro for macro in macros if ".u_table." in macro["name"]]
+    if len({macro["master"] for macro in table}) > 1:
+        fail(f"the table SRAMs have {len({macro['master'] for macro in table})} masters")
     staging = [macro for macro in macros if macro["master"] == STAGE_RAM]
     dacs = [macro for macro in macros if macro["master"] == DAC]
     if not table or not staging or len(dacs) != 1:
