@@ -14,7 +14,7 @@ KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_MODELS := $(addprefix $(KIT_VERILOG)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
                      asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 SCAN_CELLS := $(SCAN_DIR)/cells/kit_cells.v
-SCAN_MODELS := $(SCAN_CELLS) tests/scan/scan_cells.sv views/ICGx1_ASAP7_75t_L.sv views/fakeram7_256x32.sv \
+SCAN_MODELS := $(SCAN_CELLS) tests/scan/scan_cells.sv views/ICGx1_ASAP7_75t_L.sv $(TABLE_RAM_MODEL) \
                views/fakeram7_64x256.sv views/dac_frontend_model.sv
 SCAN_BENCH := tests/scan/scan_shift_tb.sv
 POPPY_SCAN_FLAGS := --top scan_shift_tb --timescale 1ns/1ps -nospecify --seed $(SCAN_SEED) \

@@ -11,7 +11,7 @@ SIM_PERIOD ?= 1.0
 SIM_TESTS ?= workload tables underflow extremes signdrop mixed core_reset axi_reset reset_sweep enable_strobe config \
              idle_edge
 
-SIM_MODELS := views/fakeram7_256x32.sv views/fakeram7_64x256.sv views/dac_frontend_model.sv \
+SIM_MODELS := $(TABLE_RAM_MODEL) views/fakeram7_64x256.sv views/dac_frontend_model.sv \
               $(wildcard views/ICG*.sv)
 BENCH_FILES := tb/dmfb_tb.sv
 XCHECK_FILES := tb/dmfb_xcheck_tb.sv

@@ -4,6 +4,11 @@ THREADS ?= 8
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
+# Table SRAM master, as the design's RTL instantiates it, and its plain-write simulation model. A
+# release whose patch brings the model in its copy names that file instead.
+TABLE_RAM = $(shell python3 scripts/table_ram.py $(RTL_FILES))
+TABLE_RAM_MODEL ?= views/$(TABLE_RAM).sv
+
 # A trial value of MATCHERS for sizing runs; the RTL default holds otherwise.
 MATCHERS ?=
 RTL_PARAMS := $(if $(MATCHERS),MATCHERS=$(MATCHERS))
@@ -14,7 +19,7 @@ RTL_PARAMS := $(if $(MATCHERS),MATCHERS=$(MATCHERS))
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_SLOW_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach family,INVBUF SIMPLE AO OA SEQ,\
                    $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_2*)))
-MACRO_SLOW_LIBS := $(KIT_LIB_DIR)/fakeram7_256x32.lib $(KIT_LIB_DIR)/fakeram7_64x256.lib views/dac_frontend_SS.lib
+MACRO_SLOW_LIBS = $(KIT_LIB_DIR)/$(TABLE_RAM).lib $(KIT_LIB_DIR)/fakeram7_64x256.lib views/dac_frontend_SS.lib
 SLOW_LIBS := $(KIT_SLOW_LIBS) $(MACRO_SLOW_LIBS)
 
 # Synthesis
