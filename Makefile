@@ -20,9 +20,10 @@ export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 # earliest launching register the tree stage clocks the SRAMs (ps) and from how many levels of the
 # tree it may feed them, the setup slack that hold repair must leave (ps), a floorplan DEF to
 # copy the pins from, and the script that adds spare cells after global placement (release 1.2's
-# base), and the arrangement of the macros (compact for release 3.0; 1.0's when empty). Those given
-# count into every stage's input sums, the pin DEF's content into the floorplan's and the spare
-# script's into global placement's.
+# base), the arrangement of the macros (compact for release 3.0; 1.0's when empty), and a core
+# given as a count of rows, as wide as the arrangement (release 4.0). Those given count into every
+# stage's input sums, the pin DEF's content into the floorplan's and the spare script's into global
+# placement's.
 FLOW_CORE ?=
 FLOW_UTILIZATION_MAX ?=
 FLOW_CTS_SETUP_MARGIN ?=
@@ -33,10 +34,11 @@ FLOW_HOLD_SETUP_MARGIN ?=
 FLOW_PINS_FROM ?=
 FLOW_SPARES ?=
 FLOW_ARRANGEMENT ?=
+FLOW_ROWS ?=
 export FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN FLOW_SRAM_LEAD FLOW_SRAM_FEED_LEVELS \
-  FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES FLOW_ARRANGEMENT
+  FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES FLOW_ARRANGEMENT FLOW_ROWS
 FLOW_SETTINGS := $(strip $(foreach name,FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN FLOW_SRAM_LEAD \
-                   FLOW_SRAM_FEED_LEVELS FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES FLOW_ARRANGEMENT,\
+                   FLOW_SRAM_FEED_LEVELS FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES FLOW_ARRANGEMENT FLOW_ROWS,\
                    $(if $($(name)),$(name)=$(subst $(space),_,$(strip $($(name)))))))
 
 STAMPS := $(FLOW_BUILD)/stamps
@@ -312,7 +314,7 @@ HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-HANDOFF_MACRO_VIEWS := $(DAC_VIEWS) views/dac_frontend_model.sv views/fakeram7_256x32.sv views/fakeram7_64x256.sv
+HANDOFF_MACRO_VIEWS = $(DAC_VIEWS) views/dac_frontend_model.sv $(TABLE_RAM_MODEL) views/fakeram7_64x256.sv
 SIGNOFF_REPORT ?= build/signoff/report.json
 # The release that the views are of, its limits (clock and macro power for the note) and the folder
 # of its mode constraints
@@ -1559,6 +1561,230 @@ equiv-placed-compact: $(TONE_NETLIST)
 signoff-early-compact: $(TONE_NETLIST)
 	$(COMPACT_MAKE) place
 	signoff run signoff/dmfb_compact.toml -j 8 --early $(COMPACT_FLOW)/5_dplace.def --out $(COMPACT_SIGNOFF)-early
+
+# Release 4.0: release 3.0 with table parity and 256x34 table SRAMs, in a die of at most 32,400 um2
+# The parity copy (build/parity/src) is the 1.0 tree with eco/idle_odd.patch and then PARITY_PATCH
+# applied, synthesized in build/parity/synth (tools/parity.mk) and laid out in build/parity/flow with
+# 3.0's compact arrangement, stages, settings and spares. The core is 71 rows high and as wide as
+# the floorplan script makes the arrangement from the SRAM masters (physical design notes, section
+# "Release 4.0"). The copy also holds the documents, which the patch changes with the RTL, and the
+# table SRAM's simulation model comes from the copy.
+PARITY_PATCH ?= eco/table_parity.patch
+PARITY_DIR := build/parity
+PARITY_SRC := $(PARITY_DIR)/src
+PARITY_DESIGN := $(PARITY_SRC)/design.json
+PARITY_NETLIST := $(PARITY_DIR)/synth/dmfb.v
+PARITY_FLOW := $(PARITY_DIR)/flow
+PARITY_ROWS := 71
+PARITY_SOURCES = eco/idle_odd.patch $(PARITY_PATCH) scripts/tone_copy.py design.json \
+  $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py tests/cases/*.patch tests/cases/*/*.hex doc/*.rst))
+PARITY_SETTINGS = FLOW_ROWS=$(PARITY_ROWS) FLOW_ARRANGEMENT=compact FLOW_SPARES=flow/spares_compact.tcl
+PARITY_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(PARITY_FLOW) FLOW_NETLIST=$(PARITY_NETLIST) $(PARITY_SETTINGS) \
+  DESIGN_JSON=$(PARITY_DESIGN) SYNTH_DIR=$(PARITY_DIR)/synth EQCHECK_DIR=$(PARITY_DIR)/eqcheck SCAN_DIR=$(PARITY_DIR)/scan \
+  GDS_DIR=$(PARITY_DIR)/gds BENCH_FILES=$(PARITY_SRC)/tb/dmfb_tb.sv PARITY_PATCH=$(PARITY_PATCH) \
+  'TABLE_RAM_MODEL=$(PARITY_SRC)/views/$$(TABLE_RAM).sv'
+
+.PHONY: parity-src parity-synth parity-place parity-groute parity-route parity
+$(STAMPS)/parity_src.sha256: FORCE
+	$(call hash_inputs,parity_src,$(PARITY_SOURCES))
+$(PARITY_DESIGN): $(STAMPS)/parity_src.sha256
+	python3 scripts/tone_copy.py --patch eco/idle_odd.patch --patch $(PARITY_PATCH) --copy doc --out $(PARITY_SRC)
+parity-src: $(PARITY_DESIGN)
+parity-synth: $(PARITY_NETLIST)
+
+include tools/parity.mk
+
+parity-place: $(PARITY_NETLIST)
+	$(PARITY_MAKE) place
+parity-groute: $(PARITY_NETLIST)
+	$(PARITY_MAKE) groute
+parity-route: $(PARITY_NETLIST)
+	$(PARITY_MAKE) route
+parity: $(PARITY_NETLIST)
+	$(PARITY_MAKE) gds
+
+# Judgement of a stage of 4.0 before it is routed in detail, as compact-judge does for 3.0
+PARITY_JUDGE_DIR := $(PARITY_DIR)/judge
+.PHONY: parity-judge
+parity-judge: $(PARITY_NETLIST)
+	$(PARITY_MAKE) $(if $(filter 7_%,$(JUDGE_STAGE)),groute,place)
+	@mkdir -p $(PARITY_JUDGE_DIR)
+	@FLOW_BUILD=$(PARITY_FLOW) FLOW_NETLIST=$(PARITY_NETLIST) JUDGE_STAGE=$(JUDGE_STAGE) JUDGE_OUT=$(PARITY_JUDGE_DIR) \
+	  $(PNR) scripts/judge_layout.tcl > $(PARITY_JUDGE_DIR)/judge_$(JUDGE_STAGE).log 2>&1 \
+	  || { tail -20 $(PARITY_JUDGE_DIR)/judge_$(JUDGE_STAGE).log; exit 1; }
+	@PICTURE_DEF=$(PARITY_FLOW)/$(JUDGE_STAGE).def PICTURE_PNG=$(PARITY_JUDGE_DIR)/placed_$(JUDGE_STAGE).png \
+	  PICTURE_WIDTH=$(PARITY_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(PARITY_JUDGE_DIR)/picture_$(JUDGE_STAGE).log 2>&1 || { tail -20 $(PARITY_JUDGE_DIR)/picture_$(JUDGE_STAGE).log; exit 1; }
+	@cat $(PARITY_JUDGE_DIR)/judge_$(JUDGE_STAGE).rpt
+
+# Pictures of 4.0 at the scale of 1.0's (1,000 pixels over 1.0's 217.728 um die width, so 929 over
+# 4.0's 202.176 um)
+PARITY_PICTURE_WIDTH := 929
+.PHONY: parity-picture parity-picture-routed
+parity-picture: $(PARITY_NETLIST)
+	$(PARITY_MAKE) place
+	PICTURE_DEF=$(PARITY_FLOW)/5_dplace.def PICTURE_PNG=$(PARITY_FLOW)/placed.png PICTURE_WIDTH=$(PARITY_PICTURE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PARITY_FLOW)/picture.log 2>&1 \
+	  || { tail -20 $(PARITY_FLOW)/picture.log; exit 1; }
+parity-picture-routed: $(PARITY_NETLIST)
+	$(PARITY_MAKE) final
+	PICTURE_DEF=$(PARITY_FLOW)/10_final.def PICTURE_PNG=$(PARITY_FLOW)/routed.png PICTURE_WIRES=1 \
+	  PICTURE_WIDTH=$(PARITY_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(PARITY_FLOW)/picture_routed.log 2>&1 || { tail -20 $(PARITY_FLOW)/picture_routed.log; exit 1; }
+
+PARITY_SIGNOFF := build/signoff-parity
+PARITY_SIGNOFF_REPORT ?= $(PARITY_SIGNOFF)/report.json
+.PHONY: signoff-parity-run
+signoff-parity-run: $(PARITY_NETLIST) $(VIEWS_CHECK)
+	$(PARITY_MAKE) gds
+	$(SIGNOFF_SERIAL) signoff run signoff/dmfb_parity.toml -j $(SIGNOFF_JOBS) --out $(PARITY_SIGNOFF) $(SIGNOFF_ARGS)
+
+# Own checks of release 4.0: those of 3.0 on its layout and the parity copy. The clock report judges
+# the registers at both ends of the clk window at SS and at FF, where 3.0's judged SS alone.
+.PHONY: clock-report-parity check-final-parity scan-shift-parity equiv-parity check-chains-parity sim-parity \
+        sim-xcheck-parity test-tone-swap-parity mutants-standin-parity handoff-parity
+clock-report-parity: $(PARITY_NETLIST)
+	CLOCK_SPARE_ENDS="SS FF" $(PARITY_MAKE) clock-report
+check-final-parity: $(PARITY_NETLIST)
+	$(PARITY_MAKE) final
+	python3 scripts/check_final.py --def $(PARITY_FLOW)/10_final.def --vdd $(PARITY_SIGNOFF)/ir/VDD.voltage.csv \
+	  --vss $(PARITY_SIGNOFF)/ir/VSS.voltage.csv
+scan-shift-parity: $(PARITY_NETLIST)
+	$(PARITY_MAKE) scan-shift-final
+equiv-parity: $(PARITY_NETLIST)
+	$(PARITY_MAKE) equiv-final
+check-chains-parity: $(PARITY_NETLIST)
+	$(PARITY_MAKE) final
+	python3 scripts/check_floorplan.py $(PARITY_FLOW)/10_final.def --chains-only
+sim-parity: $(PARITY_DESIGN)
+	$(PARITY_MAKE) sim SIM_DIR=$(PARITY_DIR)/tb SIM_TESTS="$(TONE_TESTS)"
+sim-xcheck-parity: $(PARITY_DESIGN)
+	$(PARITY_MAKE) sim-xcheck XCHECK_FILES=$(PARITY_SRC)/tb/dmfb_xcheck_tb.sv SIM_POPPY_DIR=$(PARITY_DIR)/tb-poppy
+test-tone-swap-parity: $(PARITY_DESIGN)
+	$(PARITY_MAKE) test-tone-swap TONE_SRC=$(PARITY_SRC) TONE_DESIGN=$(PARITY_DESIGN) TONE_BAD_DIR=$(PARITY_DIR)/tone-bad
+
+# The stand-in on the parity copy, under the release 4.0 configuration
+PARITY_STANDIN_CONFIG := $(PARITY_DIR)/standin/dmfb_parity.toml
+mutants-standin-parity: $(PARITY_DESIGN)
+	@mkdir -p $(dir $(PARITY_STANDIN_CONFIG))
+	@sed -e 's|^plusargs = \["+test=tone"\]$$|plusargs = ["+test=tone +dac_obs_code"]\ndefines = ["DMFB_OBS_CODE"]|' \
+	  -e 's|^include = .*|&\nname = "dmfb_parity"|' signoff/dmfb_parity.toml > $(PARITY_STANDIN_CONFIG)
+	@grep -q 'defines = \["DMFB_OBS_CODE"\]' $(PARITY_STANDIN_CONFIG) || { echo "FAIL  the tone run's entry was not found"; exit 1; }
+	$(PARITY_MAKE) mutants-standin STANDIN_DESIGN=$(PARITY_DESIGN) STANDIN_CONFIG=$(PARITY_STANDIN_CONFIG) \
+	  STANDIN_DIR=$(PARITY_DIR)/standin
+
+# Hand-off views of release 4.0, with the list of its spares
+handoff-parity: $(PARITY_NETLIST) check-spares-parity
+	$(PARITY_MAKE) final gds
+	$(PARITY_MAKE) handoff-1.0 -o $(PARITY_FLOW)/10_final.odb -o $(PARITY_FLOW)/10_final.spef -o $(PARITY_FLOW)/10_final.def \
+	  -o $(PARITY_DIR)/gds/dmfb.gds HANDOFF_DIR=$(PARITY_DIR)/handoff SIGNOFF_REPORT=$(PARITY_SIGNOFF_REPORT) \
+	  HANDOFF_RELEASE=4.0 HANDOFF_LIMITS=signoff/dmfb_parity.limits.toml HANDOFF_EXTRA=$(PARITY_DIR)/spares.txt
+
+OWN_CHECKS_PARITY := clock-report-parity check-final-parity scan-shift-parity equiv-parity check-floorplan-parity \
+                     test-check-floorplan-parity check-chains-parity check-spares-parity test-check-spares-parity \
+                     sim-parity sim-xcheck-parity test-tone-swap-parity mutants-standin-parity
+
+# Floorplan check of release 4.0: 3.0's items, held to 4.0's own core, die goal and starting
+# utilization (scripts/check_floorplan.py --release 4.0). The core is given to the check as the
+# physical design notes derive it, so that a floorplan script that sizes it otherwise is missed.
+.PHONY: check-floorplan-parity test-check-floorplan-parity check-spares-parity test-check-spares-parity \
+        check-spares-parity-placed
+PARITY_CORE := 197.856 153.36
+PARITY_FLOORPLAN_ARGS = --floorplan $(PARITY_FLOW)/1_floorplan.def --arrangement compact --release 4.0 --core $(PARITY_CORE)
+check-floorplan-parity: $(PARITY_NETLIST)
+	$(PARITY_MAKE) place
+	python3 scripts/check_floorplan.py $(PARITY_FLOW)/5_dplace.def $(PARITY_FLOORPLAN_ARGS)
+
+# The bad case is 4.0's placed design with the edits of tests/cases/parity_floorplan_bad. The
+# check must miss the items that the edits name, and no item that it passes on the placed design.
+PARITY_FLOORPLAN_BAD = $(PARITY_DIR)/floorplan-bad
+test-check-floorplan-parity: $(PARITY_NETLIST)
+	$(PARITY_MAKE) place
+	@rm -rf $(PARITY_FLOORPLAN_BAD) && mkdir -p $(PARITY_FLOORPLAN_BAD)
+	@python3 tests/cases/parity_floorplan_bad/break_floorplan.py $(PARITY_FLOW)/5_dplace.def \
+	  $(PARITY_FLOORPLAN_BAD)/bad.def $(PARITY_FLOORPLAN_BAD)/bad_floorplan.def $(PARITY_FLOW)/1_floorplan.def \
+	  > $(PARITY_FLOORPLAN_BAD)/break.log 2>&1 \
+	  || { cat $(PARITY_FLOORPLAN_BAD)/break.log; echo "FAIL  the bad case was not written"; exit 1; }
+	@python3 scripts/check_floorplan.py $(PARITY_FLOW)/5_dplace.def $(PARITY_FLOORPLAN_ARGS) \
+	  > $(PARITY_FLOORPLAN_BAD)/good.log 2>&1; \
+	status=$$?; if [ $$status -gt 1 ]; then cat $(PARITY_FLOORPLAN_BAD)/good.log; exit 1; fi
+	@python3 scripts/check_floorplan.py $(PARITY_FLOORPLAN_BAD)/bad.def $(PARITY_FLOORPLAN_ARGS) \
+	  --floorplan $(PARITY_FLOORPLAN_BAD)/bad_floorplan.def > $(PARITY_FLOORPLAN_BAD)/check.log 2>&1; \
+	status=$$?; cat $(PARITY_FLOORPLAN_BAD)/break.log; grep -v '^PASS' $(PARITY_FLOORPLAN_BAD)/check.log; \
+	if [ $$status -ne 1 ]; then echo "FAIL  the check returned $$status on the bad case, not 1"; exit 1; fi; \
+	grep '^expect' $(PARITY_FLOORPLAN_BAD)/break.log | while read -r _ item word; do \
+	  grep "^MISS  $$item " $(PARITY_FLOORPLAN_BAD)/check.log | grep -qF -- "$$word" \
+	    || { echo "FAIL  no $$item miss names $$word"; exit 1; }; \
+	done || exit 1; \
+	want=$$(cat <(awk '/^MISS/ {print $$2}' $(PARITY_FLOORPLAN_BAD)/good.log) \
+	  <(awk '/^expect/ {print $$2}' $(PARITY_FLOORPLAN_BAD)/break.log) | sort -u | xargs); \
+	missed=$$(awk '/^MISS/ {print $$2}' $(PARITY_FLOORPLAN_BAD)/check.log | sort -u | xargs); \
+	if [ "$$missed" != "$$want" ]; then echo "FAIL  the bad case misses $$missed, not $$want"; exit 1; fi; \
+	good=$$(awk '/^MISS/ {print $$2}' $(PARITY_FLOORPLAN_BAD)/good.log | sort -u | xargs); \
+	if [ -n "$$good" ]; then echo "NOTE  the placed design itself misses $$good"; fi; \
+	echo "PASS  the parity floorplan check fails on the bad case: $$missed"
+
+# Spare check of release 4.0: 3.0's rules (scripts/check_spares.py --compact) on 4.0's layout. The
+# routed design is checked by default, and its spares are then listed for the hand-off.
+PARITY_SPARE_STAGE ?= 10_final
+PARITY_SPARE_ARGS = --compact --report $(PARITY_FLOW)/reports/spares.rpt --synth-summary $(PARITY_DIR)/synth/summary.txt
+check-spares-parity: $(PARITY_NETLIST)
+	$(PARITY_MAKE) $(if $(filter 10_final,$(PARITY_SPARE_STAGE)),final,place)
+	python3 scripts/check_spares.py --def $(PARITY_FLOW)/$(PARITY_SPARE_STAGE).def $(PARITY_SPARE_ARGS) \
+	  --list $(PARITY_DIR)/spares_$(PARITY_SPARE_STAGE).txt
+	$(if $(filter 10_final,$(PARITY_SPARE_STAGE)),python3 scripts/check_spares.py --def $(PARITY_FLOW)/10_final.def \
+	  $(PARITY_SPARE_ARGS) --left $(PARITY_DIR)/spares.txt > $(PARITY_DIR)/spares_left.log \
+	  || { cat $(PARITY_DIR)/spares_left.log; exit 1; })
+check-spares-parity-placed:
+	$(MAKE) --no-print-directory check-spares-parity PARITY_SPARE_STAGE=5_dplace
+
+# The bad case is 4.0's placed design with the edits of tests/cases/parity_spares_bad. The check must
+# fail the items that the edits name, each FAIL line naming what was moved, and no item that it
+# passes on the placed design.
+PARITY_SPARES_BAD = $(PARITY_DIR)/spares-bad
+test-check-spares-parity: $(PARITY_NETLIST)
+	$(PARITY_MAKE) place
+	@rm -rf $(PARITY_SPARES_BAD) && mkdir -p $(PARITY_SPARES_BAD)
+	@python3 tests/cases/parity_spares_bad/break_spares.py $(PARITY_FLOW)/5_dplace.def $(PARITY_SPARES_BAD)/bad.def \
+	  > $(PARITY_SPARES_BAD)/break.log 2>&1 \
+	  || { cat $(PARITY_SPARES_BAD)/break.log; echo "FAIL  the bad case was not written"; exit 1; }
+	@python3 scripts/check_spares.py --def $(PARITY_FLOW)/5_dplace.def $(PARITY_SPARE_ARGS) \
+	  > $(PARITY_SPARES_BAD)/good.log 2>&1; \
+	status=$$?; if [ $$status -gt 1 ]; then cat $(PARITY_SPARES_BAD)/good.log; exit 1; fi
+	@python3 scripts/check_spares.py --def $(PARITY_SPARES_BAD)/bad.def $(PARITY_SPARE_ARGS) \
+	  --list $(PARITY_SPARES_BAD)/spares.txt > $(PARITY_SPARES_BAD)/check.log 2>&1; \
+	status=$$?; cat $(PARITY_SPARES_BAD)/break.log $(PARITY_SPARES_BAD)/check.log; \
+	if [ $$status -ne 1 ]; then echo "FAIL  the check returned $$status on the bad case, not 1"; exit 1; fi; \
+	grep '^expect' $(PARITY_SPARES_BAD)/break.log | while read -r _ item word; do \
+	  grep "^FAIL  $$item " $(PARITY_SPARES_BAD)/check.log | grep -qF -- "$$word" \
+	    || { echo "FAIL  the $$item failure does not name $$word"; exit 1; }; \
+	done || exit 1; \
+	want=$$(cat <(awk '/^FAIL/ {print $$2}' $(PARITY_SPARES_BAD)/good.log) \
+	  <(awk '/^expect/ {print $$2}' $(PARITY_SPARES_BAD)/break.log) | sort -u | xargs); \
+	failed=$$(awk '/^FAIL/ {print $$2}' $(PARITY_SPARES_BAD)/check.log | sort -u | xargs); \
+	if [ "$$failed" != "$$want" ]; then echo "FAIL  the bad case fails $$failed, not $$want"; exit 1; fi; \
+	good=$$(awk '/^FAIL/ {print $$2}' $(PARITY_SPARES_BAD)/good.log | sort -u | xargs); \
+	if [ -n "$$good" ]; then echo "NOTE  the placed design itself fails $$good"; fi; \
+	echo "PASS  the parity spare check fails on the bad case: $$failed"
+
+# The same floorplan without spares, for the clock tree's figures against 4.0's
+.PHONY: parity-nospare-clock-report
+parity-nospare-clock-report: $(PARITY_NETLIST)
+	$(PARITY_MAKE) clock-report FLOW_BUILD=$(PARITY_DIR)/nospare/flow FLOW_SPARES=
+
+# Placed checks of 4.0, and 4.0 through detailed placement with its spares, gate checks, floorplan and
+# spare checks with their bad cases, equivalence of the placed netlist and the early sign-off, for CI
+.PHONY: gate-checks-parity equiv-placed-parity signoff-early-parity ci-parity
+gate-checks-parity: $(PARITY_NETLIST)
+	$(PARITY_MAKE) gate-checks
+equiv-placed-parity: $(PARITY_NETLIST)
+	$(PARITY_MAKE) equiv-placed
+signoff-early-parity: $(PARITY_NETLIST)
+	$(PARITY_MAKE) place
+	signoff run signoff/dmfb_parity.toml -j 8 --early $(PARITY_FLOW)/5_dplace.def --out $(PARITY_SIGNOFF)-early
+ci-parity:
+	$(MAKE) --no-print-directory parity-place gate-checks-parity check-floorplan-parity test-check-floorplan-parity \
+	  check-spares-parity-placed test-check-spares-parity equiv-placed-parity signoff-early-parity
 
 # The builds that more than one release line of make signoff reads
 signoff-prepare: check-views $(SYNTH_NETLIST) $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/10_final.odb \

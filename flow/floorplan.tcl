@@ -106,8 +106,18 @@ if {$arrangement eq "compact"} {
 # A speed grade may take a core as given (FLOW_CORE, width and height in um) instead of deriving
 # it from the cell area, and bound its starting utilization (FLOW_UTILIZATION_MAX): release 2.0 keeps
 # the 1.0 core, so that it drops into a 1.0 slot. The given core must still hold the arrangement.
+# Release 4.0 gives only its rows (FLOW_ROWS): the core is as wide as the arrangement, rounded up
+# to the width grid, and that many rows high.
 set given_core [flow_setting FLOW_CORE {}]
 set utilization_max [flow_setting FLOW_UTILIZATION_MAX {}]
+set given_rows [flow_setting FLOW_ROWS {}]
+if {[llength $given_core] && $given_rows ne {}} {
+  error "FLOW_CORE and FLOW_ROWS both given"
+}
+if {$given_rows ne {}} {
+  set given_core [list [expr {ceil($arranged_width / $width_step - 1e-9) * $width_step}] \
+    [expr {$given_rows * $height_step}]]
+}
 if {[llength $given_core]} {
   lassign $given_core core_width core_height
   if {$core_width < $arranged_width} {
@@ -325,7 +335,9 @@ if {$arrangement eq "compact"} {
 set out [open $report_dir/floorplan.rpt w]
 puts $out [format "cell area          %10.1f um2" $cell_area]
 puts $out [format "macro area         %10.1f um2" $macro_area]
-if {[llength $given_core]} {
+if {$given_rows ne {}} {
+  puts $out [format "given rows         %10d, core %.3f x %.3f um" $given_rows {*}$given_core]
+} elseif {[llength $given_core]} {
   puts $out [format "given core         %10.3f x %.3f um" {*}$given_core]
   if {$utilization_max ne {}} {
     puts $out [format "utilization max    %10.3f" $utilization_max]
