@@ -4,10 +4,11 @@ THREADS ?= 8
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-# Table SRAM master, as the design's RTL instantiates it, and its plain-write simulation model. A
-# release whose patch brings the model in its copy names that file instead.
+# Table SRAM master, as the design's RTL instantiates it, and the folder of its plain-write
+# simulation model. A release whose patch brings the model in its copy names that folder instead.
 TABLE_RAM = $(shell python3 scripts/table_ram.py $(RTL_FILES))
-TABLE_RAM_MODEL ?= views/$(TABLE_RAM).sv
+TABLE_RAM_VIEWS ?= views
+TABLE_RAM_MODEL = $(TABLE_RAM_VIEWS)/$(TABLE_RAM).sv
 
 # A trial value of MATCHERS for sizing runs; the RTL default holds otherwise.
 MATCHERS ?=
