@@ -56,11 +56,14 @@ ASPECT_RANGE = (1.0, 1.3)
 # Placement adds taps, port buffers and repairs to the floorplan's cells.
 UTILIZATION_GROWTH = 0.10
 
-# Release 3.0's given core (um), its die area goal (um2) and its own starting utilization: the
-# synthesized cells and macros over that core, 16627.9 um2 over 29349.4 um2
-COMPACT_CORE = (191.376, 153.36)
-COMPACT_DIE_AREA_MAX = 32000.0
-COMPACT_UTILIZATION_TARGET = 0.567
+# Targets of the releases in the compact arrangement: the core (um), the die area goal (um2) and
+# the release's own starting utilization, the synthesized cells and macros over that core. Release
+# 3.0 starts at 16627.9 um2 over 29349.4 um2. Release 4.0's 71 rows start at about 17,173 um2 (its
+# wider SRAMs included) over 30,343.2 um2.
+COMPACT_TARGETS = {
+    "3.0": {"core": (191.376, 153.36), "die_area_max": 32000.0, "utilization": 0.567},
+    "4.0": {"core": (197.856, 153.36), "die_area_max": 32400.0, "utilization": 0.566},
+}
 
 # Core margin inside the die on every side, um, as the floorplan script sets it
 CORE_MARGIN = 2.16
@@ -335,7 +338,7 @@ def check_scan(report, design, components):
 
 
 def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None, utilization_max=None,
-          cell_area_max=None, arrangement="1.0"):
+          cell_area_max=None, arrangement="1.0", release="3.0"):
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
     lef_files = [platform / "asap7_tech_1x_201209.lef"]
     lef_files += [platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
@@ -366,10 +369,11 @@ def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None
         check_scan(report, design, components)
         return report
 
-    # Release 3.0 is held to its own core unless another is given.
+    # A release in the compact arrangement is held to its own core unless another is given.
     compact = arrangement == "compact"
+    targets = COMPACT_TARGETS[release]
     if compact and not given_core:
-        given_core = COMPACT_CORE
+        given_core = targets["core"]
 
     # Outline and utilization
     # A speed grade that keeps a given core (release 2.0 keeps the 1.0 one) is held to that core, to
@@ -385,9 +389,9 @@ def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None
                   f"die {want_die[0]:.3f} x {want_die[1]:.3f} um")
         if compact:
             die_area = die_width * die_height
-            same = same and die_area <= COMPACT_DIE_AREA_MAX
+            same = same and die_area <= targets["die_area_max"]
             detail += (f", aspect {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}, die area {die_area:.0f} um2 "
-                       f"(at most {COMPACT_DIE_AREA_MAX:.0f})")
+                       f"(at most {targets['die_area_max']:.0f})")
         report.item("outline", aspect_ok and same, detail)
     else:
         report.item("outline", aspect_ok,
@@ -404,7 +408,7 @@ def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None
         report.item("cell_area", cells <= cell_area_max + 1e-6,
                     f"{cells:.1f} um2 of synthesized cells at the floorplan, want at most {cell_area_max:.0f}")
     else:
-        target = COMPACT_UTILIZATION_TARGET if compact else UTILIZATION_TARGET
+        target = targets["utilization"] if compact else UTILIZATION_TARGET
         report.item("utilization", abs(starting - target) <= UTILIZATION_TOLERANCE + 1e-9,
                     f"{starting:.3f} at the floorplan ({Path(floorplan_path).name}), "
                     f"want {target} +/- {UTILIZATION_TOLERANCE}")
@@ -418,7 +422,7 @@ def check(def_path, floorplan_path, flow_dir, chains_only=False, given_core=None
     if compact:
         report.item("placed", placed <= limit + 1e-9,
                     f"{placed:.3f} of the core after placement, {placed - starting:+.3f} on the floorplan's "
-                    f"{starting:.3f}, at most {limit:.3f} (3.0's starting figure plus {UTILIZATION_GROWTH:.2f})")
+                    f"{starting:.3f}, at most {limit:.3f} ({release}'s starting figure plus {UTILIZATION_GROWTH:.2f})")
     else:
         report.item("placed", placed <= limit,
                     f"{placed:.3f} of the core after placement, at most {limit:.2f} (target plus growth)")
@@ -932,13 +936,16 @@ def main():
     parser.add_argument("--arrangement", choices=("1.0", "compact"), default="1.0",
                         help="macro arrangement and outline targets: 1.0's (releases 1.0, 2.0 and 1.2's base), "
                         "or release 3.0's compact one, whose core is 191.376 x 153.36 um unless --core is given")
+    parser.add_argument("--release", choices=sorted(COMPACT_TARGETS), default="3.0",
+                        help="whose targets hold in the compact arrangement: 3.0's or 4.0's own core, die goal and "
+                        "starting utilization")
     args = parser.parse_args()
     floorplan = args.floorplan or str(Path(args.def_file).with_name("1_floorplan.def"))
 
     # A miss exits 1, anything that can't be read 2.
     try:
         report = check(args.def_file, floorplan, Path(args.flow), args.chains_only, args.core, args.utilization_max,
-                       args.cell_area_max, args.arrangement)
+                       args.cell_area_max, args.arrangement, args.release)
     except (Unreadable, OSError, ValueError, KeyError, AttributeError) as error:
         print(f"ERROR  can't check {args.def_file}: {error}")
         return 2
