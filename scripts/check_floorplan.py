@@ -10,7 +10,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-import table_ram
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import table_ram  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 

@@ -31,10 +31,10 @@ def main():
     source, target = sys.argv[1], sys.argv[2]
     floorplan = load_floorplan_check()
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+    table = floorplan.table_ram_of(source)
     macros, _, _ = floorplan.read_lef([platform / "asap7_tech_1x_201209.lef",
-                                       platform / "asap7sc7p5t_28_R_1x_220121a.lef",
-                                       platform / f"{floorplan.TABLE_RAM}.lef", platform / f"{floorplan.STAGE_RAM}.lef",
-                                       ROOT / "views/dac_frontend.lef"])
+                                       platform / "asap7sc7p5t_28_R_1x_220121a.lef"]
+                                      + floorplan.macro_lefs(platform, table))
     design = floorplan.read_def(source)
     text = Path(source).read_text()
     scale = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
@@ -48,12 +48,12 @@ def main():
     stages, dac = boxes_of(floorplan.STAGE_RAM), boxes_of(floorplan.DAC)[0]
     stage_east = max(stage[2] for stage in stages)
     stage_middle = (min(stage[0] for stage in stages) + stage_east) / 2
-    south_ram = min(boxes_of(floorplan.TABLE_RAM), key=lambda ram: ram[1])
+    south_ram = min(boxes_of(table), key=lambda ram: ram[1])
 
     # A table SRAM of the north row moved into the frame column, halfway up the core
-    width = macros[floorplan.TABLE_RAM]["width"]
+    width = macros[table]["width"]
     x = round((stage_east + dac[0] - width) / 2 / TRACK_GRID) * TRACK_GRID
-    y = round((design["die"][3] / 2 - macros[floorplan.TABLE_RAM]["height"] / 2) / TRACK_GRID) * TRACK_GRID
+    y = round((design["die"][3] / 2 - macros[table]["height"] / 2) / TRACK_GRID) * TRACK_GRID
     pattern = re.compile(rf"(^\s*-\s+{re.escape(MOVED)}\s+\S+\s+\+\s+FIXED\s+\()\s*-?\d+\s+-?\d+\s*(\))", re.M)
     text, count = pattern.subn(rf"\g<1> {round(x * scale)} {round(y * scale)} \g<2>", text)
     if count != 1:
