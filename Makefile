@@ -21,9 +21,10 @@ export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 # tree it may feed them, the setup slack that hold repair must leave (ps), a floorplan DEF to
 # copy the pins from, and the script that adds spare cells after global placement (release 1.2's
 # base), the arrangement of the macros (compact for release 3.0; 1.0's when empty), and a core
-# given as a count of rows, as wide as the arrangement (release 4.0). Those given count into every
-# stage's input sums, the pin DEF's content into the floorplan's and the spare script's into global
-# placement's.
+# given as a count of rows, as wide as the arrangement, and how many repeaters deep the clock tree
+# stage looks for a scan link that repair buried in a buffer tree (both release 4.0). Those given
+# count into every stage's input sums, the pin DEF's content into the floorplan's and the spare
+# script's into global placement's.
 FLOW_CORE ?=
 FLOW_UTILIZATION_MAX ?=
 FLOW_CTS_SETUP_MARGIN ?=
@@ -35,10 +36,12 @@ FLOW_PINS_FROM ?=
 FLOW_SPARES ?=
 FLOW_ARRANGEMENT ?=
 FLOW_ROWS ?=
+FLOW_SCAN_LINK_DEPTH ?=
 export FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN FLOW_SRAM_LEAD FLOW_SRAM_FEED_LEVELS \
-  FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES FLOW_ARRANGEMENT FLOW_ROWS
+  FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES FLOW_ARRANGEMENT FLOW_ROWS FLOW_SCAN_LINK_DEPTH
 FLOW_SETTINGS := $(strip $(foreach name,FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN FLOW_SRAM_LEAD \
-                   FLOW_SRAM_FEED_LEVELS FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES FLOW_ARRANGEMENT FLOW_ROWS,\
+                   FLOW_SRAM_FEED_LEVELS FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES FLOW_ARRANGEMENT FLOW_ROWS \
+                   FLOW_SCAN_LINK_DEPTH,\
                    $(if $($(name)),$(name)=$(subst $(space),_,$(strip $($(name)))))))
 
 STAMPS := $(FLOW_BUILD)/stamps
@@ -204,7 +207,8 @@ OWN_CHECKS_TONE := clock-report-tone check-final-tone scan-shift-tone equiv-tone
 .PHONY: signoff signoff-run own-checks check-final test-check-final scan-shift-final
 # The release run judges every release. A working run may name fewer, for example
 # SIGNOFF_RELEASES="1.2-base 1.2", in the order that their builds need (1.1 and 1.2 start from the
-# layouts of 1.0 and the 1.2 base).
+# layouts of 1.0 and the 1.2 base). Release 4.0 is named on the command line until its parity patch
+# is in the tree.
 SIGNOFF_RELEASES ?= 1.0 1.1 2.0 1.2-base 1.2 3.0
 SIGNOFF_PARTS_1.0 = signoff-run $(OWN_CHECKS) handoff-1.0 test-handoff-routed
 SIGNOFF_PARTS_1.1 = signoff-tone-run $(OWN_CHECKS_TONE) handoff-tone
@@ -212,12 +216,14 @@ SIGNOFF_PARTS_2.0 = signoff-fast-run $(OWN_CHECKS_FAST) handoff-fast
 SIGNOFF_PARTS_1.2-base = signoff-spare-run $(OWN_CHECKS_SPARE) handoff-spare
 SIGNOFF_PARTS_1.2 = signoff-metal-run $(OWN_CHECKS_METAL) handoff-metal
 SIGNOFF_PARTS_3.0 = signoff-compact-run $(OWN_CHECKS_COMPACT) handoff-compact
+SIGNOFF_PARTS_4.0 = signoff-parity-run $(OWN_CHECKS_PARITY) handoff-parity
 SIGNOFF_CONFIG_1.0 := dmfb
 SIGNOFF_CONFIG_1.1 := dmfb_tone
 SIGNOFF_CONFIG_2.0 := dmfb_fast
 SIGNOFF_CONFIG_1.2-base := dmfb_spare
 SIGNOFF_CONFIG_1.2 := dmfb_metal
 SIGNOFF_CONFIG_3.0 := dmfb_compact
+SIGNOFF_CONFIG_4.0 := dmfb_parity
 SIGNOFF_JOBS ?= 8
 VIEWS_CHECK ?= check-views
 
@@ -228,11 +234,15 @@ VIEWS_CHECK ?= check-views
 # layout (1.2 and 3.0 take that netlist, and the base's spare check reads the 1.1 change). A line's
 # layout stages, synthesis and sign-off runs take its share of the cores, and the shares add up to at
 # most the machine's cores. The layouts and netlists come out the same at any thread count (run P1).
-SIGNOFF_LINES := 1.0+1.1 2.0 1.2-base+1.2 3.0
-SIGNOFF_THREADS_1.0+1.1 := 4
-SIGNOFF_THREADS_2.0 := 4
-SIGNOFF_THREADS_1.2-base+1.2 := 4
+# Release 4.0 builds its own copy and layout and is a line of its own. With it, every line takes
+# three threads, so that the five still fit in 15 cores; without it the shares are as before.
+SIGNOFF_LINES := 1.0+1.1 2.0 1.2-base+1.2 3.0 4.0
+SIGNOFF_WITH_4.0 := $(filter 4.0,$(SIGNOFF_RELEASES))
+SIGNOFF_THREADS_1.0+1.1 := $(if $(SIGNOFF_WITH_4.0),3,4)
+SIGNOFF_THREADS_2.0 := $(if $(SIGNOFF_WITH_4.0),3,4)
+SIGNOFF_THREADS_1.2-base+1.2 := $(if $(SIGNOFF_WITH_4.0),3,4)
 SIGNOFF_THREADS_3.0 := 3
+SIGNOFF_THREADS_4.0 := 3
 # Memory, not threads, bounds how many sign-off runs can share the machine: with four at once, two
 # of their routing checks were killed for memory (run S13). So the lines share two locks, and at
 # most two sign-off runs go at a time; the layout stages and own checks of all four lines go on.
@@ -240,6 +250,7 @@ SIGNOFF_LOCK_1.0+1.1 := a
 SIGNOFF_LOCK_2.0 := a
 SIGNOFF_LOCK_1.2-base+1.2 := b
 SIGNOFF_LOCK_3.0 := b
+SIGNOFF_LOCK_4.0 := a
 SIGNOFF_SERIAL ?=
 SIGNOFF_CORES := $(shell nproc)
 signoff_line_releases = $(strip $(foreach release,$(subst +, ,$(1)),$(filter $(release),$(SIGNOFF_RELEASES))))
@@ -1578,7 +1589,7 @@ PARITY_FLOW := $(PARITY_DIR)/flow
 PARITY_ROWS := 71
 PARITY_SOURCES = eco/idle_odd.patch $(PARITY_PATCH) scripts/tone_copy.py design.json \
   $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py tests/cases/*.patch tests/cases/*/*.hex doc/*.rst))
-PARITY_SETTINGS = FLOW_ROWS=$(PARITY_ROWS) FLOW_ARRANGEMENT=compact FLOW_SPARES=flow/spares_compact.tcl
+PARITY_SETTINGS = FLOW_ROWS=$(PARITY_ROWS) FLOW_ARRANGEMENT=compact FLOW_SPARES=flow/spares_compact.tcl FLOW_SCAN_LINK_DEPTH=8
 PARITY_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(PARITY_FLOW) FLOW_NETLIST=$(PARITY_NETLIST) $(PARITY_SETTINGS) \
   DESIGN_JSON=$(PARITY_DESIGN) SYNTH_DIR=$(PARITY_DIR)/synth EQCHECK_DIR=$(PARITY_DIR)/eqcheck SCAN_DIR=$(PARITY_DIR)/scan \
   GDS_DIR=$(PARITY_DIR)/gds BENCH_FILES=$(PARITY_SRC)/tb/dmfb_tb.sv PARITY_PATCH=$(PARITY_PATCH) \

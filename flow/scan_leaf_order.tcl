@@ -82,9 +82,13 @@ proc port_reached {net port depth} {
 # else behind up to four repeaters with an even count of inverters, where repair rebuilt a link
 # through a pair of inverters or through an inverter of the logic. Returns the load, or NULL, and
 # the repeaters passed.
+# A link from a flop of high fanout can sink deeper, into the buffer tree that repair built for its
+# functional loads: in release 4.0 the core reset register's successor, a spare flop, sat behind
+# six repeaters (run J1). FLOW_SCAN_LINK_DEPTH lets such a release search deeper.
 proc scan_load_behind {net} {
+  set depth_max [flow_setting FLOW_SCAN_LINK_DEPTH 4]
   set frontier [list [list $net {} 0]]
-  for {set depth 0} {$depth < 4} {incr depth} {
+  for {set depth 0} {$depth < $depth_max} {incr depth} {
     set next {}
     foreach item $frontier {
       lassign $item from passed inverted
