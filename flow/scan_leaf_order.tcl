@@ -84,7 +84,7 @@ proc port_reached {net port depth} {
 # the repeaters passed.
 # A link from a flop of high fanout can sink deeper, into the buffer tree that repair built for its
 # functional loads: in release 4.0 the core reset register's successor, a spare flop, sat behind
-# six repeaters (run J1). FLOW_SCAN_LINK_DEPTH lets such a release search deeper.
+# five repeaters (run J1). FLOW_SCAN_LINK_DEPTH lets such a release search deeper.
 proc scan_load_behind {net} {
   set depth_max [flow_setting FLOW_SCAN_LINK_DEPTH 4]
   set frontier [list [list $net {} 0]]
