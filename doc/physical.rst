@@ -1305,3 +1305,169 @@ The clock report names the registers at both ends of the ``clk`` window. At
 SS they are a table SRAM (earliest, clocked ahead on purpose) and a
 functional flop, and a spare flop at either end is a miss. At FF a spare
 flop (``spare_f28_SDFHx1_0``) sets the late end, 128.2 ps, within the limit.
+
+Release 4.0: table parity in a new outline
+------------------------------------------
+
+Release 4.0 is release 3.0 with two parity bits on every table word, so its
+16 table SRAMs are ``fakeram7_256x34`` in place of ``fakeram7_256x32``. The
+new SRAM is 8.93 x 42 um with 79 signal pins on its face, against 8.36 x 42
+um and 75 pins. The release is a new layout of the parity copy's netlist
+(``build/parity/src``, the 1.0 sources with ``eco/idle_odd.patch`` and then
+the parity patch applied) in ``build/parity``, made by 3.0's stage scripts,
+arrangement, spares and repair aims. Its settings are
+``FLOW_ARRANGEMENT=compact``, ``FLOW_SPARES`` naming
+``flow/spares_compact.tcl``, ``FLOW_ROWS=71`` and ``FLOW_SCAN_LINK_DEPTH=8``
+(Scan links, below). The die goal is at most 32,400 um2 with an aspect of
+1.0 to 1.3.
+
+No script names the table SRAM. The layout stages, checks, pictures, GDS
+merge and hand-off read its master from the design (``scripts/table_ram.py``
+finds the macro under the matchers' ``u_table`` instances in the RTL, the
+netlist or a DEF), so releases 1.0 to 3.0 still read ``fakeram7_256x32``.
+
+Outline
+~~~~~~~
+
+The floorplan script sizes the compact arrangement from the masters it finds
+in the netlist, exactly as for 3.0 (Compact arrangement, above), and with
+``FLOW_ROWS`` it makes the core as wide as the arrangement on the width grid
+and that many rows high. For 4.0 this comes to:
+
+.. code-block:: text
+
+   channel      = 2 x 79 x 0.048 / 0.8 = 9.48 um   one M5 track a pin of two faces, a fifth spare
+   channel step = 8.93 + 9.48 = 18.41 -> 18.432 um  on the 48 nm grid, so the channel is 9.502 um
+   pair         = 8.93 + 0.1 -> 9.072 um            two SRAMs back to back
+   table row    = 4 x 18.432 + 3 x 9.072 + 8.93 = 109.874 um   (103.352 in 3.0)
+   width        >= 2 + 109.874 + 2 + 33.25 + 20.5 + 30.0 = 197.624 um
+                -> 197.856 um                       458 steps of 0.432 um
+   height       = 71 rows x 2.16 = 153.36 um       aspect 1.290
+   middle band  = 153.36 - 2 x (42 + 2) = 65.36 um
+   die          = (197.856 + 4.32) x (153.36 + 4.32) = 202.176 x 157.68 um = 31,879 um2
+
+The grid's 0.232 um goes to the frame column, which is 20.702 um from the
+staging column to the DAC. The table rows start 2.016 um from the west core
+edge, the staging column stands at x = 116.064 um and the DAC at x = 170.016
+um. The SRAM height is unchanged, so the middle band keeps 3.0's height and
+is 6.5 um longer.
+
+The core height is set by the aspect limit, not by the cells. The rows that
+the limit allows:
+
+====== ==================== ======= ==================== ==================
+rows   core (um)            aspect  die (um)             die area (um2)
+====== ==================== ======= ==================== ==================
+70     197.856 x 151.20     1.309   202.176 x 155.52     31,442, over the
+                                                         aspect limit
+71     197.856 x 153.36     1.290   202.176 x 157.68     31,879
+72     197.856 x 155.52     1.272   202.176 x 159.84     32,316
+73     197.856 x 157.68     1.255   202.176 x 162.00     32,753, over the
+                                                         goal
+====== ==================== ======= ==================== ==================
+
+The layout starts at 71 rows, the fewest that the aspect limit allows, and
+keeps a 72nd row in hand under the goal. The plan puts the cells at about
+5,060 um2 with the parity logic and the macros at 12,113 um2, so 4.0 starts
+at about 0.566, its own figure, which ``make check-floorplan-parity`` holds
+to within 0.01. The stand-in netlist, which only swaps the SRAM and has no
+parity logic, starts at 0.561 (run J2).
+
+Release 4.0 can't drop into a 3.0 slot. The 3.0 core is 191.376 um wide, and
+4.0's arrangement needs 197.624 um. The wider SRAM adds 0.57 um to each of
+the eight SRAM columns and four more pins a face widen each channel from
+9.016 to 9.502 um, so with the track grid the row grows by 6.522 um. Nothing
+else in the width can give way: the channels are set by the SRAM pins, the
+staging column by its SRAM, and the frame column by the code register that
+must face the DAC pins with rows of at least 14.5 um between the halos.
+
+Pins
+~~~~
+
+The pins keep 3.0's edges, layers and budgets. Only the north stretches move
+with the staging column:
+
+============ ================================================================ =========
+edge         ports and stretch                                                layer
+============ ================================================================ =========
+west         ``in_*``, within the middle band (y 46.16 to 111.52 um)          M4
+north        ``lbl_*`` over the north row and the staging column (x 0 to       M5
+             149.314 um, 6.528 um further east than in 3.0), ``sgn_*`` over
+             the frame column and the rows above the DAC (x 151.314 um to
+             the east edge), with the sign register under them
+south        ``clk`` and ``axi_clk`` just east of the south row's halo (x      M5
+             116.050 to 120.050 um), then ``s_axi_*``, ``frm_strobe``,
+             resets and ``scan_*`` to the east edge
+============ ================================================================ =========
+
+Each matcher's parity check belongs with the matcher's logic at its channel
+mouth, since its XOR trees hang on the SRAM's read pins. Nothing in the
+floorplan pins it elsewhere.
+
+Checks
+~~~~~~
+
+``make check-floorplan-parity`` runs 3.0's floorplan items with 4.0's own
+targets (``--release 4.0``): the core of 197.856 x 153.36 um and the die
+around it, the die area of at most 32,400 um2, the aspect, the starting
+utilization of 0.566, halos and keep-outs, rows, macro orientations, the
+eight channels without rows, the frame column and the pin stretches.
+``make test-check-floorplan-parity`` breaks the placed design in seven ways
+(the die grown by two rows, rows added above the floorplan's core, a table
+SRAM mirrored, a row down a channel, a staging SRAM without its halo and a
+label pin on the south edge) and passes only if the check misses exactly
+those items. The spare check holds 3.0's rules on 4.0's layout, and its bad
+case (a spare gate on SLVT and a spare flop in the DAC band) must fail the
+count, area and DAC band items.
+
+Scan links
+~~~~~~~~~~
+
+The tree stage orders each chain by clock leaf and first traces it through
+the buffers that repair put on its links. A link into a flop of high fanout
+can end deep in the buffer tree that repair built for that flop's functional
+loads. In run J1 the core reset register (``core_rst``) fed its chain
+successor, a spare flop, through five repeaters of the reset tree, and the
+trace, which looks four deep, stopped the stage. ``FLOW_SCAN_LINK_DEPTH=8``
+lets 4.0 look eight deep. Earlier releases keep four, and their DEFs are
+unchanged because every link they have is found within four.
+
+Judged at placement and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make parity-judge JUDGE_STAGE=...`` writes 3.0's judgement report for a
+4.0 stage into ``build/parity/judge``. Run J2 judged the stand-in netlist at
+global placement, detailed placement and global route against 3.0's run C2:
+
+========================================= ============= ============= =============
+figure at global route                    4.0 (J2)      3.0 (C2)      1.0
+========================================= ============= ============= =============
+overflow over the adjusted capacity       60 on 57      148 on 146    109 on 106
+busiest 5% / 1% of GCells (mean)          0.969/1.015   0.985/1.031   0.957/1.027
+density: middle band                      0.490         0.522
+density: frame column                     0.607         0.594
+density: staging pin face                 0.664         0.650
+south matchers from their mouths (um)     13 to 64      19 to 57
+slack SRAM loop / sign inputs (ps)        146.1/136.1   153.9/155.0
+========================================= ============= ============= =============
+
+The longer middle band holds the same logic at a lower density, and the
+overflow falls to 60 GCell edges, each with free tracks left. The busiest
+area is still the staging SRAMs' pin face and the top of the frame column,
+as in 3.0. Matcher 8's logic stands 64 um from its channel mouth, the
+farthest of any release, but the SRAM loop's worst path is another matcher's
+at every stage, so it was left in place. Without the parity logic the SRAM
+loop keeps 73.0 ps at detailed placement (98.2 ps in 3.0), and it must be
+judged again on the real netlist, whose check adds a gate input to each read
+pin.
+
+Spares
+~~~~~~
+
+Release 4.0 has 3.0's spare rules and script. The wider core gives 598 cells
+in 64 groups (24 gate groups, 34 flop groups and 6 register file groups) at
+1.49% of the synthesized cell area. The clock report judges the registers at
+both ends of the ``clk`` window at SS and at FF (``CLOCK_SPARE_ENDS="SS
+FF"``), because in 3.0 a spare flop set the late end at FF, which the SS
+rule let pass. On run J2's global route both ends are a table SRAM and a
+functional flop at SS, and two table SRAMs at FF.
