@@ -1397,7 +1397,8 @@ JUDGE_DIR := $(COMPACT_DIR)/judge
 compact-judge: $(TONE_NETLIST)
 	$(COMPACT_MAKE) $(if $(filter 7_%,$(JUDGE_STAGE)),groute,place)
 	@mkdir -p $(JUDGE_DIR)
-	@FLOW_BUILD=$(COMPACT_FLOW) JUDGE_STAGE=$(JUDGE_STAGE) JUDGE_OUT=$(JUDGE_DIR) $(PNR) scripts/judge_layout.tcl \
+	@FLOW_BUILD=$(COMPACT_FLOW) FLOW_NETLIST=$(TONE_NETLIST) JUDGE_STAGE=$(JUDGE_STAGE) JUDGE_OUT=$(JUDGE_DIR) \
+	  $(PNR) scripts/judge_layout.tcl \
 	  > $(JUDGE_DIR)/judge_$(JUDGE_STAGE).log 2>&1 || { tail -20 $(JUDGE_DIR)/judge_$(JUDGE_STAGE).log; exit 1; }
 	@PICTURE_DEF=$(COMPACT_FLOW)/$(JUDGE_STAGE).def PICTURE_PNG=$(JUDGE_DIR)/placed_$(JUDGE_STAGE).png \
 	  PICTURE_WIDTH=$(COMPACT_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
