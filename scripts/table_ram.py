@@ -48,14 +48,16 @@ def from_rtl(texts, where):
     for text in texts:
         text = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
         for name, body in re.findall(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
-            modules[name] = re.findall(r"^\s*(\w+)\s*(?:#\s*\(.*?\)\s*)?(\w+)\s*\(", body, re.M | re.S)
+            modules[name] = re.findall(r"^\s*(\w+)(?:\s*#\s*\(.*?\)\s*|\s+)(\w+)\s*\(", body, re.M | re.S)
     tables = [master for instances in modules.values() for master, name in instances if name == TABLE_INSTANCE]
     master = one(tables, where)
     for _ in range(8):
-        if master not in modules:
+        inner = [kind for kind, _ in modules.get(master, []) if kind not in ("assign", "always", "if", "for", "case")]
+        if not inner:
             return master
-        inner = [kind for kind, _ in modules[master] if kind not in ("assign", "always", "if", "for", "case")]
-        master = one(inner, f"{where}, module {master}")
+        # A wrapper may hold logic modules beside its macro, and the macro is the one it doesn't define.
+        undefined = [kind for kind in inner if kind not in modules]
+        master = one(undefined or inner, f"{where}, module {master}")
     raise NotFound(f"{where}: the table instance goes more than eight modules deep")
 
 
