@@ -81,7 +81,8 @@ while the read slot is free. ``bresp`` and ``rresp`` are OKAY (00) or SLVERR
 An address with no register gets SLVERR, and a read of it returns zero. In
 release 1.0 this includes 0x02C. In release 1.1 that address holds
 ``IDLE_ODD``, and reads and writes of it are accepted like those of any other
-register (see `Odd-lane idle code`_).
+register (see `Odd-lane idle code`_). Release 4.0 maps 0x048 and 0x050 as
+well (see `Table parity`_), which get SLVERR in every earlier release.
 
 Requests pass from the AXI slave to the register file at AXI edges, which are
 also ``clk`` edges. Take ``a`` as the AXI edge at which a read's address is
@@ -124,7 +125,7 @@ When requests meet:
 - A counter that counts and is cleared by a write at the same edge: the
   clear wins, and that event is lost.
 - A sticky status bit that is set and cleared by a write at the same edge:
-  it stays set.
+  it stays set. This holds for the bits of ``TBL_ERR`` in release 4.0.
 
 Registers
 ---------
@@ -134,7 +135,8 @@ address      name             access  fields
 ============ ================ ======= =========================================================
 0x000        CTRL             RW      [0] enable
 0x004        STATUS           RO/W1C  [0] idle, [1] framing, [2] cfg_err, [3] align_err (W1C),
-                                      [4] sign_err (W1C), [5] underflow (W1C)
+                                      [4] sign_err (W1C), [5] underflow (W1C),
+                                      [6] tbl_err, the OR of ``TBL_ERR`` (release 4.0)
 0x008        SUBFRAME         RW*     [11:0] S, cycles per subframe
 0x00C        FRAME            RW*     [11:0] F, subframes per frame; [27:16] NB, subframes of B per frame
 0x010        PILOT            RW*     [9:0] P, pilot spacing in blocks; [17:16] pilot_amp; [21:20] header_amp
@@ -150,7 +152,9 @@ address      name             access  fields
 0x038        SIGN_COUNT       RO/WC   [15:0] beats where ``sgn_valid`` differed from the record
 0x040        TBL_ADDR         RW      [7:0] entry; [11:8] matcher
 0x044        TBL_DATA         RW*     table entry at TBL_ADDR; each access then adds 1 to the entry field (wraps at 255)
-0x04C        PARAMS           RO      [4:0] MATCHERS
+0x048        TBL_ERR          RO/W1C  [15:0] a bad table word was read, one bit per matcher (release 4.0)
+0x04C        PARAMS           RO      [4:0] MATCHERS; [8] table parity present (release 4.0)
+0x050        TBL_INJECT       RW      [1:0] invert parity bit 32 + n on table writes (release 4.0)
 ============ ================ ======= =========================================================
 
 RW* registers can be written only while ``STATUS.idle`` is high (SLVERR
@@ -226,3 +230,59 @@ same AXI edge as that write gets SLVERR.
 For example, with ``S = 32`` and enable cleared in the first subframe, a run
 started by a strobe at ``s = 1000`` reads as framing from ``x = 1002`` to
 ``1033`` and as idle from ``x = 1097``.
+
+Table parity
+------------
+
+Release 4.0 keeps two parity bits with every table word (:doc:`spec`,
+Release 4.0: table parity). Software writes and reads entries through
+``TBL_ADDR`` and ``TBL_DATA`` exactly as before, and the parity bits are made
+and checked inside the block. A driver finds the feature by reading
+``PARAMS[8]``, which is 1 in release 4.0 and 0 before.
+
+================ ======================================================================
+register         behaviour
+================ ======================================================================
+``TBL_ERR``      bit ``m`` is set when matcher ``m`` reads a bad word of its table, or
+                 an AXI read of ``TBL_DATA`` with matcher ``m`` in ``TBL_ADDR`` finds
+                 one. A write of 1 clears a bit, a write of 0 leaves it. Bits at and
+                 above ``MATCHERS`` and bits 31 to 16 read 0. Writes are accepted
+                 at any time, also while framing.
+``TBL_INJECT``   while bit ``n`` is set, every table write stores parity bit
+                 ``32 + n`` inverted. Bits 31 to 2 are ignored on a write and read
+                 as 0. Writes are accepted at any time.
+``STATUS``       bit 6 (``tbl_err``) reads as the OR of ``TBL_ERR``. It is cleared
+                 only through ``TBL_ERR``.
+``TBL_DATA``     a read of a bad word returns bits ``[31:0]`` as stored, with SLVERR,
+                 and sets the matcher's ``TBL_ERR`` bit by the time the response is
+                 given. ``TBL_ADDR`` moves on as after any table read.
+================ ======================================================================
+
+Both new registers follow the write strobes per byte. Both are cleared by the
+core reset and left by an AXI reset alone, like every other register.
+
+For example, a driver that tests the check loads a table, writes 0x1 to
+``TBL_INJECT``, writes one entry again, writes 0 to ``TBL_INJECT`` and reads
+the entry back. The read returns the entry with SLVERR and sets the matcher's
+``TBL_ERR`` bit. Writing the entry once more stores good parity, and a read
+then returns it with OKAY. A run whose data blocks read that entry while it
+was bad sets the same bit and sends the symbols that the stored entry gives.
+
+When requests meet:
+
+- Every request to the register file is served one at a time, in the order
+  it arrives (see `AXI4-Lite`_). A table write therefore uses the value of
+  ``TBL_INJECT`` left by the writes served before it, and a read of an entry
+  served after a write of it returns what that write stored, with SLVERR if
+  the write injected an error.
+- A bit of ``TBL_ERR`` that a matcher read or a table read sets at the same
+  edge as a write of 1 clears it stays set.
+- A core reset clears ``TBL_ERR``, ``TBL_INJECT`` and every error still in
+  the check. An error of a read made in the last cycles before the reset is
+  lost, and ``TBL_ERR`` reads 0 after the reset until a later read fails.
+
+A write to 0x048 or 0x050 got SLVERR and changed nothing before release 4.0.
+In release 4.0 both are accepted, so a driver written for an earlier release
+that writes 0x050 by mistake turns injection on, and every table write after
+it stores bad parity until 0x050 is written with 0 or the core is reset. A
+write to 0x048 only clears error bits.

@@ -16,8 +16,9 @@ strobe. The block is implemented flat in ASAP7 as the level ``dmfb``. Ports
 and registers are in :doc:`interface`; floorplan, power grid and clock trees
 are in :doc:`physical`. Release 1.1 adds one register to release 1.0 (see
 `Release 1.1`_), and release 2.0 is release 1.1's function at 1.2 GHz in the
-1.0 outline (see `Release 2.0: the 1.2 GHz grade`_). Everything here holds
-for every release except the passages marked as release 1.1 or 2.0.
+1.0 outline (see `Release 2.0: the 1.2 GHz grade`_). Release 4.0 adds parity
+to every table word (see `Release 4.0: table parity`_). Everything here holds
+for every release except the passages marked as release 1.1, 2.0 or 4.0.
 
 Terms
 -----
@@ -584,3 +585,76 @@ The macro power for the drop analysis scales with the clock by 1.2, as the
 macros' own figures are assumed at 1.0 GHz. The kit's SRAM views are still
 typical only, so drop, power and SRAM timing remain estimates.
 
+Release 4.0: table parity
+-------------------------
+
+A soft error in a table changes the symbols of its matcher until software
+loads the table again, and no earlier release shows it. Release 4.0 keeps two
+parity bits with every table word and reports the matcher that read a bad
+word. It has release 1.1's function otherwise, and its tables are the 34-bit
+``fakeram7_256x34`` of the same kit in place of the 32-bit
+``fakeram7_256x32``. Its registers are in :doc:`interface`, Table parity.
+
+Table word
+~~~~~~~~~~
+
+A table word is 34 bits. Bits ``[31:0]`` hold the entry as in release 1.0,
+bit 32 holds the even parity of ``[15:0]`` and bit 33 that of ``[31:16]``, so
+each half-word with its parity bit has an even number of ones. A word is bad
+when either half fails, and good otherwise.
+
+A ``TBL_DATA`` write stores the entry with both parity bits. While bit ``n``
+of ``TBL_INJECT`` is set, every table write stores parity bit ``32 + n``
+inverted, which makes that half of the word bad. A table write uses the value
+of ``TBL_INJECT`` after every write that took effect before it (see
+:doc:`interface`, AXI4-Lite, for the order in which requests are served).
+
+Checks
+~~~~~~
+
+Every read that a matcher makes of its own table is checked: the level-1
+read and the level-2 read of every data block. A matcher reads its table for
+data blocks only, so an entry that no data block reaches is never checked
+and never reported. A bad word sets bit ``m`` of ``TBL_ERR`` for matcher
+``m``. The check only reports. The labels are made from the 32-bit entry as
+read, exactly as in release 1.0, and framing, timing and every port are
+unchanged.
+
+The SRAM takes a read's address at edge ``e`` and returns the word after it.
+The check registers each half-word's result at ``e + 1``, and ``TBL_ERR``
+takes the error at ``e + 2``. For a data word registered in its matcher at
+edge ``w``, the level-1 read is taken at ``w + 1`` and the level-2 read at
+``w + 2``, so their errors reach ``TBL_ERR`` at ``w + 3`` and ``w + 4``. By
+the time ``STATUS.idle`` rises after a run, every read of the run is in
+``TBL_ERR``.
+
+An AXI read of ``TBL_DATA`` is checked too. A bad word is returned as stored
+(bits ``[31:0]``), with SLVERR, and sets the bit of the matcher in
+``TBL_ADDR``. The read is made, unlike a refused access, so ``TBL_ADDR``
+moves on as after any table read. The bit is set by the time the response
+is given, so a read of ``TBL_ERR`` that follows the response shows it. A good
+word is returned with OKAY as before. A table write is never checked.
+
+``TBL_ERR`` bits are sticky. Each is cleared by a write of 1 to it and by the
+core reset. A bit that is set and written with 1 at the same edge stays set,
+as every sticky bit does. ``STATUS.tbl_err`` (bit 6) reads as the OR of the
+bits of ``TBL_ERR``. Bit 4 of ``STATUS`` keeps ``sign_err``.
+
+Resets
+~~~~~~
+
+The core reset clears ``TBL_ERR``, ``TBL_INJECT`` and the check's own
+registers with the rest of the register file. A matcher read whose error is
+still in the check when the core reset starts is lost, and ``TBL_ERR`` is 0
+from the reset's end until a later read fails. The check's registers and
+``TBL_ERR`` are clocked by the ungated ``clk``, because a register behind one
+of the clock gates that are shut in reset would keep such an error through
+the reset and set ``TBL_ERR`` again after it. An AXI reset alone leaves
+``TBL_ERR`` and ``TBL_INJECT`` as they are, like every other register. The
+table contents, parity bits included, are not changed by any reset.
+
+Parameters
+~~~~~~~~~~
+
+``PARAMS[8]`` reads 1 in release 4.0 (table parity present) and 0 in every
+earlier release, so a driver finds the new registers by reading it.
