@@ -613,9 +613,10 @@ Checks
 ~~~~~~
 
 Every read that a matcher makes of its own table is checked: the level-1
-read and the level-2 read of every data block. A matcher reads its table for
-data blocks only, so an entry that no data block reaches is never checked
-and never reported. A bad word sets bit ``m`` of ``TBL_ERR`` for matcher
+read and the level-2 read of every data block. A data block filled during an
+underflow reads the entries of the all-zero word, as any data block does. A
+matcher reads its table for data blocks only, so an entry that no data block
+reaches is never checked and never reported. A bad word sets bit ``m`` of ``TBL_ERR`` for matcher
 ``m``. The check only reports. The labels are made from the 32-bit entry as
 read, exactly as in release 1.0, and framing, timing and every port are
 unchanged.
@@ -643,8 +644,9 @@ bits of ``TBL_ERR``. Bit 4 of ``STATUS`` keeps ``sign_err``.
 Resets
 ~~~~~~
 
-The core reset clears ``TBL_ERR``, ``TBL_INJECT`` and the check's own
-registers with the rest of the register file. A matcher read whose error is
+The core reset clears the check's own registers with the datapath and
+``TBL_ERR`` and ``TBL_INJECT`` with the register file (see `Resets`_), and
+``TBL_ERR`` may read either way during the reset's first steps. A matcher read whose error is
 still in the check when the core reset starts is lost, and ``TBL_ERR`` is 0
 from the reset's end until a later read fails. The check's registers and
 ``TBL_ERR`` are clocked by the ungated ``clk``, because a register behind one
