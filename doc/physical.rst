@@ -1412,13 +1412,13 @@ targets (``--release 4.0``): the core of 197.856 x 153.36 um and the die
 around it, the die area of at most 32,400 um2, the aspect, the starting
 utilization of 0.566, halos and keep-outs, rows, macro orientations, the
 eight channels without rows, the frame column and the pin stretches.
-``make test-check-floorplan-parity`` breaks the placed design in seven ways
+``make test-check-floorplan-parity`` breaks the placed design in six ways
 (the die grown by two rows, rows added above the floorplan's core, a table
 SRAM mirrored, a row down a channel, a staging SRAM without its halo and a
-label pin on the south edge) and passes only if the check misses exactly
-those items. The spare check holds 3.0's rules on 4.0's layout, and its bad
-case (a spare gate on SLVT and a spare flop in the DAC band) must fail the
-count, area and DAC band items.
+label pin on the south edge) and passes only if the check misses exactly the
+seven items that they break. The spare check holds 3.0's rules on 4.0's
+layout, and its bad case (a spare gate on SLVT and a spare flop in the DAC
+band) must fail the count, area and DAC band items.
 
 Scan links
 ~~~~~~~~~~
