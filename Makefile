@@ -1589,7 +1589,7 @@ PARITY_NETLIST := $(PARITY_DIR)/synth/dmfb.v
 PARITY_FLOW := $(PARITY_DIR)/flow
 PARITY_ROWS := 71
 PARITY_SOURCES = eco/idle_odd.patch $(PARITY_PATCH) scripts/tone_copy.py design.json \
-  $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py tests/cases/*.patch tests/cases/*/*.hex doc/*.rst))
+  $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py tests/cases/*.patch tests/cases/*/*.hex))
 PARITY_SETTINGS = FLOW_ROWS=$(PARITY_ROWS) FLOW_ARRANGEMENT=compact FLOW_SPARES=flow/spares_compact.tcl FLOW_SCAN_LINK_DEPTH=8
 PARITY_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(PARITY_FLOW) FLOW_NETLIST=$(PARITY_NETLIST) $(PARITY_SETTINGS) \
   DESIGN_JSON=$(PARITY_DESIGN) SYNTH_DIR=$(PARITY_DIR)/synth EQCHECK_DIR=$(PARITY_DIR)/eqcheck SCAN_DIR=$(PARITY_DIR)/scan \
@@ -1600,7 +1600,7 @@ PARITY_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(PARITY_FLOW) FLOW_NETLIS
 $(STAMPS)/parity_src.sha256: FORCE
 	$(call hash_inputs,parity_src,$(PARITY_SOURCES))
 $(PARITY_DESIGN): $(STAMPS)/parity_src.sha256
-	python3 scripts/tone_copy.py --patch eco/idle_odd.patch --patch $(PARITY_PATCH) --copy doc --out $(PARITY_SRC)
+	python3 scripts/tone_copy.py --patch eco/idle_odd.patch --patch $(PARITY_PATCH) --out $(PARITY_SRC)
 parity-src: $(PARITY_DESIGN)
 parity-synth: $(PARITY_NETLIST)
 

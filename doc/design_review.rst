@@ -514,3 +514,97 @@ the macro area were found sound. The rows keep the review's own ids.
        case, which fails on a spare flop moved into an empty corner; ``make
        clock-report-compact`` (at SS a table SRAM and a functional flop set
        the ends, runs C2, S13 and S14).
+
+Release 4.0
+-----------
+
+The release 4.0 plan (table parity with 34-bit table SRAMs, release 3.0's
+function and arrangement in a new outline of at most 32,400 um2) was
+reviewed once, by a reader who had the requirements and the whole plan. The
+channel, the channel step and pair, the row, the width on the 0.432 um grid,
+the aspect at 70 to 73 rows, the die areas, the macro area, the starting
+utilization, the cell estimate, the pin spans and the rule for a set and a
+W1C at one edge were recomputed and found sound. The rows keep the review's
+own ids.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A parity error captured just before a core reset could outlive it if
+       the check's flops stood behind a clock gate that is shut in reset and
+       idle. They would set ``TBL_ERR`` again after the reset, with no read,
+       and no W1C could clear it while the gate stayed shut.
+     - serious
+     - The check's two flops in each matcher, ``TBL_ERR`` and
+       ``TBL_INJECT`` are clocked by the ungated ``clk`` and reset
+       synchronously, the check's flops with the datapath and the two
+       registers with the register file.
+     - ``make check-parity-clock`` (all 50 flops on ungated ``clk`` leaves
+       of the routed layout) and its bad case, which fails on a ``TBL_ERR``
+       flop moved onto a label gate's leaf. The bench runs
+       ``parity_reset`` (a core reset mid-traffic with an error in the
+       check at every edge, then ``TBL_ERR`` clear and staying clear) and
+       ``parity_conflict`` (reload, W1C and reads of ``TBL_ERR`` while
+       idle).
+   * - P2
+     - The die goal didn't match its derivation. 14% below 37,623 um2 is
+       32,356 um2, not 32,400, and the figure had no stated reason.
+     - minor
+     - The goal is 32,400 um2, 13.9% below 1.0, the project's own figure
+       that keeps the 72-row die (32,316 um2) under it with one row in hand
+       over the least legal 71.
+     - Sign-off's ``die_area_um2`` goal of ``dmfb_parity`` and ``make
+       check-floorplan-parity`` (71 rows, die 31,879 um2).
+   * - P3
+     - The table SRAM power was not scaled for the wider word, so the drop
+       analysis would understate the rows' power by about 3 mW.
+     - minor
+     - 3.2 mW for each table SRAM in the locked limits, the specification's
+       3 mW scaled by 34/32 and rounded up.
+     - Sign-off's drop analysis of ``dmfb_parity``, which reads
+       ``macro_mw.fakeram7_256x34``.
+   * - P4
+     - The bench expected SLVERR at every unmapped address and ``PARAMS[8]``
+       at 0, and 0x048, 0x050 and that bit are the new function. A driver
+       that wrote 0x050 by mistake now turns injection on.
+     - minor
+     - The patch changes only those expectations, and only where
+       ``PARAMS[8]`` reads 1, so the earlier releases' runs keep their
+       checks. The interface document warns drivers about 0x050.
+     - The table below, and the interface document, Table parity.
+   * - P5
+     - The kit's SRAM model ORs a write into the old word. With it, an entry
+       injected and then reloaded keeps a stored 1, and the bench and the
+       model disagree.
+     - minor
+     - A plain-write model of ``fakeram7_256x34`` in the patch, used in
+       every simulation.
+     - The bench run ``parity_axi`` (inject, clear ``TBL_INJECT``, reload
+       and read back with OKAY, and good-over-injected writes both ways).
+
+The bench checks that the patch changes, each now applied only when
+``PARAMS[8]`` reads 1:
+
+========================================== ============================================= ===================
+check in release 1.1                       check in release 4.0                          new test
+========================================== ============================================= ===================
+``PARAMS`` under traffic equals MATCHERS   equals MATCHERS with bit 8                    ``parity_reset``
+``PARAMS[31:5]`` reads 0                   bits 31 to 9 and 7 to 5 read 0, bit 8 known   every parity run
+``PARAMS`` after a core reset              equals MATCHERS with bit 8                    ``parity_reset``
+first ``PARAMS`` read after both resets    equals MATCHERS with bit 8                    ``parity_reset``
+``PARAMS`` after a write to it             equals MATCHERS with bit 8                    ``parity_axi``
+0x048 and 0x050 answer SLVERR and read 0   both answer OKAY and read their reset value 0 ``parity_axi``,
+                                                                                         ``parity_conflict``,
+                                                                                         ``parity_reset``
+========================================== ============================================= ===================
+
+The plan put ``tbl_err`` at ``STATUS[4]``, which is ``sign_err`` in every
+release. The specification puts it at bit 6, the first free bit, and keeps
+``sign_err`` at bit 4, so no earlier check of ``STATUS`` changes.
