@@ -22,7 +22,9 @@ export FLOW_BUILD FLOW_NETLIST FLOW_SDC
 # copy the pins from, and the script that adds spare cells after global placement (release 1.2's
 # base), the arrangement of the macros (compact for release 3.0; 1.0's when empty), and a core
 # given as a count of rows, as wide as the arrangement, and how many repeaters deep the clock tree
-# stage looks for a scan link that repair buried in a buffer tree (both release 4.0). Those given
+# stage looks for a scan link that repair buried in a buffer tree, and the company with which a
+# functional flop may still take a spare flop for a point that no flop with full company reaches
+# (all three release 4.0). Those given
 # count into every stage's input sums, the pin DEF's content into the floorplan's and the spare
 # script's into global placement's.
 FLOW_CORE ?=
@@ -37,11 +39,12 @@ FLOW_SPARES ?=
 FLOW_ARRANGEMENT ?=
 FLOW_ROWS ?=
 FLOW_SCAN_LINK_DEPTH ?=
+FLOW_SPARE_FLOP_LOOSE ?=
 export FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN FLOW_SRAM_LEAD FLOW_SRAM_FEED_LEVELS \
-  FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES FLOW_ARRANGEMENT FLOW_ROWS FLOW_SCAN_LINK_DEPTH
+  FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES FLOW_ARRANGEMENT FLOW_ROWS FLOW_SCAN_LINK_DEPTH FLOW_SPARE_FLOP_LOOSE
 FLOW_SETTINGS := $(strip $(foreach name,FLOW_CORE FLOW_UTILIZATION_MAX FLOW_CTS_SETUP_MARGIN FLOW_GROUTE_SETUP_MARGIN FLOW_SRAM_LEAD \
                    FLOW_SRAM_FEED_LEVELS FLOW_HOLD_SETUP_MARGIN FLOW_PINS_FROM FLOW_SPARES FLOW_ARRANGEMENT FLOW_ROWS \
-                   FLOW_SCAN_LINK_DEPTH,\
+                   FLOW_SCAN_LINK_DEPTH FLOW_SPARE_FLOP_LOOSE,\
                    $(if $($(name)),$(name)=$(subst $(space),_,$(strip $($(name)))))))
 
 STAMPS := $(FLOW_BUILD)/stamps
@@ -1590,7 +1593,8 @@ PARITY_FLOW := $(PARITY_DIR)/flow
 PARITY_ROWS := 71
 PARITY_SOURCES = eco/idle_odd.patch $(PARITY_PATCH) scripts/tone_copy.py design.json \
   $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py tests/cases/*.patch tests/cases/*/*.hex))
-PARITY_SETTINGS = FLOW_ROWS=$(PARITY_ROWS) FLOW_ARRANGEMENT=compact FLOW_SPARES=flow/spares_compact.tcl FLOW_SCAN_LINK_DEPTH=8
+PARITY_SETTINGS = FLOW_ROWS=$(PARITY_ROWS) FLOW_ARRANGEMENT=compact FLOW_SPARES=flow/spares_compact.tcl FLOW_SCAN_LINK_DEPTH=8 \
+  FLOW_SPARE_FLOP_LOOSE=1
 PARITY_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(PARITY_FLOW) FLOW_NETLIST=$(PARITY_NETLIST) $(PARITY_SETTINGS) \
   DESIGN_JSON=$(PARITY_DESIGN) SYNTH_DIR=$(PARITY_DIR)/synth EQCHECK_DIR=$(PARITY_DIR)/eqcheck SCAN_DIR=$(PARITY_DIR)/scan \
   GDS_DIR=$(PARITY_DIR)/gds BENCH_FILES=$(PARITY_SRC)/tb/dmfb_tb.sv PARITY_PATCH=$(PARITY_PATCH) \
@@ -1668,8 +1672,9 @@ equiv-parity: $(PARITY_NETLIST)
 check-chains-parity: $(PARITY_NETLIST)
 	$(PARITY_MAKE) final
 	python3 scripts/check_floorplan.py $(PARITY_FLOW)/10_final.def --chains-only
+PARITY_TESTS := $(TONE_TESTS) parity_hit parity_miss parity_axi parity_conflict parity_reset parity_workload
 sim-parity: $(PARITY_DESIGN)
-	$(PARITY_MAKE) sim SIM_DIR=$(PARITY_DIR)/tb SIM_TESTS="$(TONE_TESTS)"
+	$(PARITY_MAKE) sim SIM_DIR=$(PARITY_DIR)/tb SIM_TESTS="$(PARITY_TESTS)"
 sim-xcheck-parity: $(PARITY_DESIGN)
 	$(PARITY_MAKE) sim-xcheck XCHECK_FILES=$(PARITY_SRC)/tb/dmfb_xcheck_tb.sv SIM_POPPY_DIR=$(PARITY_DIR)/tb-poppy
 test-tone-swap-parity: $(PARITY_DESIGN)
@@ -1679,9 +1684,10 @@ test-tone-swap-parity: $(PARITY_DESIGN)
 PARITY_STANDIN_CONFIG := $(PARITY_DIR)/standin/dmfb_parity.toml
 mutants-standin-parity: $(PARITY_DESIGN)
 	@mkdir -p $(dir $(PARITY_STANDIN_CONFIG))
-	@sed -e 's|^plusargs = \["+test=tone"\]$$|plusargs = ["+test=tone +dac_obs_code"]\ndefines = ["DMFB_OBS_CODE"]|' \
+	@sed -e 's|^plusargs = \["+test=\([a-z_]*\)"\]$$|plusargs = ["+test=\1 +dac_obs_code"]\ndefines = ["DMFB_OBS_CODE"]|' \
 	  -e 's|^include = .*|&\nname = "dmfb_parity"|' signoff/dmfb_parity.toml > $(PARITY_STANDIN_CONFIG)
-	@grep -q 'defines = \["DMFB_OBS_CODE"\]' $(PARITY_STANDIN_CONFIG) || { echo "FAIL  the tone run's entry was not found"; exit 1; }
+	@test $$(grep -c 'defines = \["DMFB_OBS_CODE"\]' $(PARITY_STANDIN_CONFIG)) -eq 7 \
+	  || { echo "FAIL  the seven extra runs' entries were not all found"; exit 1; }
 	$(PARITY_MAKE) mutants-standin STANDIN_DESIGN=$(PARITY_DESIGN) STANDIN_CONFIG=$(PARITY_STANDIN_CONFIG) \
 	  STANDIN_DIR=$(PARITY_DIR)/standin
 
@@ -1694,7 +1700,31 @@ handoff-parity: $(PARITY_NETLIST) check-spares-parity
 
 OWN_CHECKS_PARITY := clock-report-parity check-final-parity scan-shift-parity equiv-parity check-floorplan-parity \
                      test-check-floorplan-parity check-chains-parity check-spares-parity test-check-spares-parity \
-                     sim-parity sim-xcheck-parity test-tone-swap-parity mutants-standin-parity
+                     sim-parity sim-xcheck-parity test-tone-swap-parity mutants-standin-parity check-parity-clock \
+                     test-check-parity-clock test-parity-bad
+
+# The check's flops, TBL_ERR and TBL_INJECT on ungated leaves of clk in the routed layout, and the
+# check's bad case: a TBL_ERR flop moved onto a leaf behind a matcher's label gate
+.PHONY: check-parity-clock test-check-parity-clock
+PARITY_CLOCK_BAD := $(PARITY_DIR)/parity-clock-bad
+check-parity-clock: $(PARITY_NETLIST)
+	$(PARITY_MAKE) final
+	python3 scripts/check_parity_clock.py $(PARITY_FLOW)/10_final.def
+test-check-parity-clock: $(PARITY_NETLIST)
+	$(PARITY_MAKE) $(PARITY_CLOCK_STAGE_TARGET)
+	@rm -rf $(PARITY_CLOCK_BAD) && mkdir -p $(PARITY_CLOCK_BAD)
+	@python3 tests/cases/parity_clock_bad/gate_flop.py $(PARITY_FLOW)/$(PARITY_CLOCK_STAGE).def $(PARITY_CLOCK_BAD)/bad.def \
+	  > $(PARITY_CLOCK_BAD)/break.log 2>&1 || { cat $(PARITY_CLOCK_BAD)/break.log; echo "FAIL  the bad case was not written"; exit 1; }
+	@python3 scripts/check_parity_clock.py $(PARITY_FLOW)/$(PARITY_CLOCK_STAGE).def > $(PARITY_CLOCK_BAD)/good.log 2>&1 \
+	  || { cat $(PARITY_CLOCK_BAD)/good.log; echo "FAIL  the parity clock check fails on the layout itself"; exit 1; }
+	@python3 scripts/check_parity_clock.py $(PARITY_CLOCK_BAD)/bad.def > $(PARITY_CLOCK_BAD)/check.log 2>&1; \
+	status=$$?; cat $(PARITY_CLOCK_BAD)/break.log $(PARITY_CLOCK_BAD)/check.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL .*$$(sed -n 's/^expect //p' $(PARITY_CLOCK_BAD)/break.log)" $(PARITY_CLOCK_BAD)/check.log; \
+	then echo "FAIL  the parity clock check did not fail on its bad case"; exit 1; fi
+	@echo "PASS  the parity clock check fails on its bad case"
+# The routed layout in make signoff, the placed one in CI
+PARITY_CLOCK_STAGE ?= 10_final
+PARITY_CLOCK_STAGE_TARGET = $(if $(filter 10_final,$(PARITY_CLOCK_STAGE)),final,place)
 
 # Floorplan check of release 4.0: 3.0's items, held to 4.0's own core, die goal and starting
 # utilization (scripts/check_floorplan.py --release 4.0). The core is given to the check as the
@@ -1796,7 +1826,8 @@ signoff-early-parity: $(PARITY_NETLIST)
 	signoff run signoff/dmfb_parity.toml -j 8 --early $(PARITY_FLOW)/5_dplace.def --out $(PARITY_SIGNOFF)-early
 ci-parity:
 	$(MAKE) --no-print-directory parity-place gate-checks-parity check-floorplan-parity test-check-floorplan-parity \
-	  check-spares-parity-placed test-check-spares-parity equiv-placed-parity signoff-early-parity
+	  check-spares-parity-placed test-check-spares-parity equiv-placed-parity signoff-early-parity test-parity-bad
+	$(MAKE) --no-print-directory test-check-parity-clock PARITY_CLOCK_STAGE=5_dplace
 
 # The builds that more than one release line of make signoff reads
 signoff-prepare: check-views $(SYNTH_NETLIST) $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/10_final.odb \

@@ -298,6 +298,37 @@ if {[llength $left]} {
   set spare_flop_far [llength $far_places]
   set flop_places [concat $flop_places $far_places]
 }
+
+# Flops with less company
+# Legalization packs functional flops, so a point that no flop place covers here can have one within
+# the reach after detailed placement, which the spare check then holds. With FLOW_SPARE_FLOP_LOOSE
+# (release 4.0) such points are covered at the same reach from functional flops on clk that have at
+# least that many others within spare_site_near.
+set spare_flop_loose_company [flow_setting FLOW_SPARE_FLOP_LOOSE {}]
+set spare_flop_loose 0
+if {$spare_flop_loose_company ne "" && [llength $left]} {
+  set loose_sites {}
+  foreach place $spare_ungated {
+    lassign $place x y
+    if {[spare_near_dac $x $y]} {
+      continue
+    }
+    set company -1
+    foreach other $spare_ungated {
+      lassign $other ox oy
+      if {abs($ox - $x) <= $spare_site_near && abs($oy - $y) <= $spare_site_near
+          && hypot($ox - $x, $oy - $y) <= $spare_site_near} {
+        incr company
+      }
+    }
+    if {$company >= $spare_flop_loose_company} {
+      lappend loose_sites $place
+    }
+  }
+  lassign [spare_cover $loose_sites [expr {$spare_reach - 2.0}] $left] loose_places left
+  set spare_flop_loose [llength $loose_places]
+  set flop_places [concat $flop_places $loose_places]
+}
 set spare_flop_bare [llength $left]
 set spare_flop_bare_first [expr {[llength $left] ? [lindex $spare_samples [lindex $left 0]] : "-"}]
 foreach place $flop_places {
@@ -475,6 +506,9 @@ puts $out [format "%-24s %d" flop_site_company $spare_site_company]
 puts $out [format "%-24s %d" flop_sites [llength $spare_sites]]
 puts $out [format "%-24s %d" flop_groups_far $spare_flop_far]
 puts $out [format "%-24s %d" flop_points_bare $spare_flop_bare]
+if {$spare_flop_loose_company ne ""} {
+  puts $out [format "%-24s %d" flop_groups_loose $spare_flop_loose]
+}
 puts $out [format "%-24s %d" cells [llength $spare_cells]]
 puts $out [format "%-24s %.2f" area_um2 $spare_area]
 puts $out [format "%-24s %.2f" cell_area_um2_at_gplace $synth_area]

@@ -57,7 +57,7 @@ FIRST = 6
 COMPACT_TYPES = "ufr"
 COMPACT_REGISTER_GROUPS = 6
 COMPACT_RPT_KEYS = RPT_KEYS | {"flop_site_near", "flop_site_company", "flop_sites", "flop_groups_far",
-                               "flop_points_bare"}
+                               "flop_points_bare", "flop_groups_loose"}
 COMPANY_FLOPS = 3
 COMPANY_REACH = 5.0
 LEGALIZER_ROOM = 2.0

@@ -28,11 +28,41 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The tone run is an extra bench run, because the design file holds the limit of 12 runs.
+# The tone run and the six parity runs are extra bench runs, because the design file holds the limit of 12 runs.
 [[extra_bench]]
 top = "dmfb_tb"
 files = ["build/parity/src/tb/dmfb_tb.sv"]
 plusargs = ["+test=tone"]
+
+[[extra_bench]]
+top = "dmfb_tb"
+files = ["build/parity/src/tb/dmfb_tb.sv"]
+plusargs = ["+test=parity_hit"]
+
+[[extra_bench]]
+top = "dmfb_tb"
+files = ["build/parity/src/tb/dmfb_tb.sv"]
+plusargs = ["+test=parity_miss"]
+
+[[extra_bench]]
+top = "dmfb_tb"
+files = ["build/parity/src/tb/dmfb_tb.sv"]
+plusargs = ["+test=parity_axi"]
+
+[[extra_bench]]
+top = "dmfb_tb"
+files = ["build/parity/src/tb/dmfb_tb.sv"]
+plusargs = ["+test=parity_conflict"]
+
+[[extra_bench]]
+top = "dmfb_tb"
+files = ["build/parity/src/tb/dmfb_tb.sv"]
+plusargs = ["+test=parity_reset"]
+
+[[extra_bench]]
+top = "dmfb_tb"
+files = ["build/parity/src/tb/dmfb_tb.sv"]
+plusargs = ["+test=parity_workload"]
 
 # Port drivers, loads and the budgets that the specification's table leaves open
 [[timing.port]]
