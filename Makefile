@@ -682,25 +682,67 @@ test-standin-reach:
 signoff-early: $(FLOW_BUILD)/5_dplace.def
 	signoff run signoff/dmfb.toml -j 8 --early $< --out build/signoff-early
 
-# Continuous integration: everything above, from a clean checkout. The builds and their checks run
-# one after another (ci-build); then the sign-off runs that only read what is built, each into a
-# folder of its own, run side by side, their output kept together by part.
-CI_PARTS := signoff-early mutants-standin test-standin-reach mutants-standin-tone signoff-early-fast ci-compact
-.PHONY: ci ci-build
-ci: ci-build
-	$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) -O $(CI_PARTS)
-ci-build: test-model signoff-sources place gate-checks test-gate-checks check-floorplan test-check-floorplan \
-    test-check-chains scan-shift test-scan-shift \
-    check-views equiv-placed sim-xcheck test-xcheck test-idle-edge test-check-final test-clock-report \
-    test-handoff-sdc test-handoff-views \
-    signoff-sources-tone tone-src test-tone-swap \
-    signoff-sources-fast fast-place gate-checks-fast check-floorplan-fast test-check-floorplan-fast equiv-placed-fast \
-    spare-place gate-checks-spare check-spares-placed test-check-spares-placed test-check-wiring test-check-dac-pins \
-    test-check-signoff-rows
+# Continuous integration: everything above, from a clean checkout
+# CI runs in parts side by side, each part a make of its own that takes its steps one after another,
+# with the output of each part kept together. The parts in CI_PARTS start at once, since they read
+# only the sources and what they build themselves. The release lines in CI_LINES start when the
+# builds that several of them read are done: 1.0's synthesis and floorplan (2.0 and the 1.2 base
+# copy its pins, the base places its netlist) and the patched copy's synthesis (3.0 places it). The
+# patched copies themselves are made first, in a row, since nearly every part reads one.
+CI_PARTS := ci-sources mutants-standin mutants-standin-tone test-standin-reach
+CI_SHARED := ci-synth ci-synth-tone
+CI_LINES := ci-compact ci-fast ci-1.0 ci-spare
+
+# The simulator's runs on the 1.0 bench and the tone bad case share build/tb-poppy/cache, so they stay
+# in one part.
+CI_STEPS_ci-sources := test-model signoff-sources signoff-sources-tone signoff-sources-fast check-views \
+  test-check-floorplan test-check-chains sim-xcheck test-xcheck test-idle-edge test-tone-swap test-check-final \
+  test-handoff-sdc test-handoff-views test-check-wiring test-check-dac-pins test-check-signoff-rows
+CI_STEPS_ci-synth := floorplan
+CI_STEPS_ci-synth-tone = $(TONE_NETLIST)
+CI_STEPS_ci-1.0 := place gate-checks test-gate-checks check-floorplan scan-shift test-scan-shift equiv-placed \
+  test-clock-report signoff-early
+CI_STEPS_ci-fast := fast-place gate-checks-fast check-floorplan-fast test-check-floorplan-fast equiv-placed-fast \
+  signoff-early-fast
+CI_STEPS_ci-spare := spare-place gate-checks-spare check-spares-placed test-check-spares-placed
+
+# Threads of synthesis, the layout stages, equivalence and the scan shift in each part that runs
+# them. The shares of the parts that run side by side add up to at most the machine's cores, release
+# 4.0's included. The sign-off runs keep their own job counts. Synthesis and layout give the same
+# netlists and DEFs at these counts as at 8 (run P1 for 4 and 3 threads).
+CI_THREADS_ci-synth := 4
+CI_THREADS_ci-synth-tone := 4
+CI_THREADS_ci-compact := 3
+CI_THREADS_ci-fast := 3
+CI_THREADS_ci-1.0 := 3
+CI_THREADS_ci-spare := 2
+CI_THREADS_ci-parity := 3
+CI_CORES := $(shell nproc)
+
+.PHONY: ci
+ci:
+	@$(foreach part,$(CI_SHARED) $(CI_LINES),$(if $(CI_THREADS_$(part)),,$(error no thread count for the CI part $(part))))
+	@threads=$$(( $(foreach part,$(CI_PARTS) $(CI_LINES),$(or $(CI_THREADS_$(part)),0) +) 0 )); \
+	echo "CI parts: $(CI_PARTS), then $(CI_LINES); $$threads threads on $(CI_CORES) cores"; \
+	if [ $$threads -gt $(CI_CORES) ]; then echo "FAIL  the CI parts take $$threads threads, over $(CI_CORES) cores"; exit 1; fi
+	@$(MAKE) --no-print-directory tone-src fast-src
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) -O $(addprefix ci-part-,$(CI_PARTS)) & parts=$$!; \
+	$(MAKE) --no-print-directory -j $(words $(CI_SHARED)) -O $(addprefix ci-part-,$(CI_SHARED)) \
+	  && $(MAKE) --no-print-directory -j $(words $(CI_LINES)) -O $(addprefix ci-part-,$(CI_LINES)); lines=$$?; \
+	wait $$parts; parts=$$?; \
+	echo "make ci: $$(( $$(date +%s) - start )) s, parts exit $$parts, release lines exit $$lines"; \
+	[ $$parts -eq 0 ] && [ $$lines -eq 0 ]
+
+# One part: a target, or the steps of CI_STEPS_part, with the part's thread count if it has one
+ci-part-%:
+	@start=$$(date +%s); echo "== $* $$(date +%H:%M:%S)$(if $(CI_THREADS_$*), on $(CI_THREADS_$*) threads)"; \
+	$(MAKE) --no-print-directory $(or $(CI_STEPS_$*),$*) $(if $(CI_THREADS_$*),PNR_THREADS=$(CI_THREADS_$*) \
+	  THREADS=$(CI_THREADS_$*) SCAN_THREADS=$(CI_THREADS_$*)); status=$$?; \
+	echo "== $* ends $$(date +%H:%M:%S) after $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 # Release 3.0 through detailed placement with its spares, gate checks, floorplan and spare checks with
-# their bad cases, equivalence of the placed netlist and the early sign-off, one after another beside
-# the other parts of CI, since it builds nothing that they read
+# their bad cases, equivalence of the placed netlist and the early sign-off, one after another
 .PHONY: ci-compact
 ci-compact:
 	$(MAKE) --no-print-directory compact-place gate-checks-compact check-floorplan-compact test-check-floorplan-compact \
