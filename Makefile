@@ -684,14 +684,16 @@ signoff-early: $(FLOW_BUILD)/5_dplace.def
 
 # Continuous integration: everything above, from a clean checkout
 # CI runs in parts side by side, each part a make of its own that takes its steps one after another,
-# with the output of each part kept together. The parts in CI_PARTS start at once, since they read
+# with the output of each step kept together. The parts in CI_PARTS start at once, since they read
 # only the sources and what they build themselves. The release lines in CI_LINES start when the
-# builds that several of them read are done: 1.0's synthesis and floorplan (2.0 and the 1.2 base
-# copy its pins, the base places its netlist) and the patched copy's synthesis (3.0 places it). The
-# patched copies themselves are made first, in a row, since nearly every part reads one.
+# builds that they share are done: 1.0's synthesis and floorplan (2.0 and the 1.2 base copy its
+# pins, the base places its netlist) and the patched copy's synthesis (3.0 places it). The patched
+# copies themselves are made first, in a row, since nearly every part reads one.
 CI_PARTS := ci-sources mutants-standin mutants-standin-tone test-standin-reach
-CI_SHARED := ci-synth ci-synth-tone
 CI_LINES := ci-compact ci-fast ci-1.0 ci-spare
+CI_SHARED := ci-synth ci-synth-tone
+ci-part-ci-1.0 ci-part-ci-fast ci-part-ci-spare: ci-part-ci-synth
+ci-part-ci-compact: ci-part-ci-synth-tone
 
 # The simulator's runs on the 1.0 bench and the tone bad case share build/tb-poppy/cache, so they stay
 # in one part.
@@ -707,9 +709,9 @@ CI_STEPS_ci-fast := fast-place gate-checks-fast check-floorplan-fast test-check-
 CI_STEPS_ci-spare := spare-place gate-checks-spare check-spares-placed test-check-spares-placed
 
 # Threads of synthesis, the layout stages, equivalence and the scan shift in each part that runs
-# them. The shares of the parts that run side by side add up to at most the machine's cores, release
-# 4.0's included. The sign-off runs keep their own job counts. Synthesis and layout give the same
-# netlists and DEFs at these counts as at 8 (run P1 for 4 and 3 threads).
+# them. The shares of the lines and of release 4.0's part add up to at most the machine's cores, and
+# the two syntheses take theirs before the lines start. The sign-off runs keep their own job counts.
+# Synthesis and layout give the same netlists and DEFs at these counts as at 8 (run P1 for 4 and 3).
 CI_THREADS_ci-synth := 4
 CI_THREADS_ci-synth-tone := 4
 CI_THREADS_ci-compact := 3
@@ -719,6 +721,10 @@ CI_THREADS_ci-spare := 2
 CI_THREADS_ci-parity := 3
 CI_CORES := $(shell nproc)
 
+# The parts that only run sign-off's source groups and the stand-ins yield the cores to the lines,
+# since they end well before them.
+CI_NICE := ci-sources mutants-standin mutants-standin-tone test-standin-reach
+
 .PHONY: ci
 ci:
 	@$(foreach part,$(CI_SHARED) $(CI_LINES),$(if $(CI_THREADS_$(part)),,$(error no thread count for the CI part $(part))))
@@ -727,19 +733,16 @@ ci:
 	if [ $$threads -gt $(CI_CORES) ]; then echo "FAIL  the CI parts take $$threads threads, over $(CI_CORES) cores"; exit 1; fi
 	@$(MAKE) --no-print-directory tone-src fast-src
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) -O $(addprefix ci-part-,$(CI_PARTS)) & parts=$$!; \
-	$(MAKE) --no-print-directory -j $(words $(CI_SHARED)) -O $(addprefix ci-part-,$(CI_SHARED)) \
-	  && $(MAKE) --no-print-directory -j $(words $(CI_LINES)) -O $(addprefix ci-part-,$(CI_LINES)); lines=$$?; \
-	wait $$parts; parts=$$?; \
-	echo "make ci: $$(( $$(date +%s) - start )) s, parts exit $$parts, release lines exit $$lines"; \
-	[ $$parts -eq 0 ] && [ $$lines -eq 0 ]
+	$(MAKE) --no-print-directory -j $(words $(CI_PARTS) $(CI_SHARED) $(CI_LINES)) -O \
+	  $(addprefix ci-part-,$(CI_PARTS) $(CI_LINES)); status=$$?; \
+	echo "make ci: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 # One part: a target, or the steps of CI_STEPS_part, with the part's thread count if it has one
 ci-part-%:
 	@start=$$(date +%s); echo "== $* $$(date +%H:%M:%S)$(if $(CI_THREADS_$*), on $(CI_THREADS_$*) threads)"; \
-	$(MAKE) --no-print-directory $(or $(CI_STEPS_$*),$*) $(if $(CI_THREADS_$*),PNR_THREADS=$(CI_THREADS_$*) \
-	  THREADS=$(CI_THREADS_$*) SCAN_THREADS=$(CI_THREADS_$*)); status=$$?; \
-	echo "== $* ends $$(date +%H:%M:%S) after $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+	$(if $(filter $*,$(CI_NICE)),nice -n 10) $(MAKE) --no-print-directory $(or $(CI_STEPS_$*),$*) \
+	  $(if $(CI_THREADS_$*),PNR_THREADS=$(CI_THREADS_$*) THREADS=$(CI_THREADS_$*) SCAN_THREADS=$(CI_THREADS_$*)); \
+	status=$$?; echo "== $* ends $$(date +%H:%M:%S) after $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 # Release 3.0 through detailed placement with its spares, gate checks, floorplan and spare checks with
 # their bad cases, equivalence of the placed netlist and the early sign-off, one after another
