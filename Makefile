@@ -737,10 +737,12 @@ ci:
 	  $(addprefix ci-part-,$(CI_PARTS) $(CI_LINES)); status=$$?; \
 	echo "make ci: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
-# One part: a target, or the steps of CI_STEPS_part, with the part's thread count if it has one
+# One part: a target, or the steps of CI_STEPS_part, with the part's thread count if it has one.
+# The part's make gets -j 1 and so leaves the jobserver (make warns of it), because several steps of a
+# line build its layout through makes of their own, and two of them must never run at once.
 ci-part-%:
 	@start=$$(date +%s); echo "== $* $$(date +%H:%M:%S)$(if $(CI_THREADS_$*), on $(CI_THREADS_$*) threads)"; \
-	$(if $(filter $*,$(CI_NICE)),nice -n 10) $(MAKE) --no-print-directory $(or $(CI_STEPS_$*),$*) \
+	$(if $(filter $*,$(CI_NICE)),nice -n 10) $(MAKE) --no-print-directory -j 1 $(or $(CI_STEPS_$*),$*) \
 	  $(if $(CI_THREADS_$*),PNR_THREADS=$(CI_THREADS_$*) THREADS=$(CI_THREADS_$*) SCAN_THREADS=$(CI_THREADS_$*)); \
 	status=$$?; echo "== $* ends $$(date +%H:%M:%S) after $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
