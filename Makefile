@@ -683,12 +683,13 @@ signoff-early: $(FLOW_BUILD)/5_dplace.def
 	signoff run signoff/dmfb.toml -j 8 --early $< --out build/signoff-early
 
 # Continuous integration: everything above, from a clean checkout
-# CI runs in parts side by side, each part a make of its own that takes its steps one after another,
-# with the output of each step kept together. The parts in CI_PARTS start at once, since they read
-# only the sources and what they build themselves. The release lines in CI_LINES start when the
-# builds that they share are done: 1.0's synthesis and floorplan (2.0 and the 1.2 base copy its
-# pins, the base places its netlist) and the patched copy's synthesis (3.0 places it). The patched
-# copies themselves are made first, in a row, since nearly every part reads one.
+# CI runs in parts side by side, each part a make of its own that takes its steps one after another.
+# The parts in CI_PARTS start at once, since they read only the sources and what they build
+# themselves. The release lines in CI_LINES wait for the shared builds that they read: 1.0's
+# synthesis and floorplan (2.0 and the 1.2 base copy its pins, the base places its netlist) and the
+# patched copy's synthesis (3.0 places it). The patched copies themselves are made first, in a row,
+# since nearly every part reads one. Release 4.0 makes its own copy and synthesis, so its part joins
+# with CI_PARTS += ci-parity.
 CI_PARTS := ci-sources mutants-standin mutants-standin-tone test-standin-reach
 CI_LINES := ci-compact ci-fast ci-1.0 ci-spare
 CI_SHARED := ci-synth ci-synth-tone
@@ -709,9 +710,9 @@ CI_STEPS_ci-fast := fast-place gate-checks-fast check-floorplan-fast test-check-
 CI_STEPS_ci-spare := spare-place gate-checks-spare check-spares-placed test-check-spares-placed
 
 # Threads of synthesis, the layout stages, equivalence and the scan shift in each part that runs
-# them. The shares of the lines and of release 4.0's part add up to at most the machine's cores, and
-# the two syntheses take theirs before the lines start. The sign-off runs keep their own job counts.
-# Synthesis and layout give the same netlists and DEFs at these counts as at 8 (run P1 for 4 and 3).
+# them. The lines and release 4.0's part take at most the machine's cores together, and the two
+# syntheses take theirs before the lines start. The sign-off runs keep their own job counts. Every
+# netlist and placed DEF of CI comes out the same at these counts as at 8.
 CI_THREADS_ci-synth := 4
 CI_THREADS_ci-synth-tone := 4
 CI_THREADS_ci-compact := 3
@@ -720,10 +721,6 @@ CI_THREADS_ci-1.0 := 3
 CI_THREADS_ci-spare := 2
 CI_THREADS_ci-parity := 3
 CI_CORES := $(shell nproc)
-
-# The parts that only run sign-off's source groups and the stand-ins yield the cores to the lines,
-# since they end well before them.
-CI_NICE := ci-sources mutants-standin mutants-standin-tone test-standin-reach
 
 .PHONY: ci
 ci:
@@ -742,7 +739,7 @@ ci:
 # line build its layout through makes of their own, and two of them must never run at once.
 ci-part-%:
 	@start=$$(date +%s); echo "== $* $$(date +%H:%M:%S)$(if $(CI_THREADS_$*), on $(CI_THREADS_$*) threads)"; \
-	$(if $(filter $*,$(CI_NICE)),nice -n 10) $(MAKE) --no-print-directory -j 1 $(or $(CI_STEPS_$*),$*) \
+	$(MAKE) --no-print-directory -j 1 $(or $(CI_STEPS_$*),$*) \
 	  $(if $(CI_THREADS_$*),PNR_THREADS=$(CI_THREADS_$*) THREADS=$(CI_THREADS_$*) SCAN_THREADS=$(CI_THREADS_$*)); \
 	status=$$?; echo "== $* ends $$(date +%H:%M:%S) after $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
