@@ -9,9 +9,10 @@ $(PARITY_NETLIST): $(PARITY_DESIGN)
 PARITY_BAD_DIR := $(PARITY_DIR)/parity-bad
 PARITY_BAD_CASES := parity_halves_swapped parity_inject_ignored
 PARITY_BAD_TESTS := parity_hit parity_axi
+PARITY_POPPY_FLAGS = $(subst $(abspath $(SIM_POPPY_DIR))/cache,$(abspath $(PARITY_DIR))/tb-poppy/cache,$(POPPY_FLAGS))
 .PHONY: test-parity-bad
 test-parity-bad: $(PARITY_DESIGN)
-	@rm -rf $(PARITY_BAD_DIR) && mkdir -p $(PARITY_BAD_DIR)
+	@rm -rf $(PARITY_BAD_DIR) && mkdir -p $(PARITY_BAD_DIR) $(PARITY_DIR)/tb-poppy
 	@printf '%s\n' $(PARITY_SRC)/views/fakeram7_256x34.sv $(filter-out $(TABLE_RAM_MODEL),$(SIM_MODELS)) \
 	  $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PARITY_DESIGN)) \
 	  $(PARITY_SRC)/tb/dmfb_tb.sv > $(PARITY_BAD_DIR)/good.f
@@ -23,13 +24,13 @@ test-parity-bad: $(PARITY_DESIGN)
 	done; true
 	@status=0; \
 	for test in $(PARITY_BAD_TESTS); do \
-	  poppy sim -f $(PARITY_BAD_DIR)/good.f --top dmfb_tb --seed $(SIM_SEED) $(POPPY_FLAGS) \
+	  poppy sim -f $(PARITY_BAD_DIR)/good.f --top dmfb_tb --seed $(SIM_SEED) $(PARITY_POPPY_FLAGS) \
 	    +test=$$test +period_ns=$(SIM_PERIOD) > $(PARITY_BAD_DIR)/good_$$test.log 2>&1; \
 	  if ! grep -qx 'BENCH PASS' $(PARITY_BAD_DIR)/good_$$test.log \
 	    || grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(PARITY_BAD_DIR)/good_$$test.log; then \
 	    echo "FAIL  $$test fails on the parity copy itself ($(PARITY_BAD_DIR)/good_$$test.log)"; status=1; fi; \
 	  for case in $(PARITY_BAD_CASES); do \
-	    poppy sim -f $(PARITY_BAD_DIR)/$$case.f --top dmfb_tb --seed $(SIM_SEED) $(POPPY_FLAGS) \
+	    poppy sim -f $(PARITY_BAD_DIR)/$$case.f --top dmfb_tb --seed $(SIM_SEED) $(PARITY_POPPY_FLAGS) \
 	      +test=$$test +period_ns=$(SIM_PERIOD) > $(PARITY_BAD_DIR)/$${case}_$$test.log 2>&1; \
 	    if grep -qx 'BENCH PASS' $(PARITY_BAD_DIR)/$${case}_$$test.log; then \
 	      echo "FAIL  $$test passed the bad copy $$case"; status=1; \
