@@ -1722,7 +1722,8 @@ sim-parity: $(PARITY_DESIGN)
 sim-xcheck-parity: $(PARITY_DESIGN)
 	$(PARITY_MAKE) sim-xcheck XCHECK_FILES=$(PARITY_SRC)/tb/dmfb_xcheck_tb.sv SIM_POPPY_DIR=$(PARITY_DIR)/tb-poppy
 test-tone-swap-parity: $(PARITY_DESIGN)
-	$(PARITY_MAKE) test-tone-swap TONE_SRC=$(PARITY_SRC) TONE_DESIGN=$(PARITY_DESIGN) TONE_BAD_DIR=$(PARITY_DIR)/tone-bad
+	$(PARITY_MAKE) test-tone-swap TONE_SRC=$(PARITY_SRC) TONE_DESIGN=$(PARITY_DESIGN) TONE_BAD_DIR=$(PARITY_DIR)/tone-bad \
+	  SIM_POPPY_DIR=$(PARITY_DIR)/tb-poppy
 
 # The stand-in on the parity copy, under the release 4.0 configuration
 PARITY_STANDIN_CONFIG := $(PARITY_DIR)/standin/dmfb_parity.toml
@@ -1872,6 +1873,7 @@ ci-parity:
 	$(MAKE) --no-print-directory parity-place gate-checks-parity check-floorplan-parity test-check-floorplan-parity \
 	  check-spares-parity-placed test-check-spares-parity equiv-placed-parity signoff-early-parity test-parity-bad
 	$(MAKE) --no-print-directory test-check-parity-clock PARITY_CLOCK_STAGE=5_dplace
+CI_PARTS += ci-parity
 
 # The builds that more than one release line of make signoff reads
 signoff-prepare: check-views $(SYNTH_NETLIST) $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/10_final.odb \
