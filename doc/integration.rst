@@ -842,3 +842,71 @@ touched nets routed with every other net held. 3.0 has the uniform mix at
 but not the base's denser groups, which were sized for the 1.1 change that
 3.0 already holds. The spare gates' pins carry their VIA12s in the base, as
 in release 1.2's base.
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.0 with parity on every table word, so that a soft
+error in a matcher's table is reported with the matcher that read it. It
+keeps 3.0's function otherwise, its clocks, port budgets, shift mode and
+spares, and it is a new layout in a new outline, because its 16 table SRAMs
+are the 34-bit ``fakeram7_256x34`` of the same kit, 0.57 um wider than the
+32-bit ones and with four more pins. The die is 202.176 x 157.68 um (31,879
+um2, against 3.0's 195.696 x 157.68 um), so 4.0 is not a drop-in for a 3.0
+slot. The chip's floorplan takes the LEF abstract of 4.0
+(``build/parity/handoff/dmfb.lef``), with its supply pins on M9 as before.
+The figures below are from the clock report and sign-off of run J6's layout.
+
+Registers
+~~~~~~~~~
+
+Two registers are new, ``TBL_ERR`` at 0x048 (a sticky bit per matcher, W1C)
+and ``TBL_INJECT`` at 0x050, and ``STATUS`` bit 6 reads as the OR of
+``TBL_ERR``. A driver finds them by reading ``PARAMS[8]``, which is 1 in
+release 4.0 and 0 in every earlier release. Tables are loaded exactly as
+before, and the parity bits are made and checked inside the block. An AXI
+read of a bad table word returns the stored entry with SLVERR, so a driver
+that checks table contents by reading them back sees the error there too.
+A table read takes one more AXI cycle than in 3.0. The interface document,
+Table parity, gives the fields, the reset values and the warning about
+0x050, which got SLVERR before and now turns injection on.
+
+Pins
+~~~~
+
+============ ============================================================ ============
+interface    stretch of the edge (um from the die's lower-left corner)    layer
+============ ============================================================ ============
+``in_*``     west, y 46.16 to 111.52                                      M4
+``lbl_*``    north, x 0 to 149.314                                        M5
+``sgn_*``    north, x 151.314 to 202.176                                  M5
+clocks       south, x 116.05 to 120.05                                    M5
+other south  south, x 120.05 to 202.176 (``s_axi_*``, ``frm_strobe``,     M5
+             resets, ``scan_*``)
+============ ============================================================ ============
+
+Every interface stays on 3.0's edge in 3.0's order. The table rows are 6.5
+um longer, so the staging column, the frame column, the DAC and everything
+east of the rows moved 6.5 um east, and with them the end of the label
+pins, the sign pins and the south edge's pins. The exact places are in the
+LEF.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+The clocks, the port budgets and the shift mode are those of 1.0 and 3.0,
+counted from the block's mean register arrival:
+
+====== ======== ===== ========= ===== ======= ========= ===== ====================
+corner ``clk``                        ``axi_clk``                 DAC capture point
+------ ------------------------------ ----------------------- --------------------
+\      earliest mean  insertion skew  mean    insertion skew  pin + latency
+====== ======== ===== ========= ===== ======= ========= ===== ====================
+SS     154.9    196.2 217.9     63.1  208.9   209.3     0.7   113.5 + 80.0 = 193.5
+TT     117.2    145.7 162.9     45.7  155.0   155.3     0.8   86.2 + 56.9 = 143.1
+FF     96.9     118.1 134.5     37.6  123.4   123.8     0.9   71.3 + 42.2 = 113.5
+====== ======== ===== ========= ===== ======= ========= ===== ====================
+
+All figures are in ps. The earliest ``clk`` register is a table SRAM, as in
+3.0.
+
