@@ -210,9 +210,8 @@ OWN_CHECKS_TONE := clock-report-tone check-final-tone scan-shift-tone equiv-tone
 .PHONY: signoff signoff-run own-checks check-final test-check-final scan-shift-final
 # The release run judges every release. A working run may name fewer, for example
 # SIGNOFF_RELEASES="1.2-base 1.2", in the order that their builds need (1.1 and 1.2 start from the
-# layouts of 1.0 and the 1.2 base). Release 4.0 is named on the command line until its parity patch
-# is in the tree.
-SIGNOFF_RELEASES ?= 1.0 1.1 2.0 1.2-base 1.2 3.0
+# layouts of 1.0 and the 1.2 base).
+SIGNOFF_RELEASES ?= 1.0 1.1 2.0 1.2-base 1.2 3.0 4.0
 SIGNOFF_PARTS_1.0 = signoff-run $(OWN_CHECKS) handoff-1.0 test-handoff-routed
 SIGNOFF_PARTS_1.1 = signoff-tone-run $(OWN_CHECKS_TONE) handoff-tone
 SIGNOFF_PARTS_2.0 = signoff-fast-run $(OWN_CHECKS_FAST) handoff-fast
@@ -339,7 +338,7 @@ HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_EXTRA ?=
 
 .PHONY: handoff handoff-1.0 test-handoff-sdc test-handoff-views test-handoff-routed
-handoff: handoff-1.0 handoff-tone handoff-fast handoff-spare handoff-metal handoff-compact
+handoff: handoff-1.0 handoff-tone handoff-fast handoff-spare handoff-metal handoff-compact handoff-parity
 
 handoff-1.0: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/10_final.spef $(GDS_FILE)
 	$(eval HANDOFF_COMMIT := $(shell git rev-parse HEAD))
