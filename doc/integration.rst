@@ -908,5 +908,38 @@ FF     96.9     118.1 134.5     37.6  123.4   123.8     0.9   71.3 + 42.2 = 113.
 ====== ======== ===== ========= ===== ======= ========= ===== ====================
 
 All figures are in ps. The earliest ``clk`` register is a table SRAM, as in
-3.0.
+3.0. The chip's tree should reach a 4.0 copy's pins these insertion delays
+ahead of the neighbours' registers, the reference arrivals that sign-off
+used for the port budgets:
+
+====== ============ ================
+corner ``clk`` (ps) ``axi_clk`` (ps)
+====== ============ ================
+SS     197.7        208.7
+TT     147.0        154.8
+FF     119.2        123.2
+====== ============ ================
+
+Sign-off gives +152.6 ps of setup at SS and +11.5 ps of hold at FF (+25.8 at
+SS, +20.1 at TT), 3.1 ps more hold at FF than 3.0.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The workload draws 165.7 mW at TT (3.0: 162.2 mW), 157.1 mW of it in the
+macros, since each table SRAM is taken at 3.2 mW for its wider word. The
+static drop is 8.2 mV (1.18%) on VDD at the DAC's supply pins, with the
+supply fed over the block's M9 pins as before. These figures rest on the
+kit's typical-only SRAM views and the assumed macro power.
+
+Views, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the 4.0 views into ``build/parity/handoff`` with the
+same files as 3.0's, a ``HANDOFF.rst`` that names release 4.0, and
+``spares.txt``. The chip takes every view of 4.0 for a 4.0 copy, and the
+Liberty views carry ``fakeram7_256x34`` where 3.0's carry the 32-bit SRAM.
+The 16 chains hold 7,634 flops, 477 or 478 each, the 80 spare flops among
+them, in an order of 4.0's own. ``spares.txt`` lists the 586 spare gates
+and flops, made as 3.0's and used the same way by a later metal change.
 

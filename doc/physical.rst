@@ -1457,17 +1457,49 @@ area is still the staging SRAMs' pin face and the top of the frame column,
 as in 3.0. Matcher 8's logic stands 64 um from its channel mouth, the
 farthest of any release, but the SRAM loop's worst path is another matcher's
 at every stage, so it was left in place. Without the parity logic the SRAM
-loop keeps 73.0 ps at detailed placement (98.2 ps in 3.0), and it must be
-judged again on the real netlist, whose check adds a gate input to each read
-pin.
+loop keeps 73.0 ps at detailed placement (98.2 ps in 3.0).
+
+Runs J5 and J6 judged the parity netlist the same way, J6 with the spare
+rule below:
+
+========================================= ============= ============= =============
+figure (J6)                               4_gplace      5_dplace      7_groute
+========================================= ============= ============= =============
+overflow over the adjusted capacity       94 on 87      220 on 186    225 on 197
+busiest 5% / 1% of GCells (mean)          0.962/1.020   0.977/1.038   0.985/1.041
+slack SRAM loop (ps)                      113.5         73.2          149.0
+slack design (ps)                         79.6          58.7          143.8
+========================================= ============= ============= =============
+
+The check's one gate input on each read pin costs the SRAM loop nothing that
+shows: it keeps 73.2 ps at SS after detailed placement, as the stand-in did,
+25.0 ps below 3.0's, which is the cost of the longer row. The overflow is
+higher than the stand-in's and close to 3.0's (148 on 146), in the same hot
+area, each edge with free tracks, and the detailed route closed with 0
+violations.
 
 Spares
 ~~~~~~
 
-Release 4.0 has 3.0's spare rules and script. The wider core gives 598 cells
-in 64 groups (24 gate groups, 34 flop groups and 6 register file groups) at
-1.49% of the synthesized cell area. The clock report judges the registers at
+Release 4.0 has 3.0's spare rules and script, with one more tier for the
+flops. The script picks the flop places after global placement, on
+functional flops of ``clk`` with at least three others within 4 um, and the
+spare check applies the same rule to the placed layout. In run J5 the
+legalizer gave a read pointer flop of the rate controller the company that
+it lacked at global placement, 20.4 um from a lattice point at the west end
+of the middle band, so the check wanted a spare flop there that the script
+had never planned. With ``FLOW_SPARE_FLOP_LOOSE=1`` the points that neither
+the planning reach (19 um) nor the far reach (23 um) covers are covered at
+the far reach from functional flops of ``clk`` with at least one other
+within 4 um. In run J6 this added one flop group and left 20 points bare
+(against 26), and the spare check passed every item. The parity netlist
+gets 586 cells in 61 groups (24 gate groups, 31 flop groups with 80 flops,
+and 6 register file groups), 70.54 um2 or 1.42% of the synthesized cell
+area. The clock report judges the registers at
 both ends of the ``clk`` window at SS and at FF (``CLOCK_SPARE_ENDS="SS
 FF"``), because in 3.0 a spare flop set the late end at FF, which the SS
 rule let pass. On run J2's global route both ends are a table SRAM and a
-functional flop at SS, and two table SRAMs at FF.
+functional flop at SS, and two table SRAMs at FF. On J6's routed layout a
+table SRAM sets the early end and functional flops of the frame builder the
+late end at SS and at FF (``u_frame.symbol_idle[83]`` and
+``u_frame.sign_word[35]``), so no spare flop sets an end and the rule stands.

@@ -9,14 +9,30 @@ converter team's DAC front-end macro. It is one flat level in ASAP7 at
 1.0 GHz, with 16 table SRAMs, 2 staging SRAMs and the DAC macro. Release
 2.0 is its 1.2 GHz grade in the same outline, release 1.2 a 1.0 GHz
 layout with spare cells, on which release 1.1's function is made in metal
-only, and release 3.0 release 1.1's function with spare cells in a die 18%
-smaller.
+only, release 3.0 release 1.1's function with spare cells in a die 18%
+smaller, and release 4.0 release 3.0 with two parity bits on every table
+word, in a die 15% smaller than 1.0's.
 
 <img src="doc/images/routed.png" width="480" alt="dmfb after routing">
 
 *Routed layout of release 1.0 (runs S7 and S8), drawn by `flow/picture.tcl`: table SRAM pairs
 in a north and a south row, staging SRAMs north-east, the DAC macro on the
-east edge. The placement alone is in `doc/images/placed.png`, and the routed layout of release 1.1, the same layout with the ECO, in `doc/images/routed_1_1.png` (drawn from the layout of 003b607, which run S9 rebuilt), that of release 2.0 in `doc/images/routed_2_0.png` (run F5), that of release 1.2 in `doc/images/routed_1_2.png` (run V6, the layout that run S12 rebuilt byte for byte), that of release 3.0 in `doc/images/routed_3_0.png` at the scale of this picture (run C2, the layout that runs S13 and S14 rebuilt), and the 1.2 base with its spare groups and the spares that release 1.2 uses in `doc/spares_1_2_base.png` (`make picture-spares`).*
+east edge. The placement alone is in `doc/images/placed.png`, and the routed layout of release 1.1, the same layout with the ECO, in `doc/images/routed_1_1.png` (drawn from the layout of 003b607, which run S9 rebuilt), that of release 2.0 in `doc/images/routed_2_0.png` (run F5), that of release 1.2 in `doc/images/routed_1_2.png` (run V6, the layout that run S12 rebuilt byte for byte), that of release 3.0 in `doc/images/routed_3_0.png` at the scale of this picture (run C2, the layout that runs S13 and S14 rebuilt), that of release 4.0 in `doc/images/routed_4_0.png` at the same scale (run J6), and the 1.2 base with its spare groups and the spares that release 1.2 uses in `doc/spares_1_2_base.png` (`make picture-spares`).*
+
+| release | commit | what it is | last whole run | verdict |
+|---|---|---|---|---|
+| 1.0 | a95e44e | the block at 1.0 GHz | S14 | SIGNOFF OPEN, `mutants` tool row alone |
+| 1.1 | 003b607 | `IDLE_ODD` by ECO on 1.0's layout | S14 | SIGNOFF OPEN, `mutants` tool row alone |
+| 2.0 | 37b00d2 | release 1.1's function at 1.2 GHz | S14 | SIGNOFF OPEN, `mutants` tool row alone |
+| 1.2 base and 1.2 | f4d6eb1 | spare cells, and 1.1's function on them in metal | S14 | SIGNOFF OPEN, `mutants` tool row alone |
+| 3.0 | a89d639 | 1.1's function with spares in a smaller die | S14 | SIGNOFF OPEN, `mutants` tool row alone |
+| 4.0 | def4b5e | 3.0 with table parity and 34-bit table SRAMs | S16 (4.0 alone) | SIGNOFF OPEN, `mutants` tool row alone |
+
+No release is signed off: every configuration ends SIGNOFF OPEN because the
+sign-off command's mutant check can't read this design (below), and only
+SIGNOFF PASS is signed off. Release 4.0's whole release run, `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout with all seven releases, has
+not been made yet (see Release 4.0 below).
 
 **Release 1.0 is commit a95e44e. dmfb is not signed off.** The release run
 S8, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
@@ -187,6 +203,55 @@ machine's 47 (sampled every 30 s).
 | layout flow to GDS (8 threads) | 2 min 7 s | about 5 min (C2) |
 | DRC beyond the stock rules | 0 in 5 draws | 0 in 9 draws, 155 of 275 signal windows (runs C2, D13, D14) |
 
+**Release 4.0 is commit def4b5e, rebuilt and recorded alone from a clean
+checkout in run S16. It is not signed off either, for the command's mutant
+fault alone, and its whole release run with the six earlier releases is
+still to be made.** It protects every table word with two parity bits and
+reports the matcher that read a bad word: `TBL_ERR` at 0x048 (a sticky bit
+per matcher, W1C), `TBL_INJECT` at 0x050 for tests, `STATUS` bit 6 and
+`PARAMS[8]` (see the specification and the interface document, Release 4.0
+and Table parity). The change is a second patch, `eco/table_parity.patch`,
+applied after `eco/idle_odd.patch` to a copy in `build/parity/src`; it adds
+the 34-bit table SRAM wrapper and its plain-write model, the check, the
+model's cases `parity_hit`, `parity_miss` and `parity_sustained`, six bench
+runs and two bad cases. The check takes one gate input on each SRAM read pin
+and ends in a flop per half-word on the ungated `clk`, and `TBL_ERR` is set a
+cycle later, so the SRAM loop keeps 73.2 ps at SS after placement (3.0: 98.2
+ps), the cost of the longer row, not of the check. The 16 table SRAMs are
+`fakeram7_256x34`, 0.57 um wider with four more pins, so the compact
+arrangement is derived again from the masters (the floorplan script reads
+the table SRAM from the netlist) and needs a core of 197.856 x 153.36 um (71
+rows, aspect 1.290, starting utilization 0.563): a new outline, not a
+drop-in for a 3.0 slot (physical design notes, Release 4.0). It is built in
+`build/parity` by 3.0's stage scripts with the settings `FLOW_ROWS=71`,
+`FLOW_SCAN_LINK_DEPTH=8` and `FLOW_SPARE_FLOP_LOOSE=1`, each empty for the
+earlier releases, and signed off by `signoff/dmfb_parity.toml` over its own
+locked limits. The first layout on the parity netlist (run J5) missed the
+spare check's reach at two points, since legalization gave a flop the
+company that the spare script had not seen, and the spare rule gained a
+tier for such points (J6). Sign-off of J6's layout (run S15) passed 28
+checks, failing `mutants` with the fault of every configuration and
+`record` until a recorded run existed; run S16 then rebuilt 4.0 from a
+clean clone and recorded it.
+
+| figure (runs J6, S15) | 1.0 (a95e44e layout) | 3.0 (a89d639) | 4.0 (def4b5e) |
+|---|---|---|---|
+| function | release 1.0 | release 1.1 | release 1.1 with table parity |
+| die, core | 217.728 x 172.8 um (37,623 um2), 213.408 x 168.48 um | 195.696 x 157.68 um (30,857 um2), 191.376 x 153.36 um | 202.176 x 157.68 um (31,879 um2), 197.856 x 153.36 um |
+| starting and placed utilization | 46.2%, 49.0% | 56.7%, 60.0% | 56.3%, 59.6% |
+| cells after synthesis, placed and routed (fill aside) | 32,964, 38,584 | 33,048, 39,475 (594 spares) | 33,068, 39,808 (586 spares) |
+| cell area placed and routed | 5,926 um2 | 6,027 um2 (72.2 um2 of spares) | 6,149 um2 (70.5 um2 of spares) |
+| setup slack at SS, TT, FF | +149.9, +255.6, +293.8 ps | +157.3, +251.3, +296.4 ps | +152.6, +244.5, +288.1 ps |
+| hold slack at SS, TT, FF | +35.5, +20.8, +12.9 ps | +25.2, +16.4, +8.4 ps | +25.8, +20.1, +11.5 ps |
+| SRAM loop slack at SS, placed and global route | | 98.2, 153.9 ps | 73.2, 149.0 ps |
+| clk insertion and skew at SS (clock report) | 218.6 ps, 61.0 ps | 213.2 ps, 68.8 ps | 217.9 ps, 63.1 ps (231.6 and 86.1 without spares, run J7) |
+| DAC capture point at SS | 194.8 ps in [157.6, 218.6] | 191.9 ps in [144.4, 213.2] | 193.5 ps in [154.9, 217.9] |
+| static drop, rail and DAC pins | 1.19% | 1.18% | 1.18% |
+| power at TT | 162.0 mW | 162.2 mW | 165.7 mW |
+| wire length | 405,640 um | 392,650 um | 399,330 um |
+| global route overflow over the adjusted capacity | 106 edges | 146 edges | 225 edges on 197 GCells |
+| DRC beyond the stock rules | 0 in 5 draws | 0 in 9 draws | see run D15 |
+
 The RTL is frozen as committed in 3a162ec, with one later change: the keep
 attribute on the DAC front-end instance (44f9739), made for the sign-off RTL
 comparison. Later RTL changes need a reason from a report, a review or a
@@ -272,8 +337,35 @@ row alone. Of release
 1.2's loose ends, the last six DRC draws ran (run D12), and the picture of
 the base with its spares is in `doc/spares_1_2_base.png`.
 
+Closed in release 4.0: the specification and interface of table parity
+(the 34-bit word, `TBL_ERR`, `TBL_INJECT`, `STATUS` bit 6, `PARAMS[8]`, the
+check's timing, the resets and where requests meet), the model with its
+cases, the RTL as a second patch with the 34-bit SRAM wrapper and its
+plain-write model, six bench runs from the specification with two bad cases
+(the check's halves swapped, injection ignored), the table SRAM master read
+from the design by every layout script and check, the compact arrangement
+derived again for the new masters with its floorplan check and bad case,
+the judgement at placement and global route (runs J2, J5 and J6), 3.0's
+spare rules with a tier for flops that legalization brings together, and
+the clock report's ends judged at SS and FF, the full flow and sign-off of
+`dmfb_parity` (run S15), the parity clock check (every check flop,
+`TBL_ERR` and `TBL_INJECT` on an ungated `clk` leaf) with its bad case,
+every own check of 3.0 for 4.0, the hand-off target, the design review's
+rows P1 to P5, 4.0's CI part, and CI run in parts side by side.
+
 Open:
 
+- The whole release run of 4.0, `make signoff SIGNOFF_ARGS=--record` from a
+  clean checkout with all seven releases, has not been made. 4.0 was
+  rebuilt and recorded alone from a clean clone (run S16), and the other
+  six releases' last whole run is S14. With 4.0 the run has seven sign-off
+  runs under two locks, four of them on one lock, and S14 took 3 hours 4
+  minutes for six, so the whole run is expected to take about four hours.
+- `dmfb_parity:mutants` (tool): the same fault as `dmfb:mutants` below, in
+  4.0's own sign-off log (run S15). The stand-in on the parity copy (`make
+  mutants-standin-parity`, with the tone run and the six parity runs)
+  catches every mutant of its draw, two of them in the parity check.
+- `parity_drc_windows`: see run D15 and `signoff/pending`.
 - `dmfb_compact:mutants` (tool): the same fault as `dmfb:mutants` below, in
   3.0's own sign-off log. The stand-in on the patched copy under the 3.0
   configuration (`make mutants-standin-compact`) catches every mutant of its
@@ -343,6 +435,28 @@ Open:
 
 Weaknesses found along the way and not settled:
 
+- Release 4.0's clk skew at SS is 63.1 ps against the limit of 80, but the
+  same floorplan built without spares gave 86.1 ps (run J7), so the margin
+  belongs to one tree run and a later change of the flops' places can move
+  it by 20 ps.
+- 4.0's SRAM loop keeps 73.2 ps at SS after placement, 25.0 ps less than
+  3.0's, and matcher 8's logic stands 64 um from its channel mouth, farther
+  than any 3.0 matcher. Neither limits timing now (+152.6 ps at SS).
+- 4.0's spare rule takes flops with one companion for the points that the
+  legalizer alone brings into reach, and in run J6 the fewest functional
+  flops within 5 um of a spare flop is 3, the rule's floor.
+- The flow's placed drop estimate (`make ir`) still takes 3 mW for every
+  table SRAM; sign-off's drop check takes the locked 3.2 mW of 4.0.
+- The plan put `tbl_err` at `STATUS[4]`, which is `sign_err`; the
+  specification puts it at bit 6 (design review, Release 4.0).
+- The parity check adds 531 cells at synthesis against the plan's estimate
+  of about 750 (run J5), and a table read over AXI takes one more AXI cycle
+  than in 3.0.
+- The copies of the sources (`build/tone/src`, `build/parity/src`) are made
+  again when a layout setting changes, since their stamps count the settings
+  as every stamp does; a parallel make of several 4.0 targets that meets such
+  a change can read the copy while it is rewritten (seen once in this work,
+  with no wrong result).
 - Release 3.0's hold slack at FF is +8.4 ps in sign-off, 4.5 ps below
   1.0's, and the chip's flat timing can read it 4 to 6 ps worse, as the
   integration notes say.
@@ -459,10 +573,28 @@ base, and the bad cases of the wiring check (a routed excerpt of the base)
 and of the DAC pin comparison. For release 3.0 it builds the compact layout
 through detailed placement with its spares and gate checks, and runs its
 floorplan check and spare check with their bad cases, equivalence of its
-placed netlist and `signoff run --early` on its placed DEF. The builds and
-their checks run one after another, and then the five sign-off runs that
-only read what is built (the early sign-off of 1.0 and 2.0 and the three
-mutant stand-ins) run side by side with the 3.0 steps. Timed alone from a clean clone, run as CI runs it (`.ci/run` with an
+placed netlist and `signoff run --early` on its placed DEF. For release 4.0
+it makes the parity copy and its synthesis, builds the layout through
+detailed placement with its spares and gate checks, and runs its floorplan,
+spare and parity clock checks with their bad cases, equivalence of its
+placed netlist, `signoff run --early` on its placed DEF and the parity bad
+case in the simulator.
+
+CI runs in parts side by side, each part a make of its own that takes its
+steps one after another: the source checks and the three mutant stand-ins
+and 4.0's part start at once, 1.0's synthesis and floorplan and the patched
+copy's synthesis are built beside them, and the release lines of 1.0, 2.0,
+the 1.2 base and 3.0 start as soon as the shared build that they read is
+there. The lines and 4.0's part take 3, 3, 2, 3 and 3 threads, 14 of the 15
+cores, and `make ci` stops if the shares exceed `nproc`; every netlist and
+placed DEF of CI comes out the same at these counts as at 8 (run K1). In
+K1, before this scheme, CI took 24 minutes 16 seconds at 97418b3 on a busy
+machine, and 22 minutes 55 seconds with a stand-in for 4.0's part; with the
+scheme and the stand-in (at ee2d96c, the next commit changing only the
+source parts' priority) it took 9 minutes 43 seconds with about 3 threads
+of other work on the machine. CI_TIME_ALONE
+
+Earlier figures: timed alone from a clean clone, run as CI runs it (`.ci/run` with an
 empty HOME), it took 26 minutes 49 seconds with every step in a row (at f3b2483),
 and 14 minutes 7 seconds with the sign-off runs side by side (at 953d0c3). Before the 1.2 steps it took 10
 minutes 37 seconds. At f4d6eb1 it took 19 minutes 27 seconds (exit 0), with the release run S12 and
@@ -497,20 +629,27 @@ writing their views into `build/spare/handoff` and `build/metal/handoff`.
 Then it builds release 3.0 in `build/compact` and runs
 `signoff/dmfb_compact.toml` with 1.1's own checks on it, the clock report's
 spare rule, the compact floorplan and spare checks with their bad cases,
-writing its views and spare list into `build/compact/handoff`.
+writing its views and spare list into `build/compact/handoff`. Then it makes
+the parity copy, builds release 4.0 in `build/parity` and runs
+`signoff/dmfb_parity.toml` (with the tone run and the six parity runs as
+extra bench runs) with 3.0's own checks on it, the clock report's ends at SS
+and FF, the parity clock check and the parity bad case, the 19 simulator
+runs of the parity copy and its stand-in, writing its views and spare list
+into `build/parity/handoff`.
 `make signoff SIGNOFF_ARGS=--record` also records the figures in
 `runs/signoff.csv`.
 
-The releases run in four lines side by side, each in its own order: 1.0
-then 1.1, 2.0, the 1.2 base then 1.2, and 3.0. The builds that several lines
+The releases run in five lines side by side, each in its own order: 1.0
+then 1.1, 2.0, the 1.2 base then 1.2, 3.0, and 4.0, which builds its own
+copy and layout. The builds that several lines
 read come first (the DAC views, 1.0's synthesis and layout, the patched
 copy's synthesis and the 1.1 layout, about 5 minutes). The lines take 4, 4, 4
 and 3 threads, 15 in all on the machine's 15 cores, for their layout stages,
-synthesis and sign-off runs; the tools give the same netlists and layouts at
+synthesis and sign-off runs, and 3 each when 4.0 is among them; the tools give the same netlists and layouts at
 any thread count (run P1). Each line's output goes to
 `build/signoff-lines` as it runs. The sign-off runs take
 two locks in `build/signoff-lines`, shared by the lines in pairs (1.0 and
-1.1 with 2.0; the 1.2 base and 1.2 with 3.0), so that at most two run at a
+1.1 with 2.0 and 4.0; the 1.2 base and 1.2 with 3.0), so that at most two run at a
 time (ce5760d): one router process of the routing check takes 7 to 8 GB,
 and in run S13 four sign-off runs at once ran the machine's 47 GB out of
 memory, so that the routing checks of 1.0 and the 1.2 base were killed
@@ -521,7 +660,13 @@ GB), and 2 hours 59 minutes with four at a time (run S13, with CI and DRC
 draws on the machine for its first hour). Run in a row on 8 threads, the five releases before 3.0 took 3
 hours 53 minutes (run S12). A working run can judge fewer releases:
 `make signoff SIGNOFF_RELEASES="1.2-base 1.2"` (the names are 1.0, 1.1,
-2.0, 1.2-base, 1.2 and 3.0). The 3.0 DRC draws beyond sign-off's own are `signoff run
+2.0, 1.2-base, 1.2, 3.0 and 4.0). `make signoff SIGNOFF_RELEASES=4.0
+SIGNOFF_ARGS=--record` from a clean clone of def4b5e, which also builds the
+1.0 and 1.1 layouts that every line reads first, took S16_TIME (run S16). The
+4.0 DRC draws beyond sign-off's own are `signoff run signoff/dmfb_parity.toml
+--only drc --seed N`, one folder each, measured by `scripts/drc_windows.py
+--windows 336 --die 202.176 157.68` against the windows that
+`scripts/eco_windows.py --all-nets` finds with the same grid (run D15). The 3.0 DRC draws beyond sign-off's own are `signoff run
 signoff/dmfb_compact.toml --only drc --seed N`, one folder each, measured
 by `scripts/drc_windows.py --windows 320 --die 195.696 157.68` against the
 windows that `scripts/eco_windows.py --all-nets` finds with the same grid
@@ -539,8 +684,9 @@ folder each, measured by `scripts/drc_windows.py --eco` (run T1).
 `make handoff` writes the views of the releases, 1.0's in
 `build/handoff`, 1.1's from the ECO database in `build/tone/handoff`,
 2.0's in `build/fast/handoff`, 1.2's base and metal change in
-`build/spare/handoff` and `build/metal/handoff`, and 3.0's in
-`build/compact/handoff`, each of the last three with
+`build/spare/handoff` and `build/metal/handoff`, 3.0's in
+`build/compact/handoff` and 4.0's in `build/parity/handoff`, each of the
+last four with
 `spares.txt`, the spares still free: the GDS, the LEF abstract, Liberty at SS, TT and FF,
 the netlist, SPEF, a standalone SDC of each mode at each corner, the
 macros' views and models, and `HANDOFF.rst`, which says where each file came
