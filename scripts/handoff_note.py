@@ -153,7 +153,7 @@ def main():
     lef = (handoff / "dmfb.lef").read_text()
     size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", lef)
     counts = macro_counts(handoff / "dmfb.v")
-    table = table_ram.from_netlist((handoff / "dmfb.v").read_text(), handoff / "dmfb.v")
+    table_master = table_ram.from_netlist((handoff / "dmfb.v").read_text(), handoff / "dmfb.v")
     spefs = sorted(handoff.glob("dmfb_*.spef"))
     same_spef = len({sha256(path) for path in spefs}) == 1
     platform = Path(args.platform_dir)
@@ -199,7 +199,8 @@ def main():
             f"(``{platform}``), and the folder holds only the project's simulation models of them. The GDS "
             "holds the three macros as empty cells, so their layouts must be merged at the chip."),
         *table(["cell", "instances", "from", "views"], [
-            (table, counts.get(table, 0), "ASAP7 platform", f"lef/{table}.lef, lib/NLDM/{table}.lib"),
+            (table_master, counts.get(table_master, 0), "ASAP7 platform",
+             f"lef/{table_master}.lef, lib/NLDM/{table_master}.lib"),
             ("fakeram7_64x256", counts.get("fakeram7_64x256", 0), "ASAP7 platform",
              "lef/fakeram7_64x256.lef, lib/NLDM/fakeram7_64x256.lib"),
             ("dac_frontend", counts.get("dac_frontend", 0), "converter team",
@@ -230,7 +231,7 @@ def main():
             f"x{sram_derate(handoff, 'FF', 'early')} at FF), not from views of those corners."),
         *bullet(
             "Macro power is assumed. Sign-off's power and drop analyses count "
-            f"{macro_mw[table]:g} mW for each table SRAM, {macro_mw['fakeram7_64x256']:g} mW for "
+            f"{macro_mw[table_master]:g} mW for each table SRAM, {macro_mw['fakeram7_64x256']:g} mW for "
             f"each staging SRAM and {macro_mw['dac_frontend']:g} mW for the DAC front-end, on top of what the kit's "
             "typical-only SRAM Liberty gives (mostly the clock pin). The DAC front-end's Liberty gives no "
             "power. The block's Liberty holds no power data."),
