@@ -940,6 +940,6 @@ same files as 3.0's, a ``HANDOFF.rst`` that names release 4.0, and
 ``spares.txt``. The chip takes every view of 4.0 for a 4.0 copy, and the
 Liberty views carry ``fakeram7_256x34`` where 3.0's carry the 32-bit SRAM.
 The 16 chains hold 7,634 flops, 477 or 478 each, the 80 spare flops among
-them, in an order of 4.0's own. ``spares.txt`` lists the 586 spare gates
+them, in an order of 4.0's own. ``spares.txt`` lists the 440 spare gates
 and flops, made as 3.0's and used the same way by a later metal change.
 

@@ -55,6 +55,20 @@ dmfb_metal,setup_slack_ns,0.134429
 dmfb_metal,synth_cells,33048
 dmfb_metal,timed_endpoints,35496
 dmfb_metal,wire_length_um,413191
+dmfb_parity,bench_symbols_per_matcher_cycle,8
+dmfb_parity,cell_area_um2,6149.38
+dmfb_parity,core_area_um2,30343.2
+dmfb_parity,die_area_um2,31879.1
+dmfb_parity,excepted_endpoints,8
+dmfb_parity,exceptions,6
+dmfb_parity,hold_slack_ns,0.011542
+dmfb_parity,max_delays_ns,3
+dmfb_parity,period_ns,1
+dmfb_parity,power_mw,165.707
+dmfb_parity,setup_slack_ns,0.152604
+dmfb_parity,synth_cells,33068
+dmfb_parity,timed_endpoints,35758
+dmfb_parity,wire_length_um,399330
 dmfb_spare,bench_symbols_per_matcher_cycle,8
 dmfb_spare,cell_area_um2,6071.62
 dmfb_spare,core_area_um2,35955
