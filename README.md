@@ -26,7 +26,7 @@ east edge. The placement alone is in `doc/images/placed.png`, and the routed lay
 | 2.0 | 37b00d2 | release 1.1's function at 1.2 GHz | S14 | SIGNOFF OPEN, `mutants` tool row alone |
 | 1.2 base and 1.2 | f4d6eb1 | spare cells, and 1.1's function on them in metal | S14 | SIGNOFF OPEN, `mutants` tool row alone |
 | 3.0 | a89d639 | 1.1's function with spares in a smaller die | S14 | SIGNOFF OPEN, `mutants` tool row alone |
-| 4.0 | def4b5e | 3.0 with table parity and 34-bit table SRAMs | S16 (4.0 alone) | SIGNOFF OPEN, `mutants` tool row alone |
+| 4.0 | not released yet (layouts of def4b5e) | 3.0 with table parity and 34-bit table SRAMs | S16 (4.0 alone) | SIGNOFF OPEN, `mutants` tool row alone |
 
 No release is signed off: every configuration ends SIGNOFF OPEN because the
 sign-off command's mutant check can't read this design (below), and only
@@ -203,10 +203,13 @@ machine's 47 (sampled every 30 s).
 | layout flow to GDS (8 threads) | 2 min 7 s | about 5 min (C2) |
 | DRC beyond the stock rules | 0 in 5 draws | 0 in 9 draws, 155 of 275 signal windows (runs C2, D13, D14) |
 
-**Release 4.0 is commit def4b5e, rebuilt and recorded alone from a clean
-checkout in run S16. It is not signed off either, for the command's mutant
-fault alone, and its whole release run with the six earlier releases is
-still to be made.** It protects every table word with two parity bits and
+**Release 4.0 is built, signed off as far as the command allows and
+recorded, but not released yet: its whole release run with the six earlier
+releases is still to be made, and the release commit will be the one that
+run builds. Its layouts and recorded figures are those of def4b5e, rebuilt
+alone from a clean clone in run S16; the commits after it change the
+hand-off note (a fault that S16 found), records and documents. It is not
+signed off either, for the command's mutant fault alone.** It protects every table word with two parity bits and
 reports the matcher that read a bad word: `TBL_ERR` at 0x048 (a sticky bit
 per matcher, W1C), `TBL_INJECT` at 0x050 for tests, `STATUS` bit 6 and
 `PARAMS[8]` (see the specification and the interface document, Release 4.0
@@ -231,10 +234,14 @@ spare check's reach at two points, since legalization gave a flop the
 company that the spare script had not seen, and the spare rule gained a
 tier for such points (J6). Sign-off of J6's layout (run S15) passed 28
 checks, failing `mutants` with the fault of every configuration and
-`record` until a recorded run existed; run S16 then rebuilt 4.0 from a
-clean clone and recorded it.
+`record` until a recorded run existed. Run S16 (`make signoff
+SIGNOFF_RELEASES=4.0 SIGNOFF_ARGS=--record` from a clean clone of def4b5e)
+rebuilt 4.0 with every DEF equal to J6's, gave SIGNOFF OPEN on `mutants`
+alone and recorded 4.0's rows, and every own check passed; its hand-off
+stopped on a fault of the hand-off note that would have stopped every
+release's hand-off, fixed in dccbc27 and run again in S16's folder.
 
-| figure (runs J6, S15) | 1.0 (a95e44e layout) | 3.0 (a89d639) | 4.0 (def4b5e) |
+| figure (runs J6, S15, S16) | 1.0 (a95e44e layout) | 3.0 (a89d639) | 4.0 (def4b5e layout) |
 |---|---|---|---|
 | function | release 1.0 | release 1.1 | release 1.1 with table parity |
 | die, core | 217.728 x 172.8 um (37,623 um2), 213.408 x 168.48 um | 195.696 x 157.68 um (30,857 um2), 191.376 x 153.36 um | 202.176 x 157.68 um (31,879 um2), 197.856 x 153.36 um |
@@ -250,7 +257,7 @@ clean clone and recorded it.
 | power at TT | 162.0 mW | 162.2 mW | 165.7 mW |
 | wire length | 405,640 um | 392,650 um | 399,330 um |
 | global route overflow over the adjusted capacity | 106 edges | 146 edges | 225 edges on 197 GCells |
-| DRC beyond the stock rules | 0 in 5 draws | 0 in 9 draws | see run D15 |
+| DRC beyond the stock rules | 0 in 5 draws | 0 in 9 draws | 0 in 11 draws, 171 of 292 signal windows (runs S16, D15) |
 
 The RTL is frozen as committed in 3a162ec, with one later change: the keep
 attribute on the DAC front-end instance (44f9739), made for the sign-off RTL
@@ -365,7 +372,10 @@ Open:
   4.0's own sign-off log (run S15). The stand-in on the parity copy (`make
   mutants-standin-parity`, with the tone run and the six parity runs)
   catches every mutant of its draw, two of them in the parity check.
-- `parity_drc_windows`: see run D15 and `signoff/pending`.
+- `parity_drc_windows`: the eleven DRC draws of 4.0 (seed 0 in run S16,
+  seeds 1 to 10 in D15) checked 171 of the 292 windows that hold signal
+  wiring, and 177 of the die's 336, all passing. The 121 unchecked ones are
+  listed in `signoff/pending`; the last five draws added 10, 5, 4, 3 and 5.
 - `dmfb_compact:mutants` (tool): the same fault as `dmfb:mutants` below, in
   3.0's own sign-off log. The stand-in on the patched copy under the 3.0
   configuration (`make mutants-standin-compact`) catches every mutant of its
@@ -479,9 +489,10 @@ Weaknesses found along the way and not settled:
   much less memory than 47 GB would need every line on one lock (the
   `SIGNOFF_LOCK_` variables of the Makefile, for example
   `make signoff SIGNOFF_LOCK_2.0=b SIGNOFF_LOCK_1.0+1.1=b`).
-- CI took 14 minutes 16 seconds timed alone but 19 minutes 55 seconds in the
-  landing's run at a89d639, close to the 20-minute aim: on a slower or busier
-  machine it may go over.
+- CI now runs its parts side by side and took 8 minutes 33 seconds alone
+  (run K2), but in K1 the same scheme took 16 minutes 12 seconds with about
+  13 threads of other work on the machine: its time depends on the machine
+  being free, more than before.
 - In `make signoff` the four lines record their figures into
   `runs/signoff.csv` side by side. The target checks afterwards that every
   configuration it ran has its rows there, and fails otherwise.
@@ -592,7 +603,9 @@ K1, before this scheme, CI took 24 minutes 16 seconds at 97418b3 on a busy
 machine, and 22 minutes 55 seconds with a stand-in for 4.0's part; with the
 scheme and the stand-in (at ee2d96c, the next commit changing only the
 source parts' priority) it took 9 minutes 43 seconds with about 3 threads
-of other work on the machine. CI_TIME_ALONE
+of other work on the machine. With 4.0's part, timed alone from a clean
+clone of eec0501 with an empty HOME as CI runs it, `.ci/run` passed in 8
+minutes 33 seconds (run K2), 4.0's part ending last.
 
 Earlier figures: timed alone from a clean clone, run as CI runs it (`.ci/run` with an
 empty HOME), it took 26 minutes 49 seconds with every step in a row (at f3b2483),
@@ -662,7 +675,9 @@ hours 53 minutes (run S12). A working run can judge fewer releases:
 `make signoff SIGNOFF_RELEASES="1.2-base 1.2"` (the names are 1.0, 1.1,
 2.0, 1.2-base, 1.2, 3.0 and 4.0). `make signoff SIGNOFF_RELEASES=4.0
 SIGNOFF_ARGS=--record` from a clean clone of def4b5e, which also builds the
-1.0 and 1.1 layouts that every line reads first, took S16_TIME (run S16). The
+1.0 and 1.1 layouts that every line reads first, took 1 hour 44 minutes on
+3 threads and exited 2, on a fault of the hand-off note that would have
+stopped every release's hand-off, fixed in dccbc27 (run S16). The
 4.0 DRC draws beyond sign-off's own are `signoff run signoff/dmfb_parity.toml
 --only drc --seed N`, one folder each, measured by `scripts/drc_windows.py
 --windows 336 --die 202.176 157.68` against the windows that
