@@ -641,8 +641,8 @@ core reset. A bit that is set and written with 1 at the same edge stays set,
 as every sticky bit does. ``STATUS.tbl_err`` (bit 6) reads as the OR of the
 bits of ``TBL_ERR``. Bit 4 of ``STATUS`` keeps ``sign_err``.
 
-Resets
-~~~~~~
+Parity and the resets
+~~~~~~~~~~~~~~~~~~~~~
 
 The core reset clears the check's own registers with the datapath and
 ``TBL_ERR`` and ``TBL_INJECT`` with the register file (see `Resets`_), and
