@@ -241,7 +241,7 @@ alone and recorded 4.0's rows, and every own check passed; its hand-off
 stopped on a fault of the hand-off note that would have stopped every
 release's hand-off, fixed in dccbc27 and run again in S16's folder.
 
-| figure (runs J6, S15, S16) | 1.0 (a95e44e layout) | 3.0 (a89d639) | 4.0 (def4b5e layout) |
+| figure (1.0: run S8; 3.0: S13, S14; 4.0: J6, S15, S16) | 1.0 (a95e44e layout) | 3.0 (a89d639) | 4.0 (def4b5e layout) |
 |---|---|---|---|
 | function | release 1.0 | release 1.1 | release 1.1 with table parity |
 | die, core | 217.728 x 172.8 um (37,623 um2), 213.408 x 168.48 um | 195.696 x 157.68 um (30,857 um2), 191.376 x 153.36 um | 202.176 x 157.68 um (31,879 um2), 197.856 x 153.36 um |
