@@ -1317,8 +1317,8 @@ um and 75 pins. The release is a new layout of the parity copy's netlist
 the parity patch applied) in ``build/parity``, made by 3.0's stage scripts,
 arrangement, spares and repair aims. Its settings are
 ``FLOW_ARRANGEMENT=compact``, ``FLOW_SPARES`` naming
-``flow/spares_compact.tcl``, ``FLOW_ROWS=71`` and ``FLOW_SCAN_LINK_DEPTH=8``
-(Scan links, below). The die goal is at most 32,400 um2 with an aspect of
+``flow/spares_compact.tcl``, ``FLOW_ROWS=71``, ``FLOW_SCAN_LINK_DEPTH=8``
+(Scan links, below) and ``FLOW_SPARE_FLOP_LOOSE=1`` (Spares, below). The die goal is at most 32,400 um2 with an aspect of
 1.0 to 1.3.
 
 No script names the table SRAM. The layout stages, checks, pictures, GDS
