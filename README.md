@@ -32,7 +32,12 @@ No release is signed off: every configuration ends SIGNOFF OPEN because the
 sign-off command's mutant check can't read this design (below), and only
 SIGNOFF PASS is signed off. Release 4.0's whole release run, `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout with all seven releases, has
-not been made yet (see Release 4.0 below).
+not been made yet (see Release 4.0 below). After 4.0's changes to the shared
+scripts, `make signoff SIGNOFF_RELEASES=3.0 SIGNOFF_ARGS=--record` from a
+clean clone of 251d9df exited 0 in 1 hour 2 minutes on 3 threads (run S17):
+`dmfb_compact` gave SIGNOFF OPEN on `mutants` alone (28 passed), every own
+check and the hand-off of 3.0 passed, and `runs/signoff.csv` did not change
+(setup +157.3 ps at SS, hold +8.4 ps at FF, 33,048 cells, die 30,857 um2).
 
 **Release 1.0 is commit a95e44e. dmfb is not signed off.** The release run
 S8, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
@@ -454,6 +459,10 @@ Weaknesses found along the way and not settled:
 - 4.0's SRAM loop keeps 73.2 ps at SS after placement, 25.0 ps less than
   3.0's, and matcher 8's logic stands 64 um from its channel mouth, farther
   than any 3.0 matcher. Neither limits timing now (+152.6 ps at SS).
+- 4.0's SLVT share is 18.4% of its placed cells in the final check (7,336
+  of 39,808, runs S15 and S16), against 6.0% for 3.0 (run S17), within the
+  limit of 25% but three times 3.0's; where the repair spent them was not
+  looked into.
 - 4.0's spare rule takes flops with one companion for the points that the
   legalizer alone brings into reach, and in run J6 the fewest functional
   flops within 5 um of a spare flop is 3, the rule's floor.
