@@ -460,7 +460,7 @@ Weaknesses found along the way and not settled:
   3.0's, and matcher 8's logic stands 64 um from its channel mouth, farther
   than any 3.0 matcher. Neither limits timing now (+152.6 ps at SS).
 - 4.0's SLVT share is 18.4% of its placed cells in the final check (7,336
-  of 39,808, runs S15 and S16), against 6.0% for 3.0 (run S17), within the
+  of 39,808, run S16), against 6.0% for 3.0 (run S17), within the
   limit of 25% but three times 3.0's; where the repair spent them was not
   looked into.
 - 4.0's spare rule takes flops with one companion for the points that the
