@@ -224,7 +224,9 @@ with ``sgn_valid`` high. It must be programmed with the same frame parameters
 as the copy (``S``, ``F``, ``NB``, ``P`` and the two distributions' ``k`` and
 ``U``), align on ``lbl_sof`` and take each subframe's distribution from
 ``lbl_dist``. It returns the beat's ``U`` unshaped bits on the beat's
-lowest-numbered ``U`` data lanes, skipping header and pilot lanes. When
+lowest-numbered ``U`` data lanes, skipping header and pilot lanes. The beat
+after the last framing cycle starts no block and carries no unshaped bits, so
+the encoder returns none in it. When
 ``sgn_valid`` doesn't match ``lbl_valid`` 48 edges earlier, the copy counts a
 sign error, and a beat whose signs are missing gets the idle code on its data
 lanes.
@@ -268,8 +270,8 @@ waits, and the first one taken after that is answered normally. A request
 that was taken and still unanswered when the core reset arrived gets SLVERR.
 Framing can start again once software has written the registers and tables it
 needs and set ``CTRL.enable``. The first strobe sampled after the edge at
-which that write takes effect starts framing, and from then on the copy sends
-what a copy that was never reset sends.
+which that write takes effect starts framing, and the copy then rejoins the
+others as :doc:`spec`, Frame strobe, describes.
 
 An AXI reset drops any response in flight and returns the slave to idle,
 while the registers and framing carry on. A write taken before the reset is

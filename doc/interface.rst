@@ -71,18 +71,20 @@ group's blocks; lanes 0 to 7 are the header and carry zero labels. Lanes 64 to
 AXI4-Lite
 ---------
 
-The slave has one write slot and one read slot. ``awready`` and ``wready``
-are high while the write slot is free, and each channel is taken on its own
-handshake; the write is made once both have arrived. ``arready`` is high
-while the read slot is free. ``bresp`` and ``rresp`` are OKAY (00) or SLVERR
-(10). Addresses are byte addresses of 32-bit registers; ``awaddr[1:0]`` and
-``araddr[1:0]`` are ignored. Write strobes apply per byte, except on
-``TBL_DATA``, where a write with ``wstrb`` other than ``1111`` gets SLVERR.
-An address with no register gets SLVERR, and a read of it returns zero. In
-release 1.0 this includes 0x02C. In release 1.1 that address holds
-``IDLE_ODD``, and reads and writes of it are accepted like those of any other
-register (see `Odd-lane idle code`_). Release 4.0 maps 0x048 and 0x050 as
-well (see `Table parity`_), which get SLVERR in every earlier release.
+The slave has one write slot and one read slot. ``awready`` and ``wready`` are
+high while the write slot is free, and each channel is taken on its own
+handshake; the write is made once both have arrived. ``arready`` is high while
+the read slot is free. The write slot is free again after the B handshake, and
+the read slot after the R handshake. ``bresp`` and ``rresp`` are OKAY (00) or
+SLVERR (10). Addresses are byte addresses of 32-bit registers; ``awaddr[1:0]``
+and ``araddr[1:0]`` are ignored. Write strobes apply per byte, except on
+``TBL_DATA``, where a write with ``wstrb`` other than ``1111`` gets SLVERR. An
+address with no register gets SLVERR, and a read of it returns zero. A write
+to a read-only register or bit gets OKAY and changes nothing. In release 1.0
+this includes 0x02C. In release 1.1 that address holds ``IDLE_ODD``, and reads
+and writes of it are accepted like those of any other register (see `Odd-lane
+idle code`_). Release 4.0 maps 0x048 and 0x050 as well (see `Table parity`_),
+which get SLVERR in every earlier release.
 
 Requests pass from the AXI slave to the register file at AXI edges, which are
 also ``clk`` edges. Take ``a`` as the AXI edge at which a read's address is
@@ -147,7 +149,7 @@ address      name             access  fields
 0x024        LEVEL_POS        RW      [7:0] amplitude 0, [15:8] 1, [23:16] 2, [31:24] 3, sign 0
 0x028        LEVEL_NEG        RW      as LEVEL_POS, sign 1
 0x02C        IDLE_ODD         RW      [7:0] code for odd lanes, [8] enable (release 1.1 only)
-0x030        UNDERFLOW_COUNT  RO/WC   [15:0] underflow cycles, saturating; any write clears
+0x030        UNDERFLOW_COUNT  RO/WC   [15:0] underflow cycles, saturating; any write clears, whatever its strobes
 0x034        ALIGN_COUNT      RO/WC   [15:0] strobes off a frame start, saturating
 0x038        SIGN_COUNT       RO/WC   [15:0] beats where ``sgn_valid`` differed from the record
 0x040        TBL_ADDR         RW      [7:0] entry; [11:8] matcher
@@ -157,11 +159,12 @@ address      name             access  fields
 0x050        TBL_INJECT       RW      [1:0] invert parity bit 32 + n on table writes (release 4.0)
 ============ ================ ======= =========================================================
 
-RW* registers can be written only while ``STATUS.idle`` is high (SLVERR
-otherwise). ``TBL_DATA`` reads and writes need ``STATUS.idle`` too, and a
-matcher field at or above ``MATCHERS`` gets SLVERR. A read of ``TBL_DATA``
-returns the entry as it was before the access, and a SLVERR access doesn't
-move ``TBL_ADDR``.
+Bits outside the listed fields read 0 and are ignored on a write. RW*
+registers can be written only while ``STATUS.idle`` is high (SLVERR
+otherwise). ``TBL_DATA`` reads and writes need ``STATUS.idle`` too. An
+access with a matcher field at or above ``MATCHERS`` gets SLVERR, and a read
+then returns 0. A read of ``TBL_DATA`` returns the entry as it was before the
+access, and a SLVERR access doesn't move ``TBL_ADDR``.
 
 Reset values: ``SUBFRAME`` 64, ``FRAME`` F = 8, NB = 4, ``PILOT`` P = 16,
 pilot_amp 3, header_amp 3, ``DIST_A`` k = 28, U = 32, L1 = 2, ``DIST_B``
@@ -212,9 +215,10 @@ Status
 ``STATUS.idle`` is high when ``CTRL.enable`` is clear, framing has stopped and
 every pipeline stage up to the DAC is empty. ``STATUS.framing`` is high from
 the strobe that starts framing until its last cycle. ``STATUS.cfg_err`` holds
-the result of the last enable write (1 = refused). ``STATUS.sign_err`` is set
-on every beat where ``sgn_valid`` differs from the record of ``lbl_valid``
-48 edges earlier. ``STATUS.underflow`` is set by any underflow cycle.
+the result of the last write of 1 to ``CTRL.enable`` (1 = refused). A write of
+0 leaves it. ``STATUS.sign_err`` is set on every beat where ``sgn_valid``
+differs from the record of ``lbl_valid`` 48 edges earlier.
+``STATUS.underflow`` is set by any underflow cycle.
 
 The rate controller's idle and framing flags reach the register file through a
 register, so a read sees them one edge late. Take ``s`` as the edge at which
@@ -230,6 +234,12 @@ same AXI edge as that write gets SLVERR.
 For example, with ``S = 32`` and enable cleared in the first subframe, a run
 started by a strobe at ``s = 1000`` reads as framing from ``x = 1002`` to
 ``1033`` and as idle from ``x = 1097``.
+
+An underflow of cycle ``j`` (the cycle that the rate controller registers at
+``s + 1 + j``) reaches ``UNDERFLOW_COUNT`` and ``STATUS.underflow`` at edge
+``s + 4 + j``. A strobe off a frame start, and a sign mismatch, sampled at
+edge ``X`` reach their counter and ``STATUS`` bit at ``X + 3``. These are the
+edges at which a clearing write meets the event (see `AXI4-Lite`_).
 
 Table parity
 ------------

@@ -120,7 +120,9 @@ both take exactly 256 bits in a cycle without pilots or header.
 Underflow
 ~~~~~~~~~
 
-When the buffer holds fewer than ``count`` bits, the cycle takes nothing:
+Cycle ``j`` underflows when the buffer holds fewer than ``count`` bits after
+edge ``s + 1 + j``, so a word written into the buffer at ``s + 2 + j`` is too
+late for it. An underflow cycle takes nothing:
 its data blocks get an all-zero word, its unshaped bits are zero, the read
 pointer stays, ``UNDERFLOW_COUNT`` counts the cycle and ``STATUS.underflow``
 is set. The header of the next subframe carries the flag. Underflow cycles
@@ -180,7 +182,9 @@ blocks are zero. ``lbl_ubit[U-1:0]`` carries the cycle's unshaped bits (the
 rest zero), ``lbl_dist`` the distribution of the blocks that start in the
 beat, and ``lbl_sof`` marks the beat in which a subframe's header starts
 (``t = 0``). ``lbl_valid`` is high on every beat that carries any block half.
-Every label output is zero when ``lbl_valid`` is low.
+Every label output is zero when ``lbl_valid`` is low. In the beat after the
+last framing cycle no block starts. It carries no unshaped bits, and
+``lbl_dist`` and ``lbl_ubit`` are 0.
 
 Returned signs
 ~~~~~~~~~~~~~~
@@ -201,8 +205,8 @@ largest ``U`` of 64, so no check at enable is needed for this.
 The frame builder keeps a 48-deep record of ``lbl_valid``. When ``sgn_valid``
 differs from the record at the sampling edge, ``STATUS.sign_err`` and
 ``SIGN_COUNT`` are set. If the record expects signs that did not come, the
-beat's data lanes get the idle code. Signs that nobody expects are ignored
-apart from the error.
+beat's data lanes get the idle code. Signs that nobody expects are not used,
+and each such beat counts as a sign error.
 
 DAC codes
 ---------
@@ -262,18 +266,26 @@ configuration accepted, not framing) starts framing: the first beat, with
 reach the macro's pins from edge ``s + 58``. Later strobes must be sampled at
 ``s + n x F x S``. A strobe sampled at any other edge while framing sets
 ``STATUS.align_err`` and counts in ``ALIGN_COUNT``, and is otherwise ignored.
-A missing strobe is not flagged, and framing goes on by its own count.
+Strobes sampled at edges ``s + 1`` to ``L - 1`` are checked, where ``L`` is
+the edge that registers the run's last cycle. A strobe at ``L`` or later is
+not flagged. A missing strobe is not flagged either, and framing goes on by
+its own count.
 
 Because the subframe index and the mix accumulator restart at every frame
 start, a copy that was reset and enabled again joins the others at the next
 strobe and from then on sends exactly what a copy that was never reset
-sends, given the same client bits.
+sends, given the same client bits, except ``h[1]`` of the first header, which
+only a copy that was framing before the strobe can set.
 
 Stop and idle
 -------------
 
 Clearing ``CTRL.enable`` ends framing after the last cycle of the current
-subframe, so the encoder always gets whole subframes. The pipeline then
+subframe, so the encoder always gets whole subframes. A clear that takes
+effect at edge ``e`` ends framing after the subframe of cycle ``e - s``, the
+cycle that the rate controller registers at ``e + 1``. So a clear at
+``s + n x S - 1`` gives ``n`` subframes, and a clear at ``s + n x S`` gives
+``n + 1``. The pipeline then
 drains for 64 cycles (the longest path, from the rate controller to the code
 register, is 56), and ``STATUS.idle`` rises. ``STATUS.idle`` is high exactly
 when enable is clear and every stage up to the DAC is empty. The input
@@ -282,7 +294,8 @@ buffer keeps its bits and its read position across a stop.
 Configuration rules
 -------------------
 
-Writing 1 to ``CTRL.enable`` checks the registers. The block starts waiting
+Writing 1 to ``CTRL.enable`` checks the registers. The enable write gets
+OKAY whether or not the check passes. The block starts waiting
 for a strobe only if all of these hold, and otherwise sets
 ``STATUS.cfg_err`` and leaves ``CTRL.enable`` clear:
 
@@ -378,8 +391,15 @@ two edges later      register file reset, including  (nothing)
                      ``IDLE_ODD`` in release 1.1
 ==================== =============================== =========================
 
-The AXI slave's ready outputs are low while any step of a core reset is
-active, and they also fall at the first AXI edge of a core reset.
+The first reset edge is the second edge of the reset's own clock after the
+first edge that samples the reset port low. The AXI slave's ready outputs are
+low while any step of a core reset is active, and they also fall at the first
+AXI edge of a core reset.
+
+After ``rst_n`` is sampled high, ``in_ready`` can rise from the third ``clk``
+edge, and the AXI readys from the first AXI edge at least four ``clk`` edges
+later. After ``axi_rst_n`` is sampled high, the readys rise at the third AXI
+edge.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -389,11 +409,15 @@ empties the input buffer and sends the idle code to the DAC. In release 1.1
 the registers include ``IDLE_ODD``, so an odd-lane code is turned off and
 every lane gets 0x80. The AXI slave keeps running. A request that it accepted
 and that is still unanswered when it sees the core reset gets SLVERR from the
-AXI slave itself. Such a write may or may not have reached the register file
-before its reset, which makes no difference once the reset has acted. So
-every accepted request gets exactly one response, and none is lost. Signs
-that come back after a core reset for labels sent before it are ignored,
-because the record of ``lbl_valid`` is cleared.
+AXI slave itself. A write is accepted when both its address and its data
+have been taken. If one of them is taken after the core reset, the write is
+served after the reset, like a new one. Such a write may or may not have
+reached the register file before its reset, which makes no difference once
+the reset has acted. So every accepted request gets exactly one response,
+and none is lost. Signs that come back after a core reset for labels sent
+before it are not used, because the record of ``lbl_valid`` is cleared. Each
+such beat counts in ``SIGN_COUNT`` and sets ``STATUS.sign_err`` once the
+register file has left reset, unless the encoder is reset with the block.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
@@ -401,7 +425,10 @@ AXI reset alone
 An AXI reset returns the AXI slave to idle and drops any response in flight.
 The registers and the datapath keep running, and in release 1.1 an odd-lane
 code set in ``IDLE_ODD`` stays on. A write that was accepted before the first
-reset edge is still applied; only its response is lost.
+reset edge is still applied, and only its response is lost. A read taken
+before the first reset edge is still made too. A table read moves
+``TBL_ADDR`` on, and in release 4.0 a bad word sets its ``TBL_ERR`` bit. Only
+the response is lost.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
