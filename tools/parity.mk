@@ -6,13 +6,14 @@ $(PARITY_NETLIST): $(PARITY_DESIGN)
 
 # The parity runs must pass on the parity copy and fail on each of its bad copies: the check's
 # halves swapped, and TBL_INJECT left out of the write parity.
-PARITY_BAD_DIR := $(PARITY_DIR)/parity-bad
-PARITY_BAD_CASES := parity_halves_swapped parity_inject_ignored
-PARITY_BAD_TESTS := parity_hit parity_axi
-PARITY_POPPY_FLAGS = $(subst $(abspath $(SIM_POPPY_DIR))/cache,$(abspath $(PARITY_DIR))/tb-poppy/cache,$(POPPY_FLAGS))
+PARITY_BAD_DIR ?= $(PARITY_DIR)/parity-bad
+PARITY_BAD_CASES ?= parity_halves_swapped parity_inject_ignored
+PARITY_BAD_TESTS ?= parity_hit parity_axi
+PARITY_BAD_POPPY ?= $(PARITY_DIR)/tb-poppy
+PARITY_POPPY_FLAGS = $(subst $(abspath $(SIM_POPPY_DIR))/cache,$(abspath $(PARITY_BAD_POPPY))/cache,$(POPPY_FLAGS))
 .PHONY: test-parity-bad
 test-parity-bad: $(PARITY_DESIGN)
-	@rm -rf $(PARITY_BAD_DIR) && mkdir -p $(PARITY_BAD_DIR) $(PARITY_DIR)/tb-poppy
+	@rm -rf $(PARITY_BAD_DIR) && mkdir -p $(PARITY_BAD_DIR) $(PARITY_BAD_POPPY)
 	@printf '%s\n' $(PARITY_SRC)/views/fakeram7_256x34.sv $(filter-out $(TABLE_RAM_MODEL),$(SIM_MODELS)) \
 	  $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PARITY_DESIGN)) \
 	  $(PARITY_SRC)/tb/dmfb_tb.sv > $(PARITY_BAD_DIR)/good.f
