@@ -134,10 +134,14 @@ Second review
        frame builder and lost.
      - serious
      - The encoder returns them on the beat's lowest-numbered ``U`` data
-       lanes, skipping header, pilot and absent lanes. Every beat has at
-       least 72 data lanes, so no setting can leave fewer than ``U``.
+       lanes, skipping header, pilot and absent lanes. Every beat of a run
+       but the first has at least 72 data lanes. The first beat has
+       ``8 x (H - 1)`` (56 with 16 matchers), and in release 4.1 the first
+       cycle takes at most that many unshaped bits. Releases 1.0 to 4.0
+       take ``U`` there and lose the bits above 56.
      - Model test of the encoder placement; ``workload`` with ``U`` = 32
-       and 64.
+       and 64; model test of every beat's lanes for 12 to 16 matchers and
+       the ``first_beat`` run (release 4.1).
    * - C3
      - Frame and distribution registers written while running can pass
        through an invalid setting between two writes (``k = 32, U = 64``).

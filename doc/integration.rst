@@ -224,7 +224,9 @@ with ``sgn_valid`` high. It must be programmed with the same frame parameters
 as the copy (``S``, ``F``, ``NB``, ``P`` and the two distributions' ``k`` and
 ``U``), align on ``lbl_sof`` and take each subframe's distribution from
 ``lbl_dist``. It returns the beat's ``U`` unshaped bits on the beat's
-lowest-numbered ``U`` data lanes, skipping header and pilot lanes. The beat
+lowest-numbered ``U`` data lanes, skipping header and pilot lanes. In release
+4.1 the first beat of a run carries ``min(U, 8 x (H - 1))`` of them, 56 at
+most with 16 matchers, since it has only that many data lanes. The beat
 after the last framing cycle starts no block and carries no unshaped bits, so
 the encoder returns none in it. When
 ``sgn_valid`` doesn't match ``lbl_valid`` 48 edges earlier, the copy counts a

@@ -68,6 +68,13 @@ group's blocks; lanes 0 to 7 are the header and carry zero labels. Lanes 64 to
 127 are zero, because the odd group has not started. Its signs are sampled at
 ``s + 56``, and its codes leave the code register at ``s + 58``.
 
+The first beat therefore has ``8 x (H - 1)`` data lanes, 56 with
+``MATCHERS = 16``. In release 4.1 it carries ``min(U, 8 x (H - 1))``
+unshaped bits, so with ``U = 64`` and 16 matchers its 56 bits go on lanes 8
+to 63, and every later beat carries ``U``. Releases 1.0 to 4.0 put ``U`` bits
+on ``lbl_ubit`` in the first beat too, and those beyond its data lanes can't
+be returned (:doc:`spec`, Rate).
+
 AXI4-Lite
 ---------
 

@@ -17,8 +17,10 @@ and registers are in :doc:`interface`; floorplan, power grid and clock trees
 are in :doc:`physical`. Release 1.1 adds one register to release 1.0 (see
 `Release 1.1`_), and release 2.0 is release 1.1's function at 1.2 GHz in the
 1.0 outline (see `Release 2.0: the 1.2 GHz grade`_). Release 4.0 adds parity
-to every table word (see `Release 4.0: table parity`_). Everything here holds
-for every release except the passages marked as release 1.1, 2.0 or 4.0.
+to every table word (see `Release 4.0: table parity`_), and release 4.1
+bounds the unshaped bits of a run's first cycle (see `Rate`_). Everything here
+holds for every release except the passages marked as release 1.1, 2.0, 4.0
+or 4.1.
 
 Terms
 -----
@@ -117,6 +119,27 @@ between two valid distributions can still be reached by the mix. For
 example, with ``H = 8``, A at ``k = 28, U = 32`` and B at ``k = 24, U = 64``
 both take exactly 256 bits in a cycle without pilots or header.
 
+The first beat of a framing run holds only the first halves of the even
+group's blocks, the header and ``H - 1`` data blocks, so it has
+``8 x (H - 1)`` data lanes (56 with ``M = 16``, 40 with ``M = 12``). In
+release 4.1 the first cycle of a run, registered at edge ``s + 1``, therefore
+takes
+
+.. code-block:: text
+
+   U1    = min(U, 8 x (H - 1))
+   count = (H - 1) x k + U1
+
+where ``k`` and ``U`` belong to the first subframe's distribution. Its
+unshaped bits are bits ``(H - 1) x k`` to ``(H - 1) x k + U1 - 1`` of the
+cycle's bits, and ``lbl_ubit[U1-1:0]`` carries them. Every later cycle of the
+run takes ``U``, and a run started again by a later strobe has a first cycle
+again. For example, with ``M = 16`` and B at ``k = 24, U = 64`` the first
+cycle takes 7 x 24 + 56 = 224 bits and every later header cycle 232. Releases
+1.0 to 4.0 take ``U`` in the first cycle too, so with ``U`` above
+``8 x (H - 1)`` the encoder can return only ``8 x (H - 1)`` of them and the
+client loses the rest at every run start.
+
 Underflow
 ~~~~~~~~~
 
@@ -196,11 +219,14 @@ them, in order, on the lowest-numbered ``U`` data lanes of the beat (lanes of
 header, pilot and absent blocks skipped). The block takes the sign of every
 data lane from ``sgn_data`` and ignores the sign bits of all other lanes.
 
-A beat always holds at least ``U`` data lanes. Its 16 block halves come from
-at most 16 consecutive blocks, of which at most two are pilots (``P >= 8``)
-and one is the header, so at least 13 of 16 halves (104 lanes) are data with
-``M = 16``, and at least 9 halves (72 lanes) with ``M = 12``. Both exceed the
-largest ``U`` of 64, so no check at enable is needed for this.
+Every beat of a run after the first has ``M`` block halves from at most
+``M`` consecutive blocks, of which at most two are pilots (``P >= 8``) and
+one is the header, so at least 13 of 16 halves (104 lanes) are data with
+``M = 16``, and at least 9 of 12 (72 lanes) with ``M = 12``. Both exceed the
+largest ``U`` of 64. The first beat has ``8 x (H - 1)`` data lanes, and in
+release 4.1 its cycle takes no more unshaped bits than that (see `Rate`_).
+So in release 4.1 every beat holds at least as many data lanes as unshaped
+bits, and no check at enable is needed for this.
 
 The frame builder keeps a 48-deep record of ``lbl_valid``. When ``sgn_valid``
 differs from the record at the sampling edge, ``STATUS.sign_err`` and
@@ -304,6 +330,9 @@ for a strobe only if all of these hold, and otherwise sets
 - for A and B: ``8 <= k <= 32``, ``U <= 64``, ``1 <= L1 <= 7`` and
   ``H x k + U <= 256``;
 - the PRBS seed is not zero.
+
+No rule bounds ``U`` by the first beat's data lanes. Release 4.1 bounds the
+unshaped bits of a run's first cycle instead (see `Rate`_).
 
 The frame and distribution registers, the PRBS seed and the tables can be
 written only while ``STATUS.idle`` is high, and enable can be set only then.
@@ -687,3 +716,16 @@ Parameters
 
 ``PARAMS[8]`` reads 1 in release 4.0 (table parity present) and 0 in every
 earlier release, so a driver finds the new registers by reading it.
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with the first-cycle rule of `Rate`_, so that the
+encoder can return every unshaped bit of a run's first beat. Ports,
+registers, ``PARAMS``, timing and the outline are those of release 4.0. The
+rate controller gains a first-cycle count and ``U1`` for each distribution,
+registered from the configuration like its other counts, and a multiplexer
+that gives them to the first cycle (32 flip-flops, 129 cells more than 4.0 at
+synthesis, run J8). The block is synthesized, placed and routed again from
+the patched sources with release 4.0's flow and settings, so a driver can't
+tell 4.0 from 4.1 by a register.
