@@ -211,7 +211,7 @@ OWN_CHECKS_TONE := clock-report-tone check-final-tone scan-shift-tone equiv-tone
 # The release run judges every release. A working run may name fewer, for example
 # SIGNOFF_RELEASES="1.2-base 1.2", in the order that their builds need (1.1 and 1.2 start from the
 # layouts of 1.0 and the 1.2 base).
-SIGNOFF_RELEASES ?= 1.0 1.1 2.0 1.2-base 1.2 3.0 4.0
+SIGNOFF_RELEASES ?= 1.0 1.1 2.0 1.2-base 1.2 3.0 4.0 4.1
 SIGNOFF_PARTS_1.0 = signoff-run $(OWN_CHECKS) handoff-1.0 test-handoff-routed
 SIGNOFF_PARTS_1.1 = signoff-tone-run $(OWN_CHECKS_TONE) handoff-tone
 SIGNOFF_PARTS_2.0 = signoff-fast-run $(OWN_CHECKS_FAST) handoff-fast
@@ -219,6 +219,7 @@ SIGNOFF_PARTS_1.2-base = signoff-spare-run $(OWN_CHECKS_SPARE) handoff-spare
 SIGNOFF_PARTS_1.2 = signoff-metal-run $(OWN_CHECKS_METAL) handoff-metal
 SIGNOFF_PARTS_3.0 = signoff-compact-run $(OWN_CHECKS_COMPACT) handoff-compact
 SIGNOFF_PARTS_4.0 = signoff-parity-run $(OWN_CHECKS_PARITY) handoff-parity
+SIGNOFF_PARTS_4.1 = $(addprefix firstbeat-,signoff-parity-run $(OWN_CHECKS_PARITY) handoff-parity) test-first-beat-bad
 SIGNOFF_CONFIG_1.0 := dmfb
 SIGNOFF_CONFIG_1.1 := dmfb_tone
 SIGNOFF_CONFIG_2.0 := dmfb_fast
@@ -226,6 +227,7 @@ SIGNOFF_CONFIG_1.2-base := dmfb_spare
 SIGNOFF_CONFIG_1.2 := dmfb_metal
 SIGNOFF_CONFIG_3.0 := dmfb_compact
 SIGNOFF_CONFIG_4.0 := dmfb_parity
+SIGNOFF_CONFIG_4.1 := dmfb_firstbeat
 SIGNOFF_JOBS ?= 8
 VIEWS_CHECK ?= check-views
 
@@ -236,23 +238,24 @@ VIEWS_CHECK ?= check-views
 # layout (1.2 and 3.0 take that netlist, and the base's spare check reads the 1.1 change). A line's
 # layout stages, synthesis and sign-off runs take its share of the cores, and the shares add up to at
 # most the machine's cores. The layouts and netlists come out the same at any thread count (run P1).
-# Release 4.0 builds its own copy and layout and is a line of its own. With it, every line takes
-# three threads, so that the five still fit in 15 cores; without it the shares are as before.
-SIGNOFF_LINES := 1.0+1.1 2.0 1.2-base+1.2 3.0 4.0
-SIGNOFF_WITH_4.0 := $(filter 4.0,$(SIGNOFF_RELEASES))
+# Releases 4.0 and 4.1 each build their own copy and layout, one after the other in a line of their
+# own. With that line, every line takes three threads, so that the five still fit in 15 cores; without
+# it the shares are as before.
+SIGNOFF_LINES := 1.0+1.1 2.0 1.2-base+1.2 3.0 4.0+4.1
+SIGNOFF_WITH_4.0 := $(filter 4.0 4.1,$(SIGNOFF_RELEASES))
 SIGNOFF_THREADS_1.0+1.1 := $(if $(SIGNOFF_WITH_4.0),3,4)
 SIGNOFF_THREADS_2.0 := $(if $(SIGNOFF_WITH_4.0),3,4)
 SIGNOFF_THREADS_1.2-base+1.2 := $(if $(SIGNOFF_WITH_4.0),3,4)
 SIGNOFF_THREADS_3.0 := 3
-SIGNOFF_THREADS_4.0 := 3
+SIGNOFF_THREADS_4.0+4.1 := 3
 # Memory, not threads, bounds how many sign-off runs can share the machine: with four at once, two
 # of their routing checks were killed for memory (run S13). So the lines share two locks, and at
 # most two sign-off runs go at a time; the layout stages and own checks of all four lines go on.
 SIGNOFF_LOCK_1.0+1.1 := a
 SIGNOFF_LOCK_2.0 := a
 SIGNOFF_LOCK_1.2-base+1.2 := b
-SIGNOFF_LOCK_3.0 := b
-SIGNOFF_LOCK_4.0 := a
+SIGNOFF_LOCK_3.0 := a
+SIGNOFF_LOCK_4.0+4.1 := b
 SIGNOFF_SERIAL ?=
 SIGNOFF_CORES := $(shell nproc)
 signoff_line_releases = $(strip $(foreach release,$(subst +, ,$(1)),$(filter $(release),$(SIGNOFF_RELEASES))))
@@ -338,7 +341,8 @@ HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_EXTRA ?=
 
 .PHONY: handoff handoff-1.0 test-handoff-sdc test-handoff-views test-handoff-routed
-handoff: handoff-1.0 handoff-tone handoff-fast handoff-spare handoff-metal handoff-compact handoff-parity
+handoff: handoff-1.0 handoff-tone handoff-fast handoff-spare handoff-metal handoff-compact handoff-parity \
+  firstbeat-handoff-parity
 
 handoff-1.0: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/10_final.spef $(GDS_FILE)
 	$(eval HANDOFF_COMMIT := $(shell git rev-parse HEAD))
@@ -703,8 +707,8 @@ signoff-early: $(FLOW_BUILD)/5_dplace.def
 # themselves. The release lines in CI_LINES wait for the shared builds that they read: 1.0's
 # synthesis and floorplan (2.0 and the 1.2 base copy its pins, the base places its netlist) and the
 # patched copy's synthesis (3.0 places it). The patched copies themselves are made first, in a row,
-# since nearly every part reads one. Release 4.0 makes its own copy and synthesis, so its part joins
-# with CI_PARTS += ci-parity.
+# since nearly every part reads one. Release 4.1 makes its own copy and synthesis, so its parts join
+# with CI_PARTS += at the end of this file.
 CI_PARTS := ci-sources mutants-standin mutants-standin-tone test-standin-reach
 CI_LINES := ci-compact ci-fast ci-1.0 ci-spare
 CI_SHARED := ci-synth ci-synth-tone
@@ -734,7 +738,6 @@ CI_THREADS_ci-compact := 3
 CI_THREADS_ci-fast := 3
 CI_THREADS_ci-1.0 := 3
 CI_THREADS_ci-spare := 2
-CI_THREADS_ci-parity := 3
 CI_CORES := $(shell nproc)
 
 .PHONY: ci
@@ -1628,13 +1631,17 @@ signoff-early-compact: $(TONE_NETLIST)
 # "Release 4.0"). The copy also holds the documents, which the patch changes with the RTL, and the
 # table SRAM's simulation model comes from the copy.
 PARITY_PATCH ?= eco/table_parity.patch
+PARITY_PATCHES ?= eco/idle_odd.patch $(PARITY_PATCH)
 PARITY_DIR := build/parity
+PARITY_CONFIG ?= signoff/dmfb_parity.toml
+PARITY_NAME = $(basename $(notdir $(PARITY_CONFIG)))
+PARITY_RELEASE ?= 4.0
 PARITY_SRC := $(PARITY_DIR)/src
 PARITY_DESIGN := $(PARITY_SRC)/design.json
 PARITY_NETLIST := $(PARITY_DIR)/synth/dmfb.v
 PARITY_FLOW := $(PARITY_DIR)/flow
 PARITY_ROWS := 71
-PARITY_SOURCES = eco/idle_odd.patch $(PARITY_PATCH) scripts/tone_copy.py design.json \
+PARITY_SOURCES = $(PARITY_PATCHES) scripts/tone_copy.py design.json \
   $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py tests/cases/*.patch tests/cases/*/*.hex))
 PARITY_SETTINGS = FLOW_ROWS=$(PARITY_ROWS) FLOW_ARRANGEMENT=compact FLOW_SPARES=flow/spares_compact.tcl FLOW_SCAN_LINK_DEPTH=8 \
   FLOW_SPARE_FLOP_LOOSE=1
@@ -1644,10 +1651,10 @@ PARITY_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(PARITY_FLOW) FLOW_NETLIS
   TABLE_RAM_VIEWS=$(PARITY_SRC)/views
 
 .PHONY: parity-src parity-synth parity-place parity-groute parity-route parity
-$(STAMPS)/parity_src.sha256: FORCE
-	$(call hash_inputs,parity_src,$(PARITY_SOURCES))
-$(PARITY_DESIGN): $(STAMPS)/parity_src.sha256
-	python3 scripts/tone_copy.py --patch eco/idle_odd.patch --patch $(PARITY_PATCH) --out $(PARITY_SRC)
+$(STAMPS)/$(notdir $(PARITY_DIR))_src.sha256: FORCE
+	$(call hash_inputs,$(notdir $(PARITY_DIR))_src,$(PARITY_SOURCES))
+$(PARITY_DESIGN): $(STAMPS)/$(notdir $(PARITY_DIR))_src.sha256
+	python3 scripts/tone_copy.py $(addprefix --patch ,$(PARITY_PATCHES)) --out $(PARITY_SRC)
 parity-src: $(PARITY_DESIGN)
 parity-synth: $(PARITY_NETLIST)
 
@@ -1691,12 +1698,12 @@ parity-picture-routed: $(PARITY_NETLIST)
 	  PICTURE_WIDTH=$(PARITY_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	  > $(PARITY_FLOW)/picture_routed.log 2>&1 || { tail -20 $(PARITY_FLOW)/picture_routed.log; exit 1; }
 
-PARITY_SIGNOFF := build/signoff-parity
+PARITY_SIGNOFF ?= build/signoff-parity
 PARITY_SIGNOFF_REPORT ?= $(PARITY_SIGNOFF)/report.json
 .PHONY: signoff-parity-run
 signoff-parity-run: $(PARITY_NETLIST) $(VIEWS_CHECK)
 	$(PARITY_MAKE) gds
-	$(SIGNOFF_SERIAL) signoff run signoff/dmfb_parity.toml -j $(SIGNOFF_JOBS) --out $(PARITY_SIGNOFF) $(SIGNOFF_ARGS)
+	$(SIGNOFF_SERIAL) signoff run $(PARITY_CONFIG) -j $(SIGNOFF_JOBS) --out $(PARITY_SIGNOFF) $(SIGNOFF_ARGS)
 
 # Own checks of release 4.0: those of 3.0 on its layout and the parity copy. The clock report judges
 # the registers at both ends of the clk window at SS and at FF, where 3.0's judged SS alone.
@@ -1715,23 +1722,27 @@ equiv-parity: $(PARITY_NETLIST)
 check-chains-parity: $(PARITY_NETLIST)
 	$(PARITY_MAKE) final
 	python3 scripts/check_floorplan.py $(PARITY_FLOW)/10_final.def --chains-only
-PARITY_TESTS := $(TONE_TESTS) parity_hit parity_miss parity_axi parity_conflict parity_reset parity_workload
+PARITY_EXTRA_TESTS ?=
+PARITY_TESTS := $(TONE_TESTS) parity_hit parity_miss parity_axi parity_conflict parity_reset parity_workload \
+  $(PARITY_EXTRA_TESTS)
+PARITY_XCHECK_POPPY ?= $(PARITY_DIR)/tb-poppy
 sim-parity: $(PARITY_DESIGN)
 	$(PARITY_MAKE) sim SIM_DIR=$(PARITY_DIR)/tb SIM_TESTS="$(PARITY_TESTS)"
 sim-xcheck-parity: $(PARITY_DESIGN)
-	$(PARITY_MAKE) sim-xcheck XCHECK_FILES=$(PARITY_SRC)/tb/dmfb_xcheck_tb.sv SIM_POPPY_DIR=$(PARITY_DIR)/tb-poppy
+	$(PARITY_MAKE) sim-xcheck XCHECK_FILES=$(PARITY_SRC)/tb/dmfb_xcheck_tb.sv SIM_POPPY_DIR=$(PARITY_XCHECK_POPPY)
 test-tone-swap-parity: $(PARITY_DESIGN)
 	$(PARITY_MAKE) test-tone-swap TONE_SRC=$(PARITY_SRC) TONE_DESIGN=$(PARITY_DESIGN) TONE_BAD_DIR=$(PARITY_DIR)/tone-bad \
 	  SIM_POPPY_DIR=$(PARITY_DIR)/tb-poppy
 
 # The stand-in on the parity copy, under the release 4.0 configuration
-PARITY_STANDIN_CONFIG := $(PARITY_DIR)/standin/dmfb_parity.toml
+PARITY_STANDIN_CONFIG := $(PARITY_DIR)/standin/$(PARITY_NAME).toml
+PARITY_EXTRA_RUNS = $(shell grep -c '^\[\[extra_bench\]\]$$' $(PARITY_CONFIG))
 mutants-standin-parity: $(PARITY_DESIGN)
 	@mkdir -p $(dir $(PARITY_STANDIN_CONFIG))
 	@sed -e 's|^plusargs = \["+test=\([a-z_]*\)"\]$$|plusargs = ["+test=\1 +dac_obs_code"]\ndefines = ["DMFB_OBS_CODE"]|' \
-	  -e 's|^include = .*|&\nname = "dmfb_parity"|' signoff/dmfb_parity.toml > $(PARITY_STANDIN_CONFIG)
-	@test $$(grep -c 'defines = \["DMFB_OBS_CODE"\]' $(PARITY_STANDIN_CONFIG)) -eq 7 \
-	  || { echo "FAIL  the seven extra runs' entries were not all found"; exit 1; }
+	  -e 's|^include = .*|&\nname = "$(PARITY_NAME)"|' $(PARITY_CONFIG) > $(PARITY_STANDIN_CONFIG)
+	@test $$(grep -c 'defines = \["DMFB_OBS_CODE"\]' $(PARITY_STANDIN_CONFIG)) -eq $(PARITY_EXTRA_RUNS) \
+	  || { echo "FAIL  the $(PARITY_EXTRA_RUNS) extra runs' entries were not all found"; exit 1; }
 	$(PARITY_MAKE) mutants-standin STANDIN_DESIGN=$(PARITY_DESIGN) STANDIN_CONFIG=$(PARITY_STANDIN_CONFIG) \
 	  STANDIN_DIR=$(PARITY_DIR)/standin
 
@@ -1740,7 +1751,7 @@ handoff-parity: $(PARITY_NETLIST) check-spares-parity
 	$(PARITY_MAKE) final gds
 	$(PARITY_MAKE) handoff-1.0 -o $(PARITY_FLOW)/10_final.odb -o $(PARITY_FLOW)/10_final.spef -o $(PARITY_FLOW)/10_final.def \
 	  -o $(PARITY_DIR)/gds/dmfb.gds HANDOFF_DIR=$(PARITY_DIR)/handoff SIGNOFF_REPORT=$(PARITY_SIGNOFF_REPORT) \
-	  HANDOFF_RELEASE=4.0 HANDOFF_LIMITS=signoff/dmfb_parity.limits.toml HANDOFF_EXTRA=$(PARITY_DIR)/spares.txt
+	  HANDOFF_RELEASE=$(PARITY_RELEASE) HANDOFF_LIMITS=signoff/dmfb_parity.limits.toml HANDOFF_EXTRA=$(PARITY_DIR)/spares.txt
 
 OWN_CHECKS_PARITY := clock-report-parity check-final-parity scan-shift-parity equiv-parity check-floorplan-parity \
                      test-check-floorplan-parity check-chains-parity check-spares-parity test-check-spares-parity \
@@ -1867,12 +1878,48 @@ equiv-placed-parity: $(PARITY_NETLIST)
 	$(PARITY_MAKE) equiv-placed
 signoff-early-parity: $(PARITY_NETLIST)
 	$(PARITY_MAKE) place
-	signoff run signoff/dmfb_parity.toml -j 8 --early $(PARITY_FLOW)/5_dplace.def --out $(PARITY_SIGNOFF)-early
+	signoff run $(PARITY_CONFIG) -j 8 --early $(PARITY_FLOW)/5_dplace.def --out $(PARITY_SIGNOFF)-early
 ci-parity:
 	$(MAKE) --no-print-directory parity-place gate-checks-parity check-floorplan-parity test-check-floorplan-parity \
 	  check-spares-parity-placed test-check-spares-parity equiv-placed-parity signoff-early-parity test-parity-bad
 	$(MAKE) --no-print-directory test-check-parity-clock PARITY_CLOCK_STAGE=5_dplace
-CI_PARTS += ci-parity
+
+# Release 4.1: release 4.0 with the first cycle of a run taking no more unshaped bits than the first
+# beat has data lanes. It is 4.0's flow, settings and checks run again on a copy with eco/first_beat.patch
+# applied after 4.0's patches, in build/firstbeat and under its own configuration, so every 4.0 target
+# above runs for 4.1 as firstbeat-TARGET and 4.0's folder stays as it is.
+FIRSTBEAT_DIR := build/firstbeat
+FIRSTBEAT_VARS := PARITY_DIR=$(FIRSTBEAT_DIR) PARITY_PATCHES="eco/idle_odd.patch eco/table_parity.patch eco/first_beat.patch" \
+  PARITY_CONFIG=signoff/dmfb_firstbeat.toml PARITY_SIGNOFF=build/signoff-firstbeat PARITY_RELEASE=4.1 \
+  PARITY_EXTRA_TESTS="first_beat first_beat_case"
+.PHONY: firstbeat test-first-beat-bad test-model-firstbeat signoff-sources-firstbeat
+firstbeat-%:
+	$(MAKE) --no-print-directory $* $(FIRSTBEAT_VARS)
+firstbeat: firstbeat-parity
+
+# The bad case of the first-beat runs: 4.1's copy with the rate controller of 4.0, whose first cycle
+# takes all U unshaped bits. The bench run first_beat and the vector case first_beat (run
+# first_beat_case) must pass on the copy and fail on the bad copy.
+test-first-beat-bad:
+	$(MAKE) --no-print-directory test-parity-bad $(FIRSTBEAT_VARS) PARITY_BAD_CASES=first_beat_unbounded \
+	  PARITY_BAD_TESTS="first_beat first_beat_case" PARITY_BAD_DIR=$(FIRSTBEAT_DIR)/first-beat-bad PARITY_BAD_POPPY=$(FIRSTBEAT_DIR)/first-beat-poppy
+
+# The copy's model tests, and sign-off's source groups on the copy
+test-model-firstbeat: firstbeat-parity-src
+	cd $(FIRSTBEAT_DIR)/src && python3 -m pytest -q -p no:cacheprovider tests
+signoff-sources-firstbeat: firstbeat-parity-src
+	signoff run signoff/dmfb_firstbeat.toml -j 8 --only $(SIGNOFF_CI_ONLY) --out build/signoff-firstbeat-sources
+
+# CI of the delivered release, 4.1, in three parts that start at once: its placement and placed checks
+# (ci-parity on 4.1's copy), sign-off's source groups with the model tests, the four-state check and
+# the first_beat bad case, and the mutant stand-in. The four-state check and the bad case keep simulator
+# caches of their own, apart from the parity bad case of the placement part.
+.PHONY: sim-xcheck-firstbeat
+sim-xcheck-firstbeat:
+	$(MAKE) --no-print-directory sim-xcheck-parity $(FIRSTBEAT_VARS) PARITY_XCHECK_POPPY=$(FIRSTBEAT_DIR)/xcheck-poppy
+CI_STEPS_ci-firstbeat-sources := test-model-firstbeat signoff-sources-firstbeat sim-xcheck-firstbeat test-first-beat-bad
+CI_THREADS_firstbeat-ci-parity := 3
+CI_PARTS += firstbeat-ci-parity ci-firstbeat-sources firstbeat-mutants-standin-parity
 
 # The builds that more than one release line of make signoff reads
 signoff-prepare: check-views $(SYNTH_NETLIST) $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/10_final.odb \
