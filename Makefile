@@ -1891,18 +1891,19 @@ ci-parity:
 FIRSTBEAT_DIR := build/firstbeat
 FIRSTBEAT_VARS := PARITY_DIR=$(FIRSTBEAT_DIR) PARITY_PATCHES="eco/idle_odd.patch eco/table_parity.patch eco/first_beat.patch" \
   PARITY_CONFIG=signoff/dmfb_firstbeat.toml PARITY_SIGNOFF=build/signoff-firstbeat PARITY_RELEASE=4.1 \
-  PARITY_EXTRA_TESTS="first_beat first_beat_case"
+  PARITY_EXTRA_TESTS="first_beat first_beat_case first_beat_a_case"
 .PHONY: firstbeat test-first-beat-bad test-model-firstbeat signoff-sources-firstbeat
 firstbeat-%:
 	$(MAKE) --no-print-directory $* $(FIRSTBEAT_VARS)
 firstbeat: firstbeat-parity
 
 # The bad case of the first-beat runs: 4.1's copy with the rate controller of 4.0, whose first cycle
-# takes all U unshaped bits. The bench run first_beat and the vector case first_beat (run
-# first_beat_case) must pass on the copy and fail on the bad copy.
+# takes all U unshaped bits. The bench run first_beat and the vector cases first_beat and first_beat_a
+# (runs first_beat_case and first_beat_a_case, B and A first at U = 64) must pass on the copy and fail
+# on the bad copy.
 test-first-beat-bad:
 	$(MAKE) --no-print-directory test-parity-bad $(FIRSTBEAT_VARS) PARITY_BAD_CASES=first_beat_unbounded \
-	  PARITY_BAD_TESTS="first_beat first_beat_case" PARITY_BAD_DIR=$(FIRSTBEAT_DIR)/first-beat-bad PARITY_BAD_POPPY=$(FIRSTBEAT_DIR)/first-beat-poppy
+	  PARITY_BAD_TESTS="first_beat first_beat_case first_beat_a_case" PARITY_BAD_DIR=$(FIRSTBEAT_DIR)/first-beat-bad PARITY_BAD_POPPY=$(FIRSTBEAT_DIR)/first-beat-poppy
 
 # The copy's model tests, and sign-off's source groups on the copy
 test-model-firstbeat: firstbeat-parity-src

@@ -140,8 +140,9 @@ Second review
        cycle takes at most that many unshaped bits. Releases 1.0 to 4.0
        take ``U`` there and lose the bits above 56.
      - Model test of the encoder placement; ``workload`` with ``U`` = 32
-       and 64; model test of every beat's lanes for 12 to 16 matchers and
-       the ``first_beat`` run (release 4.1).
+       and 64; model test of every beat's lanes for 12 to 16 matchers, the
+       ``first_beat`` run and the vector cases ``first_beat`` and
+       ``first_beat_a`` (release 4.1).
    * - C3
      - Frame and distribution registers written while running can pass
        through an invalid setting between two writes (``k = 32, U = 64``).

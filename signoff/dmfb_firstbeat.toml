@@ -28,7 +28,7 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The tone run, the six parity runs and the two first-beat runs are extra bench runs, because the
+# The tone run, the six parity runs and the three first-beat runs are extra bench runs, because the
 # design file holds the limit of 12 runs.
 [[extra_bench]]
 top = "dmfb_tb"
@@ -74,6 +74,11 @@ plusargs = ["+test=first_beat"]
 top = "dmfb_tb"
 files = ["build/firstbeat/src/tb/dmfb_tb.sv"]
 plusargs = ["+test=first_beat_case"]
+
+[[extra_bench]]
+top = "dmfb_tb"
+files = ["build/firstbeat/src/tb/dmfb_tb.sv"]
+plusargs = ["+test=first_beat_a_case"]
 
 # Port drivers, loads and the budgets that the specification's table leaves open
 [[timing.port]]
