@@ -709,6 +709,7 @@ signoff-early: $(FLOW_BUILD)/5_dplace.def
 # patched copy's synthesis (3.0 places it). The patched copies themselves are made first, in a row,
 # since nearly every part reads one. Release 4.1 makes its own copy and synthesis, so its parts join
 # with CI_PARTS += at the end of this file.
+CI_COPIES := tone-src fast-src
 CI_PARTS := ci-sources mutants-standin mutants-standin-tone test-standin-reach
 CI_LINES := ci-compact ci-fast ci-1.0 ci-spare
 CI_SHARED := ci-synth ci-synth-tone
@@ -746,7 +747,7 @@ ci:
 	@threads=$$(( $(foreach part,$(CI_PARTS) $(CI_LINES),$(or $(CI_THREADS_$(part)),0) +) 0 )); \
 	echo "CI parts: $(CI_PARTS), then $(CI_LINES); $$threads threads on $(CI_CORES) cores"; \
 	if [ $$threads -gt $(CI_CORES) ]; then echo "FAIL  the CI parts take $$threads threads, over $(CI_CORES) cores"; exit 1; fi
-	@$(MAKE) --no-print-directory tone-src fast-src
+	@$(MAKE) --no-print-directory $(CI_COPIES)
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(words $(CI_PARTS) $(CI_SHARED) $(CI_LINES)) -O \
 	  $(addprefix ci-part-,$(CI_PARTS) $(CI_LINES)); status=$$?; \
@@ -1913,14 +1914,16 @@ signoff-sources-firstbeat: firstbeat-parity-src
 
 # CI of the delivered release, 4.1, in three parts that start at once: its placement and placed checks
 # (ci-parity on 4.1's copy), sign-off's source groups with the model tests, the four-state check and
-# the first_beat bad case, and the mutant stand-in. The four-state check and the bad case keep simulator
-# caches of their own, apart from the parity bad case of the placement part.
+# the first-beat bad case, and the mutant stand-in. The four-state check and the bad case keep simulator
+# caches of their own, apart from the parity bad case of the placement part, and the copy is made before
+# the parts start, since all three read it.
 .PHONY: sim-xcheck-firstbeat
 sim-xcheck-firstbeat:
 	$(MAKE) --no-print-directory sim-xcheck-parity $(FIRSTBEAT_VARS) PARITY_XCHECK_POPPY=$(FIRSTBEAT_DIR)/xcheck-poppy
 CI_STEPS_ci-firstbeat-sources := test-model-firstbeat signoff-sources-firstbeat sim-xcheck-firstbeat test-first-beat-bad
 CI_THREADS_firstbeat-ci-parity := 3
 CI_PARTS += firstbeat-ci-parity ci-firstbeat-sources firstbeat-mutants-standin-parity
+CI_COPIES += firstbeat-parity-src
 
 # The builds that more than one release line of make signoff reads
 signoff-prepare: check-views $(SYNTH_NETLIST) $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/10_final.odb \
