@@ -1503,3 +1503,20 @@ functional flop at SS, and two table SRAMs at FF. On J6's routed layout a
 table SRAM sets the early end and functional flops of the frame builder the
 late end at SS and at FF (``u_frame.symbol_idle[83]`` and
 ``u_frame.sign_word[35]``), so no spare flop sets an end and the rule stands.
+
+Release 4.1
+-----------
+
+Release 4.1 is laid out by 4.0's flow with 4.0's settings, floorplan script
+and outline (core 197.856 x 153.36 um, 71 rows). Its netlist has 129 cells
+more than 4.0's, 32 of them flip-flops of the rate controller, which moves
+the starting utilization from 0.563 to 0.564 and the placed one from 0.596
+to 0.597, so the floorplan check holds 4.1 to 4.0's targets unchanged. The
+spare script places its flop groups by the functional flops that global
+placement gives it, so 4.1 gets 594 spare cells in 63 groups (84 spare
+flops) against 4.0's 586 in 61 (80 flops), 72.2 um2 or 1.45% of the
+synthesized cell area, and the spare check passes every item on the routed
+layout. The clock report reads 211.7 ps of ``clk`` insertion and 65.4 ps of
+skew at SS (4.0: 217.9 and 63.1), with a table SRAM at the early end and
+``u_label.rec_sof`` at the late end at every corner, so again no spare flop
+sets an end (run J8).

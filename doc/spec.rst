@@ -219,8 +219,8 @@ them, in order, on the lowest-numbered ``U`` data lanes of the beat (lanes of
 header, pilot and absent blocks skipped). The block takes the sign of every
 data lane from ``sgn_data`` and ignores the sign bits of all other lanes.
 
-Every beat of a run after the first has ``M`` block halves from at most
-``M`` consecutive blocks, of which at most two are pilots (``P >= 8``) and
+Every beat of a run after the first, up to that of the last framing cycle,
+has ``M`` block halves from at most ``M`` consecutive blocks, of which at most two are pilots (``P >= 8``) and
 one is the header, so at least 13 of 16 halves (104 lanes) are data with
 ``M = 16``, and at least 9 of 12 (72 lanes) with ``M = 12``. Both exceed the
 largest ``U`` of 64. The first beat has ``8 x (H - 1)`` data lanes, and in
