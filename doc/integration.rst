@@ -947,3 +947,50 @@ The 16 chains hold 7,634 flops, 477 or 478 each, the 80 spare flops among
 them, in an order of 4.0's own. ``spares.txt`` lists the 440 spare gates
 and flops, made as 3.0's and used the same way by a later metal change.
 
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with the first cycle of a run taking no more
+unshaped bits than the first beat has data lanes (:doc:`spec`, Rate). Its
+ports, registers, pins, outline, supplies and views are those of 4.0, so a
+4.1 copy takes a 4.0 slot, and ``PARAMS`` reads the same. The one change for
+the chip is in the count of unshaped bits of a run's first beat, which is
+``min(U, 8 x (H - 1))``, 56 at most with 16 matchers (see `Labels, signs and
+the encoder`_). The encoder, and whatever recovers the client bits at the
+far end, must take that many from the first beat and ``U`` from every later
+one. Release 4.0 put ``U`` bits on ``lbl_ubit`` there, of which the encoder
+could return only 56.
+
+The layout is 4.0's flow run again on the 4.1 sources, so the clock figures
+move by a few picoseconds. From the clock report of run J8's layout and its
+sign-off in run S19:
+
+====== ======== ===== ========= ===== ======= ========= ===== ====================
+corner ``clk``                        ``axi_clk``             DAC capture
+------ ------------------------------ ----------------------- --------------------
+\      earliest mean  insertion skew  mean    insertion skew  pin + latency
+====== ======== ===== ========= ===== ======= ========= ===== ====================
+SS     146.4    192.4 211.7     65.4  205.2   205.9     1.4   109.7 + 80.0 = 189.7
+TT     111.2    143.3 158.9     47.7  152.0   152.5     1.3   82.5 + 56.9 = 139.4
+FF     91.6     116.2 129.9     38.2  120.7   121.2     1.2   67.6 + 42.2 = 109.8
+====== ======== ===== ========= ===== ======= ========= ===== ====================
+
+All figures are in ps. The chip's tree should reach a 4.1 copy's pins these
+insertion delays ahead of the neighbours' registers, the reference arrivals
+that sign-off used for the port budgets:
+
+====== ============ ================
+corner ``clk`` (ps) ``axi_clk`` (ps)
+====== ============ ================
+SS     192.1        204.7
+TT     143.4        151.6
+FF     116.5        120.5
+====== ============ ================
+
+Sign-off gives +138.5 ps of setup at SS and +8.0 ps of hold at FF (+30.0 at
+SS, +15.3 at TT). The workload draws 165.5 mW at TT, and the static drop at
+the DAC's supply pins is 8.2 mV (1.18%), estimates on the same assumptions
+as 4.0's. ``make handoff`` writes the 4.1 views into
+``build/firstbeat/handoff`` with a ``HANDOFF.rst`` that names release 4.1
+and the list of free spares.
