@@ -41,6 +41,20 @@ dmfb_fast,setup_slack_ns,0.060678
 dmfb_fast,synth_cells,32187
 dmfb_fast,timed_endpoints,35322
 dmfb_fast,wire_length_um,403886
+dmfb_firstbeat,bench_symbols_per_matcher_cycle,8
+dmfb_firstbeat,cell_area_um2,6112.88
+dmfb_firstbeat,core_area_um2,30343.2
+dmfb_firstbeat,die_area_um2,31879.1
+dmfb_firstbeat,excepted_endpoints,8
+dmfb_firstbeat,exceptions,6
+dmfb_firstbeat,hold_slack_ns,0.007967
+dmfb_firstbeat,max_delays_ns,3
+dmfb_firstbeat,period_ns,1
+dmfb_firstbeat,power_mw,165.48
+dmfb_firstbeat,setup_slack_ns,0.138461
+dmfb_firstbeat,synth_cells,33197
+dmfb_firstbeat,timed_endpoints,35890
+dmfb_firstbeat,wire_length_um,402254
 dmfb_metal,bench_symbols_per_matcher_cycle,8
 dmfb_metal,cell_area_um2,6071.62
 dmfb_metal,core_area_um2,35955

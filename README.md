@@ -10,34 +10,47 @@ converter team's DAC front-end macro. It is one flat level in ASAP7 at
 2.0 is its 1.2 GHz grade in the same outline, release 1.2 a 1.0 GHz
 layout with spare cells, on which release 1.1's function is made in metal
 only, release 3.0 release 1.1's function with spare cells in a die 18%
-smaller, and release 4.0 release 3.0 with two parity bits on every table
-word, in a die 15% smaller than 1.0's.
+smaller, release 4.0 release 3.0 with two parity bits on every table
+word, in a die 15% smaller than 1.0's, and release 4.1, the delivered
+design, release 4.0 with the first beat of a run carrying no more unshaped
+bits than it has data lanes.
 
 <img src="doc/images/routed.png" width="480" alt="dmfb after routing">
 
 *Routed layout of release 1.0 (runs S7 and S8), drawn by `flow/picture.tcl`: table SRAM pairs
 in a north and a south row, staging SRAMs north-east, the DAC macro on the
-east edge. The placement alone is in `doc/images/placed.png`, and the routed layout of release 1.1, the same layout with the ECO, in `doc/images/routed_1_1.png` (drawn from the layout of 003b607, which run S9 rebuilt), that of release 2.0 in `doc/images/routed_2_0.png` (run F5), that of release 1.2 in `doc/images/routed_1_2.png` (run V6, the layout that run S12 rebuilt byte for byte), that of release 3.0 in `doc/images/routed_3_0.png` at the scale of this picture (run C2, the layout that runs S13 and S14 rebuilt), that of release 4.0 in `doc/images/routed_4_0.png` at the same scale (run J6), and the 1.2 base with its spare groups and the spares that release 1.2 uses in `doc/spares_1_2_base.png` (`make picture-spares`).*
+east edge. The placement alone is in `doc/images/placed.png`, and the routed layout of release 1.1, the same layout with the ECO, in `doc/images/routed_1_1.png` (drawn from the layout of 003b607, which run S9 rebuilt), that of release 2.0 in `doc/images/routed_2_0.png` (run F5), that of release 1.2 in `doc/images/routed_1_2.png` (run V6, the layout that run S12 rebuilt byte for byte), that of release 3.0 in `doc/images/routed_3_0.png` at the scale of this picture (run C2, the layout that runs S13 and S14 rebuilt), that of release 4.0 in `doc/images/routed_4_0.png` at the same scale (run J6), that of release 4.1 in `doc/images/routed_4_1.png` at the same scale (run J8), and the 1.2 base with its spare groups and the spares that release 1.2 uses in `doc/spares_1_2_base.png` (`make picture-spares`).*
 
 | release | commit | what it is | last whole run | verdict |
 |---|---|---|---|---|
-| 1.0 | a95e44e | the block at 1.0 GHz | S14 | SIGNOFF OPEN, `mutants` tool row alone |
-| 1.1 | 003b607 | `IDLE_ODD` by ECO on 1.0's layout | S14 | SIGNOFF OPEN, `mutants` tool row alone |
-| 2.0 | 37b00d2 | release 1.1's function at 1.2 GHz | S14 | SIGNOFF OPEN, `mutants` tool row alone |
-| 1.2 base and 1.2 | f4d6eb1 | spare cells, and 1.1's function on them in metal | S14 | SIGNOFF OPEN, `mutants` tool row alone |
-| 3.0 | a89d639 | 1.1's function with spares in a smaller die | S14 | SIGNOFF OPEN, `mutants` tool row alone |
-| 4.0 | not released yet (layouts of def4b5e) | 3.0 with table parity and 34-bit table SRAMs | S16 (4.0 alone) | SIGNOFF OPEN, `mutants` tool row alone |
+| 1.0 | a95e44e | the block at 1.0 GHz | S18 | SIGNOFF OPEN, `mutants` tool row alone |
+| 1.1 | 003b607 | `IDLE_ODD` by ECO on 1.0's layout | S18 | SIGNOFF OPEN, `mutants` tool row alone |
+| 2.0 | 37b00d2 | release 1.1's function at 1.2 GHz | S18 | SIGNOFF OPEN, `mutants` tool row alone |
+| 1.2 base and 1.2 | f4d6eb1 | spare cells, and 1.1's function on them in metal | S18 | SIGNOFF OPEN, `mutants` tool row alone |
+| 3.0 | a89d639 | 1.1's function with spares in a smaller die | S18 | SIGNOFF OPEN, `mutants` tool row alone |
+| 4.0 | 209cad4 | 3.0 with table parity and 34-bit table SRAMs | S18 | SIGNOFF OPEN, `mutants` tool row alone |
+| 4.1 | c41ed0a | 4.0 with the first beat's unshaped bits bounded by its data lanes | S20 | SIGNOFF OPEN, `mutants` tool row alone |
+
+Releases 1.0 to 4.0 are kept unchanged as history, and every one of them
+has a fault that 4.1 mends: the first cycle of a framing run takes all
+`U` unshaped bits of its distribution, but the first beat of a run has
+only 56 data lanes (`8 x (H - 1)`), so with `U` above 56 the encoder
+can't return the bits above 56 and the client loses them at every run start
+(specification, Rate). Every first subframe of their cases and bench runs
+uses `U` of 32 or less, which is why none of their checks sees it.
 
 No release is signed off: every configuration ends SIGNOFF OPEN because the
 sign-off command's mutant check can't read this design (below), and only
-SIGNOFF PASS is signed off. Release 4.0's whole release run, `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout with all seven releases, has
-not been made yet (see Release 4.0 below). After 4.0's changes to the shared
-scripts, `make signoff SIGNOFF_RELEASES=3.0 SIGNOFF_ARGS=--record` from a
-clean clone of 251d9df exited 0 in 1 hour 2 minutes on 3 threads (run S17):
-`dmfb_compact` gave SIGNOFF OPEN on `mutants` alone (28 passed), every own
-check and the hand-off of 3.0 passed, and `runs/signoff.csv` did not change
-(setup +157.3 ps at SS, hold +8.4 ps at FF, 33,048 cells, die 30,857 um2).
+SIGNOFF PASS is signed off. Release 4.0's whole release run S18, `make
+signoff SIGNOFF_ARGS=--record` from a clean clone of 209cad4 with the seven
+releases up to 4.0, exited 0 in 2 hours 22 minutes with every configuration
+OPEN on its `mutants` tool row alone, every own check and hand-off passing
+and `runs/signoff.csv` unchanged. Release 4.1's whole release run S20,
+from a clean clone of c41ed0a with all eight releases, exited 0 in 3 hours
+11 minutes, again with every configuration OPEN on its `mutants` tool row
+alone and every own check and hand-off passing; it added 4.1's rows to
+`runs/signoff.csv`, and the seven earlier layouts equal S18's byte for
+byte.
 
 **Release 1.0 is commit a95e44e. dmfb is not signed off.** The release run
 S8, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
@@ -208,13 +221,9 @@ machine's 47 (sampled every 30 s).
 | layout flow to GDS (8 threads) | 2 min 7 s | about 5 min (C2) |
 | DRC beyond the stock rules | 0 in 5 draws | 0 in 9 draws, 155 of 275 signal windows (runs C2, D13, D14) |
 
-**Release 4.0 is built, signed off as far as the command allows and
-recorded, but not released yet: its whole release run with the six earlier
-releases is still to be made, and the release commit will be the one that
-run builds. Its layouts and recorded figures are those of def4b5e, rebuilt
-alone from a clean clone in run S16; the commits after it change the
-hand-off note (a fault that S16 found), records and documents. It is not
-signed off either, for the command's mutant fault alone.** It protects every table word with two parity bits and
+**Release 4.0 is commit 209cad4, whose whole release run is S18. It is not
+signed off either, for the command's mutant fault alone, and it has the
+first-beat fault above.** It protects every table word with two parity bits and
 reports the matcher that read a bad word: `TBL_ERR` at 0x048 (a sticky bit
 per matcher, W1C), `TBL_INJECT` at 0x050 for tests, `STATUS` bit 6 and
 `PARAMS[8]` (see the specification and the interface document, Release 4.0
@@ -234,35 +243,45 @@ drop-in for a 3.0 slot (physical design notes, Release 4.0). It is built in
 `build/parity` by 3.0's stage scripts with the settings `FLOW_ROWS=71`,
 `FLOW_SCAN_LINK_DEPTH=8` and `FLOW_SPARE_FLOP_LOOSE=1`, each empty for the
 earlier releases, and signed off by `signoff/dmfb_parity.toml` over its own
-locked limits. The first layout on the parity netlist (run J5) missed the
-spare check's reach at two points, since legalization gave a flop the
-company that the spare script had not seen, and the spare rule gained a
-tier for such points (J6). Sign-off of J6's layout (run S15) passed 28
-checks, failing `mutants` with the fault of every configuration and
-`record` until a recorded run existed. Run S16 (`make signoff
-SIGNOFF_RELEASES=4.0 SIGNOFF_ARGS=--record` from a clean clone of def4b5e)
-rebuilt 4.0 with every DEF equal to J6's, gave SIGNOFF OPEN on `mutants`
-alone and recorded 4.0's rows, and every own check passed; its hand-off
-stopped on a fault of the hand-off note that would have stopped every
-release's hand-off, fixed in dccbc27 and run again in S16's folder.
+locked limits. The spare rule has a tier for flops that legalization brings
+together (physical design notes, Release 4.0). Its layout is run J6's, which
+runs S16 and S18 rebuilt.
 
-| figure (1.0: run S8; 3.0: S13, S14; 4.0: J6, S15, S16) | 1.0 (a95e44e layout) | 3.0 (a89d639) | 4.0 (def4b5e layout) |
-|---|---|---|---|
-| function | release 1.0 | release 1.1 | release 1.1 with table parity |
-| die, core | 217.728 x 172.8 um (37,623 um2), 213.408 x 168.48 um | 195.696 x 157.68 um (30,857 um2), 191.376 x 153.36 um | 202.176 x 157.68 um (31,879 um2), 197.856 x 153.36 um |
-| starting and placed utilization | 46.2%, 49.0% | 56.7%, 60.0% | 56.3%, 59.6% |
-| cells after synthesis, placed and routed (fill aside) | 32,964, 38,584 | 33,048, 39,475 (594 spares) | 33,068, 39,808 (586 spares) |
-| cell area placed and routed | 5,926 um2 | 6,027 um2 (72.2 um2 of spares) | 6,149 um2 (70.5 um2 of spares) |
-| setup slack at SS, TT, FF | +149.9, +255.6, +293.8 ps | +157.3, +251.3, +296.4 ps | +152.6, +244.5, +288.1 ps |
-| hold slack at SS, TT, FF | +35.5, +20.8, +12.9 ps | +25.2, +16.4, +8.4 ps | +25.8, +20.1, +11.5 ps |
-| SRAM loop slack at SS, placed and global route | | 98.2, 153.9 ps | 73.2, 149.0 ps |
-| clk insertion and skew at SS (clock report) | 218.6 ps, 61.0 ps | 213.2 ps, 68.8 ps | 217.9 ps, 63.1 ps (231.6 and 86.1 without spares, run J7) |
-| DAC capture point at SS | 194.8 ps in [157.6, 218.6] | 191.9 ps in [144.4, 213.2] | 193.5 ps in [154.9, 217.9] |
-| static drop, rail and DAC pins | 1.19% | 1.18% | 1.18% |
-| power at TT | 162.0 mW | 162.2 mW | 165.7 mW |
-| wire length | 405,640 um | 392,650 um | 399,330 um |
-| global route overflow over the adjusted capacity | 106 edges | 146 edges | 225 edges on 197 GCells |
-| DRC beyond the stock rules | 0 in 5 draws | 0 in 9 draws | 0 in 11 draws, 171 of 292 signal windows (runs S16, D15) |
+**Release 4.1 is commit c41ed0a, whose whole release run is S20. It is the
+delivered design. It is not signed off either, for the command's mutant
+fault alone.** The first cycle of a framing run takes `U1 = min(U, 8 x (H -
+1))` unshaped bits, 56 at most with 16 matchers, so that the encoder can
+return every one of them on the first beat's data lanes; every later cycle
+takes `U` as before (specification, Rate). Ports, registers, `PARAMS`, pins
+and the outline are 4.0's, so a 4.1 copy takes a 4.0 slot, but the encoder
+and whatever recovers the client bits must take the first beat's count from
+the rule (integration notes, Release 4.1). The change is a third patch,
+`eco/first_beat.patch`, applied after 4.0's two to a copy in
+`build/firstbeat/src`: 32 flip-flops and a multiplexer in the rate
+controller (129 cells more than 4.0 at synthesis), the model's rule and
+cases, the bench run `first_beat` and the bad case. It is laid out by 4.0's
+flow and settings in `build/firstbeat` and signed off by
+`signoff/dmfb_firstbeat.toml` over 4.0's locked limits, with the tone run,
+the six parity runs and the three first-beat runs as extra bench runs.
+Every 4.0 target runs for 4.1 as `firstbeat-TARGET`.
+
+| figure (1.0: run S8; 3.0: S13, S14; 4.0: J6, S15, S16; 4.1: J8, S19) | 1.0 (a95e44e layout) | 3.0 (a89d639) | 4.0 (def4b5e layout) | 4.1 (J8 layout) |
+|---|---|---|---|---|
+| function | release 1.0 | release 1.1 | release 1.1 with table parity | release 4.0 with the first-cycle rule |
+| die, core | 217.728 x 172.8 um (37,623 um2), 213.408 x 168.48 um | 195.696 x 157.68 um (30,857 um2), 191.376 x 153.36 um | 202.176 x 157.68 um (31,879 um2), 197.856 x 153.36 um | as 4.0 |
+| starting and placed utilization | 46.2%, 49.0% | 56.7%, 60.0% | 56.3%, 59.6% | 56.4%, 59.7% |
+| cells after synthesis, placed and routed (fill aside) | 32,964, 38,584 | 33,048, 39,475 (594 spares) | 33,068, 39,808 (586 spares) | 33,197, 39,339 (594 spares) |
+| cell area placed and routed | 5,926 um2 | 6,027 um2 (72.2 um2 of spares) | 6,149 um2 (70.5 um2 of spares) | 6,113 um2 (72.2 um2 of spares) |
+| setup slack at SS, TT, FF | +149.9, +255.6, +293.8 ps | +157.3, +251.3, +296.4 ps | +152.6, +244.5, +288.1 ps | +138.5, +236.6, +282.3 ps |
+| hold slack at SS, TT, FF | +35.5, +20.8, +12.9 ps | +25.2, +16.4, +8.4 ps | +25.8, +20.1, +11.5 ps | +30.0, +15.3, +8.0 ps |
+| SRAM loop slack at SS, placed and global route | | 98.2, 153.9 ps | 73.2, 149.0 ps | not judged |
+| clk insertion and skew at SS (clock report) | 218.6 ps, 61.0 ps | 213.2 ps, 68.8 ps | 217.9 ps, 63.1 ps (231.6 and 86.1 without spares, run J7) | 211.7 ps, 65.4 ps |
+| DAC capture point at SS | 194.8 ps in [157.6, 218.6] | 191.9 ps in [144.4, 213.2] | 193.5 ps in [154.9, 217.9] | 189.7 ps in [146.4, 211.7] |
+| static drop, rail and DAC pins | 1.19% | 1.18% | 1.18% | 1.18% |
+| power at TT | 162.0 mW | 162.2 mW | 165.7 mW | 165.5 mW |
+| wire length | 405,640 um | 392,650 um | 399,330 um | 402,254 um |
+| global route overflow over the adjusted capacity | 106 edges | 146 edges | 225 edges on 197 GCells | not judged |
+| DRC beyond the stock rules | 0 in 5 draws | 0 in 9 draws | 0 in 11 draws, 171 of 292 signal windows (runs S16, D15) | 0 in 7 draws, 155 of 293 signal windows (runs S19, D16) |
 
 The RTL is frozen as committed in 3a162ec, with one later change: the keep
 attribute on the DAC front-end instance (44f9739), made for the sign-off RTL
@@ -365,14 +384,39 @@ the clock report's ends judged at SS and FF, the full flow and sign-off of
 every own check of 3.0 for 4.0, the hand-off target, the design review's
 rows P1 to P5, 4.0's CI part, and CI run in parts side by side.
 
+Closed in release 4.1: the first beat of a run carries no more unshaped
+bits than it has data lanes, stated in the specification (Rate, Returned
+signs, Configuration rules), the interface document and the integration
+notes, with design review row C2 corrected; the model and its encoder
+follow the rule, with model tests for 12 to 16 matchers that decode every
+bit back; the RTL as a third patch, `eco/first_beat.patch`; the bench run
+`first_beat`, written from the specification, and the vector cases
+`first_beat` and `first_beat_a` as extra bench runs of
+`signoff/dmfb_firstbeat.toml`, with their bad case (4.0's rate controller);
+the layout by 4.0's flow and settings (run J8) and its sign-off (runs S19
+and S20); and CI with 4.1's source groups, coverage, mutant stand-in,
+four-state check and model tests beside its placement part (run K3). No
+ECO or metal change script became unneeded: 4.1 is a new layout from the
+patched sources, and every script of the earlier releases still builds
+them. The specification and interface document also state the rules that
+a verifier or a driver had to guess before (the strobe edges checked, the
+subframe a clear ends, the reset edges, when a write counts as accepted,
+reads under an AXI reset, free slots, writes to read-only bits, counter
+clears, event edges and the beat after the last framing cycle), and the
+rejoin sentence now names its exception, `h[1]` of the first header.
+
 Open:
 
-- The whole release run of 4.0, `make signoff SIGNOFF_ARGS=--record` from a
-  clean checkout with all seven releases, has not been made. 4.0 was
-  rebuilt and recorded alone from a clean clone (run S16), and the other
-  six releases' last whole run is S14. With 4.0 the run has seven sign-off
-  runs under two locks, four of them on one lock, and S14 took 3 hours 4
-  minutes for six, so the whole run is expected to take about four hours.
+- `dmfb_firstbeat:mutants` (tool): the same fault as `dmfb:mutants` below,
+  in 4.1's own sign-off log. The stand-in on the 4.1 copy (`make
+  firstbeat-mutants-standin-parity`, with the tone run, the six parity runs
+  and the three first-beat runs) catches every mutant of its draw, but none
+  of that draw lies in the new first-cycle logic; the scratch mutant that
+  capped `U1` for B alone is caught by `first_beat_a_case` (run W2).
+- `firstbeat_drc_windows`: the seven DRC draws of 4.1 (seed 0 in run S19,
+  seeds 1 to 6 in D16) checked 155 of the 293 windows that hold signal
+  wiring, and 160 of the die's 336, all passing. The 138 unchecked ones are
+  listed in `signoff/pending`.
 - `dmfb_parity:mutants` (tool): the same fault as `dmfb:mutants` below, in
   4.0's own sign-off log (run S15). The stand-in on the parity copy (`make
   mutants-standin-parity`, with the tone run and the six parity runs)
@@ -451,6 +495,14 @@ Open:
   doubled width in a trial.
 
 Weaknesses found along the way and not settled:
+
+- Release 4.1 keeps +8.0 ps of hold at FF (run S19), 3.5 ps less than 4.0's
+  +11.5 on the same flow and floorplan; the repair met the limit, but the
+  margin is the thinnest of the releases.
+- 4.1's rule is checked in the RTL with 16 matchers only; 12 and 14 are
+  covered by the model tests alone. The model holds one framing run, so the
+  first cycle of a restarted run is checked by the bench run `first_beat`
+  alone, which starts two runs of B.
 
 - Release 4.0's clk skew at SS is 63.1 ps against the limit of 80, but the
   same floorplan built without spares gave 86.1 ps (run J7), so the margin
@@ -595,19 +647,28 @@ base, and the bad cases of the wiring check (a routed excerpt of the base)
 and of the DAC pin comparison. For release 3.0 it builds the compact layout
 through detailed placement with its spares and gate checks, and runs its
 floorplan check and spare check with their bad cases, equivalence of its
-placed netlist and `signoff run --early` on its placed DEF. For release 4.0
-it makes the parity copy and its synthesis, builds the layout through
-detailed placement with its spares and gate checks, and runs its floorplan,
-spare and parity clock checks with their bad cases, equivalence of its
-placed netlist, `signoff run --early` on its placed DEF and the parity bad
-case in the simulator.
+placed netlist and `signoff run --early` on its placed DEF. For release 4.1,
+the delivered design, it makes the 4.1 copy and its synthesis, builds the
+layout through detailed placement with its spares and gate checks, and runs
+its floorplan, spare and parity clock checks with their bad cases,
+equivalence of its placed netlist, `signoff run --early` on its placed DEF
+and the parity bad case in the simulator. It also runs the copy's model
+tests, `signoff run --only lock,design,bench,coverage,mutants` on
+`signoff/dmfb_firstbeat.toml` (the twelve runs with the tone run, the six
+parity runs and the three first-beat runs as extra bench runs), the
+four-state check of the copy, the first-beat bad case and the mutant
+stand-in on the copy. Release 4.0's layout steps are no longer in CI, since
+4.1 runs the same flow, settings and checks on a copy that differs from
+4.0's in the rate controller alone; `make signoff` still builds and judges
+4.0.
 
 CI runs in parts side by side, each part a make of its own that takes its
-steps one after another: the source checks and the three mutant stand-ins
-and 4.0's part start at once, 1.0's synthesis and floorplan and the patched
+steps one after another: the source checks, the mutant stand-ins and 4.1's
+three parts start at once, 1.0's synthesis and floorplan and the patched
 copy's synthesis are built beside them, and the release lines of 1.0, 2.0,
 the 1.2 base and 3.0 start as soon as the shared build that they read is
-there. The lines and 4.0's part take 3, 3, 2, 3 and 3 threads, 14 of the 15
+there. The copies of 1.1, 2.0 and 4.1 are made before any part starts. The
+lines and 4.1's placement part take 3, 3, 2, 3 and 3 threads, 14 of the 15
 cores, and `make ci` stops if the shares exceed `nproc`; every netlist and
 placed DEF of CI comes out the same at these counts as at 8 (run K1). In
 K1, before this scheme, CI took 24 minutes 16 seconds at 97418b3 on a busy
@@ -616,7 +677,11 @@ scheme and the stand-in (at ee2d96c, the next commit changing only the
 source parts' priority) it took 9 minutes 43 seconds with about 3 threads
 of other work on the machine. With 4.0's part, timed alone from a clean
 clone of eec0501 with an empty HOME as CI runs it, `.ci/run` passed in 8
-minutes 33 seconds (run K2), 4.0's part ending last.
+minutes 33 seconds (run K2), 4.0's part ending last. With 4.1's three parts
+in place of 4.0's one, from a clean clone of c41ed0a with an empty HOME, it
+passed in 10 minutes 20 seconds (run K3) while two release runs' sign-offs
+shared the machine, 4.1's source part and stand-in ending last; the aim is
+20 minutes.
 
 Earlier figures: timed alone from a clean clone, run as CI runs it (`.ci/run` with an
 empty HOME), it took 26 minutes 49 seconds with every step in a row (at f3b2483),
@@ -659,32 +724,43 @@ the parity copy, builds release 4.0 in `build/parity` and runs
 extra bench runs) with 3.0's own checks on it, the clock report's ends at SS
 and FF, the parity clock check and the parity bad case, the 19 simulator
 runs of the parity copy and its stand-in, writing its views and spare list
-into `build/parity/handoff`.
+into `build/parity/handoff`. Last it makes the 4.1 copy and builds release
+4.1 in `build/firstbeat` with 4.0's flow and settings, and runs
+`signoff/dmfb_firstbeat.toml` (with the three first-beat runs as extra bench
+runs as well) with 4.0's own checks, the 22 simulator runs of the 4.1 copy
+and the first-beat bad case, writing its views and spare list into
+`build/firstbeat/handoff`. Every 4.0 target runs for 4.1 as
+`firstbeat-TARGET`, for example `make firstbeat-parity` for the layout and
+`make firstbeat-sim-parity` for the simulator runs.
 `make signoff SIGNOFF_ARGS=--record` also records the figures in
 `runs/signoff.csv`.
 
 The releases run in five lines side by side, each in its own order: 1.0
-then 1.1, 2.0, the 1.2 base then 1.2, 3.0, and 4.0, which builds its own
-copy and layout. The builds that several lines
+then 1.1, 2.0, the 1.2 base then 1.2, 3.0, and 4.0 then 4.1, which build
+their own copies and layouts. The builds that several lines
 read come first (the DAC views, 1.0's synthesis and layout, the patched
 copy's synthesis and the 1.1 layout, about 5 minutes). The lines take 4, 4, 4
 and 3 threads, 15 in all on the machine's 15 cores, for their layout stages,
-synthesis and sign-off runs, and 3 each when 4.0 is among them; the tools give the same netlists and layouts at
+synthesis and sign-off runs, and 3 each when 4.0 or 4.1 is among them; the tools give the same netlists and layouts at
 any thread count (run P1). Each line's output goes to
 `build/signoff-lines` as it runs. The sign-off runs take
 two locks in `build/signoff-lines`, shared by the lines in pairs (1.0 and
-1.1 with 2.0 and 4.0; the 1.2 base and 1.2 with 3.0), so that at most two run at a
+1.1 with 2.0 and 3.0; the 1.2 base and 1.2 with 4.0 and 4.1), so that at most two run at a
 time (ce5760d): one router process of the routing check takes 7 to 8 GB,
 and in run S13 four sign-off runs at once ran the machine's 47 GB out of
 memory, so that the routing checks of 1.0 and the 1.2 base were killed
-(they passed when run again alone). For all six releases `make signoff`
+(they passed when run again alone). For all eight releases `make signoff`
+took 3 hours 11 minutes (run S20, exit 0, memory in use at most 33.2 GB,
+with the tail of S18 and the DRC draws of run D16 beside it), and for the seven up to 4.0 it took 2
+hours 22 minutes (run S18, exit 0, memory in use at most 31.5 GB, with runs
+S19, K3 and the start of S20 beside it). For all six releases `make signoff`
 took 3 hours 3 minutes 44 seconds with two sign-off runs at a time and
 nothing else on the machine (run S14, exit 0, memory in use at most 29.6
 GB), and 2 hours 59 minutes with four at a time (run S13, with CI and DRC
 draws on the machine for its first hour). Run in a row on 8 threads, the five releases before 3.0 took 3
 hours 53 minutes (run S12). A working run can judge fewer releases:
 `make signoff SIGNOFF_RELEASES="1.2-base 1.2"` (the names are 1.0, 1.1,
-2.0, 1.2-base, 1.2, 3.0 and 4.0). `make signoff SIGNOFF_RELEASES=4.0
+2.0, 1.2-base, 1.2, 3.0, 4.0 and 4.1). `make signoff SIGNOFF_RELEASES=4.0
 SIGNOFF_ARGS=--record` from a clean clone of def4b5e, which also builds the
 1.0 and 1.1 layouts that every line reads first, took 1 hour 44 minutes on
 3 threads and exited 2, on a fault of the hand-off note that would have
@@ -711,8 +787,8 @@ folder each, measured by `scripts/drc_windows.py --eco` (run T1).
 `build/handoff`, 1.1's from the ECO database in `build/tone/handoff`,
 2.0's in `build/fast/handoff`, 1.2's base and metal change in
 `build/spare/handoff` and `build/metal/handoff`, 3.0's in
-`build/compact/handoff` and 4.0's in `build/parity/handoff`, each of the
-last four with
+`build/compact/handoff`, 4.0's in `build/parity/handoff` and 4.1's in
+`build/firstbeat/handoff`, each of the last five with
 `spares.txt`, the spares still free: the GDS, the LEF abstract, Liberty at SS, TT and FF,
 the netlist, SPEF, a standalone SDC of each mode at each corner, the
 macros' views and models, and `HANDOFF.rst`, which says where each file came
