@@ -23,18 +23,18 @@ east edge. The placement alone is in `doc/images/placed.png`, and the routed lay
 
 | release | commit | what it is | last whole run | verdict |
 |---|---|---|---|---|
-| 1.0 | a95e44e | the block at 1.0 GHz | S18 | SIGNOFF OPEN, `mutants` tool row alone |
-| 1.1 | 003b607 | `IDLE_ODD` by ECO on 1.0's layout | S18 | SIGNOFF OPEN, `mutants` tool row alone |
-| 2.0 | 37b00d2 | release 1.1's function at 1.2 GHz | S18 | SIGNOFF OPEN, `mutants` tool row alone |
-| 1.2 base and 1.2 | f4d6eb1 | spare cells, and 1.1's function on them in metal | S18 | SIGNOFF OPEN, `mutants` tool row alone |
-| 3.0 | a89d639 | 1.1's function with spares in a smaller die | S18 | SIGNOFF OPEN, `mutants` tool row alone |
-| 4.0 | 209cad4 | 3.0 with table parity and 34-bit table SRAMs | S18 | SIGNOFF OPEN, `mutants` tool row alone |
+| 1.0 | a95e44e | the block at 1.0 GHz | S20 | SIGNOFF OPEN, `mutants` tool row alone |
+| 1.1 | 003b607 | `IDLE_ODD` by ECO on 1.0's layout | S20 | SIGNOFF OPEN, `mutants` tool row alone |
+| 2.0 | 37b00d2 | release 1.1's function at 1.2 GHz | S20 | SIGNOFF OPEN, `mutants` tool row alone |
+| 1.2 base and 1.2 | f4d6eb1 | spare cells, and 1.1's function on them in metal | S20 | SIGNOFF OPEN, `mutants` tool row alone |
+| 3.0 | a89d639 | 1.1's function with spares in a smaller die | S20 | SIGNOFF OPEN, `mutants` tool row alone |
+| 4.0 | 209cad4 | 3.0 with table parity and 34-bit table SRAMs | S20 | SIGNOFF OPEN, `mutants` tool row alone |
 | 4.1 | c41ed0a | 4.0 with the first beat's unshaped bits bounded by its data lanes | S20 | SIGNOFF OPEN, `mutants` tool row alone |
 
 Releases 1.0 to 4.0 are kept unchanged as history, and every one of them
 has a fault that 4.1 mends: the first cycle of a framing run takes all
 `U` unshaped bits of its distribution, but the first beat of a run has
-only 56 data lanes (`8 x (H - 1)`), so with `U` above 56 the encoder
+only 56 data lanes with 16 matchers (`8 x (H - 1)`), so with `U` above 56 the encoder
 can't return the bits above 56 and the client loses them at every run start
 (specification, Rate). Every first subframe of their cases and bench runs
 uses `U` of 32 or less, which is why none of their checks sees it.
