@@ -1652,9 +1652,14 @@ PARITY_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(PARITY_FLOW) FLOW_NETLIS
   TABLE_RAM_VIEWS=$(PARITY_SRC)/views
 
 .PHONY: parity-src parity-synth parity-place parity-groute parity-route parity
-$(STAMPS)/$(notdir $(PARITY_DIR))_src.sha256: FORCE
-	$(call hash_inputs,$(notdir $(PARITY_DIR))_src,$(PARITY_SOURCES))
-$(PARITY_DESIGN): $(STAMPS)/$(notdir $(PARITY_DIR))_src.sha256
+# The copy's stamp stands beside the copy, not among the flow's stamps, because the makes that the
+# layout targets start move FLOW_BUILD: with the stamp there, a make of a CI part that had not seen
+# the copy made it again while another part was reading it.
+PARITY_SRC_STAMP = $(PARITY_DIR)/src.sha256
+$(PARITY_SRC_STAMP): FORCE
+	@mkdir -p $(PARITY_DIR); new=$@.new.$$$$; sha256sum $(PARITY_SOURCES) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+$(PARITY_DESIGN): $(PARITY_SRC_STAMP)
 	python3 scripts/tone_copy.py $(addprefix --patch ,$(PARITY_PATCHES)) --out $(PARITY_SRC)
 parity-src: $(PARITY_DESIGN)
 parity-synth: $(PARITY_NETLIST)
