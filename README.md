@@ -680,8 +680,13 @@ clone of eec0501 with an empty HOME as CI runs it, `.ci/run` passed in 8
 minutes 33 seconds (run K2), 4.0's part ending last. With 4.1's three parts
 in place of 4.0's one, from a clean clone of c41ed0a with an empty HOME, it
 passed in 10 minutes 20 seconds (run K3) while two release runs' sign-offs
-shared the machine, 4.1's source part and stand-in ending last; the aim is
-20 minutes.
+shared the machine, 4.1's source part and stand-in ending last. From a
+clean clone of 16cf7a1, with nothing else on the machine, it passed in 9
+minutes 36 seconds (run K4); the aim is 20 minutes. The commits from
+c41ed0a to 11a23d7 can fail CI on a race between 4.1's parts, which remade
+the copy while another part read it (K3 passed, a run at 11a23d7 failed);
+16cf7a1 keeps the copy's stamp beside the copy and ends it. The race never
+touched `make signoff`, whose lines make each copy once.
 
 Earlier figures: timed alone from a clean clone, run as CI runs it (`.ci/run` with an
 empty HOME), it took 26 minutes 49 seconds with every step in a row (at f3b2483),
