@@ -958,8 +958,8 @@ ports, registers, pins, outline, supplies and views are those of 4.0, so a
 the chip is in the count of unshaped bits of a run's first beat, which is
 ``min(U, 8 x (H - 1))``, 56 at most with 16 matchers (see `Labels, signs and
 the encoder`_). The encoder, and whatever recovers the client bits at the
-far end, must take that many from the first beat and ``U`` from every later
-one. Release 4.0 put ``U`` bits on ``lbl_ubit`` there, of which the encoder
+far end, must take that many from the first beat and ``U`` from the beat of
+every later framing cycle. Release 4.0 put ``U`` bits on ``lbl_ubit`` there, of which the encoder
 could return only 56.
 
 The layout is 4.0's flow run again on the 4.1 sources, so the clock figures

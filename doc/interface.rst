@@ -71,7 +71,8 @@ group's blocks; lanes 0 to 7 are the header and carry zero labels. Lanes 64 to
 The first beat therefore has ``8 x (H - 1)`` data lanes, 56 with
 ``MATCHERS = 16``. In release 4.1 it carries ``min(U, 8 x (H - 1))``
 unshaped bits, so with ``U = 64`` and 16 matchers its 56 bits go on lanes 8
-to 63, and every later beat carries ``U``. Releases 1.0 to 4.0 put ``U`` bits
+to 63, and the beat of every later framing cycle carries ``U``, and the beat
+after the last framing cycle none. Releases 1.0 to 4.0 put ``U`` bits
 on ``lbl_ubit`` in the first beat too, and those beyond its data lanes can't
 be returned (:doc:`spec`, Rate).
 
@@ -86,12 +87,12 @@ the read slot after the R handshake. ``bresp`` and ``rresp`` are OKAY (00) or
 SLVERR (10). Addresses are byte addresses of 32-bit registers; ``awaddr[1:0]``
 and ``araddr[1:0]`` are ignored. Write strobes apply per byte, except on
 ``TBL_DATA``, where a write with ``wstrb`` other than ``1111`` gets SLVERR. An
-address with no register gets SLVERR, and a read of it returns zero. A write
-to a read-only register or bit gets OKAY and changes nothing. In release 1.0
-this includes 0x02C. In release 1.1 that address holds ``IDLE_ODD``, and reads
-and writes of it are accepted like those of any other register (see `Odd-lane
-idle code`_). Release 4.0 maps 0x048 and 0x050 as well (see `Table parity`_),
-which get SLVERR in every earlier release.
+address with no register gets SLVERR, and a read of it returns zero. In
+release 1.0 this includes 0x02C. In release 1.1 that address holds
+``IDLE_ODD``, and reads and writes of it are accepted like those of any other
+register (see `Odd-lane idle code`_). Release 4.0 maps 0x048 and 0x050 as well
+(see `Table parity`_), which get SLVERR in every earlier release. A write to a
+read-only register or bit gets OKAY and changes nothing.
 
 Requests pass from the AXI slave to the register file at AXI edges, which are
 also ``clk`` edges. Take ``a`` as the AXI edge at which a read's address is
