@@ -422,7 +422,8 @@ Open:
   mutants-standin-parity`, with the tone run and the six parity runs)
   catches every mutant of its draw, two of them in the parity check. Every
   configuration's row was tried again with the command's version 1.6d
-  (runs M8, S15 and S16), and each fails the same way in its own log.
+  (runs M8, S15 and S16, and all eight in M9), and each fails the same way
+  in its own log.
 - `parity_drc_windows`: the eleven DRC draws of 4.0 (seed 0 in run S16,
   seeds 1 to 10 in D15) checked 171 of the 292 windows that hold signal
   wiring, and 177 of the die's 336, all passing. The 121 unchecked ones are
